@@ -1,0 +1,35 @@
+include = "signoff/kv_array.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kv_array/synth/kv_array.v"
+def = "build/kv_array/final/kv_array.def"
+gds = "build/kv_array/final/kv_array.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kv_array/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kv_array/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/kv_array/capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name = "kv_engine"
+lef = "build/kv_engine/views/kv_engine.lef"
+gds = "build/kv_engine/final/kv_engine.gds"
+lib = { slow = "build/kv_engine/views/kv_engine_ss.lib", typical = "build/kv_engine/views/kv_engine_tt.lib", fast = "build/kv_engine/views/kv_engine_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"

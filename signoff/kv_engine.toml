@@ -1,0 +1,29 @@
+include = "signoff/kv_engine.limits.toml"
+design = "designs/kv_engine.json"
+
+[files]
+synth = "build/kv_engine/synth/kv_engine.v"
+def = "build/kv_engine/final/kv_engine.def"
+gds = "build/kv_engine/final/kv_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kv_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kv_engine/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/kv_engine/capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"
