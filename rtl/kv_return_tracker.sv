@@ -36,19 +36,183 @@ module kv_return_tracker #(
   output logic [CONTEXT_BITS-1:0] read_error_ctx
 );
 
-  assign r_credit = 1'b0;
-  assign id_free_valid = 1'b0;
-  assign id_free_id = '0;
-  assign walk_rvalid = 1'b0;
+  localparam int DATA_IDS = 14;
+  localparam int RETURN_DEPTH = 8;
+
+  logic [6:0]              id_slot [DATA_IDS];
+  logic [1:0]              id_count [DATA_IDS];
+  logic [CONTEXT_BITS-1:0] id_ctx [DATA_IDS];
+
+  logic                    data_beat;
+  logic [6:0]              beat_slot;
+  logic [CONTEXT_BITS-1:0] beat_ctx;
+
+  logic [511:0]            entry_data [RETURN_DEPTH];
+  logic [6:0]              entry_slot [RETURN_DEPTH];
+  logic [RETURN_DEPTH-1:0] entry_clk;
+  logic [3:0]              push_pointer;
+  logic [3:0]              pop_pointer;
+  logic                    fifo_empty;
+  logic                    second_half;
+  logic                    take_half;
+  logic                    pop;
+  logic                    write_clk;
+
+  logic [3:0]              credit_pending;
+  logic [3:0]              credit_total;
+  logic                    bypass_beat;
+
+  // beat decode in cycle 0
+  assign data_beat = r_valid & ~(r_id[3] & r_id[2] & r_id[1]);
+  assign walk_rvalid = r_valid & (r_id == 4'd15);
+  assign list_rvalid = r_valid & (r_id == 4'd14);
   assign walk_rdata = r_data;
   assign walk_rresp = r_resp;
-  assign list_rvalid = 1'b0;
   assign list_rdata = r_data;
   assign list_rresp = r_resp;
-  assign write_valid = 1'b0;
-  assign write_row = '0;
-  assign write_data = '0;
-  assign read_error_beat = 1'b0;
-  assign read_error_ctx = '0;
+  assign bypass_beat = walk_rvalid | list_rvalid;
+
+  always_comb begin
+    beat_slot = '0;
+    beat_ctx = '0;
+    for (int i = 0; i < DATA_IDS; i++) begin
+      if (r_id == 4'(i)) begin
+        beat_slot = id_slot[i] + 7'(id_count[i]);
+        beat_ctx = id_ctx[i];
+      end
+    end
+  end
+
+  // id table
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DATA_IDS; i++) begin
+      if (rst) begin
+        id_slot[i] <= '0;
+        id_count[i] <= '0;
+        id_ctx[i] <= '0;
+      end else if (iss_valid && iss_id == 4'(i)) begin
+        id_slot[i] <= iss_slot;
+        id_count[i] <= '0;
+        id_ctx[i] <= iss_ctx;
+      end else if (data_beat && r_id == 4'(i)) begin
+        id_count[i] <= id_count[i] + 2'd1;
+      end
+    end
+  end
+
+  // return fifo entries
+  for (genvar e = 0; e < RETURN_DEPTH; e++) begin : g_entry
+    logic         entry_load;
+    logic [511:0] data;
+    logic [6:0]   slot;
+
+    assign entry_load = rst | (data_beat & (push_pointer[2:0] == 3'(e)));
+
+    kv_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      if (rst) begin
+        data <= '0;
+        slot <= '0;
+      end else begin
+        data <= r_data;
+        slot <= beat_slot;
+      end
+    end
+
+    assign entry_data[e] = data;
+    assign entry_slot[e] = slot;
+  end
+
+  // fifo pointers
+  assign fifo_empty = (push_pointer == pop_pointer);
+  assign take_half = ~phase_odd & ~fifo_empty;
+  assign pop = take_half & second_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_pointer <= '0;
+      pop_pointer <= '0;
+      second_half <= 1'b0;
+    end else begin
+      if (data_beat) begin
+        push_pointer <= push_pointer + 4'd1;
+      end
+      if (pop) begin
+        pop_pointer <= pop_pointer + 4'd1;
+      end
+      if (take_half) begin
+        second_half <= ~second_half;
+      end
+    end
+  end
+
+  // staging write register, loaded in even cycles
+  kv_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (rst | take_half),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      write_row <= '0;
+      write_data <= '0;
+    end else begin
+      write_row <= {entry_slot[pop_pointer[2:0]], second_half};
+      if (second_half) begin
+        write_data <= entry_data[pop_pointer[2:0]][511:256];
+      end else begin
+        write_data <= entry_data[pop_pointer[2:0]][255:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= take_half;
+    end
+  end
+
+  // return credits
+  // an entry leaving and a walk or list beat can fall in one cycle, so credits queue
+  assign credit_total = credit_pending + 4'(pop) + 4'(bypass_beat);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_pending <= '0;
+      r_credit <= 1'b0;
+    end else begin
+      r_credit <= (credit_total != 4'd0);
+      if (credit_total != 4'd0) begin
+        credit_pending <= credit_total - 4'd1;
+      end else begin
+        credit_pending <= '0;
+      end
+    end
+  end
+
+  // id release and read errors
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      id_free_valid <= 1'b0;
+      id_free_id <= '0;
+      read_error_beat <= 1'b0;
+      read_error_ctx <= '0;
+    end else begin
+      id_free_valid <= data_beat & r_last;
+      id_free_id <= r_id;
+      read_error_beat <= data_beat & (r_resp != 2'b00);
+      read_error_ctx <= beat_ctx;
+    end
+  end
 
 endmodule
