@@ -59,12 +59,22 @@ module kv_desc_intake #(
   logic                    stage_1_valid;
   logic                    stage_2_valid;
   logic                    stage_3_valid;
+  logic                    stage_4_valid;
+  logic                    stage_5_valid;
   job_t                    stage_1;
   job_t                    stage_2;
   job_t                    stage_3;
+  job_t                    stage_4;
+  job_t                    stage_5;
+  logic [8:0]              head_count_3;
+  logic [11:0]             heads_low;
+  logic [10:0]             heads_high;
+  logic [12:0]             triple_low;
+  logic [11:0]             triple_high;
   logic [14:0]             layer_heads;
-  logic [18:0]             tiles_low;
-  logic [18:0]             tiles_high;
+  logic [16:0]             layer_heads_3;
+  logic [3:0][16:0]        partial;
+  logic [22:0]             tiles;
 
   // lowest free context
   always_comb begin
@@ -112,6 +122,7 @@ module kv_desc_intake #(
     if (rst) begin
       stage_1_valid <= 1'b0;
       stage_1 <= '0;
+      head_count_3 <= 9'd0;
     end else begin
       stage_1_valid <= desc_valid;
       stage_1.context_index <= free_context;
@@ -121,6 +132,7 @@ module kv_desc_intake #(
       stage_1.layer_count <= desc_data[31:24];
       stage_1.head_first <= desc_data[37:32];
       stage_1.head_count <= desc_data[46:40];
+      head_count_3 <= {2'd0, desc_data[46:40]} + {1'b0, desc_data[46:40], 1'b0};
       stage_1.block_first <= desc_data[59:48];
       stage_1.block_count <= desc_data[67:60];
       stage_1.page_code <= desc_data[70:68];
@@ -130,16 +142,22 @@ module kv_desc_intake #(
     end
   end
 
-  // tile count
+  // tile count over four stages, with three times the layer-head product ready so block digits of two bits need no adder
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_2_valid <= 1'b0;
       stage_2 <= '0;
-      layer_heads <= 15'd0;
+      heads_low <= 12'd0;
+      heads_high <= 11'd0;
+      triple_low <= 13'd0;
+      triple_high <= 12'd0;
     end else begin
       stage_2_valid <= stage_1_valid;
       stage_2 <= stage_1;
-      layer_heads <= stage_1.layer_count * stage_1.head_count;
+      heads_low <= {4'd0, stage_1.layer_count} * {8'd0, stage_1.head_count[3:0]};
+      heads_high <= {3'd0, stage_1.layer_count} * {8'd0, stage_1.head_count[6:4]};
+      triple_low <= {5'd0, stage_1.layer_count} * {8'd0, head_count_3[4:0]};
+      triple_high <= {4'd0, stage_1.layer_count} * {8'd0, head_count_3[8:5]};
     end
   end
 
@@ -147,13 +165,44 @@ module kv_desc_intake #(
     if (rst) begin
       stage_3_valid <= 1'b0;
       stage_3 <= '0;
-      tiles_low <= 19'd0;
-      tiles_high <= 19'd0;
+      layer_heads <= 15'd0;
+      layer_heads_3 <= 17'd0;
     end else begin
       stage_3_valid <= stage_2_valid;
       stage_3 <= stage_2;
-      tiles_low <= layer_heads * stage_2.block_count[3:0];
-      tiles_high <= layer_heads * stage_2.block_count[7:4];
+      layer_heads <= {3'd0, heads_low} + {heads_high, 4'd0};
+      layer_heads_3 <= {4'd0, triple_low} + {triple_high, 5'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_4_valid <= 1'b0;
+      stage_4 <= '0;
+      partial <= '0;
+    end else begin
+      stage_4_valid <= stage_3_valid;
+      stage_4 <= stage_3;
+      for (int index = 0; index < 4; index++) begin
+        case (stage_3.block_count[2 * index +: 2])
+          2'd0: partial[index] <= 17'd0;
+          2'd1: partial[index] <= {2'd0, layer_heads};
+          2'd2: partial[index] <= {1'b0, layer_heads, 1'b0};
+          default: partial[index] <= layer_heads_3;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_5_valid <= 1'b0;
+      stage_5 <= '0;
+      tiles <= 23'd0;
+    end else begin
+      stage_5_valid <= stage_4_valid;
+      stage_5 <= stage_4;
+      tiles <= {6'd0, partial[0]} + {4'd0, partial[1], 2'd0} + {2'd0, partial[2], 4'd0} + {partial[3], 6'd0};
     end
   end
 
@@ -175,21 +224,21 @@ module kv_desc_intake #(
       start_empty <= 1'b0;
       start_tiles <= 23'd0;
     end else begin
-      start_valid <= stage_3_valid;
-      start_context <= stage_3.context_index;
-      start_seq <= stage_3.seq;
-      start_tag <= stage_3.tag;
-      start_layer_first <= stage_3.layer_first;
-      start_layer_count <= stage_3.layer_count;
-      start_head_first <= stage_3.head_first;
-      start_head_count <= stage_3.head_count;
-      start_block_first <= stage_3.block_first;
-      start_block_count <= stage_3.block_count;
-      start_page_code <= stage_3.page_code;
-      start_offset <= stage_3.offset;
-      start_page_list <= stage_3.page_list;
-      start_empty <= stage_3.empty;
-      start_tiles <= {4'd0, tiles_low} + {tiles_high, 4'd0};
+      start_valid <= stage_5_valid;
+      start_context <= stage_5.context_index;
+      start_seq <= stage_5.seq;
+      start_tag <= stage_5.tag;
+      start_layer_first <= stage_5.layer_first;
+      start_layer_count <= stage_5.layer_count;
+      start_head_first <= stage_5.head_first;
+      start_head_count <= stage_5.head_count;
+      start_block_first <= stage_5.block_first;
+      start_block_count <= stage_5.block_count;
+      start_page_code <= stage_5.page_code;
+      start_offset <= stage_5.offset;
+      start_page_list <= stage_5.page_list;
+      start_empty <= stage_5.empty;
+      start_tiles <= tiles;
     end
   end
 
