@@ -43,6 +43,8 @@ module kv_read_issue #(
   logic [CONTEXT_BITS-1:0] current_context;
   logic                    current_half;
   logic [35:0]             current_frame;
+  logic [35:7]             current_frame_next;
+  logic [7:0]              low_sum;
   logic [3:0]              token;
   logic [10:0]             offset;
 
@@ -103,6 +105,7 @@ module kv_read_issue #(
       current_context <= '0;
       current_half <= 1'b0;
       current_frame <= 36'd0;
+      current_frame_next <= 29'd0;
       token <= 4'd0;
       offset <= 11'd0;
       waiting_valid <= 1'b0;
@@ -121,6 +124,7 @@ module kv_read_issue #(
           current_context <= waiting_context;
           current_half <= waiting_half;
           current_frame <= waiting_frame;
+          current_frame_next <= waiting_frame[35:7] + 29'd1;
           token <= 4'd0;
           offset <= {5'd0, waiting_head};
           waiting_valid <= job_valid;
@@ -129,6 +133,7 @@ module kv_read_issue #(
           current_context <= job_context;
           current_half <= job_half;
           current_frame <= job_frame;
+          current_frame_next <= job_frame[35:7] + 29'd1;
           token <= 4'd0;
           offset <= {5'd0, job_head};
         end
@@ -144,7 +149,9 @@ module kv_read_issue #(
     end
   end
 
-  // next burst address
+  // next burst address; the frame's upper bits take at most a carry
+  assign low_sum = {1'b0, current_frame[6:0]} + {1'b0, offset[10:4]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       burst_valid <= 1'b0;
@@ -153,7 +160,7 @@ module kv_read_issue #(
       burst_context <= '0;
     end else if (advance) begin
       burst_valid <= 1'b1;
-      burst_addr <= {current_frame + {29'd0, offset[10:4]}, offset[3:0], 8'd0};
+      burst_addr <= {low_sum[7] ? current_frame_next : current_frame[35:7], low_sum[6:0], offset[3:0], 8'd0};
       burst_slot <= {current_half, token, 2'd0};
       burst_context <= current_context;
     end else if (send_data) begin
