@@ -1,0 +1,146 @@
+module kv_read_arb #(
+  parameter int ENGINES = 4,
+  parameter int AR_DEPTH = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_enable,
+
+  input  logic [ENGINES-1:0]    engine_ar_valid,
+  input  logic [4*ENGINES-1:0]  engine_ar_id,
+  input  logic [48*ENGINES-1:0] engine_ar_addr,
+  input  logic [8*ENGINES-1:0]  engine_ar_len,
+  output logic [ENGINES-1:0]    engine_ar_credit,
+
+  output logic                  arvalid,
+  input  logic                  arready,
+  output logic [5:0]            arid,
+  output logic [47:0]           araddr,
+  output logic [7:0]            arlen
+);
+
+  localparam int ENGINE_BITS = $clog2(ENGINES);
+  localparam int SLOT_BITS = $clog2(AR_DEPTH);
+  localparam int RECORD_WIDTH = 60;
+
+  logic [RECORD_WIDTH-1:0] queue [ENGINES][AR_DEPTH];
+  logic [SLOT_BITS-1:0]    queue_write [ENGINES];
+  logic [SLOT_BITS-1:0]    queue_read [ENGINES];
+  logic [SLOT_BITS:0]      queue_count [ENGINES];
+  logic [ENGINES-1:0]      queue_ready;
+  logic [RECORD_WIDTH-1:0] queue_head [ENGINES];
+  logic [ENGINES*AR_DEPTH-1:0] slot_load;
+  logic [ENGINES*AR_DEPTH-1:0] clk_slot;
+
+  logic                    load;
+  logic [ENGINES-1:0]      pick;
+  logic [ENGINE_BITS-1:0]  pick_index;
+  logic [ENGINE_BITS-1:0]  pick_last;
+  logic [ENGINES-1:0]      pop;
+  logic [RECORD_WIDTH-1:0] record;
+  logic                    clk_out;
+
+  // request queues, one gate a slot
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    for (genvar s = 0; s < AR_DEPTH; s++) begin : g_slot
+      assign slot_load[e*AR_DEPTH+s] = engine_ar_valid[e] & (queue_write[e] == SLOT_BITS'(s));
+
+      kv_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (slot_load[e*AR_DEPTH+s]),
+        .test_enable (scan_enable),
+        .gated_clk   (clk_slot[e*AR_DEPTH+s])
+      );
+
+      logic [RECORD_WIDTH-1:0] entry;
+
+      always_ff @(posedge clk_slot[e*AR_DEPTH+s]) begin
+        entry <= {engine_ar_id[4*e +: 4], engine_ar_addr[48*e +: 48], engine_ar_len[8*e +: 8]};
+      end
+
+      assign queue[e][s] = entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (rst) begin
+        queue_write[e] <= '0;
+        queue_read[e] <= '0;
+        queue_count[e] <= '0;
+      end else begin
+        if (engine_ar_valid[e]) begin
+          queue_write[e] <= queue_write[e] + 1'b1;
+        end
+        if (pop[e]) begin
+          queue_read[e] <= queue_read[e] + 1'b1;
+        end
+        queue_count[e] <= queue_count[e] + {{SLOT_BITS{1'b0}}, engine_ar_valid[e]} - {{SLOT_BITS{1'b0}}, pop[e]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      queue_ready[e] = queue_count[e] != '0;
+      queue_head[e] = queue[e][queue_read[e]];
+    end
+  end
+
+  // round robin over the row
+  kv_round_robin #(
+    .WIDTH (ENGINES)
+  ) u_pick (
+    .request (queue_ready),
+    .last    (pick_last),
+    .grant   (pick),
+    .index   (pick_index)
+  );
+
+  assign load = ~arvalid | arready;
+  assign pop = load ? pick : '0;
+
+  always_comb begin
+    record = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      record = record | (pick[e] ? queue_head[e] : '0);
+    end
+  end
+
+  // request register at the west edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arvalid <= 1'b0;
+      pick_last <= '0;
+      engine_ar_credit <= '0;
+    end else begin
+      engine_ar_credit <= pop;
+      if (load) begin
+        arvalid <= |queue_ready;
+      end
+      if (load && (|queue_ready)) begin
+        pick_last <= pick_index;
+      end
+    end
+  end
+
+  kv_clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      ((load & (|queue_ready)) | rst),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    if (rst) begin
+      arid <= '0;
+      araddr <= '0;
+      arlen <= '0;
+    end else begin
+      arid <= {pick_index, record[59:56]};
+      araddr <= record[55:8];
+      arlen <= record[7:0];
+    end
+  end
+
+endmodule
