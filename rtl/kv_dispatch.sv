@@ -58,6 +58,10 @@ module kv_dispatch #(
   logic [ENGINE_BITS-1:0]  cpl_last;
   logic [ENGINES-1:0]      cpl_pop;
   logic [RECORD_WIDTH-1:0] cpl_record;
+  logic [SLOT_BITS:0]      count_kept [ENGINES];
+  logic [SLOT_BITS:0]      count_popped [ENGINES];
+  logic                    desc_taken;
+  logic                    cpl_taken;
 
   // descriptor intake
   assign accept = desc_valid & desc_ready;
@@ -99,6 +103,7 @@ module kv_dispatch #(
       pick_last <= '0;
       tag <= '0;
       desc_count <= '0;
+      desc_taken <= 1'b0;
       engine_desc_valid <= '0;
       for (int e = 0; e < ENGINES; e++) begin
         credit[e] <= '0;
@@ -114,7 +119,9 @@ module kv_dispatch #(
         pick_last <= pick_index;
         tag <= tag + 8'd1;
       end
-      if (accept) begin
+      // the counters lag their port by a cycle, which keeps the adders off the port paths
+      desc_taken <= accept;
+      if (desc_taken) begin
         desc_count <= desc_count + 32'd1;
       end
     end
@@ -163,7 +170,7 @@ module kv_dispatch #(
         if (cpl_pop[e]) begin
           queue_read[e] <= queue_read[e] + 1'b1;
         end
-        queue_count[e] <= queue_count[e] + {{SLOT_BITS{1'b0}}, engine_cpl_valid[e]} - {{SLOT_BITS{1'b0}}, cpl_pop[e]};
+        queue_count[e] <= cpl_pop[e] ? count_popped[e] : count_kept[e];
       end
       if (engine_cpl_valid[e]) begin
         queue[e][queue_write[e]] <= {engine_cpl_data[32*e+27 +: 2], engine_cpl_data[32*e +: 24]};
@@ -175,6 +182,8 @@ module kv_dispatch #(
     for (int e = 0; e < ENGINES; e++) begin
       queue_ready[e] = queue_count[e] != '0;
       queue_head[e] = queue[e][queue_read[e]];
+      count_kept[e] = queue_count[e] + {{SLOT_BITS{1'b0}}, engine_cpl_valid[e]};
+      count_popped[e] = count_kept[e] - 1'b1;
     end
   end
 
@@ -204,6 +213,7 @@ module kv_dispatch #(
       cpl_data <= '0;
       cpl_last <= '0;
       cpl_count <= '0;
+      cpl_taken <= 1'b0;
       engine_cpl_credit <= '0;
     end else begin
       engine_cpl_credit <= cpl_pop;
@@ -214,7 +224,8 @@ module kv_dispatch #(
       if (cpl_load && (|queue_ready)) begin
         cpl_last <= cpl_pick_index;
       end
-      if (cpl_valid && cpl_ready) begin
+      cpl_taken <= cpl_valid & cpl_ready;
+      if (cpl_taken) begin
         cpl_count <= cpl_count + 32'd1;
       end
     end

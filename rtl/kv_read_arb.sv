@@ -27,6 +27,8 @@ module kv_read_arb #(
   logic [SLOT_BITS-1:0]    queue_write [ENGINES];
   logic [SLOT_BITS-1:0]    queue_read [ENGINES];
   logic [SLOT_BITS:0]      queue_count [ENGINES];
+  logic [SLOT_BITS:0]      count_kept [ENGINES];
+  logic [SLOT_BITS:0]      count_popped [ENGINES];
   logic [ENGINES-1:0]      queue_ready;
   logic [RECORD_WIDTH-1:0] queue_head [ENGINES];
   logic [ENGINES*AR_DEPTH-1:0] slot_load;
@@ -75,7 +77,7 @@ module kv_read_arb #(
         if (pop[e]) begin
           queue_read[e] <= queue_read[e] + 1'b1;
         end
-        queue_count[e] <= queue_count[e] + {{SLOT_BITS{1'b0}}, engine_ar_valid[e]} - {{SLOT_BITS{1'b0}}, pop[e]};
+        queue_count[e] <= pop[e] ? count_popped[e] : count_kept[e];
       end
     end
   end
@@ -84,6 +86,8 @@ module kv_read_arb #(
     for (int e = 0; e < ENGINES; e++) begin
       queue_ready[e] = queue_count[e] != '0;
       queue_head[e] = queue[e][queue_read[e]];
+      count_kept[e] = queue_count[e] + {{SLOT_BITS{1'b0}}, engine_ar_valid[e]};
+      count_popped[e] = count_kept[e] - 1'b1;
     end
   end
 

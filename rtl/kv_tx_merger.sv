@@ -28,6 +28,8 @@ module kv_tx_merger #(
   logic [SLOT_BITS-1:0]   queue_write [LANES];
   logic [SLOT_BITS-1:0]   queue_read [LANES];
   logic [SLOT_BITS:0]     queue_count [LANES];
+  logic [SLOT_BITS:0]     count_kept [LANES];
+  logic [SLOT_BITS:0]     count_popped [LANES];
   logic [LANES-1:0]       queue_ready;
   logic [BEAT_WIDTH-1:0]  queue_head [LANES];
   logic [LANES*TX_DEPTH-1:0] slot_load;
@@ -73,7 +75,7 @@ module kv_tx_merger #(
         if (pop[l]) begin
           queue_read[l] <= queue_read[l] + 1'b1;
         end
-        queue_count[l] <= queue_count[l] + {{SLOT_BITS{1'b0}}, lane_in_valid[l]} - {{SLOT_BITS{1'b0}}, pop[l]};
+        queue_count[l] <= load ? count_popped[l] : count_kept[l];
       end
     end
   end
@@ -82,10 +84,12 @@ module kv_tx_merger #(
     for (int l = 0; l < LANES; l++) begin
       queue_ready[l] = queue_count[l] != '0;
       queue_head[l] = queue[l][queue_read[l]];
+      count_kept[l] = queue_count[l] + {{SLOT_BITS{1'b0}}, lane_in_valid[l]};
+      count_popped[l] = count_kept[l] - {{SLOT_BITS{1'b0}}, queue_ready[l]};
     end
   end
 
-  // output word at the east edge, loaded under tx_ready
+  // output word at the east edge, loaded under tx_ready, which selects between counts made ahead
   assign taken = tx_valid & tx_ready;
   assign load = ~tx_valid | tx_ready;
   assign pop = load ? queue_ready : '0;
