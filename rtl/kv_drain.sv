@@ -35,6 +35,8 @@ module kv_drain #(
   // at most two records hold staging and one is empty per other context
   localparam int RECORD_DEPTH = 1 << $clog2((CONTEXTS + 1 > 4) ? CONTEXTS + 1 : 4);
   localparam int RECORD_BITS = $clog2(RECORD_DEPTH);
+  // one packer entry is kept back for the final partial beat, which is
+  // counted only when it is written, so the last row needs no third entry free
   localparam int QUEUE_DEPTH = 8;
 
   logic [CONTEXT_BITS-1:0] record_ctx [RECORD_DEPTH];
@@ -57,9 +59,9 @@ module kv_drain #(
   logic [6:0]              row_count;
   logic                    lookup_valid;
   logic                    head_complete;
-  logic [3:0]              space;
+  logic signed [4:0]       space;
   logic                    final_row;
-  logic [3:0]              need;
+  logic signed [4:0]       need;
   logic                    head_ready;
   logic                    issue;
   logic                    record_end;
@@ -94,7 +96,6 @@ module kv_drain #(
   logic [CONTEXT_BITS-1:0] partial_ctx;
   logic [2:0]              partial_offset;
   logic [127:0]            partial_beat;
-  logic                    beat_clk;
 
   // record fifo
   assign record_present = (record_push_pointer != record_pop_pointer);
@@ -164,15 +165,7 @@ module kv_drain #(
   assign final_row = head_last & (row_count == 7'd127);
   assign head_ready = head_empty | head_zero | head_complete;
 
-  always_comb begin
-    if (head_empty) begin
-      need = 4'd1;
-    end else if (final_row && head_offset != 3'd0) begin
-      need = 4'd3;
-    end else begin
-      need = 4'd2;
-    end
-  end
+  assign need = head_empty ? 5'sd1 : 5'sd2;
 
   assign issue = phase_odd & lookup_valid & head_ready & (space >= need);
   assign record_end = issue & (head_empty | (row_count == 7'd127));
@@ -180,7 +173,7 @@ module kv_drain #(
   always_ff @(posedge clk) begin
     if (rst) begin
       row_count <= '0;
-      space <= 4'(QUEUE_DEPTH);
+      space <= 5'(QUEUE_DEPTH - 1);
       read_valid <= 1'b0;
       read_row <= '0;
       tile_done <= 1'b0;
@@ -188,11 +181,7 @@ module kv_drain #(
       if (issue && !head_empty) begin
         row_count <= row_count + 7'd1;
       end
-      if (issue) begin
-        space <= space - need + 4'(beat_taken);
-      end else begin
-        space <= space + 4'(beat_taken);
-      end
+      space <= space - (issue ? need : 5'sd0) - 5'(partial_pending) + 5'(beat_taken);
       read_valid <= issue & ~head_zero & ~head_empty;
       read_row <= {head_half, row_count};
       tile_done <= issue & ~head_empty & (row_count == 7'd127);
@@ -326,44 +315,20 @@ module kv_drain #(
     end
   end
 
-  // beats to the packer
-  kv_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (rst | stage3_valid | partial_pending),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
+  // beats to the packer, written into its queue at the end of this cycle
+  assign empty_valid = stage3_valid & stage3_empty;
 
-  always_ff @(posedge beat_clk) begin
-    if (rst) begin
-      beat_data <= '0;
-    end else if (stage3_valid) begin
-      beat_data <= {beat_high, beat_low};
+  always_comb begin
+    if (stage3_valid) begin
+      beat_valid = stage3_empty ? 2'b00 : 2'b11;
+      beat_data = {beat_high, beat_low};
+      beat_last = {stage3_final & (stage3_offset == 3'd0), 1'b0};
+      beat_ctx = stage3_ctx;
     end else begin
-      beat_data <= {128'd0, partial_beat};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_valid <= '0;
-      beat_last <= '0;
-      empty_valid <= 1'b0;
-      beat_ctx <= '0;
-    end else if (stage3_valid) begin
-      beat_valid <= stage3_empty ? 2'b00 : 2'b11;
-      beat_last <= {stage3_final & (stage3_offset == 3'd0), 1'b0};
-      empty_valid <= stage3_empty;
-      beat_ctx <= stage3_ctx;
-    end else if (partial_pending) begin
-      beat_valid <= 2'b01;
-      beat_last <= 2'b01;
-      empty_valid <= 1'b0;
-      beat_ctx <= partial_ctx;
-    end else begin
-      beat_valid <= '0;
-      beat_last <= '0;
-      empty_valid <= 1'b0;
+      beat_valid = {1'b0, partial_pending};
+      beat_data = {128'd0, partial_beat};
+      beat_last = {1'b0, partial_pending};
+      beat_ctx = partial_ctx;
     end
   end
 
