@@ -51,6 +51,11 @@ module kv_out_packer #(
   logic                    head_empty;
   logic [CONTEXT_BITS-1:0] head_ctx;
   logic                    queue_present;
+  logic [3:0]              push_pointer_next;
+  logic [3:0]              pop_pointer_next;
+  logic                    candidate_last [2];
+  logic                    candidate_empty [2];
+  logic [CONTEXT_BITS-1:0] candidate_ctx [2];
   logic                    send;
   logic                    pop;
 
@@ -111,12 +116,45 @@ module kv_out_packer #(
     assign entry_ctx[e] = ctx;
   end
 
-  assign queue_present = (push_pointer != pop_pointer);
   assign head_data = entry_data[pop_pointer[2:0]];
-  assign head_last = entry_last[pop_pointer[2:0]];
-  assign head_empty = entry_empty[pop_pointer[2:0]];
-  assign head_ctx = entry_ctx[pop_pointer[2:0]];
   assign head_page_ready = current_valid[head_ctx];
+
+  // head flags are kept in registers, taken from the entry that is head next
+  // cycle, so that the send decision starts at flops rather than a queue mux
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (push_first && push_pointer[2:0] == pop_pointer[2:0] + 3'(k)) begin
+        candidate_last[k] = beat_last[0];
+        candidate_empty[k] = empty_valid;
+        candidate_ctx[k] = beat_ctx;
+      end else if (push_second && second_pointer == pop_pointer[2:0] + 3'(k)) begin
+        candidate_last[k] = beat_last[1];
+        candidate_empty[k] = 1'b0;
+        candidate_ctx[k] = beat_ctx;
+      end else begin
+        candidate_last[k] = entry_last[pop_pointer[2:0] + 3'(k)];
+        candidate_empty[k] = entry_empty[pop_pointer[2:0] + 3'(k)];
+        candidate_ctx[k] = entry_ctx[pop_pointer[2:0] + 3'(k)];
+      end
+    end
+  end
+
+  assign push_pointer_next = push_pointer + 4'(push_first) + 4'(push_second);
+  assign pop_pointer_next = pop_pointer + 4'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_present <= 1'b0;
+      head_last <= 1'b0;
+      head_empty <= 1'b0;
+      head_ctx <= '0;
+    end else begin
+      queue_present <= (push_pointer_next != pop_pointer_next);
+      head_last <= pop ? candidate_last[1] : candidate_last[0];
+      head_empty <= pop ? candidate_empty[1] : candidate_empty[0];
+      head_ctx <= pop ? candidate_ctx[1] : candidate_ctx[0];
+    end
+  end
 
   // a beat goes with a tx credit and its page known, an empty marker at once
   assign send = queue_present & ~head_empty & (credit != 4'd0) & head_page_ready;
@@ -129,10 +167,8 @@ module kv_out_packer #(
       pop_pointer <= '0;
       credit <= 4'(TX_DEPTH);
     end else begin
-      push_pointer <= push_pointer + 4'(push_first) + 4'(push_second);
-      if (pop) begin
-        pop_pointer <= pop_pointer + 4'd1;
-      end
+      push_pointer <= push_pointer_next;
+      pop_pointer <= pop_pointer_next;
       credit <= credit - 4'(send) + 4'(tx_credit);
     end
   end
