@@ -174,6 +174,7 @@ module kv_csr #(
       access_state <= IDLE;
       access_write <= 1'b0;
     end else begin
+      // a write without strobes changes no engine register, so it is not forwarded
       if (write_engine && (w_strb != '0)) begin
         access_state <= REQUEST;
         access_write <= 1'b1;
@@ -200,9 +201,12 @@ module kv_csr #(
       csr_rresp <= OKAY;
       csr_rdata <= '0;
     end else begin
-      if (write_local || (write_engine && (w_strb == '0))) begin
+      if (write_local) begin
         csr_bvalid <= 1'b1;
         csr_bresp <= OKAY;
+      end else if (write_engine && (w_strb == '0)) begin
+        csr_bvalid <= 1'b1;
+        csr_bresp <= core_rst ? SLVERR : OKAY;
       end else if (access_write && (engine_fail || engine_done)) begin
         csr_bvalid <= 1'b1;
         csr_bresp <= engine_fail ? SLVERR : OKAY;
