@@ -19,6 +19,7 @@
     "rtl/kv_page_list.sv",
     "rtl/kv_completion.sv",
     "rtl/kv_engine.sv",
+    "rtl/kv_round_robin.sv",
     "rtl/kv_reset_sync.sv",
     "rtl/kv_clock_unit.sv",
     "rtl/kv_pipe.sv",

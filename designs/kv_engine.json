@@ -36,6 +36,7 @@
   "bench": {
     "top": "kv_array_tb",
     "files": [
+      "rtl/kv_round_robin.sv",
       "rtl/kv_reset_sync.sv",
       "rtl/kv_clock_unit.sv",
       "rtl/kv_pipe.sv",

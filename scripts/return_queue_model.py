@@ -29,8 +29,10 @@ class Engine:
         self.drain_busy_until = 0
 
 
-def run(depth, loop, cycles, warmup, seed, latency, interleave):
+def run(depth, loop, cycles, warmup, seed, latency, interleave, shared=0):
     rng = random.Random(seed)
+    parked = [deque() for _ in range(ENGINES)]
+    release_pointer = 0
     engines = [Engine(depth) for _ in range(ENGINES)]
     delay_in = loop // 2
     delay_out = loop - delay_in
@@ -66,7 +68,21 @@ def run(depth, loop, cycles, warmup, seed, latency, interleave):
             to_router.append((cycle + delay_out, index))
 
         # router: the beat at the port head leaves only with a credit
-        if port_head is not None:
+        if shared:
+            for step in range(ENGINES):
+                index = (release_pointer + step) % ENGINES
+                if parked[index] and engines[index].credits > 0:
+                    engines[index].credits -= 1
+                    to_fifo.append((cycle + delay_in,) + parked[index].popleft())
+                    release_pointer = (index + 1) % ENGINES
+                    break
+            if port_head is not None:
+                if sum(len(queue) for queue in parked) < shared:
+                    parked[port_head[0]].append(port_head)
+                    port_head = None
+                elif measuring:
+                    port_stalls += 1
+        elif port_head is not None:
             index = port_head[0]
             if engines[index].credits > 0:
                 engines[index].credits -= 1
@@ -132,13 +148,14 @@ def main():
     parser.add_argument("--warmup", type=int, default=5000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--latency", default="64,160", help="read latency window in cycles")
+    parser.add_argument("--shared", type=int, default=0, help="beats of a shared per-row buffer in the router, 0 for none")
     args = parser.parse_args()
     latency = tuple(int(value) for value in args.latency.split(","))
 
     print("depth  returns      port_utilization  rready_low  engine_output")
     for depth in (int(value) for value in args.depths.split(",")):
         for interleave in (False, True):
-            port, stall, output = run(depth, args.loop, args.cycles, args.warmup, args.seed, latency, interleave)
+            port, stall, output = run(depth, args.loop, args.cycles, args.warmup, args.seed, latency, interleave, args.shared)
             order = "interleaved" if interleave else "whole"
             print(f"{depth:5d}  {order:11s}  {100 * port:15.1f}%  {100 * stall:9.1f}%  {100 * output:12.1f}%")
     return 0
