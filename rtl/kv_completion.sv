@@ -66,7 +66,7 @@ module kv_completion #(
         seq[c] <= ctx_start_seq;
         tag[c] <= ctx_start_tag;
         read_error[c] <= 1'b0;
-        page_fault[c] <= 1'b0;
+        page_fault[c] <= tile_valid & tile_zero & (tile_ctx == CONTEXT_BITS'(c));
       end else begin
         if ((read_error_beat && read_error_ctx == CONTEXT_BITS'(c)) || (list_error_valid && list_error_ctx == CONTEXT_BITS'(c))) begin
           read_error[c] <= 1'b1;
