@@ -66,7 +66,8 @@
   "spec": "doc/plan.rst",
   "model": "model/kv_model_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "kv_engine"
   ],
   "platform": "asap7",
   "flow": {
