@@ -224,6 +224,9 @@ module kv_out_packer #(
     assign page_beats = 13'd32 << page_code[c];
     assign page_pop[c] = ~start & page_valid[c] & (crossing | ~current_valid[c]);
 
+    // the next page is already read ahead at every crossing inside a descriptor
+    assert property (@(posedge clk) disable iff (rst) (crossing & ~head_last) |-> page_valid[c]);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         page_code[c] <= '0;

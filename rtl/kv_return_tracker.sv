@@ -152,6 +152,10 @@ module kv_return_tracker #(
     end
   end
 
+  // six-cycle bound: a beat that finds the fifo empty has its second half
+  // written within six cycles of the boundary register
+  assert property (@(posedge clk) disable iff (rst) $past(data_beat & fifo_empty, 6) |-> ((write_valid & write_row[0]) | $past(write_valid & write_row[0], 1) | $past(write_valid & write_row[0], 2) | $past(write_valid & write_row[0], 3) | $past(write_valid & write_row[0], 4) | $past(write_valid & write_row[0], 5)));
+
   // staging write register, loaded in even cycles
   kv_clock_gate u_write_gate (
     .clk         (clk),
