@@ -305,8 +305,9 @@ module kv_array (
   );
 
   kv_id_router #(
-    .ENGINES      (ROW),
-    .RETURN_DEPTH (8)
+    .ENGINES       (ROW),
+    .RETURN_DEPTH  (8),
+    .ROUTER_BUFFER (12)
   ) u_id_router_0 (
     .clk             (clk_top),
     .rst             (core_rst),
@@ -326,8 +327,9 @@ module kv_array (
   );
 
   kv_id_router #(
-    .ENGINES      (ROW),
-    .RETURN_DEPTH (8)
+    .ENGINES       (ROW),
+    .RETURN_DEPTH  (8),
+    .ROUTER_BUFFER (12)
   ) u_id_router_1 (
     .clk             (clk_top),
     .rst             (core_rst),

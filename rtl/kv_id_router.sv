@@ -1,6 +1,7 @@
 module kv_id_router #(
   parameter int ENGINES = 4,
-  parameter int RETURN_DEPTH = 8
+  parameter int RETURN_DEPTH = 8,
+  parameter int ROUTER_BUFFER = 12
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -23,23 +24,45 @@ module kv_id_router #(
 
   localparam int ENGINE_BITS = $clog2(ENGINES);
   localparam int CREDIT_BITS = $clog2(RETURN_DEPTH + 1);
+  localparam int SLOT_BITS = $clog2(ROUTER_BUFFER);
+  localparam int COUNT_BITS = $clog2(ROUTER_BUFFER + 2);
   localparam int BEAT_WIDTH = 521;
+  localparam int STORE_WIDTH = 519;
 
-  logic                   edge_valid;
-  logic [BEAT_WIDTH-1:0]  edge_beat;
-  logic                   head_valid;
-  logic [BEAT_WIDTH-1:0]  head_beat;
-  logic                   head_free;
-  logic                   head_load;
-  logic                   next_valid;
-  logic [ENGINE_BITS-1:0] next_engine;
-  logic                   next_send;
-  logic                   send;
-  logic [ENGINE_BITS-1:0] head_engine;
-  logic [CREDIT_BITS-1:0] credit [ENGINES];
-  logic [CREDIT_BITS-1:0] credit_next [ENGINES];
-  logic                   clk_edge;
-  logic                   clk_head;
+  logic                     edge_valid;
+  logic [BEAT_WIDTH-1:0]    edge_beat;
+  logic [ENGINE_BITS-1:0]   edge_engine;
+  logic                     clk_edge;
+
+  logic [ROUTER_BUFFER-1:0] free_slots;
+  logic [ROUTER_BUFFER-1:0] lowest_free;
+  logic [ROUTER_BUFFER-1:0] write_slot;
+  logic [SLOT_BITS-1:0]     write_index;
+  logic [STORE_WIDTH-1:0]   store [ROUTER_BUFFER];
+  logic [COUNT_BITS-1:0]    occupied;
+  logic [COUNT_BITS-1:0]    reserved;
+
+  logic [SLOT_BITS-1:0]     queue [ENGINES][ROUTER_BUFFER];
+  logic [SLOT_BITS-1:0]     queue_head [ENGINES];
+  logic [SLOT_BITS-1:0]     queue_tail [ENGINES];
+  logic [COUNT_BITS-1:0]    queue_count [ENGINES];
+  logic [ROUTER_BUFFER-1:0] head_slot [ENGINES];
+  logic [ENGINES-1:0]       push;
+
+  logic [CREDIT_BITS-1:0]   credit [ENGINES];
+  logic [ENGINES-1:0]       request;
+  logic [ENGINES-1:0]       grant;
+  logic [ENGINE_BITS-1:0]   grant_index;
+  logic [ENGINE_BITS-1:0]   last_engine;
+  logic                     pick;
+  logic [ROUTER_BUFFER-1:0] pick_slot;
+
+  logic                     send_valid;
+  logic [ENGINE_BITS-1:0]   send_engine;
+  logic [ROUTER_BUFFER-1:0] send_slot;
+  logic [STORE_WIDTH-1:0]   send_beat;
+  logic [STORE_WIDTH-1:0]   bus_beat;
+  logic                     clk_bus;
 
   // edge register, loaded whenever rready is high
   kv_clock_gate u_gate_edge (
@@ -53,60 +76,167 @@ module kv_id_router #(
     edge_beat <= {rid, rdata, rresp, rlast};
   end
 
-  // head register drives the row's return bus
-  assign head_free = ~head_valid | send;
-  assign head_load = head_free & edge_valid;
+  assign edge_engine = edge_beat[520 -: ENGINE_BITS];
 
-  kv_clock_gate u_gate_head (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_enable),
-    .gated_clk   (clk_head)
-  );
+  // free slot for the edge beat, lowest first
+  assign lowest_free = free_slots & (~free_slots + 1'b1);
+  assign write_slot = edge_valid ? lowest_free : '0;
 
-  always_ff @(posedge clk_head) begin
-    head_beat <= edge_beat;
-  end
-
-  assign head_engine = head_beat[520 -: ENGINE_BITS];
-  assign next_valid = head_free ? edge_valid : head_valid;
-  assign next_engine = head_free ? edge_beat[520 -: ENGINE_BITS] : head_engine;
-
-  // return credits, starting at the engine's return FIFO depth
   always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      credit_next[e] = credit[e] + {{(CREDIT_BITS-1){1'b0}}, engine_r_credit[e]} - {{(CREDIT_BITS-1){1'b0}}, engine_r_valid[e]};
+    write_index = '0;
+    for (int s = 0; s < ROUTER_BUFFER; s++) begin
+      if (lowest_free[s]) begin
+        write_index = write_index | SLOT_BITS'(s);
+      end
     end
   end
 
-  assign next_send = next_valid & (credit_next[next_engine] != '0);
+  // shared storage, one gated bank a slot
+  for (genvar s = 0; s < ROUTER_BUFFER; s++) begin : g_slot
+    logic                   clk_slot;
+    logic [STORE_WIDTH-1:0] slot_beat;
 
-  // rready stays low while the head waits for a credit
+    kv_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (write_slot[s]),
+      .test_enable (scan_enable),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      slot_beat <= edge_beat[STORE_WIDTH-1:0];
+    end
+
+    assign store[s] = slot_beat;
+  end
+
+  // per-engine queues of slot indexes
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      push[e] = edge_valid && (edge_engine == ENGINE_BITS'(e));
+      head_slot[e] = '0;
+      for (int s = 0; s < ROUTER_BUFFER; s++) begin
+        head_slot[e][s] = (queue[e][queue_head[e]] == SLOT_BITS'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        queue_head[e] <= '0;
+        queue_tail[e] <= '0;
+        queue_count[e] <= '0;
+        for (int s = 0; s < ROUTER_BUFFER; s++) begin
+          queue[e][s] <= '0;
+        end
+      end
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (push[e]) begin
+          queue[e][queue_tail[e]] <= write_index;
+          queue_tail[e] <= (queue_tail[e] == SLOT_BITS'(ROUTER_BUFFER - 1)) ? '0 : queue_tail[e] + 1'b1;
+        end
+        if (grant[e]) begin
+          queue_head[e] <= (queue_head[e] == SLOT_BITS'(ROUTER_BUFFER - 1)) ? '0 : queue_head[e] + 1'b1;
+        end
+        queue_count[e] <= queue_count[e] + COUNT_BITS'(push[e]) - COUNT_BITS'(grant[e]);
+      end
+    end
+  end
+
+  // round robin over engines with a queued beat and a return credit
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      request[e] = (queue_count[e] != '0) && ((credit[e] != '0) || engine_r_credit[e]);
+    end
+  end
+
+  kv_round_robin #(
+    .WIDTH (ENGINES)
+  ) u_pick (
+    .request (request),
+    .last    (last_engine),
+    .grant   (grant),
+    .index   (grant_index)
+  );
+
+  assign pick = |request;
+
+  always_comb begin
+    pick_slot = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      pick_slot = pick_slot | (grant[e] ? head_slot[e] : '0);
+    end
+  end
+
+  assign reserved = occupied + COUNT_BITS'(edge_valid) + COUNT_BITS'(rready);
+
+  // rready leaves room for the beat that may reach the edge register now and for the next one.
+  // A picked slot is free at once, since its read and a new write into it meet at the same edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       rready <= 1'b0;
       edge_valid <= 1'b0;
-      head_valid <= 1'b0;
-      send <= 1'b0;
-      engine_r_valid <= '0;
+      free_slots <= '1;
+      occupied <= '0;
+      last_engine <= ENGINE_BITS'(ENGINES - 1);
+      send_valid <= 1'b0;
+      send_engine <= '0;
+      send_slot <= '0;
       for (int e = 0; e < ENGINES; e++) begin
         credit[e] <= CREDIT_BITS'(RETURN_DEPTH);
       end
     end else begin
-      rready <= ~(next_valid & ~next_send);
-      edge_valid <= rready ? rvalid : (edge_valid & ~head_free);
-      head_valid <= next_valid;
-      send <= next_send;
+      rready <= pick ? (reserved <= COUNT_BITS'(ROUTER_BUFFER)) : (reserved <= COUNT_BITS'(ROUTER_BUFFER - 1));
+      edge_valid <= rready && rvalid;
+      free_slots <= (free_slots & ~write_slot) | pick_slot;
+      occupied <= occupied + COUNT_BITS'(edge_valid) - COUNT_BITS'(pick);
+      if (pick) begin
+        last_engine <= grant_index;
+      end
+      send_valid <= pick;
+      send_engine <= grant_index;
+      send_slot <= pick_slot;
       for (int e = 0; e < ENGINES; e++) begin
-        engine_r_valid[e] <= next_send & (next_engine == ENGINE_BITS'(e));
-        credit[e] <= credit_next[e];
+        credit[e] <= credit[e] + CREDIT_BITS'(engine_r_credit[e]) - CREDIT_BITS'(grant[e]);
       end
     end
   end
 
-  assign engine_r_id = head_beat[518:515];
-  assign engine_r_data = head_beat[514:3];
-  assign engine_r_resp = head_beat[2:1];
-  assign engine_r_last = head_beat[0];
+  // slot read into the bus register
+  always_comb begin
+    send_beat = '0;
+    for (int s = 0; s < ROUTER_BUFFER; s++) begin
+      send_beat = send_beat | (send_slot[s] ? store[s] : '0);
+    end
+  end
+
+  kv_clock_gate u_gate_bus (
+    .clk         (clk),
+    .enable      (send_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_bus)
+  );
+
+  always_ff @(posedge clk_bus) begin
+    bus_beat <= send_beat;
+  end
+
+  // the row bus leaves from this register stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_r_valid <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        engine_r_valid[e] <= send_valid && (send_engine == ENGINE_BITS'(e));
+      end
+    end
+  end
+
+  assign engine_r_id = bus_beat[518:515];
+  assign engine_r_data = bus_beat[514:3];
+  assign engine_r_resp = bus_beat[2:1];
+  assign engine_r_last = bus_beat[0];
 
 endmodule
