@@ -62,14 +62,14 @@ module kv_array (
 
   input  logic           test_mode,
   input  logic           scan_en,
-  input  logic [103:0]   scan_in,
-  output logic [103:0]   scan_out
+  input  logic [159:0]   scan_in,
+  output logic [159:0]   scan_out
 );
 
   localparam int ENGINES = 8;
   localparam int ROW = 4;
   localparam int COLUMNS = 4;
-  localparam int CHAINS = 13;
+  localparam int CHAINS = 20;
 
   // one hop beside every engine, because a unit at the west or east edge is up to 800 um of spine
   // (about 250 ps) away, which fits a cycle but not the top's half of a boundary path
@@ -467,8 +467,8 @@ module kv_array (
     .reg_busy       (engine_reg_busy[0]),
     .test_mode      (test_mode_sync),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[12:0]),
-    .scan_out       (engine_scan_out[12:0])
+    .scan_in        (scan_in[19:0]),
+    .scan_out       (engine_scan_out[19:0])
   );
 
   kv_engine u_engine_1 (
@@ -510,8 +510,8 @@ module kv_array (
     .reg_busy       (engine_reg_busy[1]),
     .test_mode      (test_mode_sync),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[25:13]),
-    .scan_out       (engine_scan_out[25:13])
+    .scan_in        (scan_in[39:20]),
+    .scan_out       (engine_scan_out[39:20])
   );
 
   kv_engine u_engine_2 (
@@ -553,8 +553,8 @@ module kv_array (
     .reg_busy       (engine_reg_busy[2]),
     .test_mode      (test_mode_sync),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[38:26]),
-    .scan_out       (engine_scan_out[38:26])
+    .scan_in        (scan_in[59:40]),
+    .scan_out       (engine_scan_out[59:40])
   );
 
   kv_engine u_engine_3 (
@@ -596,8 +596,8 @@ module kv_array (
     .reg_busy       (engine_reg_busy[3]),
     .test_mode      (test_mode_sync),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[51:39]),
-    .scan_out       (engine_scan_out[51:39])
+    .scan_in        (scan_in[79:60]),
+    .scan_out       (engine_scan_out[79:60])
   );
 
   kv_engine u_engine_4 (
@@ -639,8 +639,8 @@ module kv_array (
     .reg_busy       (engine_reg_busy[4]),
     .test_mode      (test_mode_sync),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[64:52]),
-    .scan_out       (engine_scan_out[64:52])
+    .scan_in        (scan_in[99:80]),
+    .scan_out       (engine_scan_out[99:80])
   );
 
   kv_engine u_engine_5 (
@@ -682,8 +682,8 @@ module kv_array (
     .reg_busy       (engine_reg_busy[5]),
     .test_mode      (test_mode_sync),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[77:65]),
-    .scan_out       (engine_scan_out[77:65])
+    .scan_in        (scan_in[119:100]),
+    .scan_out       (engine_scan_out[119:100])
   );
 
   kv_engine u_engine_6 (
@@ -725,8 +725,8 @@ module kv_array (
     .reg_busy       (engine_reg_busy[6]),
     .test_mode      (test_mode_sync),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[90:78]),
-    .scan_out       (engine_scan_out[90:78])
+    .scan_in        (scan_in[139:120]),
+    .scan_out       (engine_scan_out[139:120])
   );
 
   kv_engine u_engine_7 (
@@ -768,8 +768,8 @@ module kv_array (
     .reg_busy       (engine_reg_busy[7]),
     .test_mode      (test_mode_sync),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[103:91]),
-    .scan_out       (engine_scan_out[103:91])
+    .scan_in        (scan_in[159:140]),
+    .scan_out       (engine_scan_out[159:140])
   );
 
   // chains are stitched after placement

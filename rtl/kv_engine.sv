@@ -1,7 +1,7 @@
 module kv_engine #(
   parameter int CONTEXTS = 4,
   localparam int CONTEXT_BITS = (CONTEXTS > 1) ? $clog2(CONTEXTS) : 1,
-  localparam int SCAN_CHAINS = 13
+  localparam int SCAN_CHAINS = 20
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
