@@ -126,6 +126,9 @@ package kv_model_pkg;
     longint      page_lines;
     bit          read_error;
     bit          page_fault;
+    int          faulted_tiles;
+    int          error_data_beats;
+    int          error_list_beats;
     bit          tile_fault [];
     logic [35:0] tile_frame [];
     int          tile_head [];
@@ -141,6 +144,9 @@ package kv_model_pkg;
       page_size = longint'(512) << desc.page_code;
       read_error = 1'b0;
       page_fault = 1'b0;
+      faulted_tiles = 0;
+      error_data_beats = 0;
+      error_list_beats = 0;
 
       // sizes
       if (tiles == 0) begin
@@ -197,6 +203,7 @@ package kv_model_pkg;
         tile_frame[tile] = frame_of[key];
         if (fault_of[key]) begin
           page_fault = 1'b1;
+          faulted_tiles++;
         end
       end
     endfunction
@@ -218,6 +225,7 @@ package kv_model_pkg;
       for (longint m = 0; m < page_lines; m++) begin
         if (line_error(page_line_address(m))) begin
           read_error = 1'b1;
+          error_list_beats++;
         end
       end
       for (longint tile = 0; tile < tiles; tile++) begin
@@ -227,6 +235,7 @@ package kv_model_pkg;
             for (int beat = 0; beat < 4; beat++) begin
               if (line_error(burst + 48'(64 * beat))) begin
                 read_error = 1'b1;
+                error_data_beats++;
               end
             end
           end

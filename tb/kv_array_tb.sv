@@ -1,0 +1,1694 @@
+module kv_array_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kv_model_pkg::*;
+  import kv_bench_pkg::*;
+
+  // two synchronizer stages and the port register; the lite registers
+  // may wait one more cycle for their clock edge
+  localparam int RESET_ENTRY = 2;
+  localparam int LITE_ENTRY = 3;
+  localparam int RESET_EXIT = 2;
+  localparam int RESET_MIN = 16;
+  localparam int SWEEP = 256;
+  localparam logic [31:0] ID_VALUE = 32'h4B56_0001;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_INVALIDATE = 16'h000C;
+  localparam logic [15:0] REG_PT_BASE_LO = 16'h0010;
+  localparam logic [15:0] REG_PT_BASE_HI = 16'h0014;
+  localparam logic [15:0] REG_NUM_HEADS = 16'h0018;
+  localparam logic [15:0] REG_DESC_COUNT = 16'h001C;
+  localparam logic [15:0] REG_CPL_COUNT = 16'h0020;
+  localparam int ENGINE_STATUS = 'h00;
+  localparam int ENGINE_DESC_DONE = 'h04;
+  localparam int ENGINE_BEATS_SENT = 'h08;
+  localparam int ENGINE_PTC_HITS = 'h0C;
+  localparam int ENGINE_PTC_MISSES = 'h10;
+  localparam int ENGINE_PAGE_FAULTS = 'h14;
+  localparam int ENGINE_READ_ERRORS = 'h18;
+  localparam int ENGINE_CONTEXTS = 'h1C;
+
+  // ports
+  logic          clk;
+  logic          rst_n;
+  logic          lite_rst_n;
+  logic          axi0_arvalid;
+  logic          axi0_arready;
+  logic [5:0]    axi0_arid;
+  logic [47:0]   axi0_araddr;
+  logic [7:0]    axi0_arlen;
+  logic          axi0_rvalid;
+  logic          axi0_rready;
+  logic [5:0]    axi0_rid;
+  logic [511:0]  axi0_rdata;
+  logic [1:0]    axi0_rresp;
+  logic          axi0_rlast;
+  logic          axi1_arvalid;
+  logic          axi1_arready;
+  logic [5:0]    axi1_arid;
+  logic [47:0]   axi1_araddr;
+  logic [7:0]    axi1_arlen;
+  logic          axi1_rvalid;
+  logic          axi1_rready;
+  logic [5:0]    axi1_rid;
+  logic [511:0]  axi1_rdata;
+  logic [1:0]    axi1_rresp;
+  logic          axi1_rlast;
+  logic          desc_valid;
+  logic          desc_ready;
+  logic [127:0]  desc_data;
+  logic          cpl_valid;
+  logic          cpl_ready;
+  logic [31:0]   cpl_data;
+  logic          csr_clk;
+  logic          csr_awvalid;
+  logic          csr_awready;
+  logic [15:0]   csr_awaddr;
+  logic          csr_wvalid;
+  logic          csr_wready;
+  logic [31:0]   csr_wdata;
+  logic [3:0]    csr_wstrb;
+  logic          csr_bvalid;
+  logic          csr_bready;
+  logic [1:0]    csr_bresp;
+  logic          csr_arvalid;
+  logic          csr_arready;
+  logic [15:0]   csr_araddr;
+  logic          csr_rvalid;
+  logic          csr_rready;
+  logic [31:0]   csr_rdata;
+  logic [1:0]    csr_rresp;
+  logic          tx_valid;
+  logic          tx_ready;
+  logic [1023:0] tx_data;
+  logic [7:0]    tx_lane_valid;
+  logic [7:0]    tx_lane_last;
+  logic [351:0]  tx_lane_addr;
+  logic          test_mode;
+  logic          scan_en;
+  logic [103:0]  scan_in;
+  logic [103:0]  scan_out;
+
+  kv_array dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .lite_rst_n   (lite_rst_n),
+    .axi0_arvalid (axi0_arvalid),
+    .axi0_arready (axi0_arready),
+    .axi0_arid    (axi0_arid),
+    .axi0_araddr  (axi0_araddr),
+    .axi0_arlen   (axi0_arlen),
+    .axi0_rvalid  (axi0_rvalid),
+    .axi0_rready  (axi0_rready),
+    .axi0_rid     (axi0_rid),
+    .axi0_rdata   (axi0_rdata),
+    .axi0_rresp   (axi0_rresp),
+    .axi0_rlast   (axi0_rlast),
+    .axi1_arvalid (axi1_arvalid),
+    .axi1_arready (axi1_arready),
+    .axi1_arid    (axi1_arid),
+    .axi1_araddr  (axi1_araddr),
+    .axi1_arlen   (axi1_arlen),
+    .axi1_rvalid  (axi1_rvalid),
+    .axi1_rready  (axi1_rready),
+    .axi1_rid     (axi1_rid),
+    .axi1_rdata   (axi1_rdata),
+    .axi1_rresp   (axi1_rresp),
+    .axi1_rlast   (axi1_rlast),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .desc_data    (desc_data),
+    .cpl_valid    (cpl_valid),
+    .cpl_ready    (cpl_ready),
+    .cpl_data     (cpl_data),
+    .csr_clk      (csr_clk),
+    .csr_awvalid  (csr_awvalid),
+    .csr_awready  (csr_awready),
+    .csr_awaddr   (csr_awaddr),
+    .csr_wvalid   (csr_wvalid),
+    .csr_wready   (csr_wready),
+    .csr_wdata    (csr_wdata),
+    .csr_wstrb    (csr_wstrb),
+    .csr_bvalid   (csr_bvalid),
+    .csr_bready   (csr_bready),
+    .csr_bresp    (csr_bresp),
+    .csr_arvalid  (csr_arvalid),
+    .csr_arready  (csr_arready),
+    .csr_araddr   (csr_araddr),
+    .csr_rvalid   (csr_rvalid),
+    .csr_rready   (csr_rready),
+    .csr_rdata    (csr_rdata),
+    .csr_rresp    (csr_rresp),
+    .tx_valid     (tx_valid),
+    .tx_ready     (tx_ready),
+    .tx_data      (tx_data),
+    .tx_lane_valid(tx_lane_valid),
+    .tx_lane_last (tx_lane_last),
+    .tx_lane_addr (tx_lane_addr),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // host memory on both read ports
+  logic memory_enable;
+
+  kv_read_memory #(.PORT(0)) u_memory_0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (memory_enable),
+    .arvalid (axi0_arvalid),
+    .arready (axi0_arready),
+    .arid    (axi0_arid),
+    .araddr  (axi0_araddr),
+    .arlen   (axi0_arlen),
+    .rvalid  (axi0_rvalid),
+    .rready  (axi0_rready),
+    .rid     (axi0_rid),
+    .rdata   (axi0_rdata),
+    .rresp   (axi0_rresp),
+    .rlast   (axi0_rlast)
+  );
+
+  kv_read_memory #(.PORT(1)) u_memory_1 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (memory_enable),
+    .arvalid (axi1_arvalid),
+    .arready (axi1_arready),
+    .arid    (axi1_arid),
+    .araddr  (axi1_araddr),
+    .arlen   (axi1_arlen),
+    .rvalid  (axi1_rvalid),
+    .rready  (axi1_rready),
+    .rid     (axi1_rid),
+    .rdata   (axi1_rdata),
+    .rresp   (axi1_rresp),
+    .rlast   (axi1_rlast)
+  );
+
+  // run options
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  int     tx_ready_pct;
+  int     cpl_ready_pct;
+  int     desc_valid_pct;
+
+  // clock
+  initial begin
+    clk = 1'b0;
+    wait (period_ns > 0.0);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // stimulus state
+  logic [127:0] desc_queue [$];
+  bit           desc_taken;
+  int           core_low;
+  int           core_high;
+  int           lite_low;
+  int           lite_high;
+  bit           core_held;
+  bit           lite_held;
+  int           lite_epoch;
+  longint       total_beats;
+  longint       lane_last_beat_cycle [8];
+  bit           lane_gap_watch [8];
+  longint       lane_gap_cycles [8];
+  longint       lane_gap_beats [8];
+  string        gap_places [$];
+  longint       completions_of_engine [8];
+  longint       engine_of_number [int];
+  longint       desc_accept_cycle [$];
+  bit           idle_check_on;
+
+  // core-side ports, driven and sampled at the falling edge
+  always @(negedge clk) begin
+    cycle++;
+
+    // reset tracking
+    if (!rst_n) begin
+      core_low++;
+      core_high = 0;
+    end else begin
+      core_low = 0;
+      core_high++;
+    end
+    if (core_low > RESET_ENTRY && !core_held) begin
+      core_held = 1'b1;
+      core_reset();
+    end else if (core_high > 0 && core_held) begin
+      core_held = 1'b0;
+    end
+    if (!lite_rst_n) begin
+      lite_low++;
+      lite_high = 0;
+    end else begin
+      lite_low = 0;
+      lite_high++;
+    end
+    if (lite_low == 1) begin
+      lite_epoch++;
+    end
+    lite_held = lite_low > LITE_ENTRY;
+
+    // nothing moves while the logic behind a port is in reset
+    if (idle_check_on && (core_held || (core_high > 0 && core_high <= RESET_EXIT))) begin
+      idle_checks++;
+      if (desc_ready || cpl_valid || axi0_arvalid || axi1_arvalid || tx_valid || tx_lane_valid != 8'd0) begin
+        fail($sformatf("core reset (pin low %0d, high %0d cycles): desc_ready %0d cpl_valid %0d arvalid %0d/%0d tx_valid %0d lanes %b",
+                       core_low, core_high, desc_ready, cpl_valid, axi0_arvalid, axi1_arvalid, tx_valid, tx_lane_valid));
+      end
+      if (axi0_rready || axi1_rready) begin
+        fail($sformatf("core reset (pin low %0d, high %0d cycles): rready %0d/%0d", core_low, core_high, axi0_rready,
+                       axi1_rready));
+      end
+      if (tx_data != '0 || tx_lane_addr != '0 || tx_lane_last != '0) begin
+        fail("core reset: transmit lanes not zero");
+      end
+    end
+    if (idle_check_on && (lite_held || (lite_high > 0 && lite_high <= RESET_EXIT))) begin
+      idle_checks++;
+      if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
+        fail($sformatf("lite reset (pin low %0d, high %0d cycles): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                       lite_low, lite_high, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
+      end
+    end
+    if (!scan_en && scan_out != '0) begin
+      fail("scan_out not low while scan_en is low");
+    end
+    scan_in = {$urandom, $urandom, $urandom, 8'($urandom)};
+
+    // transmit
+    tx_ready = $urandom_range(99) < tx_ready_pct;
+    if (checks_on && tx_valid != (tx_lane_valid != 8'd0)) begin
+      fail($sformatf("tx_valid %0d with lane valids %b", tx_valid, tx_lane_valid));
+    end
+    for (int e = 0; e < 8; e++) begin
+      if (checks_on && !tx_lane_valid[e] && (tx_data[128 * e +: 128] != '0 || tx_lane_addr[44 * e +: 44] != '0 ||
+          tx_lane_last[e])) begin
+        fail($sformatf("invalid lane %0d carries data %h address %h last %0d", e, tx_data[128 * e +: 128],
+                       tx_lane_addr[44 * e +: 44], tx_lane_last[e]));
+      end
+    end
+    if (tx_valid && tx_ready) begin
+      for (int e = 0; e < 8; e++) begin
+        if (tx_lane_valid[e]) begin
+          total_beats++;
+          if (lane_gap_watch[e]) begin
+            lane_gap_cycles[e] += cycle - lane_last_beat_cycle[e] - 1;
+            lane_gap_beats[e]++;
+            if (cycle - lane_last_beat_cycle[e] > 1 && gap_places.size() < 16) begin
+              gap_places.push_back($sformatf(" %0d(%0d)", lane_beats[e], cycle - lane_last_beat_cycle[e] - 1));
+            end
+          end
+          lane_last_beat_cycle[e] = cycle;
+          check_beat(e, tx_data[128 * e +: 128], tx_lane_addr[44 * e +: 44], tx_lane_last[e]);
+        end
+      end
+    end
+
+    // completions
+    cpl_ready = $urandom_range(99) < cpl_ready_pct;
+    if (cpl_valid) begin
+      if (cpl_ready) begin
+        completions_of_engine[cpl_data[26:24]]++;
+        if (by_tag[cpl_data[23:16]] != null) begin
+          engine_of_number[by_tag[cpl_data[23:16]].number] = cpl_data[26:24];
+        end
+      end
+      check_completion(cpl_data, cpl_ready);
+    end
+
+    // descriptors
+    if (desc_taken) begin
+      desc_valid = 1'b0;
+      desc_taken = 1'b0;
+    end
+    if (!desc_valid && desc_queue.size() > 0 && $urandom_range(99) < desc_valid_pct) begin
+      desc_valid = 1'b1;
+      desc_data = desc_queue[0];
+    end
+    if (desc_valid && desc_ready && !core_held) begin
+      void'(accept_descriptor(desc_data));
+      desc_accept_cycle.push_back(cycle);
+      void'(desc_queue.pop_front());
+      desc_taken = 1'b1;
+    end
+  end
+
+  // register interface, driven and sampled at the falling edge of the forwarded clock
+  bit     csr_write_active;
+  bit     csr_read_active;
+  longint csr_edges [$];
+  longint csr_edge_count;
+  int     csr_edge_parity [2];
+
+  always @(posedge csr_clk) begin
+    csr_edge_count++;
+    csr_edges.push_back(cycle);
+    if (csr_edges.size() > 64) begin
+      void'(csr_edges.pop_front());
+    end
+  end
+
+  always @(negedge csr_clk) begin
+    if (lite_rst_n && !lite_held && csr_bvalid && !csr_write_active) begin
+      fail("write response with no write outstanding");
+    end
+    if (lite_rst_n && !lite_held && csr_rvalid && !csr_read_active) begin
+      fail("read response with no read outstanding");
+    end
+  end
+
+  task automatic csr_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, output bit done, input bit no_wait = 1'b0);
+    int aw_wait;
+    int w_wait;
+    bit aw_done;
+    bit w_done;
+    int waited;
+    int epoch;
+    aw_wait = no_wait ? 0 : $urandom_range(2);
+    w_wait = no_wait ? 0 : $urandom_range(2);
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    waited = 0;
+    epoch = lite_epoch;
+    done = 1'b0;
+    resp = 2'b11;
+    csr_write_active = 1'b1;
+    forever begin
+      @(negedge csr_clk);
+      if (lite_epoch != epoch) begin
+        break;
+      end
+      csr_bready = no_wait || $urandom_range(3) != 0;
+      if (csr_bvalid) begin
+        if (!(aw_done && w_done)) begin
+          fail($sformatf("write response at %h before address and data were taken", addr));
+        end
+        if (csr_bready) begin
+          resp = csr_bresp;
+          done = 1'b1;
+          break;
+        end
+      end
+      if (aw_done) begin
+        csr_awvalid = 1'b0;
+      end else if (aw_wait > 0) begin
+        aw_wait--;
+      end else begin
+        csr_awvalid = 1'b1;
+        csr_awaddr = addr;
+        aw_done = csr_awready;
+      end
+      if (w_done) begin
+        csr_wvalid = 1'b0;
+      end else if (w_wait > 0) begin
+        w_wait--;
+      end else begin
+        csr_wvalid = 1'b1;
+        csr_wdata = data;
+        csr_wstrb = strb;
+        w_done = csr_wready;
+      end
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("no write response at %h", addr));
+        break;
+      end
+    end
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    if (done) begin
+      @(negedge csr_clk);
+    end
+    csr_bready = 1'b0;
+    csr_write_active = 1'b0;
+  endtask
+
+  task automatic csr_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit done, input bit no_wait = 1'b0);
+    int ar_wait;
+    bit ar_done;
+    int waited;
+    int epoch;
+    ar_wait = no_wait ? 0 : $urandom_range(2);
+    ar_done = 1'b0;
+    waited = 0;
+    epoch = lite_epoch;
+    done = 1'b0;
+    resp = 2'b11;
+    data = 'x;
+    csr_read_active = 1'b1;
+    forever begin
+      @(negedge csr_clk);
+      if (lite_epoch != epoch) begin
+        break;
+      end
+      csr_rready = no_wait || $urandom_range(3) != 0;
+      if (csr_rvalid) begin
+        if (!ar_done) begin
+          fail($sformatf("read response at %h before the address was taken", addr));
+        end
+        if (csr_rready) begin
+          data = csr_rdata;
+          resp = csr_rresp;
+          done = 1'b1;
+          break;
+        end
+      end
+      if (ar_done) begin
+        csr_arvalid = 1'b0;
+      end else if (ar_wait > 0) begin
+        ar_wait--;
+      end else begin
+        csr_arvalid = 1'b1;
+        csr_araddr = addr;
+        ar_done = csr_arready;
+      end
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("no read response at %h", addr));
+        break;
+      end
+    end
+    csr_arvalid = 1'b0;
+    if (done) begin
+      @(negedge csr_clk);
+    end
+    csr_rready = 1'b0;
+    csr_read_active = 1'b0;
+  endtask
+
+  longint register_checks;
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    csr_write(addr, data, 4'hf, resp, done);
+    register_checks++;
+    if (!done || resp != RESP_OKAY) begin
+      fail($sformatf("write %h to %h: done %0d resp %0d", data, addr, done, resp));
+    end
+  endtask
+
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    csr_read(addr, data, resp, done);
+    register_checks++;
+    if (!done || resp != RESP_OKAY) begin
+      fail($sformatf("read of %h: done %0d resp %0d", addr, done, resp));
+    end
+  endtask
+
+  task automatic expect_register(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_register(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+    end
+  endtask
+
+  function automatic logic [15:0] engine_register(int engine, int offset);
+    return 16'h1000 + 16'(engine * 'h100) + 16'(offset);
+  endfunction
+
+  // host memory contents
+  logic [47:0] next_page_list;
+
+  function automatic logic [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic logic [35:0] map_key(logic [15:0] seq, int layer, int block, bit present = 1'b1,
+                                          bit overwrite = 1'b0);
+    logic [47:0] addr;
+    logic [63:0] entry;
+    addr = entry_address(pt_base_reg, page_table_key(seq, layer, block));
+    if (!overwrite && host_words.exists(addr[47:3])) begin
+      return host_words[addr[47:3]][35:0];
+    end
+    entry = random64();
+    entry[63] = present;
+    write_word(addr, entry);
+    return entry[35:0];
+  endfunction
+
+  function automatic logic [127:0] make_descriptor(logic [15:0] seq, int layer_first, int layer_count, int head_first,
+                                                   int head_count, int block_first, int block_count,
+                                                   int page_code = 1, int dst_offset = 0);
+    descriptor_t d;
+    logic [127:0] data;
+    longint tiles;
+    longint pages;
+    longint page_size;
+    logic [63:0] entry;
+    d.seq = seq;
+    d.layer_first = layer_first;
+    d.layer_count = layer_count;
+    d.head_first = head_first;
+    d.head_count = head_count;
+    d.block_first = block_first;
+    d.block_count = block_count;
+    d.page_code = page_code;
+    d.dst_offset = dst_offset;
+    d.page_list_addr = next_page_list;
+    tiles = longint'(layer_count) * head_count * block_count;
+    page_size = longint'(512) << page_code;
+    pages = tiles == 0 ? 0 : (tiles * 4096 + 2 * dst_offset + page_size - 1) / page_size;
+    for (longint i = 0; i < pages; i++) begin
+      entry = random64();
+      write_word(next_page_list + 48'(8 * i), entry);
+    end
+    next_page_list += 48'(((pages * 8 + 63) / 64) * 64 + 64 * $urandom_range(2));
+
+    // page-table entries, present unless the test set them
+    if (tiles > 0) begin
+      for (int i = 0; i < layer_count && i < 128; i++) begin
+        for (int b = 0; b < block_count; b++) begin
+          void'(map_key(seq, (layer_first + i) % 128, (block_first + b) % 4096));
+        end
+      end
+    end
+
+    // reserved bits and the low page-list address bits carry noise
+    data = encode_descriptor(d);
+    data[23] = 1'($urandom);
+    data[39:38] = 2'($urandom);
+    data[47] = 1'($urandom);
+    data[71] = 1'($urandom);
+    data[79:75] = 5'($urandom);
+    data[85:80] = 6'($urandom);
+    return data;
+  endfunction
+
+  // test control
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(string what, int limit = 200000);
+    int waited;
+    waited = 0;
+    while (desc_queue.size() > 0 || desc_valid || outstanding_count() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d descriptors still queued and %0d outstanding after %0d cycles", what,
+                       desc_queue.size(), outstanding_count(), limit));
+        foreach (outstanding[i]) begin
+          if (i < 8) begin
+            $display("  outstanding %s next beat %0d page lines %0d", describe(outstanding[i]),
+                     outstanding[i].next_beat, outstanding[i].next_page_line);
+          end
+        end
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic send(logic [127:0] data);
+    desc_queue.push_back(data);
+  endtask
+
+  task automatic pulse_resets(bit core, bit lite, int length);
+    // reset pins move away from the clock edges, since they are asynchronous
+    #(period_ns * 0.3);
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    if (lite) begin
+      lite_rst_n = 1'b0;
+    end
+    wait_cycles(length);
+    #(period_ns * 0.3);
+    if (core) begin
+      rst_n = 1'b1;
+    end
+    if (lite) begin
+      lite_rst_n = 1'b1;
+      pt_base_reg = '0;
+      num_heads_reg = 7'd1;
+    end
+  endtask
+
+  task automatic configure(logic [47:0] pt_base, logic [6:0] num_heads);
+    pt_base_reg = {pt_base[47:6], 6'd0};
+    num_heads_reg = num_heads;
+    write_register(REG_PT_BASE_LO, {pt_base[31:6], 6'($urandom)});
+    write_register(REG_PT_BASE_HI, {16'($urandom), pt_base[47:32]});
+    write_register(REG_NUM_HEADS, {25'd0, num_heads});
+    write_register(REG_CTRL, 32'd1);
+  endtask
+
+  task automatic start(logic [47:0] pt_base, logic [6:0] num_heads);
+    pulse_resets(1'b1, 1'b1, 24);
+    wait_cycles(8);
+    configure(pt_base, num_heads);
+  endtask
+
+  // wait until desc_ready rises after a reset
+  task automatic wait_ready(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!desc_ready) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("desc_ready never rose");
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic real percent(longint part, longint whole);
+    return whole == 0 ? 0.0 : 100.0 * real'(part) / real'(whole);
+  endfunction
+
+  task automatic finish_run();
+    $display("SUMMARY transmit beats checked %0d, completions checked %0d", beats_checked, completions_checked);
+    $display("SUMMARY reads checked: data %0d page-table %0d page-list %0d, read beats delivered %0d", data_reads,
+             walk_reads, page_list_reads, read_beats);
+    $display("SUMMARY descriptors accepted %0d, register accesses checked %0d, reset idle checks %0d",
+             descriptors_accepted, register_checks, idle_checks);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    logic [15:0] warm_seq;
+    longint from_cycle;
+    longint to_cycle;
+    longint beats_from;
+    longint walks_from;
+    longint lane_from [8];
+    longint accepted_from;
+    longint tiles_b;
+    real    from_ns;
+    real    to_ns;
+    real    full_rate;
+    real    throughput;
+    real    hit_rate;
+    logic [31:0] hits_before [8];
+    logic [31:0] misses_before [8];
+    logic [31:0] value;
+    longint hits;
+    longint misses;
+    longint walks_b;
+    int     fresh;
+    longint ports_from [2];
+    longint stalls_from [2];
+    longint phase_from;
+    longint phase_cycles;
+
+    warm_seq = 16'h0a00;
+    start(48'h3000_0000_0000 + 48'(64 * $urandom_range(1000)), 7'd8);
+    wait_ready();
+
+    // full rate: every translation hits once each engine has walked its two keys
+    for (int n = 0; n < 24; n++) begin
+      send(make_descriptor(warm_seq, 3, 1, $urandom_range(63), 2, 16, 2, $urandom_range(3, 1)));
+    end
+    while (total_beats == 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(500);
+    from_cycle = cycle;
+    from_ns = $realtime;
+    beats_from = total_beats;
+    walks_from = walk_reads;
+    lane_from = lane_beats;
+    wait_cycles(1500);
+    to_cycle = cycle;
+    to_ns = $realtime;
+    full_rate = percent((total_beats - beats_from) * 16, (to_cycle - from_cycle) * 128);
+    $display("FIGURE full_rate_from_ns %0.1f", from_ns);
+    $display("FIGURE full_rate_to_ns %0.1f", to_ns);
+    $display("FIGURE full_rate_pct %0.2f", full_rate);
+    for (int e = 0; e < 8; e++) begin
+      if (lane_beats[e] == lane_from[e]) begin
+        fail($sformatf("workload: lane %0d idle in the full-rate window", e));
+      end
+    end
+    if (walk_reads != walks_from) begin
+      fail($sformatf("workload: %0d page-table reads in the full-rate window", walk_reads - walks_from));
+    end
+    wait_idle("workload full rate");
+
+    // counters before the mixed phase
+    for (int e = 0; e < 8; e++) begin
+      read_register(engine_register(e, ENGINE_PTC_HITS), hits_before[e]);
+      read_register(engine_register(e, ENGINE_PTC_MISSES), misses_before[e]);
+    end
+
+    // one tile in ten has a fresh key, in its own cache set
+    accepted_from = descriptors_accepted;
+    walks_b = walk_reads;
+    ports_from = port_beats;
+    stalls_from = port_stalls;
+    phase_from = cycle;
+    tiles_b = 0;
+    fresh = 0;
+    for (int group = 0; group < 16; group++) begin
+      for (int n = 0; n < 6; n++) begin
+        if (n < 4) begin
+          send(make_descriptor(warm_seq, 3, 1, $urandom_range(63), 1, 16, 2, $urandom_range(3, 1)));
+          tiles_b += 2;
+        end else if (n == 4) begin
+          send(make_descriptor(warm_seq, 3, 1, $urandom_range(63), 1, 17, 1, $urandom_range(3, 1)));
+          tiles_b += 1;
+        end else begin
+          send(make_descriptor(16'h0b00 + 16'(fresh), 3, 1, $urandom_range(63), 1, 40 + fresh, 1,
+                               $urandom_range(3, 1)));
+          fresh++;
+          tiles_b += 1;
+        end
+      end
+    end
+    while (descriptors_accepted < accepted_from + 16) begin
+      @(negedge clk);
+    end
+    from_cycle = cycle;
+    beats_from = total_beats;
+    lane_from = lane_beats;
+    while (desc_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    to_cycle = cycle;
+    throughput = percent((total_beats - beats_from) * 16, (to_cycle - from_cycle) * 128);
+    if (to_cycle - from_cycle < 1000) begin
+      fail($sformatf("workload: mixed window only %0d cycles", to_cycle - from_cycle));
+    end
+    for (int e = 0; e < 8; e++) begin
+      if (lane_beats[e] == lane_from[e]) begin
+        fail($sformatf("workload: lane %0d idle in the mixed window", e));
+      end
+    end
+    wait_idle("workload mixed");
+    phase_cycles = cycle - phase_from;
+    walks_b = walk_reads - walks_b;
+
+    hits = 0;
+    misses = 0;
+    for (int e = 0; e < 8; e++) begin
+      read_register(engine_register(e, ENGINE_PTC_HITS), value);
+      hits += longint'(value - hits_before[e]);
+      read_register(engine_register(e, ENGINE_PTC_MISSES), value);
+      misses += longint'(value - misses_before[e]);
+    end
+    $display("workload: mixed window %0d cycles, %0d tiles, %0d page-table reads, counters %0d hits %0d misses",
+             to_cycle - from_cycle, tiles_b, walks_b, hits, misses);
+    if (misses < walks_b) begin
+      fail($sformatf("PTC_MISSES counted %0d walks, %0d page-table reads were seen", misses, walks_b));
+    end
+    $display("workload: read ports busy %0.1f%% and %0.1f%% of the mixed phase, held by rready %0.1f%% and %0.1f%%",
+             percent(port_beats[0] - ports_from[0], phase_cycles), percent(port_beats[1] - ports_from[1], phase_cycles),
+             percent(port_stalls[0] - stalls_from[0], phase_cycles),
+             percent(port_stalls[1] - stalls_from[1], phase_cycles));
+    if (hits + misses > 0) begin
+      hit_rate = percent(hits, hits + misses);
+    end else begin
+      hit_rate = percent(tiles_b - walks_b, tiles_b);
+    end
+    $display("FIGURE throughput_pct %0.2f", throughput);
+    $display("FIGURE hit_rate_pct %0.2f", hit_rate);
+    $display("FIGURE walk_hit_rate_pct %0.2f", percent(tiles_b - walks_b, tiles_b));
+  endtask
+
+  // random traffic under backpressure on every port
+  task automatic test_backpressure();
+    logic [15:0] pool [4];
+    start(48'h1200_0000_0000 + 48'(64 * $urandom_range(5000)), 7'($urandom_range(64, 1)));
+    wait_ready();
+    foreach (pool[i]) begin
+      pool[i] = 16'($urandom);
+    end
+    tx_ready_pct = 60;
+    cpl_ready_pct = 30;
+    desc_valid_pct = 50;
+    rvalid_gap_pct = 25;
+    arready_pct = 60;
+    for (int n = 0; n < 40; n++) begin
+      send(make_descriptor(pool[$urandom_range(3)], $urandom_range(127), $urandom_range(2, 1), $urandom_range(63),
+                           $urandom_range(2, 1), $urandom_range(4095), $urandom_range(2, 1), $urandom_range(7),
+                           $urandom_range(7)));
+    end
+
+    // long stalls of the transmit and completion sinks
+    wait_cycles(1500);
+    tx_ready_pct = 0;
+    wait_cycles(300);
+    tx_ready_pct = 60;
+    wait_cycles(500);
+    cpl_ready_pct = 0;
+    wait_cycles(400);
+    cpl_ready_pct = 30;
+    wait_idle("backpressure");
+    $display("backpressure: %0d beats, %0d completions checked", beats_checked, completions_checked);
+  endtask
+
+  // page-table misses and invalidates
+  task automatic test_misses();
+    logic [31:0] value;
+    longint walks_from;
+    longint engine_walks [8];
+    longint during_walk [8];
+    int busy_seen;
+    int waited;
+    logic [47:0] pt_base;
+
+    pt_base = 48'h2200_0000_0000 + 48'(64 * $urandom_range(5000));
+    start(pt_base, 7'd4);
+    wait_ready();
+
+    // warm every engine, remap the keys, invalidate, and expect the new frames
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h0500, 5, 1, n, 1, 100, 4));
+    end
+    wait_idle("misses warm");
+    for (int b = 100; b < 104; b++) begin
+      void'(map_key(16'h0500, 5, b, 1'b1, 1'b1));
+    end
+    write_register(REG_INVALIDATE, 32'd1);
+    busy_seen = 0;
+    waited = 0;
+    do begin
+      read_register(REG_STATUS, value);
+      busy_seen += value[0];
+      waited++;
+    end while (value[0] && waited < 100);
+    if (value[0]) begin
+      fail("invalidate: STATUS busy never cleared");
+    end
+    expect_register(REG_INVALIDATE, 32'd0);
+    walks_from = walk_reads;
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h0500, 5, 1, n, 1, 100, 4));
+    end
+    wait_idle("misses after invalidate");
+    $display("misses: invalidate busy seen in %0d reads; %0d page-table reads after it", busy_seen,
+             walk_reads - walks_from);
+    if (walk_reads - walks_from < 8) begin
+      fail($sformatf("invalidate: only %0d page-table reads after it", walk_reads - walks_from));
+    end
+
+    // invalidate while walks are in flight
+    for (int n = 0; n < 16; n++) begin
+      send(make_descriptor(16'h0600 + 16'(n), 6, 1, 0, 2, 7 * n, 2, 1, n % 8));
+    end
+    waited = 0;
+    while (walks_in_flight.sum() == 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("misses: %0d walks in flight when INVALIDATE is written", walks_in_flight.sum());
+    if (walks_in_flight.sum() == 0) begin
+      fail("invalidate: no walk in flight to race against");
+    end
+    write_register(REG_INVALIDATE, 32'd1);
+    wait_idle("misses invalidate in flight");
+
+    // two contexts of one engine miss on the same entry, then the entry hits
+    walks_from = walk_reads;
+    engine_walks = walks_of_engine;
+    for (int n = 0; n < 16; n++) begin
+      send(make_descriptor(16'h0700, 7, 1, n % 64, 1, 200, 1, 2));
+    end
+    wait_idle("misses shared entry");
+    for (int e = 0; e < 8; e++) begin
+      if (walks_of_engine[e] - engine_walks[e] > 2) begin
+        fail($sformatf("shared entry: engine %0d read it %0d times for two contexts", e,
+                       walks_of_engine[e] - engine_walks[e]));
+      end
+    end
+    $display("misses: shared entry read %0d times by eight engines with two contexts each", walk_reads - walks_from);
+    walks_from = walk_reads;
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h0700, 7, 1, n, 1, 200, 1, 2));
+    end
+    wait_idle("misses shared entry again");
+    if (walk_reads != walks_from) begin
+      fail($sformatf("shared entry: %0d page-table reads after it was filled", walk_reads - walks_from));
+    end
+
+    // one context misses while three others hit and keep issuing
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h0800, 9, 1, n, 1, 10, 2));
+    end
+    wait_idle("misses warm three");
+    during_walk = data_reads_during_walk;
+    for (int n = 0; n < 24; n++) begin
+      send(make_descriptor(16'h0800, 9, 1, n % 64, 2, 10, 2));
+    end
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h0900 + 16'(n), 9, 1, 0, 1, 60 + n, 1));
+    end
+    wait_idle("misses one of four");
+    for (int e = 0; e < 8; e++) begin
+      if (data_reads_during_walk[e] == during_walk[e]) begin
+        fail($sformatf("engine %0d issued no data read while its walk was in flight", e));
+      end
+    end
+    $display("misses: data reads issued during walks per engine %0d %0d %0d %0d %0d %0d %0d %0d",
+             data_reads_during_walk[0] - during_walk[0], data_reads_during_walk[1] - during_walk[1],
+             data_reads_during_walk[2] - during_walk[2], data_reads_during_walk[3] - during_walk[3],
+             data_reads_during_walk[4] - during_walk[4], data_reads_during_walk[5] - during_walk[5],
+             data_reads_during_walk[6] - during_walk[6], data_reads_during_walk[7] - during_walk[7]);
+  endtask
+
+  // error responses and page faults
+  task automatic test_errors();
+    logic [127:0] data;
+    logic [47:0] pt_base;
+    logic [47:0] addr;
+    logic [31:0] value;
+    logic [31:0] faults_before [8];
+    logic [31:0] errors_before [8];
+    longint faults;
+    longint read_errors;
+    longint faults_expected;
+    longint errors_expected;
+    transfer_model probe;
+
+    pt_base = 48'h4400_0000_0000 + 48'(64 * $urandom_range(5000));
+    start(pt_base, 7'd2);
+    wait_ready();
+    rvalid_gap_pct = 10;
+    faults_expected = faulted_tiles;
+    errors_expected = error_data_beats;
+    for (int e = 0; e < 8; e++) begin
+      read_register(engine_register(e, ENGINE_PAGE_FAULTS), faults_before[e]);
+      read_register(engine_register(e, ENGINE_READ_ERRORS), errors_before[e]);
+    end
+
+    // data beat answered with an error
+    data = make_descriptor(16'h1100, 1, 1, 0, 2, 30, 1, 1, 3);
+    probe = new(data, pt_base_reg, num_heads_reg);
+    set_line_error(probe.burst_address(1, 5) + 48'd128);
+    send(data);
+
+    // page-table line answered with an error
+    data = make_descriptor(16'h1200, 1, 1, 0, 1, 40, 3, 2);
+    set_line_error(entry_address(pt_base_reg, page_table_key(16'h1200, 1, 41)));
+    send(data);
+
+    // entry not present, in the middle of a descriptor
+    void'(map_key(16'h1300, 2, 51, 1'b0, 1'b1));
+    send(make_descriptor(16'h1300, 2, 1, 0, 2, 50, 3, 1, 1));
+
+    // every entry absent
+    void'(map_key(16'h1400, 2, 9, 1'b0, 1'b1));
+    send(make_descriptor(16'h1400, 2, 1, 4, 1, 9, 1));
+
+    // page-list line answered with an error
+    data = make_descriptor(16'h1500, 3, 1, 0, 3, 70, 1, 0, 2);
+    probe = new(data, pt_base_reg, num_heads_reg);
+    set_line_error(probe.page_line_address(1));
+    send(data);
+
+    // clean ones in between
+    for (int n = 0; n < 6; n++) begin
+      send(make_descriptor(16'h1600, 3, 1, n, 1, 80, 2));
+    end
+    wait_idle("errors");
+
+    faults = 0;
+    read_errors = 0;
+    for (int e = 0; e < 8; e++) begin
+      read_register(engine_register(e, ENGINE_PAGE_FAULTS), value);
+      faults += longint'(value - faults_before[e]);
+      read_register(engine_register(e, ENGINE_READ_ERRORS), value);
+      read_errors += longint'(value - errors_before[e]);
+    end
+    $display("errors: PAGE_FAULTS %0d for %0d faulted tiles, READ_ERRORS %0d for %0d data beats with an error",
+             faults, faulted_tiles - faults_expected, read_errors, error_data_beats - errors_expected);
+    if (faults != faulted_tiles - faults_expected) begin
+      fail($sformatf("PAGE_FAULTS counted %0d, the model has %0d faulted tiles", faults,
+                     faulted_tiles - faults_expected));
+    end
+    if (read_errors != error_data_beats - errors_expected) begin
+      fail($sformatf("READ_ERRORS counted %0d, the model has %0d data beats with an error", read_errors,
+                     error_data_beats - errors_expected));
+    end
+    clear_line_errors();
+  endtask
+
+  // empty and largest ranges
+  task automatic test_ranges();
+    descriptor_record record;
+    start(48'h5500_0000_0000 + 48'(64 * $urandom_range(5000)), 7'd0);
+    wait_ready();
+
+    // empty descriptors complete without reads or beats
+    send(make_descriptor(16'h2100, 4, 0, 0, 3, 7, 2, 1, 3));
+    send(make_descriptor(16'h2101, 4, 2, 0, 0, 7, 2, 1, 0));
+    send(make_descriptor(16'h2102, 4, 2, 0, 3, 7, 0, 0, 7));
+    send(make_descriptor(16'h2103, 0, 0, 0, 0, 0, 0, 7, 5));
+
+    // every page size and element offset
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h2500, 5, 1, n, 1, 10 * n, 1 + n % 2, n, 7 - n));
+    end
+    wait_idle("ranges");
+
+    // One dimension at its maximum, each index wrapping early. A whole
+    // descriptor of 255 tiles takes 65,280 cycles on its lane, longer than
+    // the bench may run, so the run checks the first 9,000 cycles and ends
+    // them with a core reset.
+    send(make_descriptor(16'h2200, 120, 255, 10, 1, 30, 1, 7, 5));
+    send(make_descriptor(16'h2300, 1, 1, 60, 127, 31, 1, 3, 1));
+    send(make_descriptor(16'h2400, 2, 1, 63, 1, 4090, 255, 0, 0));
+    wait_cycles(9000);
+    foreach (outstanding[i]) begin
+      record = outstanding[i];
+      $display("ranges: %s reached beat %0d of %0d, page-list line %0d of %0d", describe(record), record.next_beat,
+               record.model.beats, record.next_page_line, record.model.page_lines);
+      if (record.next_beat < 256 * 12) begin
+        fail($sformatf("ranges: %s passed only %0d beats before the index wrap was due", describe(record),
+                       record.next_beat));
+      end
+    end
+    desc_queue.delete();
+    pulse_resets(1'b1, 1'b0, RESET_MIN);
+    wait_ready();
+    send(make_descriptor(16'h2600, 127, 2, 63, 2, 4095, 2, 2, 3));
+    wait_idle("ranges after");
+  endtask
+
+  // registers, in both phases of the divider
+  task automatic test_registers();
+    logic [47:0] pt_base;
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0]  resp;
+    logic [1:0]  read_resp;
+    bit          done;
+    bit          read_done;
+    logic [31:0] desc_count;
+    logic [31:0] cpl_count;
+    longint      lane_from [8];
+    longint      done_from [8];
+    int          parity;
+
+    pt_base = 48'h2a00_1234_5600 + 48'(64 * $urandom_range(5000));
+    start(pt_base, 7'd4);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, 32'd1, 32'd1);
+    expect_register(REG_INVALIDATE, 32'd0);
+    expect_register(REG_PT_BASE_LO, {pt_base[31:6], 6'd0});
+    expect_register(REG_PT_BASE_HI, {16'd0, pt_base[47:32]}, 32'h0000_ffff);
+    expect_register(REG_NUM_HEADS, 32'd4, 32'h7f);
+
+    // byte strobes
+    csr_write(REG_PT_BASE_LO, 32'hffff_ffff, 4'b0010, resp, done);
+    register_checks++;
+    if (!done || resp != RESP_OKAY) begin
+      fail("strobed write not answered OKAY");
+    end
+    expect_register(REG_PT_BASE_LO, {pt_base[31:16], 8'hff, pt_base[7:6], 6'd0});
+    write_register(REG_PT_BASE_LO, {pt_base[31:6], 6'd0});
+
+    // unmapped addresses
+    write_register(16'h0024, 32'hffff_ffff);
+    write_register(16'h1800, 32'hffff_ffff);
+    write_register(engine_register(2, 'h40), 32'hffff_ffff);
+    expect_register(16'h0024, 32'd0);
+    expect_register(16'h0ffc, 32'd0);
+    expect_register(16'h1800, 32'd0);
+    expect_register(16'hfffc, 32'd0);
+    expect_register(engine_register(2, 'h40), 32'd0);
+    expect_register(engine_register(7, 'hfc), 32'd0);
+    expect_register(REG_ID, ID_VALUE);
+
+    // lite reset alone restores the register defaults
+    pulse_resets(1'b0, 1'b1, RESET_MIN);
+    expect_register(REG_CTRL, 32'd0, 32'd1);
+    expect_register(REG_NUM_HEADS, 32'd1, 32'h7f);
+    expect_register(REG_PT_BASE_LO, 32'd0);
+    expect_register(REG_PT_BASE_HI, 32'd0, 32'h0000_ffff);
+
+    // engine registers with the lite clock in each phase against the core
+    for (int phase = 0; phase < 2; phase++) begin
+      while ((cycle + RESET_MIN) % 2 != phase) begin
+        @(negedge clk);
+      end
+      pulse_resets(1'b0, 1'b1, RESET_MIN);
+      wait_cycles(6);
+      parity = int'(csr_edges[csr_edges.size() - 1] % 2);
+      csr_edge_parity[parity]++;
+      configure(pt_base, 7'd4);
+      for (int e = 0; e < 8; e++) begin
+        expect_register(engine_register(e, ENGINE_CONTEXTS), 32'd4);
+        expect_register(engine_register(e, ENGINE_STATUS), 32'd0);
+      end
+      for (int n = 0; n < 8; n++) begin
+        send(make_descriptor(16'h3100, 1, 1, n, 1, 20 + phase, 1, 1));
+      end
+      wait_idle("registers traffic");
+      for (int e = 0; e < 8; e++) begin
+        expect_register(engine_register(e, ENGINE_DESC_DONE), 32'(completions_of_engine[e]));
+        expect_register(engine_register(e, ENGINE_BEATS_SENT), 32'(lane_beats[e]));
+        write_register(engine_register(e, ENGINE_DESC_DONE), 32'h1234);
+        write_register(engine_register(e, ENGINE_BEATS_SENT), 32'h0);
+        expect_register(engine_register(e, ENGINE_DESC_DONE), 32'd0);
+        expect_register(engine_register(e, ENGINE_BEATS_SENT), 32'd0);
+        completions_of_engine[e] = 0;
+        lane_beats[e] = 0;
+      end
+    end
+    if (csr_edge_parity[0] == 0 || csr_edge_parity[1] == 0) begin
+      fail($sformatf("divider phases seen: even %0d odd %0d", csr_edge_parity[0], csr_edge_parity[1]));
+    end
+    $display("registers: engine registers read with the lite clock on even and odd core cycles");
+
+    // counts of accepted descriptors and sent completions
+    read_register(REG_DESC_COUNT, desc_count);
+    read_register(REG_CPL_COUNT, cpl_count);
+    for (int n = 0; n < 12; n++) begin
+      send(make_descriptor(16'h3200, 1, 1, n, 1, 22, 1 + n % 2, 1));
+    end
+    wait_cycles(60);
+    read_register(REG_STATUS, value);
+    if (value[15:8] == 8'd0) begin
+      fail($sformatf("STATUS %h shows no engine busy during traffic", value));
+    end
+    wait_idle("registers counts");
+    expect_register(REG_DESC_COUNT, desc_count + 12);
+    expect_register(REG_CPL_COUNT, cpl_count + 12);
+    expect_register(REG_STATUS, 32'd0, 32'h0001_ff01);
+
+    // engine window while the core is in reset
+    fork
+      pulse_resets(1'b1, 1'b0, 60);
+      begin
+        wait_cycles(RESET_ENTRY + 4);
+        expect_register(REG_STATUS, 32'h0001_0000, 32'h0001_0000);
+        csr_read(engine_register(3, ENGINE_CONTEXTS), value, resp, done);
+        register_checks++;
+        if (!done || resp != RESP_SLVERR || value != 32'd0) begin
+          fail($sformatf("engine read in core reset: done %0d resp %0d data %h", done, resp, value));
+        end
+        csr_write(engine_register(4, ENGINE_BEATS_SENT), 32'd0, 4'hf, resp, done);
+        register_checks++;
+        if (!done || resp != RESP_SLVERR) begin
+          fail($sformatf("engine write in core reset: done %0d resp %0d", done, resp));
+        end
+        expect_register(REG_CTRL, 32'd1, 32'd1);
+      end
+    join
+    wait_cycles(10);
+    expect_register(REG_STATUS, 32'd0, 32'h0001_0000);
+    wait_ready();
+
+    // a write and a read of one register taken together: the write comes first
+    fork
+      csr_write(REG_NUM_HEADS, 32'd9, 4'hf, resp, done, 1'b1);
+      csr_read(REG_NUM_HEADS, read_value, read_resp, read_done, 1'b1);
+    join
+    register_checks++;
+    if (!done || !read_done || read_value[6:0] != 7'd9) begin
+      fail($sformatf("write and read together: read %h (done %0d %0d)", read_value, done, read_done));
+    end
+    fork
+      csr_write(REG_PT_BASE_LO, {pt_base[31:6], 6'd0}, 4'hf, resp, done);
+      csr_read(engine_register(5, ENGINE_CONTEXTS), read_value, read_resp, read_done);
+    join
+    register_checks++;
+    if (!done || !read_done || read_value != 32'd4) begin
+      fail($sformatf("write and engine read outstanding together: read %h", read_value));
+    end
+    write_register(REG_NUM_HEADS, 32'd4);
+
+    test_idle_engines();
+  endtask
+
+  // engines 0 and 6 stay idle while the others transfer
+  task automatic test_idle_engines();
+    int first_engine;
+    int predicted [8];
+    int serial_from;
+    longint lane_from [8];
+    int engine;
+
+    serial_from = serial_counter;
+    send(make_descriptor(16'h3300, 1, 0, 0, 1, 1, 1));
+    wait_idle("idle engines probe");
+    first_engine = int'(engine_of_number[serial_from]);
+    for (int k = 1; k <= 8; k++) begin
+      engine = (first_engine + k) % 8;
+      predicted[k - 1] = engine;
+      if (engine == 0 || engine == 6) begin
+        send(make_descriptor(16'h3400, 1, 0, 0, 1, 1, 1));
+      end else begin
+        send(make_descriptor(16'h3400, 1, 1, k, 3, 24, 1, 2));
+      end
+    end
+    wait_cycles(200);
+    lane_from = lane_beats;
+    expect_register(engine_register(0, ENGINE_STATUS), 32'd0, 32'h1ff);
+    expect_register(engine_register(6, ENGINE_STATUS), 32'd0, 32'h1ff);
+    expect_register(engine_register(0, ENGINE_CONTEXTS), 32'd4);
+    expect_register(REG_ID, ID_VALUE);
+    if (lane_beats[0] != lane_from[0] || lane_beats[6] != lane_from[6]) begin
+      fail("lanes 0 and 6 sent beats while their engines should be idle");
+    end
+    if (outstanding_count() < 4) begin
+      fail("idle engines: the other engines finished before the register accesses");
+    end
+    wait_idle("idle engines");
+    for (int k = 0; k < 8; k++) begin
+      if (engine_of_number[serial_from + 1 + k] != predicted[k]) begin
+        fail($sformatf("dispatch gave descriptor %0d to engine %0d, round robin predicted %0d", serial_from + 1 + k,
+                       engine_of_number[serial_from + 1 + k], predicted[k]));
+      end
+    end
+    expect_register(engine_register(6, ENGINE_CONTEXTS), 32'd4);
+    $display("registers: engines 0 and 6 idle while the others transferred; accesses answered");
+  endtask
+
+  // 512-byte receiver pages: one beat a cycle on a lane
+  task automatic test_pages();
+    logic [127:0] data;
+    descriptor_record record;
+    int lane;
+    string places;
+    start(48'h6600_0000_0000 + 48'(64 * $urandom_range(5000)), 7'd16);
+    wait_ready();
+    for (int pass = 0; pass < 2; pass++) begin
+      data = make_descriptor(16'h4100 + 16'(pass), 2, 1, 0, 16, 50, 1, 0, pass * 5);
+      send(data);
+      while (outstanding_count() == 0 || outstanding[0].next_beat < 300) begin
+        @(negedge clk);
+      end
+      record = outstanding[0];
+      lane = record.engine;
+      lane_gap_cycles[lane] = 0;
+      lane_gap_beats[lane] = 0;
+      lane_gap_watch[lane] = 1'b1;
+      while (record.next_beat < record.model.beats) begin
+        @(negedge clk);
+      end
+      lane_gap_watch[lane] = 1'b0;
+      $display("pages: lane %0d, offset %0d: %0d idle cycles over the last %0d beats", lane, pass * 5,
+               lane_gap_cycles[lane], lane_gap_beats[lane]);
+      if (gap_places.size() > 0) begin
+        places = "";
+        foreach (gap_places[i]) begin
+          places = {places, gap_places[i]};
+        end
+        $display("pages: first gaps at lane beat (idle cycles):%s", places);
+      end
+      gap_places.delete();
+      if (lane_gap_cycles[lane] != 0) begin
+        fail($sformatf("pages: lane %0d idle for %0d cycles with 512-byte pages", lane, lane_gap_cycles[lane]));
+      end
+      wait_idle("pages");
+    end
+  endtask
+
+  // background traffic of small descriptors
+  bit feeding;
+
+  task automatic feed_traffic();
+    while (feeding) begin
+      if (desc_queue.size() < 2) begin
+        send(make_descriptor(16'h5000 + 16'($urandom_range(3)), $urandom_range(3), 1, $urandom_range(63),
+                             $urandom_range(2, 1), $urandom_range(7), 1, $urandom_range(3), $urandom_range(7)));
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // each reset alone and together in mid-traffic
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          done;
+    longint      release_cycle;
+    longint      accepted;
+    logic [47:0] pt_base;
+
+    pt_base = 48'h7700_0000_0000 + 48'(64 * $urandom_range(5000));
+    start(pt_base, 7'd3);
+    wait_ready();
+    long_latency_pct = 25;
+    rvalid_gap_pct = 10;
+    tx_ready_pct = 80;
+
+    // core reset alone
+    for (int n = 0; n < 16; n++) begin
+      send(make_descriptor(16'h6100, $urandom_range(7), 1, n, 2, 3, 1, 1, n % 8));
+    end
+    while (beats_checked < 1200) begin
+      @(negedge clk);
+    end
+    desc_queue.delete();
+    fork
+      pulse_resets(1'b1, 1'b0, 40);
+      begin
+        wait_cycles(RESET_ENTRY + 6);
+        expect_register(REG_STATUS, 32'h0001_0000, 32'h0001_0000);
+        csr_read(engine_register(1, ENGINE_CONTEXTS), value, resp, done);
+        register_checks++;
+        if (!done || resp != RESP_SLVERR || value != 32'd0) begin
+          fail($sformatf("engine read in core reset: done %0d resp %0d data %h", done, resp, value));
+        end
+      end
+    join
+    release_cycle = cycle;
+    accepted = descriptors_accepted;
+    send(make_descriptor(16'h6200, 1, 1, 0, 2, 4, 1, 2));
+    csr_read(engine_register(2, ENGINE_CONTEXTS), value, resp, done);
+    register_checks++;
+    if (!done || !((resp == RESP_OKAY && value == 32'd4) || (resp == RESP_SLVERR && value == 32'd0))) begin
+      fail($sformatf("engine read right after core reset: done %0d resp %0d data %h", done, resp, value));
+    end
+    expect_register(REG_CTRL, 32'd1, 32'd1);
+    expect_register(REG_NUM_HEADS, 32'd3, 32'h7f);
+    expect_register(REG_PT_BASE_LO, {pt_base[31:6], 6'd0});
+    while (descriptors_accepted == accepted) begin
+      @(negedge clk);
+    end
+    $display("resets: first descriptor after the core reset accepted %0d cycles after release", cycle - release_cycle);
+    if (cycle - release_cycle < SWEEP) begin
+      fail($sformatf("descriptor accepted %0d cycles after core reset, before the page-table sweep",
+                     cycle - release_cycle));
+    end
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h6300, 2, 1, n, 1, 5, 2, 3, n));
+    end
+    wait_idle("resets core");
+
+    // lite reset alone; the configuration equals the reset values, so traffic goes on
+    configure('0, 7'd1);
+    for (int n = 0; n < 16; n++) begin
+      send(make_descriptor(16'h6400, 3, 1, n, 1, 6, 2, 2, 7 - n % 8));
+    end
+    while (beats_checked < 6000) begin
+      @(negedge clk);
+    end
+    pulse_resets(1'b0, 1'b1, 40);
+    expect_register(REG_NUM_HEADS, 32'd1, 32'h7f);
+    expect_register(REG_CTRL, 32'd0, 32'd1);
+    wait_cycles(20);
+    accepted = descriptors_accepted;
+    wait_cycles(200);
+    if (descriptors_accepted != accepted) begin
+      fail("descriptors accepted while CTRL.ENABLE is 0 after the lite reset");
+    end
+    write_register(REG_CTRL, 32'd1);
+    wait_idle("resets lite");
+
+    // both together
+    configure(pt_base, 7'd3);
+    for (int n = 0; n < 16; n++) begin
+      send(make_descriptor(16'h6500, 4, 1, n, 2, 7, 1, 1, n % 8));
+    end
+    while (beats_checked < 9000) begin
+      @(negedge clk);
+    end
+    desc_queue.delete();
+    pulse_resets(1'b1, 1'b1, 40);
+    expect_register(REG_CTRL, 32'd0, 32'd1);
+    configure(pt_base, 7'd3);
+    wait_ready();
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h6600, 5, 1, n, 1, 8, 2, 1, n));
+    end
+    wait_idle("resets both");
+  endtask
+
+  // resets at their minimum length, and a reset in each cycle of a register transfer
+  task automatic engine_access_under_reset(bit core, bit write, int delay);
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          done;
+    int          engine;
+    engine = delay % 8;
+    fork
+      begin
+        if (write) begin
+          csr_write(engine_register(engine, ENGINE_BEATS_SENT), 32'd0, 4'hf, resp, done, 1'b1);
+          value = 32'd0;
+        end else begin
+          csr_read(engine_register(engine, ENGINE_CONTEXTS), value, resp, done, 1'b1);
+        end
+      end
+      begin
+        while (!((write ? csr_awvalid && csr_awready : csr_arvalid && csr_arready))) begin
+          @(negedge clk);
+        end
+        wait_cycles(delay + 1);
+        pulse_resets(core, !core, RESET_MIN);
+      end
+    join
+    register_checks++;
+    if (core) begin
+      if (!done || !((resp == RESP_OKAY && value == (write ? 32'd0 : 32'd4)) ||
+                     (resp == RESP_SLVERR && value == 32'd0))) begin
+        fail($sformatf("core reset %0d cycles into an engine %s: done %0d resp %0d data %h", delay,
+                       write ? "write" : "read", done, resp, value));
+      end
+    end else if (done && resp != RESP_OKAY) begin
+      fail($sformatf("lite reset %0d cycles into an engine %s: resp %0d", delay, write ? "write" : "read", resp));
+    end
+    wait_cycles(2);
+    if (!core) begin
+      write_register(REG_CTRL, 32'd1);
+    end
+    expect_register(engine_register((engine + 1) % 8, ENGINE_CONTEXTS), 32'd4);
+  endtask
+
+  task automatic test_reset_min();
+    start('0, 7'd1);
+    wait_ready();
+    tx_ready_pct = 70;
+    cpl_ready_pct = 70;
+    desc_valid_pct = 70;
+    rvalid_gap_pct = 10;
+    feeding = 1'b1;
+    fork
+      feed_traffic();
+    join_none
+
+    // alone and together, with traffic running
+    wait_cycles(600 + $urandom_range(200));
+    pulse_resets(1'b1, 1'b0, RESET_MIN);
+    wait_cycles(500 + $urandom_range(200));
+    pulse_resets(1'b0, 1'b1, RESET_MIN);
+    write_register(REG_CTRL, 32'd1);
+    wait_cycles(300 + $urandom_range(200));
+    pulse_resets(1'b1, 1'b1, RESET_MIN);
+    write_register(REG_CTRL, 32'd1);
+    wait_cycles(600);
+
+    // a reset landing in each cycle of an engine register transfer
+    for (int delay = 0; delay < 20; delay++) begin
+      engine_access_under_reset(1'b1, 1'b0, delay);
+      engine_access_under_reset(1'b1, 1'b1, delay);
+      engine_access_under_reset(1'b0, 1'b0, delay);
+      engine_access_under_reset(1'b0, 1'b1, delay);
+    end
+    feeding = 1'b0;
+    tx_ready_pct = 100;
+    cpl_ready_pct = 100;
+    wait_ready();
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h5100, 1, 1, n, 1, 2, 2, 1, n));
+    end
+    wait_idle("reset_min recovery");
+  endtask
+
+  // shift, capture and back to functional mode
+  task automatic test_scan();
+    longint edges_from;
+    longint fall_cycle;
+    longint rise_cycle;
+    longint last_shift;
+    longint capture [$];
+    longint restart [$];
+    int count;
+    int first;
+
+    start('0, 7'd1);
+    wait_ready();
+    send(make_descriptor(16'h7100, 1, 1, 0, 1, 1, 1));
+    wait_idle("scan before");
+
+    // shift
+    checks_on = 1'b0;
+    idle_check_on = 1'b0;
+    memory_enable = 1'b0;
+    test_mode = 1'b1;
+    wait_cycles(20);
+    scan_en = 1'b1;
+    wait_cycles(20);
+    edges_from = csr_edge_count;
+    wait_cycles(14 * 6);
+    count = int'(csr_edge_count - edges_from);
+    if (count < 5 || count > 7) begin
+      fail($sformatf("shift: %0d csr_clk pulses in 84 cycles", count));
+    end
+    first = csr_edges.size() - count;
+    for (int i = first + 1; i < csr_edges.size(); i++) begin
+      if (csr_edges[i] - csr_edges[i - 1] != 14) begin
+        fail($sformatf("shift: csr_clk pulses %0d cycles apart", csr_edges[i] - csr_edges[i - 1]));
+      end
+    end
+    $display("scan: %0d shift pulses on csr_clk, 14 cycles apart", count);
+
+    // capture
+    edges_from = csr_edge_count;
+    while (csr_edge_count == edges_from) begin
+      @(negedge clk);
+    end
+    last_shift = csr_edges[csr_edges.size() - 1];
+    wait_cycles(5);
+    scan_en = 1'b0;
+    fall_cycle = cycle;
+    edges_from = csr_edge_count;
+    wait_cycles(60);
+    count = int'(csr_edge_count - edges_from);
+    first = csr_edges.size() - count;
+    for (int i = 0; i < count; i++) begin
+      capture.push_back(csr_edges[first + i] - last_shift);
+    end
+    $display("scan: capture pulses on csr_clk at %p cycles after the last shift pulse", capture);
+    if (capture.size() < 1 || capture.size() > 2) begin
+      fail($sformatf("capture: %0d csr_clk pulses", capture.size()));
+    end else if (capture[0] < 14 + 8 || capture[0] > 14 + 8 + 2) begin
+      fail($sformatf("capture: first pulse %0d cycles after the last shift pulse", capture[0]));
+    end
+
+    // shifting restarts at count 0 after the settle cycles
+    scan_en = 1'b1;
+    rise_cycle = cycle;
+    edges_from = csr_edge_count;
+    wait_cycles(14 * 3 + 12);
+    count = int'(csr_edge_count - edges_from);
+    first = csr_edges.size() - count;
+    for (int i = 0; i < count; i++) begin
+      restart.push_back(csr_edges[first + i] - rise_cycle);
+    end
+    $display("scan: pulses after scan_en rises at %p cycles", restart);
+    if (restart.size() < 3) begin
+      fail($sformatf("restart: %0d pulses", restart.size()));
+    end else begin
+      if (restart[0] < 8 || restart[0] > 11) begin
+        fail($sformatf("restart: first pulse %0d cycles after scan_en rose", restart[0]));
+      end
+      for (int i = 1; i < restart.size(); i++) begin
+        if (restart[i] - restart[i - 1] != 14) begin
+          fail($sformatf("restart: pulses %0d cycles apart", restart[i] - restart[i - 1]));
+        end
+      end
+    end
+
+    // back to functional mode
+    scan_en = 1'b0;
+    wait_cycles(30);
+    test_mode = 1'b0;
+    memory_enable = 1'b1;
+    pulse_resets(1'b1, 1'b1, 24);
+    checks_on = 1'b1;
+    idle_check_on = 1'b1;
+    wait_cycles(8);
+    configure('0, 7'd1);
+    wait_ready();
+    for (int n = 0; n < 4; n++) begin
+      send(make_descriptor(16'h7200, 1, 1, n, 1, 3, 1, 1, n));
+    end
+    wait_idle("scan after");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.7407;
+    end
+    void'($urandom(seed));
+    tx_ready_pct = 100;
+    cpl_ready_pct = 100;
+    desc_valid_pct = 100;
+    memory_enable = 1'b1;
+    idle_check_on = 1'b1;
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    desc_valid = 1'b0;
+    desc_data = '0;
+    cpl_ready = 1'b0;
+    tx_ready = 1'b0;
+    csr_awvalid = 1'b0;
+    csr_awaddr = '0;
+    csr_wvalid = 1'b0;
+    csr_wdata = '0;
+    csr_wstrb = '0;
+    csr_bready = 1'b0;
+    csr_arvalid = 1'b0;
+    csr_araddr = '0;
+    csr_rready = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    next_page_list = 48'h6000_0000_0000;
+    $display("run %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+
+    // nothing is judged until a first reset has acted
+    idle_check_on = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    wait_cycles(4);
+    idle_check_on = 1'b1;
+    case (test_name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "misses":       test_misses();
+      "errors":       test_errors();
+      "ranges":       test_ranges();
+      "registers":    test_registers();
+      "pages":        test_pages();
+      "resets":       test_resets();
+      "reset_min":    test_reset_min();
+      "scan":         test_scan();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    int limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) begin
+      limit = 400000;
+    end
+    wait (period_ns > 0.0);
+    #(period_ns * limit);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,368 @@
+package kv_bench_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kv_model_pkg::*;
+
+  // run state
+  longint cycle;
+  int     errors;
+  bit     checks_on = 1'b1;
+  int     core_epoch;
+
+  // memory knobs
+  int latency_min = 64;
+  int latency_max = 160;
+  int long_latency_pct = 0;
+  int long_latency = 300;
+  int rvalid_gap_pct = 0;
+  int arready_pct = 100;
+
+  // register mirror
+  logic [47:0] pt_base_reg = '0;
+  logic [6:0]  num_heads_reg = 7'd1;
+
+  // counters
+  longint beats_checked;
+  longint completions_checked;
+  longint data_reads;
+  longint walk_reads;
+  longint page_list_reads;
+  longint read_beats;
+  longint descriptors_accepted;
+  longint idle_checks;
+  longint walks_of_engine [8];
+  longint data_reads_of_engine [8];
+  int     walks_in_flight [8];
+  longint data_reads_during_walk [8];
+  longint lane_beats [8];
+  longint faulted_tiles;
+  longint error_data_beats;
+  longint port_beats [2];
+  longint port_stalls [2];
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 40) begin
+      $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime, cycle, what);
+    end
+  endfunction
+
+  class descriptor_record;
+    transfer_model model;
+    logic [127:0]  data;
+    int            number;
+    int            tag;
+    longint        accept_cycle;
+    int            engine;
+    longint        next_beat;
+    longint        last_cycle;
+    longint        next_page_line;
+    bit            seen_valid;
+
+    function new(logic [127:0] descriptor, int serial, int tag_value);
+      data = descriptor;
+      model = new(descriptor, pt_base_reg, num_heads_reg);
+      number = serial;
+      tag = tag_value;
+      accept_cycle = cycle;
+      engine = -1;
+      next_beat = 0;
+      last_cycle = -1;
+      next_page_line = 0;
+      seen_valid = 1'b0;
+    endfunction
+  endclass
+
+  // scoreboard
+  descriptor_record by_tag [256];
+  descriptor_record outstanding [$];
+  descriptor_record next_address [logic [43:0]][$];
+  descriptor_record page_line_owner [logic [47:0]];
+  descriptor_record lane_order [8][$];
+  int unsigned      burst_budget [logic [47:0]];
+  int unsigned      walk_lines [logic [47:0]];
+  int               tag_counter;
+  int               serial_counter;
+
+  function automatic string describe(descriptor_record record);
+    return $sformatf("descriptor %0d (tag %0d seq %h tiles %0d beats %0d engine %0d)", record.number,
+                     record.tag, record.model.desc.seq, record.model.tiles, record.model.beats, record.engine);
+  endfunction
+
+  function automatic void expect_address(descriptor_record record);
+    if (record.next_beat < record.model.beats) begin
+      next_address[record.model.beat_address(record.next_beat)].push_back(record);
+    end
+  endfunction
+
+  function automatic void forget_address(descriptor_record record, logic [43:0] addr);
+    for (int i = 0; i < next_address[addr].size(); i++) begin
+      if (next_address[addr][i] == record) begin
+        next_address[addr].delete(i);
+        break;
+      end
+    end
+    if (next_address[addr].size() == 0) begin
+      next_address.delete(addr);
+    end
+  endfunction
+
+  // descriptor accepted at the next edge
+  function automatic descriptor_record accept_descriptor(logic [127:0] data);
+    descriptor_record record;
+    logic [47:0] walk_seen [logic [47:0]];
+    record = new(data, serial_counter, tag_counter);
+    serial_counter++;
+    descriptors_accepted++;
+    if (by_tag[tag_counter] != null) begin
+      fail($sformatf("tag %0d reused while %s is outstanding", tag_counter, describe(by_tag[tag_counter])));
+    end
+    by_tag[tag_counter] = record;
+    tag_counter = (tag_counter + 1) % 256;
+    outstanding.push_back(record);
+    expect_address(record);
+    for (longint m = 0; m < record.model.page_lines; m++) begin
+      page_line_owner[record.model.page_line_address(m)] = record;
+    end
+    for (longint tile = 0; tile < record.model.tiles; tile++) begin
+      walk_seen[record.model.tile_walk_line[tile]] = '0;
+      if (!record.model.tile_fault[tile]) begin
+        for (int token = 0; token < TOKENS; token++) begin
+          burst_budget[record.model.burst_address(tile, token)]++;
+        end
+      end
+    end
+    foreach (walk_seen[line]) begin
+      walk_lines[line]++;
+    end
+    return record;
+  endfunction
+
+  function automatic void release_descriptor(descriptor_record record);
+    logic [47:0] walk_seen [logic [47:0]];
+    for (longint tile = 0; tile < record.model.tiles; tile++) begin
+      walk_seen[record.model.tile_walk_line[tile]] = '0;
+    end
+    foreach (walk_seen[line]) begin
+      if (walk_lines.exists(line)) begin
+        walk_lines[line]--;
+        if (walk_lines[line] == 0) begin
+          walk_lines.delete(line);
+        end
+      end
+    end
+    for (longint m = 0; m < record.model.page_lines; m++) begin
+      page_line_owner.delete(record.model.page_line_address(m));
+    end
+    for (int i = 0; i < outstanding.size(); i++) begin
+      if (outstanding[i] == record) begin
+        outstanding.delete(i);
+        break;
+      end
+    end
+    by_tag[record.tag] = null;
+  endfunction
+
+  // core reset took effect: the array forgets every descriptor
+  function automatic void core_reset();
+    foreach (by_tag[i]) begin
+      by_tag[i] = null;
+    end
+    outstanding.delete();
+    next_address.delete();
+    page_line_owner.delete();
+    for (int e = 0; e < 8; e++) begin
+      lane_order[e].delete();
+      walks_in_flight[e] = 0;
+    end
+    burst_budget.delete();
+    walk_lines.delete();
+    tag_counter = 0;
+    core_epoch++;
+  endfunction
+
+  // transmit beat on one lane
+  function automatic void check_beat(int lane, logic [127:0] data, logic [43:0] addr, bit last);
+    descriptor_record record;
+    logic [127:0] expected;
+    longint k;
+    string candidates;
+    if (!checks_on) begin
+      return;
+    end
+    lane_beats[lane]++;
+    record = null;
+    if (next_address.exists(addr)) begin
+      foreach (next_address[addr][i]) begin
+        if (next_address[addr][i].engine == -1 || next_address[addr][i].engine == lane) begin
+          record = next_address[addr][i];
+          break;
+        end
+      end
+    end
+    if (record == null) begin
+      candidates = "";
+      foreach (outstanding[i]) begin
+        if (outstanding[i].next_beat < outstanding[i].model.beats &&
+            (outstanding[i].engine == -1 || outstanding[i].engine == lane)) begin
+          candidates = {candidates, $sformatf(" [%0d beat %0d at %h]", outstanding[i].number, outstanding[i].next_beat,
+                        outstanding[i].model.beat_address(outstanding[i].next_beat))};
+        end
+      end
+      fail($sformatf("lane %0d beat address %h last %0d data %h matches no expected beat; expected next:%s",
+                     lane, addr, last, data, candidates));
+      return;
+    end
+    k = record.next_beat;
+    if (record.engine == -1) begin
+      record.engine = lane;
+    end
+    expected = record.model.beat_data(k);
+    if (data !== expected || last !== record.model.beat_last(k)) begin
+      fail($sformatf("lane %0d %s beat %0d address %h: data %h last %0d, expected data %h last %0d",
+                     lane, describe(record), k, addr, data, last, expected, record.model.beat_last(k)));
+    end
+    beats_checked++;
+    forget_address(record, addr);
+    record.next_beat++;
+    if (record.next_beat == record.model.beats) begin
+      record.last_cycle = cycle;
+      lane_order[lane].push_back(record);
+    end else begin
+      expect_address(record);
+    end
+  endfunction
+
+  // completion record; accepted says whether it is taken at the next edge
+  function automatic void check_completion(logic [31:0] data, bit accepted);
+    descriptor_record record;
+    int engine;
+    logic [31:0] expected;
+    if (!checks_on) begin
+      return;
+    end
+    record = by_tag[data[23:16]];
+    if (record == null) begin
+      fail($sformatf("completion %h has no outstanding descriptor with tag %0d", data, data[23:16]));
+      return;
+    end
+    engine = int'(data[26:24]);
+    if (!record.seen_valid) begin
+      record.seen_valid = 1'b1;
+      if (record.model.beats > 0 && (record.next_beat != record.model.beats || record.last_cycle >= cycle)) begin
+        fail($sformatf("completion of %s offered with %0d of %0d beats accepted before it",
+                       describe(record), record.next_beat, record.model.beats));
+      end
+      if (record.model.beats > 0 && engine != record.engine) begin
+        fail($sformatf("completion of %s names engine %0d", describe(record), engine));
+      end
+      expected = record.model.completion(record.tag, engine);
+      if (data !== expected) begin
+        fail($sformatf("completion of %s: %h, expected %h (read error %0d page fault %0d)", describe(record),
+                       data, expected, record.model.read_error, record.model.page_fault));
+      end
+      if (record.next_page_line != record.model.page_lines) begin
+        fail($sformatf("completion of %s after %0d of %0d page-list lines were read", describe(record),
+                       record.next_page_line, record.model.page_lines));
+      end
+      if (record.model.beats > 0) begin
+        if (lane_order[engine].size() == 0 || lane_order[engine][0] != record) begin
+          fail($sformatf("completion of %s out of the order of last beats on lane %0d", describe(record), engine));
+        end
+      end
+    end
+    if (accepted) begin
+      completions_checked++;
+      faulted_tiles += record.model.faulted_tiles;
+      error_data_beats += record.model.error_data_beats;
+      if (record.model.beats > 0 && lane_order[engine].size() > 0 && lane_order[engine][0] == record) begin
+        void'(lane_order[engine].pop_front());
+      end
+      release_descriptor(record);
+    end
+  endfunction
+
+  // read request taken by the memory
+  function automatic void check_read(int port, logic [5:0] id, logic [47:0] addr, logic [7:0] len);
+    int engine;
+    int engine_id;
+    descriptor_record record;
+    longint line;
+    if (!checks_on) begin
+      return;
+    end
+    engine = 4 * port + int'(id[5:4]);
+    engine_id = int'(id[3:0]);
+    if (addr[5:0] != 6'd0) begin
+      fail($sformatf("engine %0d read at %h is not line aligned", engine, addr));
+    end
+    if (engine_id == 15) begin
+      walk_reads++;
+      walks_of_engine[engine]++;
+      walks_in_flight[engine]++;
+      if (len != 8'd0) begin
+        fail($sformatf("engine %0d page-table read with arlen %0d", engine, len));
+      end
+      if (!walk_lines.exists(addr)) begin
+        fail($sformatf("engine %0d page-table read at %h, which no outstanding descriptor needs", engine, addr));
+      end
+    end else if (engine_id == 14) begin
+      page_list_reads++;
+      if (len != 8'd0) begin
+        fail($sformatf("engine %0d page-list read with arlen %0d", engine, len));
+      end
+      if (!page_line_owner.exists(addr)) begin
+        fail($sformatf("engine %0d page-list read at %h, which is no needed line of an outstanding descriptor",
+                       engine, addr));
+        return;
+      end
+      record = page_line_owner[addr];
+      line = (addr - record.model.desc.page_list_addr) / 64;
+      if (line != record.next_page_line) begin
+        fail($sformatf("engine %0d read page-list line %0d of %s, expected line %0d next", engine, line,
+                       describe(record), record.next_page_line));
+      end
+      record.next_page_line = line + 1;
+      if (record.engine == -1) begin
+        record.engine = engine;
+      end else if (record.engine != engine) begin
+        fail($sformatf("engine %0d read the page list of %s", engine, describe(record)));
+      end
+    end else begin
+      data_reads++;
+      data_reads_of_engine[engine]++;
+      if (walks_in_flight[engine] > 0) begin
+        data_reads_during_walk[engine]++;
+      end
+      if (len != 8'd3) begin
+        fail($sformatf("engine %0d data read at %h with arlen %0d", engine, addr, len));
+      end
+      if (!burst_budget.exists(addr) || burst_budget[addr] == 0) begin
+        fail($sformatf("engine %0d data read at %h (id %0d), which no outstanding descriptor still needs",
+                       engine, addr, engine_id));
+      end else begin
+        burst_budget[addr]--;
+        if (burst_budget[addr] == 0) begin
+          burst_budget.delete(addr);
+        end
+      end
+    end
+  endfunction
+
+  // read data beat taken by the array
+  function automatic void read_beat_taken(int port, logic [5:0] id);
+    int engine;
+    read_beats++;
+    engine = 4 * port + int'(id[5:4]);
+    if (id[3:0] == 4'd15 && walks_in_flight[engine] > 0) begin
+      walks_in_flight[engine]--;
+    end
+  endfunction
+
+  function automatic int outstanding_count();
+    return outstanding.size();
+  endfunction
+
+endpackage
