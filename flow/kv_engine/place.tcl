@@ -1,0 +1,31 @@
+source flow/kv_engine/setup.tcl
+load_stage 2_floorplan
+
+# a first placement orders the scan chains by location
+global_placement -density 0.65
+puts "scan chains: [stitch_scan_chains [llength [get_ports scan_in*]] scan_in scan_out] flops"
+save_stage 3_1_scan
+
+# a buffer at every port; those under case analysis get theirs from repair_design
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# timing-driven placement from the first one's places, so the chains keep their order
+global_placement -timing_driven -incremental -density 0.65
+save_stage 3_2_global
+
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+save_stage 3_3_repaired
+
+detailed_placement
+improve_placement
+check_placement
+save_stage 3_place
+write_verilog $result_dir/3_place.v
+
+report_stage 3_place

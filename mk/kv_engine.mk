@@ -1,0 +1,84 @@
+ENGINE_DIR ?= build/kv_engine
+ENGINE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/kv_engine.json"))["files"]))')
+ENGINE_SDC := $(wildcard constraints/kv_engine/*.sdc)
+ENGINE_FLOW := $(sort $(wildcard flow/lib/*.tcl)) flow/kv_engine/setup.tcl
+
+# $(call engine_layout,SCRIPT,LOG): one layout step, its output in the log
+engine_layout = RESULT_DIR=$(ENGINE_DIR) $(RUN_LAYOUT) flow/kv_engine/$(1).tcl > $(ENGINE_DIR)/logs/$(2).log 2>&1 \
+	|| { tail -20 $(ENGINE_DIR)/logs/$(2).log; exit 1; }
+
+.PHONY: engine_synth engine_floorplan engine_place engine_views
+
+# synthesis
+engine_synth: $(ENGINE_DIR)/synth/kv_engine.v
+
+$(ENGINE_DIR)/stamps/synth: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl FORCE
+	$(call write_stamp,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl)
+
+$(ENGINE_DIR)/synth/kv_engine.v: $(ENGINE_DIR)/stamps/synth
+	@mkdir -p $(ENGINE_DIR)/logs
+	SYNTH_TOP=kv_engine SYNTH_RESET=rst_n SYNTH_OUT=$(ENGINE_DIR)/synth SYNTH_SDC=constraints/kv_engine/func.sdc \
+	SYNTH_FILES="$(ENGINE_RTL)" $(SYNTHESIZE) > $(ENGINE_DIR)/logs/synth.log 2>&1 \
+		|| { tail -20 $(ENGINE_DIR)/logs/synth.log; exit 1; }
+
+# floorplan, supply grid and scan flops
+engine_floorplan: $(ENGINE_DIR)/2_floorplan.odb
+
+$(ENGINE_DIR)/stamps/floorplan: $(ENGINE_DIR)/synth/kv_engine.v $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/floorplan.tcl FORCE
+	$(call write_stamp,$(ENGINE_DIR)/synth/kv_engine.v $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/floorplan.tcl)
+
+$(ENGINE_DIR)/2_floorplan.odb: $(ENGINE_DIR)/stamps/floorplan
+	$(call engine_layout,floorplan,floorplan)
+
+# placement, scan chains stitched after the first global placement
+engine_place: $(ENGINE_DIR)/3_place.odb
+
+$(ENGINE_DIR)/stamps/place: $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/place.tcl FORCE
+	$(call write_stamp,$(ENGINE_DIR)/2_floorplan.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/place.tcl)
+
+$(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.v &: $(ENGINE_DIR)/stamps/place
+	$(call engine_layout,place,place)
+
+# abstract and timing views for the top, from the latest placed stage
+ENGINE_VIEW_STAGE ?= 3_place
+
+engine_views: $(ENGINE_DIR)/views/kv_engine_ss.lib $(ENGINE_DIR)/views/kv_engine_ff.lib
+
+$(ENGINE_DIR)/stamps/views: $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/views.tcl FORCE
+	$(call write_stamp,$(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/views.tcl)
+
+$(ENGINE_DIR)/views/kv_engine_%.lib: $(ENGINE_DIR)/stamps/views
+	VIEW_CORNER=$* VIEW_STAGE=$(ENGINE_VIEW_STAGE) $(call engine_layout,views,views_$*)
+
+# equivalence of the synthesized and the placed netlist with the RTL
+.PHONY: engine_eqcheck
+engine_eqcheck: $(ENGINE_DIR)/eqcheck/synth.pass $(ENGINE_DIR)/eqcheck/place.pass
+
+$(ENGINE_DIR)/eqcheck/synth.pass: $(ENGINE_DIR)/synth/kv_engine.v
+	mkdir -p $(@D)
+	$(call prove_engine,$(ENGINE_DIR)/eqcheck/synth,$<,plain) > $@.new && mv $@.new $@
+
+$(ENGINE_DIR)/eqcheck/place.pass: $(ENGINE_DIR)/3_place.v
+	mkdir -p $(@D)
+	$(call prove_engine,$(ENGINE_DIR)/eqcheck/place,$<,scan) > $@.new && mv $@.new $@
+
+# pictures of the placed engine: cells, and the estimated routing congestion
+.PHONY: engine_images
+engine_images: $(ENGINE_DIR)/images/3_place.png $(ENGINE_DIR)/images/3_place_congestion.png
+
+engine_image = IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -gui scripts/layout_image.tcl > $(ENGINE_DIR)/logs/$(notdir $@).log 2>&1
+
+$(ENGINE_DIR)/images/%.png: $(ENGINE_DIR)/%.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	$(engine_image)
+
+$(ENGINE_DIR)/images/%_congestion.png: $(ENGINE_DIR)/%.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_HEATMAP="Estimated Congestion (RUDY)" $(engine_image)
+
+# the placed engine and the flow's settings held to the floorplan and scan targets
+.PHONY: engine_check
+engine_check: $(ENGINE_DIR)/3_place.def
+	CHECK_DEF=$< CHECK_SYNTH=$(ENGINE_DIR)/synth/results.txt openroad -no_init -exit scripts/check_floorplan.tcl \
+		> $(ENGINE_DIR)/logs/check_floorplan.log 2>&1; status=$$?; grep -E '^(pass|FAIL|check_floorplan)' $(ENGINE_DIR)/logs/check_floorplan.log; exit $$status
