@@ -12,8 +12,10 @@ engine_layout = RESULT_DIR=$(ENGINE_DIR) $(RUN_LAYOUT) flow/kv_engine/$(1).tcl >
 # synthesis
 engine_synth: $(ENGINE_DIR)/synth/kv_engine.v
 
-$(ENGINE_DIR)/stamps/synth: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl FORCE
-	$(call write_stamp,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl)
+ENGINE_SYNTH_SDC := constraints/kv_engine/func.sdc constraints/kv_engine/common.sdc
+
+$(ENGINE_DIR)/stamps/synth: $(ENGINE_RTL) $(ENGINE_SYNTH_SDC) tools/synth.tcl FORCE
+	$(call write_stamp,$(ENGINE_RTL) $(ENGINE_SYNTH_SDC) tools/synth.tcl)
 
 $(ENGINE_DIR)/synth/kv_engine.v: $(ENGINE_DIR)/stamps/synth
 	@mkdir -p $(ENGINE_DIR)/logs
@@ -39,8 +41,8 @@ $(ENGINE_DIR)/stamps/place: $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_SDC) $(ENGINE
 $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.v &: $(ENGINE_DIR)/stamps/place
 	$(call engine_layout,place,place)
 
-# abstract and timing views for the top, from the latest placed stage
-ENGINE_VIEW_STAGE ?= 3_place
+# abstract and timing views for the top, from the clock tree stage
+ENGINE_VIEW_STAGE ?= 4_cts
 
 engine_views: $(ENGINE_DIR)/views/kv_engine_ss.lib $(ENGINE_DIR)/views/kv_engine_ff.lib
 
@@ -82,3 +84,13 @@ $(ENGINE_DIR)/images/%_congestion.png: $(ENGINE_DIR)/%.def scripts/layout_image.
 engine_check: $(ENGINE_DIR)/3_place.def
 	CHECK_DEF=$< CHECK_SYNTH=$(ENGINE_DIR)/synth/results.txt openroad -no_init -exit scripts/check_floorplan.tcl \
 		> $(ENGINE_DIR)/logs/check_floorplan.log 2>&1; status=$$?; grep -E '^(pass|FAIL|check_floorplan)' $(ENGINE_DIR)/logs/check_floorplan.log; exit $$status
+
+# clock tree and the repair behind it
+.PHONY: engine_clock
+engine_clock: $(ENGINE_DIR)/4_cts.odb
+
+$(ENGINE_DIR)/stamps/clock: $(ENGINE_DIR)/3_place.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/clock.tcl FORCE
+	$(call write_stamp,$(ENGINE_DIR)/3_place.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/clock.tcl)
+
+$(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/stamps/clock
+	$(call engine_layout,clock,clock)

@@ -1,7 +1,8 @@
 set design kv_engine
 set result_dir $::env(RESULT_DIR)
 set netlist $result_dir/synth/kv_engine.v
-set sdc_file constraints/kv_engine/func.sdc
+# func with scan_en free, so repair sees the shift paths too
+set sdc_file constraints/kv_engine/layout.sdc
 
 foreach file [glob flow/lib/*.tcl] {
   source $file

@@ -6,6 +6,7 @@ source flow/kv_engine/setup.tcl
 
 # the top's cells drive the ports, so the views count no outside driver
 set ::no_port_driver 1
+set sdc_file constraints/kv_engine/func.sdc
 load_stage $::env(VIEW_STAGE)
 estimate_parasitics -placement
 

@@ -22,7 +22,9 @@ proc read_kit {{corners {slow fast}}} {
   source $platform/setRC.tcl
 }
 
-# cells barred from placement and repair, as in synthesis
+# cells barred from placement and repair, as in synthesis; the hold buffers are freed,
+# since they pad the many short shift paths in far less area than plain buffers
 proc set_kit_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* DFFHQN* DFFLQN*}
+  unset_dont_use HB*_ASAP7_75t_L
 }

@@ -47,7 +47,7 @@ proc report_stage {name} {
   report_tns -max -digits 1 >> $out/summary.txt
   report_worst_slack -min -digits 1 >> $out/summary.txt
 
-  global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+  global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
 }
 
 proc unit_of {name} {
