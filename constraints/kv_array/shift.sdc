@@ -27,17 +27,18 @@ set core [at_mean_arrival shift_ph0]
 source constraints/kv_array/ports.sdc
 
 # scan ports, 40% of the shift period
-# chain 13e + k runs through chain k of engine e, so its input is timed against that engine's phase
+# chain k of engine e enters at scan_in[chains * e + k], so its input is timed against that engine's phase
 set scan_budget 4147.92
+set chains [llength [get_pins u_engine_0/scan_in*]]
 set engine_phase {0 1 2 3 2 3 0 1}
 for {set engine 0} {$engine < 8} {incr engine} {
-  set chains {}
-  for {set chain 0} {$chain < 13} {incr chain} {
-    lappend chains "scan_in\[[expr {13 * $engine + $chain}]\]"
+  set inputs {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend inputs "scan_in\[[expr {$chains * $engine + $chain}]\]"
   }
   set first_phase [at_mean_arrival shift_ph[lindex $engine_phase $engine]]
-  set_input_delay {*}$first_phase -max $scan_budget [get_ports $chains]
-  set_input_delay {*}$first_phase -min 0 [get_ports $chains]
+  set_input_delay {*}$first_phase -max $scan_budget [get_ports $inputs]
+  set_input_delay {*}$first_phase -min 0 [get_ports $inputs]
 }
 # every chain ends on a phase 0 flop of the top
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
