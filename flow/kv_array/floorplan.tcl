@@ -1,0 +1,344 @@
+source flow/kv_array/setup.tcl
+
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+set_kit_dont_use
+
+# outline: two rows of four engines on either side of a horizontal spine, sized from the engine's abstract
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set engine_master [[ord::get_db] findMaster kv_engine]
+set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
+set engine_height [expr {double([$engine_master getHeight]) / $dbu}]
+
+# engine corners on a step of whole sites (0.054 um) and M5 tracks (0.048 um), so that the engines' pins stay on
+# track; the channels come out at the least width over 9.9 um that keeps the step
+set step 0.432
+set column_pitch [expr {$step * ceil(($engine_width + 9.9) / $step)}]
+set channel [expr {$column_pitch - $engine_width}]
+set edge [expr {19 * $step}]
+# spine height in rows of 0.27 um, set from the global route's use of the spine's layers
+set spine_height [expr {300 * 0.27}]
+set die_width [expr {3 * $column_pitch + $engine_width + 2 * $edge}]
+set die_height [expr {2 * $engine_height + $spine_height}]
+set spine_bottom $engine_height
+set spine_top [expr {$die_height - $engine_height}]
+puts "outline: engine $engine_width x $engine_height um, die $die_width x $die_height um, channels $channel um"
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# lower row in R0 with its pins facing north to the spine, upper row mirrored so that its pins face south
+foreach engine [get_cells -filter "ref_name == kv_engine" *] {
+  set name [get_full_name $engine]
+  regexp {([0-9]+)$} $name -> index
+  set column [expr {$index % 4}]
+  set x [expr {$edge + $column * $column_pitch}]
+  if {$index < 4} {
+    place_macro -macro_name $name -location [list $x 0] -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location [list $x $spine_top] -orientation MX -exact
+  }
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# cells that must stay in a box of the spine: the box's centre and size in microns
+proc keep_cells_in {name pattern centre_x centre_y width height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round(($centre_x - $width / 2) * $dbu)}] [expr {round(($centre_y - $height / 2) * $dbu)}] \
+    [expr {round(($centre_x + $width / 2) * $dbu)}] [expr {round(($centre_y + $height / 2) * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach cell [get_cells $pattern] {
+    $group addInst [$block findInst [get_full_name $cell]]
+    incr count
+  }
+  puts "$name: $count cells at [format %.1f $centre_x] [format %.1f $centre_y]"
+}
+
+# clock unit at the centre of the spine, so that the phase and lite clocks start equally far from every engine
+set clock_unit [regsub {\.u_gate_lite\.u_icg$} [get_full_name [get_cells *.u_gate_lite.u_icg]] {}]
+keep_cells_in clock_unit $clock_unit.* [expr {$die_width / 2}] [expr {($spine_bottom + $spine_top) / 2}] 30 20
+
+# each row's return bus register midway between the first and last engine's return pins, its row's half of the
+# spine, so that no engine is more than half a row from it
+foreach router {0 1} {
+  set pin_x {}
+  for {set engine [expr {4 * $router}]} {$engine < 4 * $router + 4} {incr engine} {
+    set iterm [[$block findInst u_engine_$engine] findITerm {r_data[0]}]
+    lappend pin_x [expr {double([[$iterm getBBox] xMin]) / $dbu}]
+  }
+  set row_middle [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+  set half_y [expr {$router ? ($spine_top - $spine_height / 4) : ($spine_bottom + $spine_height / 4)}]
+  keep_cells_in return_bus_$router u_id_router_$router.bus_* $row_middle $half_y 80 [expr {$spine_height / 2 - 2}]
+}
+
+# well taps within 30 um; rows keep 1 um from the engines
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1 -halo_width_y 1
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2 and M5 and M6 straps in the spine and channels; M7, M8 and M9 over the whole die
+# M6 straps are half as dense as in the engine, since the spine's M6 tracks carry the buses
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+# M8 and M9 pairs 6.25 um apart every 12.5 um, centred on the bump rows and columns, so that a 16 um bump
+# stands over exactly one strap of its net
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 9.375 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 9.375 -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# vias of the default pitch break the cut spacing between M6 and M7 and the wire rules between M8 and M9
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# the engines' M6 strap pins join the M7 straps that cross them
+define_pdn_grid -name engine -voltage_domains CORE -macro -cells kv_engine
+add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# bumps on a 50 um grid, VDD and VSS alternating, each a pin on the M9 strap of its net under the 16 um pad;
+# they replace the pins that the grid leaves where its straps meet the die's edge
+foreach net_name {VDD VSS} {
+  set term [$block findBTerm $net_name]
+  if {$term ne "NULL"} {
+    foreach pin [$term getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+set m9 [[ord::get_db_tech] findLayer M9]
+set pad [expr {8 * $dbu}]
+set bumps 0
+for {set column 0} {25 + 50 * $column < $die_width} {incr column} {
+  for {set row 0} {25 + 50 * $row < $die_height} {incr row} {
+    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set net [$block findNet $net_name]
+    set x [expr {round((25 + 50 * $column) * $dbu)}]
+    set y [expr {round((25 + 50 * $row) * $dbu)}]
+    set term [$block findBTerm $net_name]
+    if {$term eq "NULL"} {
+      set term [odb::dbBTerm_create $net $net_name]
+      $term setSigType [$net getSigType]
+      $term setIoType INOUT
+      $term setSpecial
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $m9} {
+          continue
+        }
+        if {[$box xMax] < $x - $pad || [$box xMin] > $x + $pad || [$box yMax] < $y - $pad || [$box yMin] > $y + $pad} {
+          continue
+        }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin $m9 [$box xMin] [expr {$y - $pad}] [$box xMax] [expr {$y + $pad}]
+        $pin setPlacementStatus FIRM
+        incr bumps
+      }
+    }
+  }
+}
+puts "bumps: $bumps strap pins"
+
+# pins on the west and east edges, after the grid so that they keep off its M6 straps
+# beside an engine only the band that it leaves free on M6 can take pins, since M4 and the rest of M6 stop at its
+# edge, so each row's read port, scan chains and transmit lanes fill its band first and then the spine from its own
+# side; the other interfaces take the middle of the spine
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+# pin groups
+set lower_west {}
+set upper_west {}
+set lower_east {}
+set upper_east {}
+set chain_count [llength [get_pins u_engine_0/scan_in*]]
+for {set engine 0} {$engine < 8} {incr engine} {
+  set chains {}
+  for {set bit [expr {$chain_count * $engine}]} {$bit < $chain_count * ($engine + 1)} {incr bit} {
+    lappend chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set lane [list "tx_lane_valid\[$engine\]" "tx_lane_last\[$engine\]"]
+  for {set bit [expr {128 * $engine}]} {$bit < 128 * $engine + 128} {incr bit} {
+    lappend lane "tx_data\[$bit\]"
+  }
+  for {set bit [expr {44 * $engine}]} {$bit < 44 * $engine + 44} {incr bit} {
+    lappend lane "tx_lane_addr\[$bit\]"
+  }
+  if {$engine < 4} {
+    lappend lower_west {*}$chains
+    lappend lower_east {*}$lane
+  } else {
+    lappend upper_west {*}$chains
+    lappend upper_east {*}$lane
+  }
+}
+# scan ports first, into the bands, since they are timed only against the shift period
+lappend lower_west {*}[lsort -dictionary [port_names axi0_*]]
+lappend upper_west {*}[lsort -dictionary [port_names axi1_*]]
+set spine_west [port_names {clk rst_n lite_rst_n test_mode scan_en desc_* cpl_* csr_*}]
+set spine_east [port_names {tx_valid tx_ready}]
+
+# the band: the widest stretch of the engine's height that its abstract leaves free on M6
+set m4 [[ord::get_db_tech] findLayer M4]
+set m6 [[ord::get_db_tech] findLayer M6]
+set blocked {}
+foreach box [$engine_master getObstructions] {
+  if {[$box getTechLayer] eq $m6} {
+    lappend blocked [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+foreach mterm [$engine_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $m6} {
+        lappend blocked [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+}
+set band {0 0}
+set free_from 0.0
+foreach span [lsort -real -index 0 $blocked] {
+  lassign $span low high
+  if {$low - $free_from > [lindex $band 1] - [lindex $band 0]} {
+    set band [list $free_from $low]
+  }
+  set free_from [expr {max($free_from, $high)}]
+}
+lassign $band band_low band_high
+puts "band: $band_low to $band_high um of the engine's height"
+
+# slots on every second track, kept 0.5 um inside each stretch
+proc track_slots {layer low high} {
+  set track_grid [[ord::get_db_block] findTrackGrid $layer]
+  set slots {}
+  set count 0
+  foreach y [$track_grid getGridY] {
+    set y [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$y < $low + 0.5 || $y > $high - 0.5} {
+      continue
+    }
+    if {[incr count] % 2} {
+      lappend slots [list $y [$layer getName]]
+    }
+  }
+  return $slots
+}
+
+# pins of one edge: the lower row's group from the bottom, the upper row's from the top, the middle group between
+proc place_edge_pins {x lower middle upper} {
+  global m4 m6 band_low band_high spine_bottom spine_top die_height straps
+  set lower_band [track_slots $m6 $band_low $band_high]
+  set upper_band [lreverse [track_slots $m6 [expr {$die_height - $band_high}] [expr {$die_height - $band_low}]]]
+  set spine [lsort -real -index 0 [concat [track_slots $m4 $spine_bottom $spine_top] [track_slots $m6 $spine_bottom $spine_top]]]
+
+  set free {}
+  foreach slot $spine {
+    lassign $slot y layer
+    set clear 1
+    if {$layer eq "M6"} {
+      foreach strap $straps {
+        if {$y > [lindex $strap 0] && $y < [lindex $strap 1]} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      lappend free $slot
+    }
+  }
+  set spine $free
+
+  set lower_count [expr {max(0, [llength $lower] - [llength $lower_band])}]
+  set upper_count [expr {max(0, [llength $upper] - [llength $upper_band])}]
+  set spare [expr {[llength $spine] - $lower_count - $upper_count - [llength $middle]}]
+  if {$spare < 0} {
+    error "[llength $spine] spine slots at x $x are too few by [expr {-$spare}]"
+  }
+  set middle_first [expr {$lower_count + $spare / 2}]
+  set slots [concat [lrange $lower_band 0 [llength $lower]-1] [lrange $spine 0 $lower_count-1]]
+  lappend slots {*}[lrange $spine $middle_first [expr {$middle_first + [llength $middle] - 1}]]
+  lappend slots {*}[concat [lrange $upper_band 0 [llength $upper]-1] [lreverse [lrange $spine end-[expr {$upper_count - 1}] end]]]
+  # each pin a 0.5 um stub on its track, drawn in the database, since one place_pin a port takes minutes here
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set edge [expr {round($x * $dbu)}]
+  set inward [expr {$edge == 0 ? round(0.5 * $dbu) : $edge - round(0.5 * $dbu)}]
+  foreach name [concat $lower $middle $upper] slot $slots {
+    lassign $slot y layer_name
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set centre [expr {round($y * $dbu)}]
+    set half [expr {[$layer getWidth] / 2}]
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $pin $layer [expr {min($edge, $inward)}] [expr {$centre - $half}] \
+      [expr {max($edge, $inward)}] [expr {$centre + $half}]
+    $pin setPlacementStatus FIRM
+  }
+  return $spare
+}
+
+# M6 straps of the grid, which the M6 slots keep clear of
+set straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6} {
+        lappend straps [list [expr {double([$box yMin]) / $dbu - 0.1}] [expr {double([$box yMax]) / $dbu + 0.1}]]
+      }
+    }
+  }
+}
+
+puts "west pins: [place_edge_pins 0 $lower_west $spine_west $upper_west] spine slots spare"
+puts "east pins: [place_edge_pins $die_width $lower_east $spine_east $upper_east] spine slots spare"
+
+# scan flops in place of the flops, on the clock unit's scan enable as the engines have it; the clock unit's own
+# registers make the shift clocks and stay out of scan
+# the scan flop has more pins than the flop, which swapMaster refuses, so each is made anew and takes the old name
+set scan_enable [$block findNet [get_full_name [get_nets -of_objects [get_pins u_engine_0/scan_en]]]]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match $clock_unit.* $name]} {
+    continue
+  }
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} {
+    continue
+  }
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_L] "${name}_scan"]
+  foreach pin {CLK D QN} {
+    [$scan_flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $scan_flop rename $name
+  incr swapped
+}
+global_connect
+puts "scan: $swapped flops swapped"
+
+save_stage 2_floorplan

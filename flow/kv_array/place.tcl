@@ -1,0 +1,41 @@
+source flow/kv_array/setup.tcl
+load_stage 2_floorplan
+
+# a buffer at every port; those under case analysis get theirs by hand
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# timing-driven spread over the spine, channels and edges; the engines and pins stay where the floorplan put them
+global_placement -timing_driven -routability_driven -density 0.6
+save_stage 3_1_global_place
+
+# slew, load and fanout; the scan enable sits under case analysis and needs its tree too
+# outputs get a slew limit, without which the drivers of pins beside the engines stay small
+set_max_transition 100 [all_outputs]
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+save_stage 3_2_repair
+
+detailed_placement
+improve_placement
+check_placement
+save_stage 3_place
+
+# timing at the slow corner, worst paths, area and a first global route
+report_stage 3_place
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -format end \
+  > $result_dir/reports/3_place/ends.txt
+
+# timing on the global routes, and their use of each layer, by which the spine height is set
+set report_dir $result_dir/reports/3_place
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_wns -max -digits 1 > $report_dir/route_timing.txt
+report_tns -max -digits 1 >> $report_dir/route_timing.txt
+report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -format end \
+  > $report_dir/route_ends.txt

@@ -1,0 +1,45 @@
+ARRAY_DIR ?= build/kv_array
+export ENGINE_VIEWS ?= build/kv_engine/views
+ARRAY_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ARRAY_SDC := $(wildcard constraints/kv_array/*.sdc)
+ARRAY_VIEWS := $(ENGINE_VIEWS)/kv_engine.lef $(ENGINE_VIEWS)/kv_engine_ss.lib $(ENGINE_VIEWS)/kv_engine_ff.lib
+ARRAY_FLOW := $(sort $(wildcard flow/lib/*.tcl)) flow/kv_array/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+array_layout = RESULT_DIR=$(ARRAY_DIR) $(RUN_LAYOUT) flow/kv_array/$(1).tcl > $(ARRAY_DIR)/logs/$(1).log 2>&1 \
+	|| { tail -20 $(ARRAY_DIR)/logs/$(1).log; exit 1; }
+
+.PHONY: array_synth array_floorplan array_place array_check_floorplan
+
+# synthesis, the engines as black boxes
+array_synth: $(ARRAY_DIR)/synth/kv_array.v
+
+$(ARRAY_DIR)/stamps/synth: $(ARRAY_RTL) $(ARRAY_SDC) $(ARRAY_VIEWS) tools/synth_array.tcl FORCE
+	$(call write_stamp,$(ARRAY_RTL) $(ARRAY_SDC) $(ARRAY_VIEWS) tools/synth_array.tcl)
+
+$(ARRAY_DIR)/synth/kv_array.v: $(ARRAY_DIR)/stamps/synth
+	@mkdir -p $(ARRAY_DIR)/logs
+	SYNTH_OUT=$(ARRAY_DIR)/synth SYNTH_SDC=constraints/kv_array/func.sdc SYNTH_FILES="$(ARRAY_RTL)" \
+	$(SYNTHESIZE_ARRAY) > $(ARRAY_DIR)/logs/synth.log 2>&1 \
+		|| { tail -20 $(ARRAY_DIR)/logs/synth.log; exit 1; }
+
+# engines, pins, clock unit, supply grid with bumps, scan flops
+array_floorplan: $(ARRAY_DIR)/2_floorplan.odb
+
+$(ARRAY_DIR)/stamps/floorplan: $(ARRAY_DIR)/synth/kv_array.v $(ARRAY_SDC) $(ARRAY_VIEWS) $(ARRAY_FLOW) flow/kv_array/floorplan.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/synth/kv_array.v $(ARRAY_SDC) $(ARRAY_VIEWS) $(ARRAY_FLOW) flow/kv_array/floorplan.tcl)
+
+$(ARRAY_DIR)/2_floorplan.odb: $(ARRAY_DIR)/stamps/floorplan
+	$(call array_layout,floorplan)
+
+# placement, repair and a first global route for congestion
+array_place: $(ARRAY_DIR)/3_place.odb
+
+$(ARRAY_DIR)/stamps/place: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/place.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/2_floorplan.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/place.tcl)
+
+$(ARRAY_DIR)/3_place.odb: $(ARRAY_DIR)/stamps/place
+	$(call array_layout,place)
+
+# the placed top against the floorplan's targets
+array_check_floorplan: $(ARRAY_DIR)/3_place.odb
+	CHECK_DEF=$(ARRAY_DIR)/3_place.def $(RUN_LAYOUT) scripts/check_array_floorplan.tcl
