@@ -91,8 +91,8 @@ module kv_array_tb;
   logic [351:0]  tx_lane_addr;
   logic          test_mode;
   logic          scan_en;
-  logic [103:0]  scan_in;
-  logic [103:0]  scan_out;
+  logic [159:0]  scan_in;
+  logic [159:0]  scan_out;
 
   kv_array dut (
     .clk          (clk),
@@ -287,7 +287,7 @@ module kv_array_tb;
     if (!scan_en && scan_out != '0) begin
       fail("scan_out not low while scan_en is low");
     end
-    scan_in = {$urandom, $urandom, $urandom, 8'($urandom)};
+    scan_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
 
     // transmit
     tx_ready = $urandom_range(99) < tx_ready_pct;
