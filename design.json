@@ -54,13 +54,25 @@
     "top": "kv_array_tb",
     "files": [
       "model/kv_model_pkg.sv",
+      "tb/kv_bench_pkg.sv",
+      "tb/kv_read_memory.sv",
       "tb/kv_array_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=misses",
+      "+test=errors",
+      "+test=ranges",
+      "+test=registers",
+      "+test=pages",
+      "+test=resets",
+      "+test=reset_min +seed=3",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,6 +47,8 @@
       "rtl/kv_tx_merger.sv",
       "rtl/kv_array.sv",
       "model/kv_model_pkg.sv",
+      "tb/kv_bench_pkg.sv",
+      "tb/kv_read_memory.sv",
       "tb/kv_array_tb.sv"
     ],
     "inc": [],
@@ -54,7 +56,17 @@
     "seconds": 40,
     "instance": "dut.u_engine_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=misses",
+      "+test=errors",
+      "+test=ranges",
+      "+test=registers",
+      "+test=pages",
+      "+test=resets",
+      "+test=reset_min +seed=3",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",
