@@ -693,63 +693,224 @@ module kv_array_tb;
   endtask
 
   // sustained workload
-  task automatic test_workload();
-    logic [15:0] warm_seq;
-    longint from_cycle;
-    longint to_cycle;
-    longint beats_from;
-    longint walks_from;
-    longint lane_from [8];
-    longint accepted_from;
-    longint tiles_b;
-    real    from_ns;
-    real    to_ns;
-    real    full_rate;
-    real    throughput;
-    real    hit_rate;
-    logic [31:0] hits_before [8];
-    logic [31:0] misses_before [8];
-    logic [31:0] value;
-    longint hits;
-    longint misses;
-    longint walks_b;
-    int     fresh;
-    longint ports_from [2];
-    longint stalls_from [2];
-    longint phase_from;
-    longint phase_cycles;
+  localparam logic [15:0] HOT_SEQ = 16'h0a00;
+  localparam int HOT_LAYER = 3;
+  localparam int HOT_BLOCK = 16;
+  localparam logic [15:0] FRESH_SEQ = 16'h0b00;
+  localparam int FRESH_LAYER = 5;
 
-    warm_seq = 16'h0a00;
-    start(48'h3000_0000_0000 + 48'(64 * $urandom_range(1000)), 7'd8);
-    wait_ready();
+  // Staging holds two tiles (512 beats) ahead of a lane, so an engine with
+  // more than three tiles unsent at the window's end still had reads to issue.
+  localparam int RAMP_BEATS = 1024;
+  localparam int QUEUED_BEATS = 768;
+  localparam int WINDOW_CYCLES = 2000;
+  localparam int QUARTERS = 4;
 
-    // full rate: every translation hits once each engine has walked its two keys
-    for (int n = 0; n < 24; n++) begin
-      send(make_descriptor(warm_seq, 3, 1, $urandom_range(63), 2, 16, 2, $urandom_range(3, 1)));
-    end
-    while (total_beats == 0) begin
+  bit     workload_feeding;
+  bit     workload_mixed;
+  longint workload_tiles;
+  int     workload_fresh;
+
+  function automatic logic [127:0] hot_descriptor(int heads);
+    return make_descriptor(HOT_SEQ, HOT_LAYER, 1, $urandom_range(63), heads, HOT_BLOCK, 2, $urandom_range(3, 1),
+                           $urandom_range(7));
+  endfunction
+
+  // In the mixed phase every group of ten tiles has one tile on a fresh key.
+  // The fresh descriptor has two or four heads on one block, so its first
+  // tile walks and the others hit; the hot keys stay in every cache because
+  // the fresh keys fall in other sets.
+  task automatic feed_workload();
+    logic [127:0] group [$];
+    int rest;
+    int heads;
+    int fresh_heads;
+    while (workload_feeding) begin
+      if (desc_queue.size() < 4) begin
+        if (!workload_mixed) begin
+          heads = $urandom_range(3, 1);
+          send(hot_descriptor(heads));
+          workload_tiles += 2 * heads;
+        end else begin
+          fresh_heads = 2 * $urandom_range(2, 1);
+          rest = 10 - fresh_heads;
+          group.delete();
+          while (rest > 0) begin
+            heads = $urandom_range((rest / 2 < 3) ? rest / 2 : 3, 1);
+            group.push_back(hot_descriptor(heads));
+            rest -= 2 * heads;
+          end
+          group.insert($urandom_range(group.size()),
+                       make_descriptor(FRESH_SEQ + 16'(workload_fresh), FRESH_LAYER, 1, $urandom_range(63),
+                                       fresh_heads, 64 + workload_fresh % 128, 1, $urandom_range(3, 1),
+                                       $urandom_range(7)));
+          workload_fresh++;
+          workload_tiles += 10;
+          foreach (group[i]) begin
+            send(group[i]);
+          end
+        end
+      end
       @(negedge clk);
     end
-    wait_cycles(500);
+  endtask
+
+  // Open a window once every lane is past the start-up transient and close
+  // it while every engine still has a tile unissued. The quarter rates and
+  // the longest idle stretch of each lane are printed, not judged.
+  task automatic measure_window(string name, output real rate, output real from_ns, output real to_ns,
+                                output longint walks, output longint tiles);
+    longint phase_lanes [8];
+    longint lanes_from [8];
+    longint longest_gap [8];
+    longint ports_from [2];
+    longint stalls_from [2];
+    longint remaining [8];
+    longint beats_from;
+    longint quarter_from;
+    longint walks_from;
+    longint from_cycle;
+    longint least;
+    real    quarter_rate [QUARTERS];
+    string  quarters;
+    string  lanes;
+    string  gaps;
+    int     waited;
+    bit     ramped;
+
+    // start-up transient
+    phase_lanes = lane_beats;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      ramped = 1'b1;
+      for (int e = 0; e < 8; e++) begin
+        if (lane_beats[e] - phase_lanes[e] < RAMP_BEATS) begin
+          ramped = 1'b0;
+        end
+      end
+    end while (!ramped && waited < 20000);
+    if (!ramped) begin
+      fail($sformatf("workload %s: some lane sent fewer than %0d beats in 20000 cycles", name, RAMP_BEATS));
+      finish_run();
+    end
+
+    // steady window
     from_cycle = cycle;
     from_ns = $realtime;
     beats_from = total_beats;
+    lanes_from = lane_beats;
+    ports_from = port_beats;
+    stalls_from = port_stalls;
     walks_from = walk_reads;
-    lane_from = lane_beats;
-    wait_cycles(1500);
-    to_cycle = cycle;
+    tiles = 0;
+    longest_gap = '{default: 0};
+    for (int q = 0; q < QUARTERS; q++) begin
+      quarter_from = total_beats;
+      repeat (WINDOW_CYCLES / QUARTERS) begin
+        @(negedge clk);
+        for (int e = 0; e < 8; e++) begin
+          if (cycle - lane_last_beat_cycle[e] > longest_gap[e]) begin
+            longest_gap[e] = cycle - lane_last_beat_cycle[e];
+          end
+        end
+      end
+      quarter_rate[q] = percent((total_beats - quarter_from) * 16, longint'(WINDOW_CYCLES / QUARTERS) * 128);
+    end
     to_ns = $realtime;
-    full_rate = percent((total_beats - beats_from) * 16, (to_cycle - from_cycle) * 128);
-    $display("FIGURE full_rate_from_ns %0.1f", from_ns);
-    $display("FIGURE full_rate_to_ns %0.1f", to_ns);
-    $display("FIGURE full_rate_pct %0.2f", full_rate);
-    for (int e = 0; e < 8; e++) begin
-      if (lane_beats[e] == lane_from[e]) begin
-        fail($sformatf("workload: lane %0d idle in the full-rate window", e));
+    walks = walk_reads - walks_from;
+    rate = percent((total_beats - beats_from) * 16, (cycle - from_cycle) * 128);
+    tiles = (total_beats - beats_from) / 256;
+
+    // work still queued in every engine
+    remaining = '{default: 0};
+    foreach (outstanding[i]) begin
+      if (outstanding[i].engine >= 0) begin
+        remaining[outstanding[i].engine] += outstanding[i].model.beats - outstanding[i].next_beat;
       end
     end
-    if (walk_reads != walks_from) begin
-      fail($sformatf("workload: %0d page-table reads in the full-rate window", walk_reads - walks_from));
+    least = remaining[0];
+    for (int e = 1; e < 8; e++) begin
+      if (remaining[e] < least) begin
+        least = remaining[e];
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      if (remaining[e] < QUEUED_BEATS) begin
+        fail($sformatf("workload %s: engine %0d had only %0d beats left when the window closed", name, e,
+                       remaining[e]));
+      end
+    end
+
+    quarters = "";
+    for (int q = 0; q < QUARTERS; q++) begin
+      quarters = {quarters, $sformatf(" %0.1f", quarter_rate[q])};
+    end
+    lanes = "";
+    gaps = "";
+    for (int e = 0; e < 8; e++) begin
+      lanes = {lanes, $sformatf(" %0.1f", percent(lane_beats[e] - lanes_from[e], cycle - from_cycle))};
+      gaps = {gaps, $sformatf(" %0d", longest_gap[e])};
+    end
+    $display("workload %s: window of %0d cycles from %0.1f ns, %0d beats, %0d page-table reads", name,
+             cycle - from_cycle, from_ns, total_beats - beats_from, walks);
+    $display("workload %s: rate by quarter%s; lanes%s", name, quarters, lanes);
+    $display("workload %s: longest idle stretch of each lane in cycles%s", name, gaps);
+    $display("workload %s: read port 0 busy %0.1f%% held by rready %0.1f%%, port 1 busy %0.1f%% held by rready %0.1f%%",
+             name, percent(port_beats[0] - ports_from[0], cycle - from_cycle),
+             percent(port_stalls[0] - stalls_from[0], cycle - from_cycle),
+             percent(port_beats[1] - ports_from[1], cycle - from_cycle),
+             percent(port_stalls[1] - stalls_from[1], cycle - from_cycle));
+    $display("workload %s: least work left in an engine at the window's end %0d beats", name, least);
+  endtask
+
+  task automatic test_workload();
+    longint engine_walks [8];
+    logic [31:0] hits_before [8];
+    logic [31:0] misses_before [8];
+    logic [31:0] value;
+    longint walks_from;
+    longint walks;
+    longint tiles;
+    longint tiles_from;
+    longint hits;
+    longint misses;
+    int     fresh_from;
+    real    rate;
+    real    from_ns;
+    real    to_ns;
+    real    hit_rate;
+
+    start(48'h3000_0000_0000 + 48'(64 * $urandom_range(1000)), 7'd16);
+    wait_ready();
+
+    // every engine walks the two hot keys before the full-rate phase
+    engine_walks = walks_of_engine;
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(HOT_SEQ, HOT_LAYER, 1, n, 1, HOT_BLOCK, 2, 1));
+    end
+    wait_idle("workload warm");
+    for (int e = 0; e < 8; e++) begin
+      if (walks_of_engine[e] - engine_walks[e] < 2) begin
+        fail($sformatf("workload: engine %0d walked %0d hot keys before the full-rate phase", e,
+                       walks_of_engine[e] - engine_walks[e]));
+      end
+    end
+
+    // full rate, every translation hits
+    workload_mixed = 1'b0;
+    workload_feeding = 1'b1;
+    fork
+      feed_workload();
+    join_none
+    measure_window("full rate", rate, from_ns, to_ns, walks, tiles);
+    workload_feeding = 1'b0;
+    $display("FIGURE full_rate_from_ns %0.1f", from_ns);
+    $display("FIGURE full_rate_to_ns %0.1f", to_ns);
+    $display("FIGURE full_rate_pct %0.2f", rate);
+    if (walks != 0) begin
+      fail($sformatf("workload: %0d page-table reads in the full-rate window", walks));
     end
     wait_idle("workload full rate");
 
@@ -758,53 +919,22 @@ module kv_array_tb;
       read_register(engine_register(e, ENGINE_PTC_HITS), hits_before[e]);
       read_register(engine_register(e, ENGINE_PTC_MISSES), misses_before[e]);
     end
+    walks_from = walk_reads;
+    tiles_from = workload_tiles;
+    fresh_from = workload_fresh;
 
-    // one tile in ten has a fresh key, in its own cache set
-    accepted_from = descriptors_accepted;
-    walks_b = walk_reads;
-    ports_from = port_beats;
-    stalls_from = port_stalls;
-    phase_from = cycle;
-    tiles_b = 0;
-    fresh = 0;
-    for (int group = 0; group < 16; group++) begin
-      for (int n = 0; n < 6; n++) begin
-        if (n < 4) begin
-          send(make_descriptor(warm_seq, 3, 1, $urandom_range(63), 1, 16, 2, $urandom_range(3, 1)));
-          tiles_b += 2;
-        end else if (n == 4) begin
-          send(make_descriptor(warm_seq, 3, 1, $urandom_range(63), 1, 17, 1, $urandom_range(3, 1)));
-          tiles_b += 1;
-        end else begin
-          send(make_descriptor(16'h0b00 + 16'(fresh), 3, 1, $urandom_range(63), 1, 40 + fresh, 1,
-                               $urandom_range(3, 1)));
-          fresh++;
-          tiles_b += 1;
-        end
-      end
-    end
-    while (descriptors_accepted < accepted_from + 16) begin
-      @(negedge clk);
-    end
-    from_cycle = cycle;
-    beats_from = total_beats;
-    lane_from = lane_beats;
-    while (desc_queue.size() > 0) begin
-      @(negedge clk);
-    end
-    to_cycle = cycle;
-    throughput = percent((total_beats - beats_from) * 16, (to_cycle - from_cycle) * 128);
-    if (to_cycle - from_cycle < 1000) begin
-      fail($sformatf("workload: mixed window only %0d cycles", to_cycle - from_cycle));
-    end
-    for (int e = 0; e < 8; e++) begin
-      if (lane_beats[e] == lane_from[e]) begin
-        fail($sformatf("workload: lane %0d idle in the mixed window", e));
-      end
+    // ninety percent hits
+    workload_mixed = 1'b1;
+    workload_feeding = 1'b1;
+    fork
+      feed_workload();
+    join_none
+    measure_window("mixed", rate, from_ns, to_ns, walks, tiles);
+    workload_feeding = 1'b0;
+    if (walks < tiles / 20) begin
+      fail($sformatf("workload: only %0d page-table reads for %0d tiles in the mixed window", walks, tiles));
     end
     wait_idle("workload mixed");
-    phase_cycles = cycle - phase_from;
-    walks_b = walk_reads - walks_b;
 
     hits = 0;
     misses = 0;
@@ -814,23 +944,18 @@ module kv_array_tb;
       read_register(engine_register(e, ENGINE_PTC_MISSES), value);
       misses += longint'(value - misses_before[e]);
     end
-    $display("workload: mixed window %0d cycles, %0d tiles, %0d page-table reads, counters %0d hits %0d misses",
-             to_cycle - from_cycle, tiles_b, walks_b, hits, misses);
-    if (misses < walks_b) begin
-      fail($sformatf("PTC_MISSES counted %0d walks, %0d page-table reads were seen", misses, walks_b));
+    hit_rate = percent(hits, hits + misses);
+    $display("workload mixed: %0d tiles, %0d on fresh keys, %0d page-table reads; counters %0d hits %0d misses",
+             workload_tiles - tiles_from, workload_fresh - fresh_from, walk_reads - walks_from, hits, misses);
+    if (misses != walk_reads - walks_from) begin
+      fail($sformatf("workload: PTC_MISSES counted %0d walks, %0d page-table reads were seen", misses,
+                     walk_reads - walks_from));
     end
-    $display("workload: read ports busy %0.1f%% and %0.1f%% of the mixed phase, held by rready %0.1f%% and %0.1f%%",
-             percent(port_beats[0] - ports_from[0], phase_cycles), percent(port_beats[1] - ports_from[1], phase_cycles),
-             percent(port_stalls[0] - stalls_from[0], phase_cycles),
-             percent(port_stalls[1] - stalls_from[1], phase_cycles));
-    if (hits + misses > 0) begin
-      hit_rate = percent(hits, hits + misses);
-    end else begin
-      hit_rate = percent(tiles_b - walks_b, tiles_b);
+    if (hits + misses == 0) begin
+      fail("workload: the page-table cache counted no lookups in the mixed phase");
     end
-    $display("FIGURE throughput_pct %0.2f", throughput);
+    $display("FIGURE throughput_pct %0.2f", rate);
     $display("FIGURE hit_rate_pct %0.2f", hit_rate);
-    $display("FIGURE walk_hit_rate_pct %0.2f", percent(tiles_b - walks_b, tiles_b));
   endtask
 
   // random traffic under backpressure on every port
