@@ -684,6 +684,7 @@ module kv_array_tb;
              walk_reads, page_list_reads, read_beats);
     $display("SUMMARY descriptors accepted %0d, register accesses checked %0d, reset idle checks %0d",
              descriptors_accepted, register_checks, idle_checks);
+    $display("SUMMARY most finished descriptors waiting for completion on one lane %0d", lane_order_depth);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -984,9 +985,12 @@ module kv_array_tb;
     tx_ready_pct = 60;
     wait_cycles(500);
     cpl_ready_pct = 0;
-    wait_cycles(400);
+    wait_cycles(2000);
     cpl_ready_pct = 30;
     wait_idle("backpressure");
+    if (lane_order_depth < 2) begin
+      fail("backpressure: no lane had two finished descriptors waiting for their completions");
+    end
     $display("backpressure: %0d beats, %0d completions checked", beats_checked, completions_checked);
   endtask
 

@@ -41,6 +41,7 @@ package kv_bench_pkg;
   longint error_data_beats;
   longint port_beats [2];
   longint port_stalls [2];
+  int     lane_order_depth;
 
   function automatic void fail(string what);
     errors++;
@@ -230,6 +231,9 @@ package kv_bench_pkg;
     if (record.next_beat == record.model.beats) begin
       record.last_cycle = cycle;
       lane_order[lane].push_back(record);
+      if (lane_order[lane].size() > lane_order_depth) begin
+        lane_order_depth = lane_order[lane].size();
+      end
     end else begin
       expect_address(record);
     end
