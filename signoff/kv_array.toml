@@ -33,3 +33,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+# power and drop over the steady full-rate window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "full_rate_from_ns"
+to_ns = "full_rate_to_ns"

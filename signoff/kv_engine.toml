@@ -43,3 +43,9 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# power and drop over the steady full-rate window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "full_rate_from_ns"
+to_ns = "full_rate_to_ns"
