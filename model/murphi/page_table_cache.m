@@ -1,13 +1,13 @@
 -- page-table cache lookup, walk, fill and invalidate sweep, one rule per clock cycle.
 -- two contexts, one set of two ways, three keys of that set, one walker.
--- the sweep is four cycles long, longer than the cache pipeline as the real 256 are,
--- and clears the set in its first or its last cycle.
+-- the sweep is two cycles long and clears the set in its first or its last cycle.
+-- the host moves only the first key's entry on; an invalidate may also come with no change.
 
 const
   CONTEXTS: 2;
   KEYS: 3;
   WAYS: 2;
-  SWEEP_STEPS: 4;
+  SWEEP_STEPS: 2;
 
 type
   context_t: 0..CONTEXTS-1;
@@ -25,6 +25,7 @@ type
 
   context_r: record
     state: context_state_t;
+    redo: boolean;
     key: key_t;
     entry: entry_t;
   end;
@@ -143,6 +144,7 @@ begin
   end;
   for c: context_t do
     contexts[c].state := LOOKUP;
+    contexts[c].redo := false;
     contexts[c].key := c;
     undefine contexts[c].entry;
     pending[c] := false;
@@ -169,17 +171,16 @@ begin
   undefine walk_data;
 end;
 
--- one clock cycle. inputs: an invalidate (the host has moved that key's entry on), the walk request's grant
+-- one clock cycle. inputs: an invalidate, with or without a change of the first key's entry, the walk request's grant
 -- or its beat, whether the sweep clears the set last, and one context taking its tile with the key of its next one
-ruleset invalidate_key: 0..KEYS; clears_last: boolean; walk_event: boolean; take: 0..CONTEXTS*KEYS do
+ruleset invalidate: 0..2; clears_last: boolean; walk_event: boolean; take: 0..CONTEXTS*KEYS do
 rule "cycle"
-  (clears_last -> (invalidate_key != KEYS & !busy)) &
+  (clears_last -> (invalidate != 0 & !busy)) &
   (walk_event -> ((walker.state = READ & !walker.stale) | walk_outstanding)) &
-  (take != CONTEXTS*KEYS -> contexts[take / KEYS].state = READY)
+  (take != CONTEXTS*KEYS -> (contexts[take / KEYS].state = READY & !(invalidate != 0 & !busy)))
 ==>
 var
   sweep_start: boolean;
-  blocked: boolean;
   fill_valid: boolean;
   replay_valid: boolean;
   fill_ready: boolean;
@@ -201,16 +202,12 @@ var
   next_contexts: array [context_t] of context_r;
   next_pending: array [context_t] of boolean;
 begin
-  sweep_start := invalidate_key != KEYS & !busy;
+  sweep_start := invalidate != 0 & !busy;
   grant := walk_event & walker.state = READ;
   beat := walk_event & walk_outstanding;
-  -- a translation that leaves the cache or the walker while the sweep runs is dropped.
-  -- in the cycle the sweep starts, the drop of every held translation below overrides it.
-  blocked := busy;
-
   -- requests to the macros in fixed priority: sweep, fill, replay, lookup
   fill_valid := walker.state = FILL & !walker.stale;
-  replay_valid := walker.state = REPLAY & !walker.stale;
+  replay_valid := walker.state = REPLAY;
   fill_ready := !busy;
   replay_ready := !busy & !fill_valid;
   lookup_ready := !busy & !fill_valid & !replay_valid;
@@ -314,26 +311,36 @@ begin
     undefine next_contexts[take / KEYS].entry;
   end;
 
-  -- lookup hits and misses
-  if result.valid & !result.replay & !blocked then
+  -- lookup hits and misses. a translation owed from before a sweep start is dropped on arrival
+  if result.valid & !result.replay then
     if contexts[result.context].state != WAIT then
       error "lookup result for a context that is not waiting";
     end;
     if result.hit then
-      next_contexts[result.context].state := READY;
-      next_contexts[result.context].entry := result.frame;
+      if contexts[result.context].redo | sweep_start then
+        next_contexts[result.context].state := LOOKUP;
+      else
+        next_contexts[result.context].state := READY;
+        next_contexts[result.context].entry := result.frame;
+      end;
+      next_contexts[result.context].redo := false;
     else
       next_pending[result.context] := true;
     end;
   end;
 
   -- walker deliveries
-  if deliver.valid & !blocked then
+  if deliver.valid then
     if contexts[deliver.context].state != WAIT then
       error "walker delivers to a context that is not waiting";
     end;
-    next_contexts[deliver.context].state := READY;
-    next_contexts[deliver.context].entry := deliver.entry;
+    if contexts[deliver.context].redo | sweep_start then
+      next_contexts[deliver.context].state := LOOKUP;
+    else
+      next_contexts[deliver.context].state := READY;
+      next_contexts[deliver.context].entry := deliver.entry;
+    end;
+    next_contexts[deliver.context].redo := false;
   end;
 
   -- the lookup request register, lowest waiting context first
@@ -373,7 +380,7 @@ begin
   end;
   switch walker.state
   case IDLE:
-    if pick_valid & !blocked then
+    if pick_valid then
       next_walker.state := REPLAY;
       next_walker.stale := false;
       next_walker.context := pick;
@@ -382,20 +389,15 @@ begin
       pointer := pick;
     end;
   case REPLAY:
-    if walker.stale then
-      undefine next_walker;
-      next_walker.state := IDLE;
-      next_walker.stale := false;
-    elsif replay_ready then
+    if replay_ready then
       next_walker.state := REPLAY_WAIT;
+      next_walker.stale := false;
     end;
   case REPLAY_WAIT:
-    if walker.stale then
-      undefine next_walker;
-      next_walker.state := IDLE;
-      next_walker.stale := false;
-    elsif result.valid & result.replay & !blocked then
-      if result.hit then
+    if result.valid & result.replay then
+      if walker.stale then
+        next_walker.state := REPLAY;
+      elsif result.hit then
         next_deliver.valid := true;
         next_deliver.context := walker.context;
         next_deliver.entry := result.frame;
@@ -408,34 +410,26 @@ begin
       end;
     end;
   case READ:
-    if walker.stale then
-      undefine next_walker;
-      next_walker.state := IDLE;
-      next_walker.stale := false;
-    elsif grant then
+    if grant then
       next_walker.state := READ_WAIT;
       walk_outstanding := true;
       walk_data := host[walker.key];
+    elsif walker.stale then
+      next_walker.state := REPLAY;
     end;
   case READ_WAIT:
     if beat then
-      next_walker.entry := walk_data;
-      walk_outstanding := false;
-      undefine walk_data;
       if walker.stale then
-        undefine next_walker;
-        next_walker.state := IDLE;
-        next_walker.stale := false;
+        next_walker.state := REPLAY;
       else
+        next_walker.entry := walk_data;
         next_walker.state := ENTRY;
       end;
+      walk_outstanding := false;
+      undefine walk_data;
     end;
   case ENTRY:
-    if walker.stale then
-      undefine next_walker;
-      next_walker.state := IDLE;
-      next_walker.stale := false;
-    elsif walker.entry = 0 then
+    if walker.entry = 0 then
       next_deliver.valid := true;
       next_deliver.context := walker.context;
       next_deliver.entry := 0;
@@ -446,11 +440,7 @@ begin
       next_walker.state := FILL;
     end;
   case FILL:
-    if walker.stale then
-      undefine next_walker;
-      next_walker.state := IDLE;
-      next_walker.stale := false;
-    elsif fill_ready then
+    if fill_ready & !walker.stale then
       if walker.ways_valid[0] & walker.ways_valid[1] then
         victim := 1 - victim;
       end;
@@ -460,22 +450,29 @@ begin
       undefine next_walker;
       next_walker.state := IDLE;
       next_walker.stale := false;
+    elsif walker.stale then
+      next_walker.state := REPLAY;
     end;
   end;
+  if next_walker.state = REPLAY | next_walker.state = READ then
+    undefine next_walker.entry;
+  end;
+  if next_walker.state = REPLAY then
+    undefine next_walker.ways_valid;
+  end;
 
-  -- the sweep start drops every translation not yet taken
+  -- the sweep start drops every held translation, marks every owed one and makes a walk stale
   if sweep_start then
     for c: context_t do
-      if next_contexts[c].state != LOOKUP then
+      if contexts[c].state = READY & next_contexts[c].state = READY then
         next_contexts[c].state := LOOKUP;
         undefine next_contexts[c].entry;
       end;
-      next_pending[c] := false;
+      if contexts[c].state = WAIT & next_contexts[c].state = WAIT then
+        next_contexts[c].redo := true;
+      end;
     end;
-    request_valid := false;
-    undefine request_context;
-    undefine request_key;
-    if next_walker.state != IDLE then
+    if walker.state != IDLE then
       next_walker.stale := true;
     end;
   end;
@@ -500,8 +497,8 @@ begin
   end;
 
   -- the host changes its entry before the invalidate reaches the engine
-  if invalidate_key != KEYS then
-    host[invalidate_key] := (host[invalidate_key] + 1) % 3;
+  if invalidate = 2 then
+    host[0] := (host[0] + 1) % 3;
   end;
 
   contexts := next_contexts;
@@ -529,7 +526,7 @@ invariant "no key in both ways"
   !(ways[0].valid & ways[1].valid & ways[0].key = ways[1].key);
 
 invariant "the walker owns a waiting context"
-  (walker.state != IDLE & !walker.stale) ->
+  walker.state != IDLE ->
     (contexts[walker.context].state = WAIT & contexts[walker.context].key = walker.key);
 
 invariant "a queued miss belongs to a waiting context"
