@@ -1,0 +1,712 @@
+KV-cache transfer engine array
+==============================
+
+The array moves the attention key-value cache of a sequence from the serving node's paged host memory
+to a receiver whose pages differ in size and order. It is built in ASAP7 for 1.35 GHz at the slow
+corner (SS, 0.63 V, 100 C) as eight identical engine partitions (``kv_engine``) around a top
+(``kv_array``). Each engine translates logical KV blocks through its own page-table cache, reads the
+source pages over the AXI4 read port of its row, stages the returned data in an in-order reorder
+buffer, re-tiles it into the receiver's order and sends it out as 128-bit beats tagged with
+destination addresses. The top accepts descriptors, serves the AXI4-Lite registers, arbitrates reads
+onto two 512-bit AXI4 read ports, routes returns to the engines and merges the engines' beats into one
+1024-bit transmit stream.
+
+This document is the specification. The ports, registers and the outcome of every collision seen at
+the ports are specified in the interface specification, and the integration notes give what the chip
+must provide around the array. Formats that both documents need are defined here once.
+
+Parameters
+----------
+
+=================  ========  ====================================================================
+Name               Value     Meaning
+=================  ========  ====================================================================
+``CONTEXTS``       4         sequence contexts an engine, accepted 1 to 5, the sizing parameter
+``RETURN_DEPTH``   8         beats of an engine's return FIFO, the router's credits an engine
+``ROUTER_BUFFER``  12        beats of the shared return buffer of each read port's router
+``AR_DEPTH``       2         read requests the top queues for each engine, the engine's AR credits
+``TX_DEPTH``       8         beats the transmit merger queues for each lane, the engine's credits
+``CPL_DEPTH``      2         completions the top queues for each engine, the engine's credits
+``DATA_IDS``       14        data read IDs an engine (0 to 13), with ID 14 for page lists and 15 for walks
+``SCAN_CHAINS``    20        scan chains an engine, 160 at the top
+=================  ========  ====================================================================
+
+``kv_array`` instantiates every engine with the default parameters.
+
+Transfer
+--------
+
+A descriptor names a sequence, a range of layers, a range of heads, a range of token blocks and the
+receiver's page list. Its fields are given in the interface specification. A tile is one layer, one
+head and one token block. At the design point a token block is 16 tokens and a head vector is 128
+elements of 16 bits, so a tile is 16 head vectors of 256 bytes, 4 KB in all.
+
+The descriptor's tiles are sent in receiver order: layers outermost, then heads, then blocks. Layer
+``i`` is ``(layer_first + i) mod 128``, head ``j`` is ``(head_first + j) mod 64`` and block ``b`` is
+``(block_first + b) mod 4096``. The descriptor has ``T = layer_count * head_count * block_count``
+tiles. A descriptor with ``T = 0`` is empty. It causes no reads and no beats, only a completion.
+Within a tile the head vectors follow in token order, and each vector is sent element 0 first,
+little-endian, so element ``k`` is bits ``16k+15:16k`` of the byte stream.
+
+Host page table and source layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each (sequence, layer, block) has one 4 KB physical frame ``F`` of 36 bits. The frame holds its
+16 tokens, each token holding the vectors of all ``NUM_HEADS`` heads::
+
+    src(layer, head, block, token) = (F << 12) + (token * NUM_HEADS + head) * 256     (mod 2^48)
+
+Every head vector is read as one INCR burst of four 64-byte beats (``araddr = src``, ``arlen = 3``).
+``NUM_HEADS`` is a register (1 to 64, 0 meaning 64).
+
+The page table is a flat array of 64-bit entries in host memory. The logical key is
+``K = {seq[15:0], layer[6:0], block[11:0]}`` (35 bits), and its entry is at ``PT_BASE + 8K``.
+``PT_BASE`` is 64-byte aligned. Bit 63 of an entry is the present bit and bits 35:0 hold the frame.
+The other bits are ignored. A walk reads the 64-byte line that holds the entry (``araddr`` is the
+entry's address with bits 5:0 cleared, ``arlen = 0``) and takes the entry at byte ``8 * K[2:0]``.
+An entry that is not present, or a line returned with ``rresp`` other than OKAY, is a page fault.
+
+Receiver stream and page placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles of a descriptor form one byte stream of ``T * 4096`` bytes. Stream byte ``s`` is placed at
+position ``p = s + 2 * dst_offset``, where ``dst_offset`` (0 to 7) is the element offset of the first
+element in its first 16-byte beat. The descriptor yields ``NB = (T * 4096 + 2 * dst_offset + 15) / 16``
+output beats, which is ``256 T``, plus one when ``dst_offset`` is not zero. Beat ``k`` carries positions
+``16k`` to ``16k + 15``. Positions before ``2 * dst_offset`` and after the end of the stream are zero.
+
+The receiver's pages are ``P = 512 << rx_page_code`` bytes (512 B to 64 KB). Entry ``i`` of the page
+list is the 64-bit little-endian word at ``page_list_addr + 8i``, of which bits 47:4 are used. Beat
+``k`` goes to page ``16k / P`` at offset ``16k mod P``, and its 44-bit transmit address is bits 47:4
+of ``page_list[16k / P] + (16k mod P)``. Only beat ``NB - 1`` has the last flag. The descriptor needs
+``NP = ceil((T * 4096 + 2 * dst_offset) / P)`` pages. The engine reads the list in 64-byte lines of
+eight entries (``arlen = 0``), line ``m`` at ``page_list_addr + 64m``, each line exactly once, in
+order, and only lines ``m < ceil(NP / 8)``.
+
+A tile whose translation faults is not read. Its 256 beats carry zeros and keep their place in the
+stream. A data beat returned with ``rresp`` other than OKAY is used as returned, and so is a page-list
+line, and the completion reports a read error.
+
+Completion
+~~~~~~~~~~
+
+A descriptor completes after its last beat has been accepted at the transmit port
+(``tx_valid & tx_ready``). An empty descriptor completes without beats. The completion carries the
+sequence, the descriptor's tag (its number in acceptance order since the core reset, modulo 256), the
+engine that ran it and the error flags. The completions of one engine leave in the order of their
+descriptors' last beats on its lane. Across engines the order is free.
+
+Engine
+------
+
+======================  =====================  ==================================================
+Unit                    Module                 Function
+======================  =====================  ==================================================
+Descriptor intake       ``kv_desc_intake``     takes a descriptor, allocates the lowest free
+                                               context, computes ``T``, returns a credit for each
+                                               free context
+Context table           ``kv_context_table``   the contexts' descriptors, layer, head and block
+                                               counters, and the translation of each context's
+                                               next tile
+Walk scheduler          ``kv_walk_sched``      picks a context whose next tile is translated, once
+                                               a staging half is free, and starts its tile
+Page-table cache        ``kv_ptc``             two ways of 256 sets in two SRAMs, lookup, replay,
+                                               fill and the invalidate sweep
+Page-table walker       ``kv_ptw``             serves misses one at a time: replay, host read,
+                                               fill, delivery
+Read issue              ``kv_read_issue``      gathers a tile as 16 bursts on data IDs, and sends
+                                               walks and page-list reads ahead of data
+Page-list fetch         ``kv_page_list``       keeps sixteen receiver page addresses a context
+Return tracker          ``kv_return_tracker``  decodes each returned beat to its staging slot,
+                                               return FIFO, staging writes, credits
+Staging buffer          ``kv_staging``         four ``kv_sram_256x64``, 128 slots of 64 bytes
+Drain, rotators         ``kv_drain``,          read staging in order, rotate 16-bit elements to
+                        ``kv_rotator``         the receiver's offset
+Output packer           ``kv_out_packer``      forms 128-bit beats with address and last flag
+Completion, registers   ``kv_completion``,     completion records in lane order, the engine's
+                        ``kv_engine_regs``     counters on the register bus
+======================  =====================  ==================================================
+
+Every engine input is registered at the engine's edge in the first cycle, and every engine output
+comes from a register. Flow control between top and engine is by credit pulses, so no combinational
+path crosses the boundary.
+
+Contexts
+~~~~~~~~
+
+A context is free, or runs one descriptor. While it runs, it is in one of three translation states
+for its next tile: lookup (it wants a translation), wait (its request is in the cache or the walker)
+and ready (it holds the frame, or a fault, of its next tile). The walk scheduler takes only ready
+contexts, round robin, and only when one of the two staging halves is free. Taking a tile moves the
+counters to the next tile, and the context looks that one up while the tile is read. A walk therefore
+never holds staging space, and a miss delays only its own context.
+
+Page-table cache entry and set index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Way ``w`` is SRAM ``w``. A set is one 64-bit word in each SRAM.
+
+=========  ======  ==================================================
+Bits       Field   Meaning
+=========  ======  ==================================================
+63         valid   the entry holds a present host entry
+62:36      tag     ``{seq[15:0], layer[6:0], block[11:8]}``
+35:0       frame   physical frame
+=========  ======  ==================================================
+
+The set index is ``block[7:0] XOR {1'b0, layer[6:0]}``, so consecutive blocks of one layer fill
+consecutive sets and the layers of one block spread over the sets. Only present entries are cached,
+and a fault is never cached. The SRAM read data is undefined when the macro is not enabled, so no
+logic depends on it holding.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The two SRAMs share one port sequence with four requesters in fixed priority: the sweep, a fill, the
+walker's replay and a context's lookup. The context table keeps one lookup request register, loaded
+with the lowest context in the lookup state whenever the register is empty or its request is taken.
+
+=====  ===========================================================================================
+Cycle  Lookup of one context
+=====  ===========================================================================================
+L0     The request register is taken (nothing of higher priority). The set index goes into the
+       SRAM address register, with the tag, the context and the replay flag beside it.
+L1     Both SRAMs are enabled and read at the end of the cycle.
+L2     Read data of both ways (about 240 ps after the edge), compare of valid and the 27-bit tag in
+       each way, way select of the frame. Result, hit and both valid bits go into the result
+       register. Nothing else is added to this cycle.
+L3     The result reaches the context table and the walker. A hit makes the context ready with the
+       frame. A miss queues the context for the walker. A replay result goes to the walker only.
+=====  ===========================================================================================
+
+A lookup may take the port every cycle, so the cache translates one context a cycle. There is no
+bypass between a fill and a lookup. A lookup that reads a set in the cycle before a fill of the same
+key misses and queues for the walker, whose replay then hits.
+
+Walk, replay and fill
+~~~~~~~~~~~~~~~~~~~~~
+
+The walker serves one miss at a time, taking queued contexts round robin. For each miss it:
+
+1. Replays the lookup for the context's key through the pipeline above. A hit (another walk has
+   filled the key) is delivered to the context, and no host read or fill follows. This is what keeps
+   one key out of both ways when two contexts miss on the same entry.
+2. Otherwise reads the host's page-table line on ID 15 (the read issue serves the walker first), and
+   takes the entry from the returned beat.
+3. Delivers a fault when the entry is absent or the beat had an error response.
+4. Otherwise fills the entry and delivers the frame. The victim is way 0 if it was invalid at the
+   replay, else way 1 if invalid, else the engine's victim bit, which toggles on every fill of a full
+   set. The valid bits from the replay are still correct at the fill, because outside the sweep only
+   the walker writes the cache.
+
+Invalidate sweep
+~~~~~~~~~~~~~~~~
+
+A sweep writes zero to set 0 to 255 of both ways, one set a cycle, 256 cycles. It runs after every
+core reset and after every ``INVALIDATE`` write, which reaches the engine as a one-cycle pulse. While
+the sweep runs the cache serves no lookup, replay or fill, so an invalidate that arrives during a
+sweep needs no second sweep and is ignored. In the cycle the sweep starts:
+
+* every context that holds a translation goes back to lookup, and the walk scheduler takes no tile
+  in that cycle,
+* every context still owed a translation (in the wait state) is marked, and drops that translation
+  when it arrives and looks up again,
+* a walk in progress becomes stale. A stale walk fills nothing and delivers nothing of the host entry
+  it read. If its read was granted, the walker takes and drops the beat. It then replays after the
+  sweep and carries on as a new walk for the same context.
+
+A tile whose first burst has gone out keeps its frame. Software that retires a host page therefore
+writes ``INVALIDATE``, waits for ``STATUS`` bit 0 to fall and for the descriptors that used the page
+to complete.
+
+Return path
+~~~~~~~~~~~
+
+A row's read port delivers at most one 64-byte beat a cycle for four engines, and an engine absorbs
+one beat every four cycles, so beats for one engine arrive in clusters. The ID router therefore
+parks every beat in a shared buffer of ``ROUTER_BUFFER`` slots and keeps a queue of slot numbers for
+each engine. Each cycle it sends one parked beat onto the row's bus, chosen round robin among the
+engines that have a beat and a credit. ``rready`` is high only while the buffer has room for the beat
+that may already be in the edge register and for the next one, so a beat for an engine without
+credit no longer stops the others.
+
+=====  ====================================================================================
+Cycle  Top, one read port
+=====  ====================================================================================
+R0     The beat is registered at the west edge (loaded whenever ``rready`` is high).
+R1     It is written into a free buffer slot and its slot number joins its engine's queue.
+R2     Round-robin pick among engines with a queued beat and a credit, which takes the credit.
+R3     The picked slot is read into the bus register.
+R4     The row bus register drives the beat, with one valid an engine, along the row.
+=====  ====================================================================================
+
+The row bus reaches all four engines in one cycle (800 um of repeated M6, about 250 ps), and R4 ends
+in the engine's boundary register.
+
+=====  ====================================================================================
+Cycle  Engine
+=====  ====================================================================================
+E0     The beat is in the boundary register. The tracker decodes its ID. A data beat's staging
+       slot is the ID's base slot plus the ID's beat count, and the beat and its slot enter the
+       return FIFO at the end of the cycle. The last beat of a burst releases its ID. A walk beat
+       goes to the walker and a page-list beat to the page-list fetch, and their credits return
+       at once.
+E1     The beat is in the FIFO. In an even cycle the FIFO head's first half is loaded into the
+       staging write register.
+E2     Odd cycle: the first 256-bit half is written to the slot's first row.
+E3     The second half is loaded and the FIFO entry leaves. Its credit pulse follows.
+E4     Odd cycle: the second half is written. The slot is complete.
+=====  ====================================================================================
+
+When E1 is an odd cycle everything after it moves one cycle later, so a beat with no beat ahead of it
+in the FIFO has its second half written within six cycles of the boundary register. The bench asserts
+this bound.
+
+The slot is decoded before the FIFO, not after it, because the ID is released when its last beat
+enters the FIFO and can be reissued at once. The return tracker model found the failure of the other
+order (see Model results).
+
+Staging reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Staging is four ``kv_sram_256x64`` used as one buffer of 128 slots of 64 bytes. Slot ``n`` is rows
+``2n`` and ``2n + 1``, and a row is the word at that address in all four SRAMs (``{sram3, sram2,
+sram1, sram0}``). Staging is allocated in halves of 64 slots, in order, one tile a half. Burst ``t``
+of a tile (token ``t``) takes slots ``half * 64 + 4t`` to ``+ 3``. Even engine cycles read one row
+for the drain, odd cycles write one row for the tracker, so reads and writes never meet on an SRAM.
+At one output beat a cycle this is exactly the bandwidth needed. Because reads were issued in the
+receiver's order, the drain reads in order as soon as the slot at its head is complete, and a tile
+never has to be whole before it drains. Each engine keeps up to 14 bursts (3.5 KB) in flight.
+
+Drain, rotators and packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain reads one row (two output beats) each even cycle from the head slot. The two rotators turn
+the row's 16-bit elements by the context's element offset and merge them with a carry register, so
+that any ``dst_offset`` gives full beats without a bubble. The last row of a descriptor with a non-zero
+offset leaves one partial beat, sent a cycle later. A zero tile takes zeros without reading staging.
+The packer attaches each beat's 44-bit address from the context's current page and the last flag,
+and sends one beat a cycle with a transmit credit. A page address is taken from the context's ring of
+sixteen as soon as the context has none and at each page crossing, so a crossing adds no bubble. The
+page-list fetch reads a line whenever eight of the sixteen slots are free.
+
+Completion order
+~~~~~~~~~~~~~~~~
+
+An engine's completion records follow its descriptors' last beats. A completion is sent to the top
+only after the transmit merger has returned ``tx_done`` for that last beat, which it does with the
+credit of a beat that had its last flag set and was accepted at ``tx_valid & tx_ready``. A completion
+therefore never overtakes its descriptor's beats.
+
+Top
+---
+
+======================  ===================  =====================================================
+Unit                    Module               Function
+======================  ===================  =====================================================
+Register interface      ``kv_csr``           AXI4-Lite slave on ``clk_lite``, configuration,
+                                             status, invalidate, engine register bus
+Descriptor dispatch     ``kv_dispatch``      accepts a descriptor when an engine has a credit and
+                                             ``CTRL.ENABLE`` is 1, picks engines round robin, tags,
+                                             merges completions
+Read arbiter            ``kv_read_arb``      one a port, round robin over its row, AR register at
+                                             the west edge
+ID router               ``kv_id_router``     one a port, shared return buffer, per-engine credits
+Transmit merger         ``kv_tx_merger``     a queue of ``TX_DEPTH`` beats a lane, output word at
+                                             the east edge, credits and ``tx_done``
+Clock unit              ``kv_clock_unit``    ``clk_lite`` divider, four phase gates, capture
+                                             sequencer
+Reset synchronizers     ``kv_reset_sync``    core and lite resets, engine reset hops
+Spine hops              ``kv_pipe``          one register stage beside each engine column
+======================  ===================  =====================================================
+
+The AXI ID of a read is ``{engine index within the row, engine ID}``. Engines 0 to 3 use port 0 and
+engines 4 to 7 port 1. Lane ``e`` of the transmit word belongs to engine ``e``.
+
+Every signal between the top and an engine passes one hop register beside the engine's column, so
+the top's half of each boundary path is a short wire. The wide downward signals (descriptor data,
+register bus, ``PT_BASE``, ``NUM_HEADS``) share one hop between the two engines of a column. The
+engine reset takes the same hop depth as every other engine-facing signal. The row's return bus has
+no hop, since its bus register reaches the whole row within the top's half.
+
+Clocks and modes
+----------------
+
+``clk`` (740.7 ps) enters on the west edge and drives the clock unit at the centre of the spine. The
+unit gates four phase clocks from it with ``kv_clock_gate``. Phase 0 clocks the top and engines 0 and
+6, phase 1 engines 1 and 7, phase 2 engines 2 and 4, and phase 3 engines 3 and 5, so the two engines of
+a phase sit two columns apart in opposite rows. ``clk_lite`` is a further gate behind phase 0, open on
+alternate cycles, and leaves the west edge as ``csr_clk`` without a register in its path. Paths
+between ``clk`` and ``clk_lite`` are synchronous single-cycle paths. Every core pulse into the lite
+domain is held until a ``clk_lite`` edge has taken it.
+
+=============  =============  ===========  ==============================================================
+Mode           ``test_mode``  ``scan_en``  Clocks
+=============  =============  ===========  ==============================================================
+``func``       0              0            phase gates open, ``clk_lite`` every second cycle
+``shift``      1              1            phase ``k`` passes one pulse in 14 cycles (96.4 MHz), three
+                                           cycles after phase ``k - 1``, lite gate open
+``capture``    1              0            two pulses on every phase, then closed (capture sequencer)
+=============  =============  ===========  ==============================================================
+
+The phase gates stay open in ``func``, because the top and every engine's boundary registers and
+credit counters must see every edge. Activity gating is done inside the units, each large register
+bank behind its own ``kv_clock_gate`` with ``scan_en`` on its test enable.
+
+Capture sequencer
+~~~~~~~~~~~~~~~~~
+
+``test_mode`` is registered in the clock unit, and the internal scan enable that reaches every flop
+follows the sequencer, not the pin. With ``test_mode`` high the sequencer runs:
+
+1. Hold: every phase gate closed until ``scan_en`` rises.
+2. Settle: 8 cycles with the gates closed and the scan enable asserted.
+3. Shift: 14-cycle periods, phase ``k`` passing the edge that ends count ``3k``. When ``scan_en`` has
+   fallen, the current period is finished.
+4. Settle: 8 cycles with the gates closed and the scan enable deasserted.
+5. Capture: every phase gate open for exactly two cycles, so every flop takes exactly two at-speed
+   edges.
+6. Back to hold, closed until ``scan_en`` rises again, and shifting restarts at count 0 after the
+   settle cycles.
+
+The sequencer's counter and state, the divider and the registered ``test_mode`` are the only registers
+out of scan, because the shift clocks come from them.
+
+Scan architecture
+~~~~~~~~~~~~~~~~~
+
+Each engine has ``SCAN_CHAINS`` chains, declared as ports, and the top's own flops are cut into as
+many short segments as there are engine chains, 160 in all. Top chain ``c`` (engine ``e = c / 20``)
+runs in this order:
+
+1. ``scan_in[c]`` at the west edge,
+2. engine ``e``'s chain ``c mod 20``, on that engine's phase,
+3. a lockup latch (DLLx1) where the phase changes, open while its launching clock is low,
+4. top segment ``c`` on phase 0,
+5. ``scan_out[c]`` at the west edge.
+
+A chain never passes from an earlier phase to a later one, because the later flop would take the bit
+that the earlier one had just taken in the same period. From phase ``k`` to phase 0 the data has
+``14 - 3k`` core cycles of setup and ``3k`` cycles of hold margin. ``scan_in[c]`` is timed against
+engine ``e``'s phase and every ``scan_out`` against phase 0. ``scan_out`` is low while the scan enable
+is low. ASAP7's scan flop has only an inverted output, so chains invert.
+
+=====  ==================  ==================================================
+Phase  Logic               Chains (``scan_in`` index)
+=====  ==================  ==================================================
+0      top, engines 0, 6   0-19, 120-139, and the top segment of every chain
+1      engines 1, 7        20-39, 140-159
+2      engines 2, 4        40-59, 80-99
+3      engines 3, 5        60-79, 100-119
+=====  ==================  ==================================================
+
+Chains hold at most 1,000 flops and are balanced within 5%. The plan's estimate of 100,000 flops gave
+13 chains an engine (104 in all). The first synthesis gave 13,699 scan flops an engine and about
+32,000 in the top with the router buffers, so each engine has 20 chains of 685 flops, and with a top
+segment of about 200 flops each top chain holds about 885. The chain and phase map produced with the
+final netlist gives every chain's length and phase.
+
+Resets
+------
+
+Each clock domain has its own reset. ``rst_n`` resets the core domain and ``lite_rst_n`` the lite
+domain. Both pins are asynchronous and pass a two-flop ``kv_sync`` on phase 0 of ``clk``. Every
+register resets synchronously, because ASAP7's scan flops have no asynchronous reset. In
+``test_mode`` both resets bypass the synchronizers and the hops and come from the pins.
+
+``rst_n`` alone resets every core register of the top and of every engine: dispatch, arbiters,
+routers, merger, hops' valid bits, credit counters, the engine pipelines and the core half of the
+register bus. The lite registers keep their values, so ``CTRL``, ``PT_BASE`` and ``NUM_HEADS`` survive.
+The core reset reaches each engine one hop later than the top, and the engine registers it once more
+at its edge. After release each engine sweeps its page-table cache (256 cycles) and then returns one
+descriptor credit a context, so ``desc_ready`` rises no earlier than the end of the sweep and only
+while ``CTRL.ENABLE`` is 1. A core reset during a sweep restarts the sweep from set 0 after release.
+The descriptor tag and the counters restart at zero.
+
+``lite_rst_n`` alone resets the AXI4-Lite interface and the lite registers to their reset values. It
+also resets the divider, whose gate is held open while the lite reset is asserted, so every lite
+register sees its reset on ``clk`` edges. After release ``clk_lite`` returns to every second cycle. The
+core domain runs on, and a transfer in flight is not disturbed.
+
+While a domain is in reset no port behind it accepts a transfer.
+
+===================  ====================================================================================
+Reset                Port behaviour while asserted
+===================  ====================================================================================
+core                 ``desc_ready``, ``cpl_valid``, ``axi*_arvalid``, ``axi*_rready`` and ``tx_valid`` are 0,
+                     an access to an engine register window ends with SLVERR and read data 0
+lite                 ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid`` are 0
+===================  ====================================================================================
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 16 ``clk`` cycles. The length covers the following, with the
+worst case of each:
+
+===============================================  =======  ==============================================
+Step                                             Cycles   Note
+===============================================  =======  ==============================================
+pin to synchronizer output                       3        two flops, one more for an edge near the
+                                                          setup window
+spine hop to the engine                          1        same depth as every engine-facing signal
+engine reset register                            1
+first edge with every register in reset          1        synchronous reset clears each pipeline, credit
+                                                          counter and handshake register at one edge
+lite registers                                   1        the lite gate is open during the lite reset
+===============================================  =======  ==============================================
+
+The deepest register therefore sees its reset no later than 6 cycles after the pin falls, and 16 cycles
+hold every register of both domains in reset for at least 10 edges. A credit pulse or a register-bus
+pulse in a hop at the moment the reset starts is cleared with the hop's valid bit, and both sides of
+every credit loop restart from their initial counts. On release the top leaves reset two cycles before
+the engines, and a request sent to an engine in the first cycle after release crosses the same hop and
+edge register as the reset, so it reaches an engine that is already out of reset. The page-table sweep
+does not have to fit into the reset, because it starts after release and holds the descriptor credits
+at zero until it ends.
+
+The core reset does not cancel reads that have left the array. The integration notes require the read
+fabric to discard every outstanding read of the array before ``rst_n`` is released.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+An engine holds about 36,000 cells, 11,000 of them scan flops in the plan, and six SRAMs (two for the
+page-table cache and four for staging). Its cells take about 6,200 um2 and its SRAMs 4,213 um2, so at
+60% starting utilization it needs about 17,300 um2. As a 2:1 rectangle that is about 190 um by 95 um
+(189.162 by 94.5 um, snapped to the rows and tracks).
+
+=================================  ===================================================================
+Item                               Placement
+=================================  ===================================================================
+Outline                            2:1, about 190 x 95 um, 60% starting utilization
+SRAMs                              six in one row along the outer long edge (south in R0)
+Pins                               every signal and scan pin on the spine-facing long edge (north in
+                                   R0), on M5
+Routing                            M1 to M6, supply pins on the M6 straps
+Reserved band                      a third of the M6 tracks, one band about 32 um high over the SRAM
+                                   row, free of engine wires and straps, shown free in the abstract
+Supply beside the band             an M6 strap pair along the outer edge beyond the band, and M5 over
+                                   the band at twice the density of the rest, so the SRAMs under the
+                                   band are fed from both sides
+=================================  ===================================================================
+
+The band is the engine's contribution to the top's routing. Its height is a third of the 95 um edge,
+and at the M6 pitch of 64 nm it holds about 490 usable tracks.
+
+Die
+~~~
+
+The die is about 810 um by 270 um: two rows of four engines, channels under 12 um between engines
+(10 um planned), a spine about 70 um high between the rows, and about 8 um at the west and east edges
+for port registers. The lower row is placed R0 with its pins facing north, the upper row MX, so both
+rows face the spine. Engines ``u_engine_0`` to ``u_engine_3`` are the lower row and ``u_engine_4`` to
+``u_engine_7`` the upper row, west to east. The read ports, descriptor, completion, AXI4-Lite, clock,
+reset and test pins are on the west edge, the transmit stream on the east edge. The clock unit sits at
+the centre of the spine. Repeaters and hop registers stand in the channels and the spine, never over
+an engine. The top routes signals to M7 and supply to M9. The spine height is set from the first
+global route.
+
+Power grid
+~~~~~~~~~~
+
+Bumps stand on a 50 um grid over the whole outline, VDD and VSS alternating, about 80 sites. Each
+feeds the M9 straps under it. The top's grid is M7, M8 and M9, joined to the engines' M6 straps and to
+the spine's M5 and M6.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+``clk`` is balanced from the west-edge pin to every register of the top and every engine's clock pin,
+through the phase gates. The port registers at both edges are balanced with each other within the
+sign-off window, so an early branch toward the west edge would break that balance. Port budgets count
+from the mean clock arrival at the port registers. The insertion delay of that point is stated for the
+chip's clock tree in the integration notes.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+The core period is 740.7 ps with 22 ps of setup and 8 ps of hold uncertainty, 5% derate on cells,
+and a further 10% on the SRAMs, whose model is typical only. A top port's budget is its external
+input or output delay, and the remainder is the top's path between the pin and its edge register.
+
+======================  =================  ========================  ==============================
+Path                    External budget    Internal remainder        Derivation
+======================  =================  ========================  ==============================
+AXI4 read ports         370 ps             348 ps                    740.7 - 370 - 22
+Descriptor, completion  330 ps             388 ps                    740.7 - 330 - 22
+Transmit stream         300 ps             418 ps                    740.7 - 300 - 22
+AXI4-Lite               740 ps             719 ps                    1481.4 - 740 - 22, from the
+                                                                     edge at the ``csr_clk`` pin
+Scan ports              40% of 10,370 ps   6,200 ps                  10,369.8 - 4,148 - 22
+Engine boundary         50% each side      348 ps each side          370.4 - 22
+======================  =================  ========================  ==============================
+
+The skew between port registers is at most 120 ps across both levels. The row bus from the router's
+bus register to the farthest engine is about 800 um of repeated M6, about 250 ps, within the top's
+348 ps.
+
+The lookup cycle L2 starts with the SRAM's clock-to-output of 218 ps in its typical view, 240 ps with
+the 10% derate. That leaves 740.7 - 22 - 240 = 478 ps, and about 400 ps after the cell derate and
+the result flop's setup, for a 27-bit compare in each way, the hit select and a 36-bit 2:1 select. This
+figure is an estimate, because it rests on the SRAM's typical-only model, and so is every SRAM path
+figure in this document.
+
+In ``shift`` a path within one phase has a whole shift period of 10,370 ps. A path from phase ``k`` to
+phase 0 through a lockup latch has the following margins, and hold is checked at both corners.
+
+=====================  ===================  ===================
+From phase             Setup                Hold margin
+=====================  ===================  ===================
+1                      11 cycles, 8,148 ps  3 cycles, 2,222 ps
+2                      8 cycles, 5,926 ps   6 cycles, 4,444 ps
+3                      5 cycles, 3,704 ps   9 cycles, 6,667 ps
+=====================  ===================  ===================
+
+Area and cells
+~~~~~~~~~~~~~~
+
+===============  =================================  ===================================================
+Level            Plan                               Note
+===============  =================================  ===================================================
+Engine           about 36,000 cells, 18,000 of      six SRAMs, context state scales with ``CONTEXTS``
+                 them context state
+Top              about 28,000 cells                 plus the two router buffers, about 6,500 flops each
+Array            about 316,000 cells, 48 SRAMs      8 x 36,000 + 28,000
+===============  =================================  ===================================================
+
+The sign-off limits allow twice the planned cells at each level. LVT is used for flops and clock
+buffers, SLVT for at most 28% of cells, and RVT where slack allows.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Full throughput is expected to draw 0.4 to 0.5 W, 96 mW of it in the 48 SRAMs at 2.0 mW each, about
+2 W/mm2. Static drop must stay within 3% at 1.25 times that power, so within 2.4% at the workload's
+own power. The drop is shared between the levels because their drops add.
+
+=================================  =========  ==========
+Share                              Percent    At 0.63 V
+=================================  =========  ==========
+Top, bumps to the engines' pins    1.6%       10.1 mV
+Inside an engine                   0.8%       5.0 mV
+Total at workload power            2.4%       15.1 mV
+Total at 1.25 times that power     3.0%       18.9 mV
+=================================  =========  ==========
+
+At 0.5 W the array draws about 0.8 A, about 20 mA for each VDD bump. Shift is held to the same shares
+at 1.25 times the shift simulation's activity, with the SRAMs idle at 0.1 mW. Phase 0 shifts the top
+and two engines, about a third more flops than any other phase, so the shift analysis must cover its
+pulse and the phase 0 engines and the spine.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+The worst cut across a row is between its third and fourth engine. There about 1,300 horizontal
+signals cross the cut: the 523-bit return bus, three transmit lanes of about 175 bits, the fourth
+engine's read requests and the column's downward hop signals. The band over the row holds about 490
+M6 tracks, and the row's half of the spine (35 um of M4 and M6) holds about 1,270 more. The signals
+therefore need about three quarters of the horizontal tracks at the cut. This is an estimate until
+the first global route of the top.
+
+Return FIFO and router buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read port and an engine's staging both run at exactly full-rate demand, so every cycle in which
+``rready`` is low for lack of space is lost. The depth of the engine FIFO and the router buffer were
+set with a cycle model of one row (``scripts/return_queue_model.py``). Its port delivers one beat a
+cycle, reads are 4-beat bursts returned 64 to 160 cycles after issue, out of order across IDs, four
+engines absorb one beat every four cycles, each with 14 IDs and 128 staging slots, and the credit loop
+outside the FIFO is 6 cycles. The model was run with the command
+``python3 scripts/return_queue_model.py`` and then with ``--shared 12``, 100,000 cycles after a warm-up
+of 5,000. "Whole" returns send each burst's beats back to back, "interleaved" mixes the beats of all
+ready bursts.
+
+======  ============================  ============================
+Engine  Port use, no router buffer    Port use, 12 shared beats
+FIFO    whole / interleaved           whole / interleaved
+======  ============================  ============================
+4       47.0% / 72.9%                 86.2% / 94.8%
+6       56.6% / 82.6%                 92.8% / 97.6%
+8       68.9% / 88.0%                 97.0% / 98.3%
+12      80.3% / 94.9%                 99.2% / 99.2%
+======  ============================  ============================
+
+With only an engine FIFO, a beat for a full engine stops the port for the whole row, and a depth of
+8 leaves the port 69% busy on whole bursts, below the 80% throughput target. The design uses
+``RETURN_DEPTH`` = 8 with a shared router buffer of 12 beats a row, which keeps the port 97% busy on
+whole bursts. The workload run of the testbench measures the full-rate figure of the real design.
+
+Model results
+-------------
+
+The return tracker's per-ID ordering and the page-table cache's miss, fill, replay and invalidate
+were checked with Murphi models (``model/murphi``), run by ``make model`` outside CI. In both, a
+message that a state does not expect is an error. The checks cover ownership, data, order and
+deadlock (every request is answered, as a liveness property).
+
+=====================  ============================================  ==========  ========
+Model                  Size                                          States      Time
+=====================  ============================================  ==========  ========
+Return tracker         2 IDs, 4-beat bursts, 3 bursts of staging,    292,512     2 s
+                       return FIFO and credits of 2
+Page-table cache       2 contexts, 1 set of 2 ways, 3 keys, one      357,389     14 s
+                       walker, a 2-cycle sweep, cycle by cycle
+=====================  ============================================  ==========  ========
+
+The return tracker model lets every unit move on its own, so any timing of the fabric and the engine
+is covered: issue on a free ID into the next staging burst, beats in order within an ID and
+interleaved across IDs, router credits, decode to a slot by ID and beat count, the FIFO, staging
+writes, ID release and in-order drain. The cache model steps one clock cycle at a time through the
+context table's request register, the address, read and result stages, the walker, the sweep and the
+host. It reads the cache state where the pipeline reads it and writes it where the pipeline writes it,
+with only the priorities and stalls stated above and no bypass.
+
+Each rule below was decided with the models. The model was run with the rule weakened, and each
+weaker rule failed with the counterexample shown. The testbench covers each case.
+
+=====  ==================================  ================================================  =============================
+Case   Weaker rule                         Counterexample                                    Rule kept
+=====  ==================================  ================================================  =============================
+TR1    slot decoded at the FIFO output     an ID's last beat enters the FIFO, the ID is      decode before the FIFO
+                                           reissued, and the queued beat is decoded with
+                                           the new burst's base slot (12 steps)
+PT1    held translations kept at the       a context holds frame A for its next tile, the    every held translation is
+       sweep start                         host moves the entry to B and invalidates, the    dropped
+                                           context issues with A (17 steps)
+PT2    owed translations accepted          a lookup reads the set before the sweep starts    owed translations are
+                                           and its hit arrives after it, with the old        marked and dropped on
+                                           frame (15 steps)                                  arrival
+PT3    no replay before the walk           two contexts miss on one key, both walk, the key  replay first, a hit needs
+                                           is filled into both ways (42 steps)               no host read
+PT4    walk in flight not made stale       the beat of a walk granted before the             the walk becomes stale and
+                                           invalidate fills the old entry after the sweep    is redone
+                                           (17 steps)
+PT5    stale walker waits for its replay   the walker waits for a replay result it never     a stale walker still issues
+       without issuing it                  requested (liveness failure)                      its replay after the sweep
+=====  ==================================  ================================================  =============================
+
+The models also showed that a tile taken in the cycle the sweep starts is harmless, and that the cache
+rule does not depend on the sweep lasting longer than the three-cycle pipeline.
+
+What the models leave out: page-list reads on ID 14, error responses, ``PT_BASE`` and ``NUM_HEADS``
+changes, more than one set, staging beyond three bursts, empty descriptors, and anything outside one
+engine. In ``make model`` the host changes only the first key's entry, and an invalidate may also come
+with no change, which keeps the run near 15 seconds. The same model with every key's entry changing
+passed once in 271 seconds. The return FIFO and credits are two deep in the model, which the credit
+rule does not depend on.
+
+Left to the implementation
+--------------------------
+
+The specification leaves these to the implementation: the number of hop stages (one is used), the
+grouping of hop registers, the encoding of queues and counters, the clock-gate granularity, the order
+of flops within a chain and the stitching of the top's segments, the spine height, the repeater and
+hop placement within the channels and the spine, the Vt of each cell within the SLVT limit, and any
+internal latency that no port, register or figure above fixes.
