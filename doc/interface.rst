@@ -1,0 +1,252 @@
+KV-cache transfer engine array: ports and registers
+===================================================
+
+The array ``kv_array`` has two AXI4 read ports, a descriptor input, a completion output, a 1024-bit
+transmit stream, an AXI4-Lite register port and the test ports. Everything seen at these ports is
+specified here. Formats of the host page table, the source pages and the receiver stream, and the
+reset lengths, are given in the specification.
+
+Every output is driven by a register. Every input feeds a register at its edge, and a ready input may
+gate the enable of the output register it serves. All valid/ready interfaces follow the AXI rule: a
+transfer takes place at a rising edge where valid and ready are both high, and a source keeps valid
+and its payload unchanged until the transfer.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  ======  =========================================================================
+Port              Dir    Width   Function
+================  =====  ======  =========================================================================
+``clk``           in     1       core clock, 740.7 ps, on the west edge
+``rst_n``         in     1       core reset, active low, asynchronous, at least 16 ``clk`` cycles
+``lite_rst_n``    in     1       lite reset, active low, asynchronous, at least 16 ``clk`` cycles
+``csr_clk``       out    1       ``clk_lite`` (every second ``clk`` cycle) for the AXI4-Lite master
+``test_mode``     in     1       1 in ``shift`` and ``capture``, where the resets come from the pins
+``scan_en``       in     1       1 requests shift, 0 requests capture (capture sequencer)
+``scan_in``       in     160     chain inputs, chain ``c`` starts in engine ``c / 20``
+``scan_out``      out    160     chain outputs, low while the internal scan enable is low
+================  =====  ======  =========================================================================
+
+Descriptor and completion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  ======  =========================================================================
+Port              Dir    Width   Function
+================  =====  ======  =========================================================================
+``desc_valid``    in     1       descriptor valid
+``desc_ready``    out    1       high when ``CTRL.ENABLE`` is 1 and some engine has a free context
+``desc_data``     in     128     descriptor
+``cpl_valid``     out    1       completion valid
+``cpl_ready``     in     1       completion ready
+``cpl_data``      out    32      completion
+================  =====  ======  =========================================================================
+
+``desc_ready`` is low in the cycle after every acceptance, so at most one descriptor is accepted every
+two cycles. The top picks the engine round robin among engines with a free context.
+
+==========  ==================  =================================================================
+Bits        Field               Meaning
+==========  ==================  =================================================================
+15:0        ``seq``             sequence, part of the page-table key, returned in the completion
+22:16       ``layer_first``     first layer
+23          reserved            ignored
+31:24       ``layer_count``     layers, 0 to 255, layer ``i`` is ``(layer_first + i) mod 128``
+37:32       ``head_first``      first head
+39:38       reserved            ignored
+46:40       ``head_count``      heads, 0 to 127, head ``j`` is ``(head_first + j) mod 64``
+47          reserved            ignored
+59:48       ``block_first``     first token block
+67:60       ``block_count``     blocks, 0 to 255, block ``b`` is ``(block_first + b) mod 4096``
+70:68       ``rx_page_code``    receiver page size ``512 << rx_page_code`` bytes
+71          reserved            ignored
+74:72       ``dst_offset``      element offset (0 to 7) of the first element in its first beat
+79:75       reserved            ignored
+127:80      ``page_list_addr``  host address of the receiver page list, bits 5:0 taken as 0
+==========  ==================  =================================================================
+
+==========  ==========  =================================================================================
+Bits        Field       Meaning
+==========  ==========  =================================================================================
+15:0        seq         the descriptor's ``seq``
+23:16       tag         the descriptor's number in acceptance order since the core reset, modulo 256
+26:24       engine      the engine that ran it
+27          read error  some data or page-list beat of the descriptor had ``rresp`` other than OKAY
+28          page fault  some tile of the descriptor faulted
+31:29       zero
+==========  ==========  =================================================================================
+
+AXI4 read ports
+~~~~~~~~~~~~~~~
+
+Both ports (``axi0_`` for engines 0 to 3, ``axi1_`` for engines 4 to 7) have these signals.
+
+================  =====  ======  =========================================================================
+Port              Dir    Width   Function
+================  =====  ======  =========================================================================
+``arvalid``       out    1       read request valid
+``arready``       in     1       read request ready
+``arid``          out    6       ``{engine index within the row, engine ID}``
+``araddr``        out    48      byte address, 64-byte aligned
+``arlen``         out    8       3 for data (four beats), 0 for page-table and page-list lines
+``rvalid``        in     1       read data valid
+``rready``        out    1       read data ready
+``rid``           in     6       ID of the beat
+``rdata``         in     512     data
+``rresp``         in     2       OKAY (0) or an error
+``rlast``         in     1       last beat of the burst
+================  =====  ======  =========================================================================
+
+Every read is an INCR burst of 64-byte beats. Size, burst type, cache and protection signals do not
+leave the array. The integration notes give their values. Engine IDs 0 to 13 carry data, 14 page-list
+lines and 15 page-table lines.
+
+Transmit stream
+~~~~~~~~~~~~~~~
+
+=================  =====  ======  ========================================================================
+Port               Dir    Width   Function
+=================  =====  ======  ========================================================================
+``tx_valid``       out    1       OR of the lane valids
+``tx_ready``       in     1       the word is taken when ``tx_valid & tx_ready``
+``tx_data``        out    1024    lane ``e`` is bits ``128e+127:128e``
+``tx_lane_valid``  out    8       lane ``e`` carries a beat
+``tx_lane_last``   out    8       lane ``e``'s beat is its descriptor's last
+``tx_lane_addr``   out    352     lane ``e`` is bits ``44e+43:44e``, destination address bits 47:4
+=================  =====  ======  ========================================================================
+
+A lane that carries no beat has zero data, address and last flag.
+
+AXI4-Lite
+~~~~~~~~~
+
+All signals are timed against ``csr_clk``. Addresses are 16-bit byte addresses, data is 32 bits, and
+``csr_awaddr`` and ``csr_araddr`` bits 1:0 are ignored.
+
+==========================================================  =====  ========================================
+Ports                                                       Dir    Function
+==========================================================  =====  ========================================
+``csr_awvalid``, ``csr_awaddr[15:0]``                       in     write address
+``csr_awready``                                             out
+``csr_wvalid``, ``csr_wdata[31:0]``, ``csr_wstrb[3:0]``     in     write data, byte strobes
+``csr_wready``                                              out
+``csr_bvalid``, ``csr_bresp[1:0]``                          out    write response, OKAY or SLVERR
+``csr_bready``                                              in
+``csr_arvalid``, ``csr_araddr[15:0]``                       in     read address
+``csr_arready``                                             out
+``csr_rvalid``, ``csr_rdata[31:0]``, ``csr_rresp[1:0]``     out    read data and response
+``csr_rready``                                              in
+==========================================================  =====  ========================================
+
+One write and one read may be outstanding at once. AW and W may arrive in either order.
+
+Registers
+---------
+
+=========  ==============  ======  ====================================================================
+Address    Name            Access  Function
+=========  ==============  ======  ====================================================================
+0x0000     ``ID``          ro      0x4B560001
+0x0004     ``CTRL``        rw      bit 0 ``ENABLE``, descriptors are accepted only while 1, reset 0
+0x0008     ``STATUS``      ro      bit 0 invalidate busy, bits 15:8 engine ``e`` has an active
+                                   context, bit 16 core domain in reset
+0x000C     ``INVALIDATE``  wo      writing 1 to bit 0 starts a sweep of every engine's page-table
+                                   cache, reads 0
+0x0010     ``PT_BASE_LO``  rw      ``PT_BASE`` bits 31:6 in bits 31:6, bits 5:0 read 0, reset 0
+0x0014     ``PT_BASE_HI``  rw      ``PT_BASE`` bits 47:32 in bits 15:0, reset 0
+0x0018     ``NUM_HEADS``   rw      bits 6:0, 0 means 64, reset 1
+0x001C     ``DESC_COUNT``  ro      descriptors accepted since the core reset, wraps
+0x0020     ``CPL_COUNT``   ro      completions sent since the core reset, wraps
+0x1000     engine window   ro/rw   engine ``e``'s register ``r`` at ``0x1000 + 0x100 * e + r``,
+                                   forwarded on the engine's register bus
+=========  ==============  ======  ====================================================================
+
+Engine registers, at ``0x1000 + 0x100 * e + r``:
+
+======  ===============  ======  ========================================================================
+``r``   Name             Access  Function
+======  ===============  ======  ========================================================================
+0x00    ``STATUS``       ro      bits ``CONTEXTS-1:0`` context active, bit 8 sweep running
+0x04    ``DESC_DONE``    rw      descriptors completed
+0x08    ``BEATS_SENT``   rw      output beats passed to the transmit merger
+0x0C    ``PTC_HITS``     rw      lookups that hit (replays not counted)
+0x10    ``PTC_MISSES``   rw      walks started
+0x14    ``PAGE_FAULTS``  rw      tiles that faulted
+0x18    ``READ_ERRORS``  rw      data beats returned with ``rresp`` other than OKAY
+0x1C    ``CONTEXTS``     ro      the engine's ``CONTEXTS``
+======  ===============  ======  ========================================================================
+
+Counters are 32 bits and wrap. A write with any data and at least one strobe clears the counter. An
+event in the cycle of the clear is counted after it, so the counter reads 1.
+
+Register access rules:
+
+* Bytes whose strobe is 0 keep their value. A write with no strobe set changes nothing and is
+  answered OKAY.
+* Unmapped addresses read 0 and ignore writes, with OKAY.
+* An access to an engine window while the core domain is in reset, or whose engine is reset during
+  the access, ends with SLVERR and read data 0.
+* ``STATUS`` bit 0 rises with the ``INVALIDATE`` write and falls when every engine has seen the pulse
+  and finished its sweep.
+
+Collisions and order
+--------------------
+
+Where two requests can meet on one address or resource, the outcome is as follows.
+
+=============================================  =======================================================
+Case                                           Outcome
+=============================================  =======================================================
+Two contexts of one engine miss on one         The first walk reads the host line and fills the
+page-table entry                               entry. The second replays, hits and is served without
+                                               a host read. Both get the same frame.
+Contexts of different engines miss on one      Each engine walks on its own. The order of the host
+entry                                          reads is free.
+``INVALIDATE`` against a lookup or walk        Every translation an engine made before it received
+                                               the pulse and that no tile has yet used is dropped and
+                                               made again after the sweep. A walk in flight fills
+                                               nothing and is redone. A tile whose first burst has
+                                               left keeps its frame.
+``INVALIDATE`` during a sweep                  No second sweep. The running sweep leaves the cache
+                                               empty, and ``STATUS`` bit 0 stays 1 until it ends.
+Beats on one ID                                The fabric returns the beats of a burst in order. The
+                                               array issues a new read on an ID only after the last
+                                               beat of the previous one was accepted.
+Beats on different IDs                         Any interleaving and any order across IDs is accepted.
+Completions of one engine                      In the order of their descriptors' last beats on its
+                                               lane. Each follows the acceptance of its last beat.
+Completions across engines                     Order free.
+Transmit lanes                                 A lane carries its engine's beats in stream order. A
+                                               word carries any set of lanes, and the order between
+                                               lanes is free.
+Write of ``CTRL.ENABLE`` = 0 during traffic    Descriptors already accepted run to completion. No
+                                               descriptor is accepted from the second core cycle after
+                                               ``csr_bvalid`` of that write.
+Write of ``PT_BASE`` or ``NUM_HEADS`` during   Each walk or burst uses either the old or the new
+a transfer                                     value, in no defined order. Software changes them only
+                                               while ``STATUS`` bits 15:8 are 0.
+Counter clear and event in one cycle           The counter reads 1 afterwards.
+AXI4-Lite read and write in the same cycle     The write takes effect first, so the read returns the
+                                               new value.
+AW before W, or W before AW                    Both orders complete the same write.
+Register access during a core reset            Local registers are served. Engine windows end with
+                                               SLVERR and read data 0.
+=============================================  =======================================================
+
+Resets at the ports
+-------------------
+
+==============  ==========================================================================================
+Reset           Ports while it is asserted and in the cycles its synchronizer adds
+==============  ==========================================================================================
+``rst_n``       ``desc_ready``, ``cpl_valid``, ``axi0_arvalid``, ``axi1_arvalid``, ``axi0_rready``,
+                ``axi1_rready`` and ``tx_valid`` are 0. After release ``desc_ready`` stays 0 until the
+                256-cycle page-table sweep has ended and ``CTRL.ENABLE`` is 1.
+``lite_rst_n``  ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid``
+                are 0. The registers return to their reset values. Core traffic goes on.
+==============  ==========================================================================================
+
+A reset reaches the logic through a two-flop synchronizer, so the ports above change two to three
+cycles after the pin. The first access after a reset ends is served normally.
