@@ -23,7 +23,7 @@ module kv_id_router #(
 );
 
   localparam int ENGINE_BITS = $clog2(ENGINES);
-  localparam int CREDIT_BITS = $clog2(RETURN_DEPTH + 1);
+  localparam int CREDIT_BITS = $clog2(RETURN_DEPTH + 1) + 2;
   localparam int SLOT_BITS = $clog2(ROUTER_BUFFER);
   localparam int COUNT_BITS = $clog2(ROUTER_BUFFER + 2);
   localparam int BEAT_WIDTH = 521;
@@ -32,6 +32,7 @@ module kv_id_router #(
   logic                     edge_valid;
   logic [BEAT_WIDTH-1:0]    edge_beat;
   logic [ENGINE_BITS-1:0]   edge_engine;
+  logic                     edge_control;
   logic                     clk_edge;
 
   logic [ROUTER_BUFFER-1:0] free_slots;
@@ -49,8 +50,24 @@ module kv_id_router #(
   logic [ROUTER_BUFFER-1:0] head_slot [ENGINES];
   logic [ENGINES-1:0]       push;
 
-  logic [CREDIT_BITS-1:0]   credit [ENGINES];
+  logic [ENGINE_BITS-1:0]   control_engine [ROUTER_BUFFER];
+  logic [SLOT_BITS-1:0]     control_slot [ROUTER_BUFFER];
+  logic [SLOT_BITS-1:0]     control_head;
+  logic [SLOT_BITS-1:0]     control_tail;
+  logic                     control_ready;
+  logic [COUNT_BITS-1:0]    control_count;
+  logic                     control_push;
+  logic [ENGINES-1:0]       control_grant;
+  logic [ROUTER_BUFFER-1:0] control_pick_slot;
+
+  logic signed [CREDIT_BITS-1:0] credit [ENGINES];
+  logic signed [CREDIT_BITS-1:0] credit_keep [ENGINES];
+  logic signed [CREDIT_BITS-1:0] credit_take [ENGINES];
+  logic [ENGINES-1:0]       credit_ready;
+  logic [ENGINES-1:0]       credit_empty;
   logic [ENGINES-1:0]       request;
+  logic [ENGINES-1:0]       data_grant;
+  logic [ENGINE_BITS-1:0]   data_index;
   logic [ENGINES-1:0]       grant;
   logic [ENGINE_BITS-1:0]   grant_index;
   logic [ENGINE_BITS-1:0]   last_engine;
@@ -77,6 +94,9 @@ module kv_id_router #(
   end
 
   assign edge_engine = edge_beat[520 -: ENGINE_BITS];
+
+  // page-list and walk beats (ids 14 and 15) take no engine fifo entry
+  assign edge_control = (edge_beat[518:516] == 3'b111);
 
   // free slot for the edge beat, lowest first
   assign lowest_free = free_slots & (~free_slots + 1'b1);
@@ -110,10 +130,10 @@ module kv_id_router #(
     assign store[s] = slot_beat;
   end
 
-  // per-engine queues of slot indexes
+  // per-engine queues of data slot indexes
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      push[e] = edge_valid && (edge_engine == ENGINE_BITS'(e));
+      push[e] = edge_valid && !edge_control && (edge_engine == ENGINE_BITS'(e));
       head_slot[e] = '0;
       for (int s = 0; s < ROUTER_BUFFER; s++) begin
         head_slot[e][s] = (queue[e][queue_head[e]] == SLOT_BITS'(s));
@@ -137,18 +157,57 @@ module kv_id_router #(
           queue[e][queue_tail[e]] <= write_index;
           queue_tail[e] <= (queue_tail[e] == SLOT_BITS'(ROUTER_BUFFER - 1)) ? '0 : queue_tail[e] + 1'b1;
         end
-        if (grant[e]) begin
+        if (data_grant[e] && !control_ready) begin
           queue_head[e] <= (queue_head[e] == SLOT_BITS'(ROUTER_BUFFER - 1)) ? '0 : queue_head[e] + 1'b1;
         end
-        queue_count[e] <= queue_count[e] + COUNT_BITS'(push[e]) - COUNT_BITS'(grant[e]);
+        queue_count[e] <= queue_count[e] + COUNT_BITS'(push[e]) - COUNT_BITS'(data_grant[e] && !control_ready);
       end
     end
   end
 
-  // round robin over engines with a queued beat and a return credit
+  // one queue of page-list and walk beats for the row, in arrival order
+  assign control_push = edge_valid && edge_control;
+  assign control_ready = (control_count != '0);
+
+  always_comb begin
+    control_grant = '0;
+    control_pick_slot = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      control_grant[e] = control_ready && (control_engine[control_head] == ENGINE_BITS'(e));
+    end
+    for (int s = 0; s < ROUTER_BUFFER; s++) begin
+      control_pick_slot[s] = control_ready && (control_slot[control_head] == SLOT_BITS'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_head <= '0;
+      control_tail <= '0;
+      control_count <= '0;
+      for (int s = 0; s < ROUTER_BUFFER; s++) begin
+        control_engine[s] <= '0;
+        control_slot[s] <= '0;
+      end
+    end else begin
+      if (control_push) begin
+        control_engine[control_tail] <= edge_engine;
+        control_slot[control_tail] <= write_index;
+        control_tail <= (control_tail == SLOT_BITS'(ROUTER_BUFFER - 1)) ? '0 : control_tail + 1'b1;
+      end
+      if (control_ready) begin
+        control_head <= (control_head == SLOT_BITS'(ROUTER_BUFFER - 1)) ? '0 : control_head + 1'b1;
+      end
+      control_count <= control_count + COUNT_BITS'(control_push) - COUNT_BITS'(control_ready);
+    end
+  end
+
+  // round robin over engines with a queued data beat and a return credit
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      request[e] = (queue_count[e] != '0) && ((credit[e] != '0) || engine_r_credit[e]);
+      request[e] = (queue_count[e] != '0) && (credit_ready[e] || (credit_empty[e] && engine_r_credit[e]));
+      credit_keep[e] = credit[e] + CREDIT_BITS'(engine_r_credit[e]);
+      credit_take[e] = credit_keep[e] - CREDIT_BITS'(1);
     end
   end
 
@@ -157,16 +216,26 @@ module kv_id_router #(
   ) u_pick (
     .request (request),
     .last    (last_engine),
-    .grant   (grant),
-    .index   (grant_index)
+    .grant   (data_grant),
+    .index   (data_index)
   );
 
-  assign pick = |request;
+  // a control beat goes first and without a credit check. The engine returns
+  // its credit at once, so the counter may run below zero for a few cycles.
+  assign grant = control_ready ? control_grant : data_grant;
+  assign pick = control_ready || (|request);
 
   always_comb begin
-    pick_slot = '0;
+    grant_index = data_index;
+    if (control_ready) begin
+      grant_index = control_engine[control_head];
+    end
+  end
+
+  always_comb begin
+    pick_slot = control_pick_slot;
     for (int e = 0; e < ENGINES; e++) begin
-      pick_slot = pick_slot | (grant[e] ? head_slot[e] : '0);
+      pick_slot = pick_slot | ((data_grant[e] && !control_ready) ? head_slot[e] : '0);
     end
   end
 
@@ -186,20 +255,25 @@ module kv_id_router #(
       send_slot <= '0;
       for (int e = 0; e < ENGINES; e++) begin
         credit[e] <= CREDIT_BITS'(RETURN_DEPTH);
+        credit_ready[e] <= 1'b1;
+        credit_empty[e] <= 1'b0;
       end
     end else begin
       rready <= pick ? (reserved <= COUNT_BITS'(ROUTER_BUFFER)) : (reserved <= COUNT_BITS'(ROUTER_BUFFER - 1));
       edge_valid <= rready && rvalid;
       free_slots <= (free_slots & ~write_slot) | pick_slot;
       occupied <= occupied + COUNT_BITS'(edge_valid) - COUNT_BITS'(pick);
-      if (pick) begin
-        last_engine <= grant_index;
+      if (!control_ready && (|request)) begin
+        last_engine <= data_index;
       end
       send_valid <= pick;
       send_engine <= grant_index;
       send_slot <= pick_slot;
+      // sign and zero flags of both outcomes are ready before the grant settles
       for (int e = 0; e < ENGINES; e++) begin
-        credit[e] <= credit[e] + CREDIT_BITS'(engine_r_credit[e]) - CREDIT_BITS'(grant[e]);
+        credit[e] <= grant[e] ? credit_take[e] : credit_keep[e];
+        credit_ready[e] <= grant[e] ? (credit_take[e] > 0) : (credit_keep[e] > 0);
+        credit_empty[e] <= grant[e] ? (credit_take[e] == 0) : (credit_keep[e] == 0);
       end
     end
   end
