@@ -226,7 +226,10 @@ A row's read port delivers at most one 64-byte beat a cycle for four engines, an
 one beat every four cycles, so beats for one engine arrive in clusters. The ID router therefore
 parks every beat in a shared buffer of ``ROUTER_BUFFER`` slots and keeps a queue of slot numbers for
 each engine. Each cycle it sends one parked beat onto the row's bus, chosen round robin among the
-engines that have a beat and a credit. ``rready`` is high only while the buffer has room for the beat
+engines that have a data beat and a credit. Walk and page-list beats (IDs 15 and 14) take no FIFO
+entry in the engine, so they wait in one queue of their own for the row, which is served first and
+without a credit check. The engine returns their credit as soon as they arrive, so an engine's credit
+count may run below zero for a few cycles. ``rready`` is high only while the buffer has room for the beat
 that may already be in the edge register and for the next one, so a beat for an engine without
 credit no longer stops the others.
 
@@ -235,7 +238,8 @@ Cycle  Top, one read port
 =====  ====================================================================================
 R0     The beat is registered at the west edge (loaded whenever ``rready`` is high).
 R1     It is written into a free buffer slot and its slot number joins its engine's queue.
-R2     Round-robin pick among engines with a queued beat and a credit, which takes the credit.
+R2     Pick of the oldest walk or page-list beat, else round robin among engines with a queued data
+       beat and a credit, which takes the credit.
 R3     The picked slot is read into the bus register.
 R4     The row bus register drives the beat, with one valid an engine, along the row.
 =====  ====================================================================================
