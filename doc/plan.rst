@@ -280,7 +280,8 @@ of a tile (token ``t``) takes slots ``half * 64 + 4t`` to ``+ 3``. Even engine c
 for the drain, odd cycles write one row for the tracker, so reads and writes never meet on an SRAM.
 At one output beat a cycle this is exactly the bandwidth needed. Because reads were issued in the
 receiver's order, the drain reads in order as soon as the slot at its head is complete, and a tile
-never has to be whole before it drains. Each engine keeps up to 14 bursts (3.5 KB) in flight.
+never has to be whole before it drains. Each engine keeps up to 14 data bursts (3.5 KB) in flight,
+which at 16 bytes a cycle covers a read latency of up to 224 cycles.
 
 Drain, rotators and packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

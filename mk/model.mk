@@ -12,6 +12,7 @@ model: $(MODEL_NAMES:%=model_%)
 
 # a verifier that finds an error exits 1; one that runs out of time or prints no verdict fails as well
 $(MODEL_NAMES:%=model_%): model_%: model/murphi/%.m
+	@command -v rumur > /dev/null || { echo "rumur is missing, install Debian's package rumur"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	rumur $(MODEL_FLAGS_$*) --output $(MODEL_DIR)/$*.c $<
 	cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
