@@ -7,7 +7,7 @@ specified here. Formats of the host page table, the source pages and the receive
 reset lengths, are given in the specification.
 
 Every output is driven by a register. Every input feeds a register at its edge, and a ready input may
-gate the enable of the output register it serves. All valid/ready interfaces follow the AXI rule: a
+gate the enable of the output register it serves. All valid/ready interfaces follow the AXI rule. A
 transfer takes place at a rising edge where valid and ready are both high, and a source keeps valid
 and its payload unchanged until the transfer.
 

@@ -257,9 +257,9 @@ E0     The beat is in the boundary register. The tracker decodes its ID. A data 
        at once.
 E1     The beat is in the FIFO. In an even cycle the FIFO head's first half is loaded into the
        staging write register.
-E2     Odd cycle: the first 256-bit half is written to the slot's first row.
+E2     In this odd cycle the first 256-bit half is written to the slot's first row.
 E3     The second half is loaded and the FIFO entry leaves. Its credit pulse follows.
-E4     Odd cycle: the second half is written. The slot is complete.
+E4     In this odd cycle the second half is written, and the slot is complete.
 =====  ====================================================================================
 
 When E1 is an odd cycle everything after it moves one cycle later, so a beat with no beat ahead of it
