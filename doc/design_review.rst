@@ -72,7 +72,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - R1
      - Head-of-line blocking on the read return. A beat for an engine whose four-beat FIFO is full holds ``rready`` low for the whole row.
      - high
-     - ``RETURN_DEPTH`` = 8 with credits, sized by the queue model. A depth of 8 alone keeps the port 69% busy on whole bursts, so the router also parks beats in a shared buffer of 12 a row, which gives 97%.
+     - ``RETURN_DEPTH`` = 8 with credits, sized by the queue model. A depth of 8 alone keeps the port 69% busy on whole bursts, so the router also parks beats in a buffer of 12 for the row, which gives 97%.
      - ``scripts/return_queue_model.py``, and the full-rate figure of ``+test=workload``
    * - R2
      - Switching between shift and capture had no defined pulse count.

@@ -23,7 +23,7 @@ Name               Value     Meaning
 =================  ========  ====================================================================
 ``CONTEXTS``       4         sequence contexts an engine, accepted 1 to 5, the sizing parameter
 ``RETURN_DEPTH``   8         beats of an engine's return FIFO, the router's credits an engine
-``ROUTER_BUFFER``  12        beats of the shared return buffer of each read port's router
+``ROUTER_BUFFER``  12        beats of the return buffer of each read port's router, common to its engines
 ``AR_DEPTH``       2         read requests the top queues for each engine, the engine's AR credits
 ``TX_DEPTH``       8         beats the transmit merger queues for each lane, the engine's credits
 ``CPL_DEPTH``      2         completions the top queues for each engine, the engine's credits
@@ -224,7 +224,7 @@ Return path
 
 A row's read port delivers at most one 64-byte beat a cycle for four engines, and an engine absorbs
 one beat every four cycles, so beats for one engine arrive in clusters. The ID router therefore
-parks every beat in a shared buffer of ``ROUTER_BUFFER`` slots and keeps a queue of slot numbers for
+parks every beat in one buffer of ``ROUTER_BUFFER`` slots for the row and keeps a queue of slot numbers for
 each engine. Each cycle it sends one parked beat onto the row's bus, chosen round robin among the
 engines that have a data beat and a credit. Walk and page-list beats (IDs 15 and 14) take no FIFO
 entry in the engine, so they wait in one queue of their own for the row, which is served first and
@@ -316,7 +316,7 @@ Descriptor dispatch     ``kv_dispatch``      accepts a descriptor when an engine
                                              merges completions
 Read arbiter            ``kv_read_arb``      one a port, round robin over its row, AR register at
                                              the west edge
-ID router               ``kv_id_router``     one a port, shared return buffer, per-engine credits
+ID router               ``kv_id_router``     one a port, row return buffer, per-engine credits
 Transmit merger         ``kv_tx_merger``     a queue of ``TX_DEPTH`` beats a lane, output word at
                                              the east edge, credits and ``tx_done``
 Clock unit              ``kv_clock_unit``    ``clk_lite`` divider, four phase gates, capture
@@ -594,7 +594,7 @@ Power and IR drop
 
 Full throughput is expected to draw 0.4 to 0.5 W, 96 mW of it in the 48 SRAMs at 2.0 mW each, about
 2 W/mm2. Static drop must stay within 3% at 1.25 times that power, so within 2.4% at the workload's
-own power. The drop is shared between the levels because their drops add.
+own power. The drop is divided between the levels because their drops add.
 
 =================================  =========  ==========
 Share                              Percent    At 0.63 V
@@ -629,12 +629,12 @@ set with a cycle model of one row (``scripts/return_queue_model.py``). Its port 
 cycle, reads are 4-beat bursts returned 64 to 160 cycles after issue, out of order across IDs, four
 engines absorb one beat every four cycles, each with 14 IDs and 128 staging slots, and the credit loop
 outside the FIFO is 6 cycles. The model was run with the command
-``python3 scripts/return_queue_model.py`` and then with ``--shared 12``, 100,000 cycles after a warm-up
+``python3 scripts/return_queue_model.py`` and then with ``--router-buffer 12``, 100,000 cycles after a warm-up
 of 5,000. "Whole" returns send each burst's beats back to back, "interleaved" mixes the beats of all
 ready bursts.
 
 ======  ============================  ============================
-Engine  Port use, no router buffer    Port use, 12 shared beats
+Engine  Port use, no router buffer    Port use, 12-beat row buffer
 FIFO    whole / interleaved           whole / interleaved
 ======  ============================  ============================
 4       47.0% / 72.9%                 86.2% / 94.8%
@@ -645,7 +645,7 @@ FIFO    whole / interleaved           whole / interleaved
 
 With only an engine FIFO, a beat for a full engine stops the port for the whole row, and a depth of
 8 leaves the port 69% busy on whole bursts, below the 80% throughput target. The design uses
-``RETURN_DEPTH`` = 8 with a shared router buffer of 12 beats a row, which keeps the port 97% busy on
+``RETURN_DEPTH`` = 8 with a router buffer of 12 beats a row, which keeps the port 97% busy on
 whole bursts. The workload run of the testbench measures the full-rate figure of the real design.
 
 Model results

@@ -29,7 +29,7 @@ class Engine:
         self.drain_busy_until = 0
 
 
-def run(depth, loop, cycles, warmup, seed, latency, interleave, shared=0):
+def run(depth, loop, cycles, warmup, seed, latency, interleave, router_buffer=0):
     rng = random.Random(seed)
     parked = [deque() for _ in range(ENGINES)]
     release_pointer = 0
@@ -68,7 +68,7 @@ def run(depth, loop, cycles, warmup, seed, latency, interleave, shared=0):
             to_router.append((cycle + delay_out, index))
 
         # router: the beat at the port head leaves only with a credit
-        if shared:
+        if router_buffer:
             for step in range(ENGINES):
                 index = (release_pointer + step) % ENGINES
                 if parked[index] and engines[index].credits > 0:
@@ -77,7 +77,7 @@ def run(depth, loop, cycles, warmup, seed, latency, interleave, shared=0):
                     release_pointer = (index + 1) % ENGINES
                     break
             if port_head is not None:
-                if sum(len(queue) for queue in parked) < shared:
+                if sum(len(queue) for queue in parked) < router_buffer:
                     parked[port_head[0]].append(port_head)
                     port_head = None
                 elif measuring:
@@ -148,14 +148,14 @@ def main():
     parser.add_argument("--warmup", type=int, default=5000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--latency", default="64,160", help="read latency window in cycles")
-    parser.add_argument("--shared", type=int, default=0, help="beats of a shared per-row buffer in the router, 0 for none")
+    parser.add_argument("--router-buffer", type=int, default=0, help="beats of the row buffer in the router, common to its engines, 0 for none")
     args = parser.parse_args()
     latency = tuple(int(value) for value in args.latency.split(","))
 
     print("depth  returns      port_utilization  rready_low  engine_output")
     for depth in (int(value) for value in args.depths.split(",")):
         for interleave in (False, True):
-            port, stall, output = run(depth, args.loop, args.cycles, args.warmup, args.seed, latency, interleave, args.shared)
+            port, stall, output = run(depth, args.loop, args.cycles, args.warmup, args.seed, latency, interleave, args.router_buffer)
             order = "interleaved" if interleave else "whole"
             print(f"{depth:5d}  {order:11s}  {100 * port:15.1f}%  {100 * stall:9.1f}%  {100 * output:12.1f}%")
     return 0
