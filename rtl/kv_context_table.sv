@@ -17,6 +17,8 @@ module kv_context_table #(
   input  logic [7:0]                   start_block_count,
   input  logic                         start_empty,
 
+  input  logic                         sweep_start,
+
   output logic                         lookup_valid,
   input  logic                         lookup_ready,
   output logic [CONTEXT_BITS-1:0]      lookup_context,
@@ -93,6 +95,7 @@ module kv_context_table #(
     logic        hit_here;
     logic        deliver_here;
     logic        done_here;
+    logic        redo;
 
     logic        descriptor_clk;
     logic        counter_clk;
@@ -137,7 +140,20 @@ module kv_context_table #(
       end else if (send_load && send_context == CONTEXT_BITS'(c)) begin
         state <= WAIT;
       end else if (hit_here || deliver_here) begin
-        state <= READY;
+        state <= (redo || sweep_start) ? LOOKUP : READY;
+      end else if (sweep_start && state == READY && !empty) begin
+        state <= LOOKUP;
+      end
+    end
+
+    // a translation still owed when a sweep starts is dropped on arrival and looked up again
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        redo <= 1'b0;
+      end else if (hit_here || deliver_here) begin
+        redo <= 1'b0;
+      end else if (sweep_start && state == WAIT) begin
+        redo <= 1'b1;
       end
     end
 
@@ -234,7 +250,7 @@ module kv_context_table #(
     assign context_frame[c] = frame;
     assign context_head[c] = head;
     assign context_active[c] = (state != FREE);
-    assign context_ready[c] = (state == READY);
+    assign context_ready[c] = (state == READY) && !sweep_start;
     assign context_empty[c] = empty;
     assign context_zero[c] = zero;
     assign context_last[c] = empty || last;

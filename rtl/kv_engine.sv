@@ -300,6 +300,7 @@ module kv_engine #(
     .start_block_first (ctx_start_block_first),
     .start_block_count (ctx_start_block_count),
     .start_empty       (ctx_start_empty),
+    .sweep_start       (sweep_start),
     .lookup_valid      (lookup_valid),
     .lookup_ready      (lookup_ready),
     .lookup_context    (lookup_context),
@@ -469,7 +470,7 @@ module kv_engine #(
     .beat_sent      (beat_sent),
     .ptc_hit        (result_valid && !result_replay && result_hit),
     .ptc_miss       (walk_started),
-    .page_fault     (deliver_valid && deliver_fault),
+    .page_fault     (tile_valid && tile_zero),
     .read_error     (read_error_beat)
   );
 
@@ -480,7 +481,6 @@ module kv_engine #(
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .phase_odd       (phase_odd),
     .r_valid         (edge_r_valid),
     .r_id            (edge_r_id),
     .r_data          (edge_r_data),
@@ -502,6 +502,7 @@ module kv_engine #(
     .write_valid     (write_valid),
     .write_row       (write_row),
     .write_data      (write_data),
+    .read_valid      (read_valid),
     .read_error_beat (read_error_beat),
     .read_error_ctx  (read_error_ctx)
   );
@@ -509,7 +510,6 @@ module kv_engine #(
   kv_staging u_staging (
     .clk           (clk),
     .rst           (rst),
-    .phase_odd     (phase_odd),
     .write_valid   (write_valid),
     .write_row     (write_row),
     .write_data    (write_data),
