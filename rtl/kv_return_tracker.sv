@@ -5,7 +5,6 @@ module kv_return_tracker #(
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    scan_en,
-  input  logic                    phase_odd,
 
   input  logic                    r_valid,
   input  logic [3:0]              r_id,
@@ -31,6 +30,7 @@ module kv_return_tracker #(
   output logic                    write_valid,
   output logic [7:0]              write_row,
   output logic [255:0]            write_data,
+  input  logic                    read_valid,
 
   output logic                    read_error_beat,
   output logic [CONTEXT_BITS-1:0] read_error_ctx
@@ -54,6 +54,8 @@ module kv_return_tracker #(
   logic [3:0]              pop_pointer;
   logic                    fifo_empty;
   logic                    second_half;
+  logic                    write_taken;
+  logic                    write_free;
   logic                    take_half;
   logic                    pop;
   logic                    write_clk;
@@ -130,8 +132,12 @@ module kv_return_tracker #(
   end
 
   // fifo pointers
+  // a write that meets a drain read stays in the write register for one
+  // more cycle, because the read owns the sram in that cycle
   assign fifo_empty = (push_pointer == pop_pointer);
-  assign take_half = ~phase_odd & ~fifo_empty;
+  assign write_taken = write_valid & ~read_valid;
+  assign write_free = ~write_valid | ~read_valid;
+  assign take_half = write_free & ~fifo_empty;
   assign pop = take_half & second_half;
 
   always_ff @(posedge clk) begin
@@ -154,9 +160,9 @@ module kv_return_tracker #(
 
   // six-cycle bound: a beat that finds the fifo empty has its second half
   // written within six cycles of the boundary register
-  assert property (@(posedge clk) disable iff (rst) $past(data_beat & fifo_empty, 6) |-> ((write_valid & write_row[0]) | $past(write_valid & write_row[0], 1) | $past(write_valid & write_row[0], 2) | $past(write_valid & write_row[0], 3) | $past(write_valid & write_row[0], 4) | $past(write_valid & write_row[0], 5)));
+  assert property (@(posedge clk) disable iff (rst) $past(data_beat & fifo_empty, 6) |-> ((write_taken & write_row[0]) | $past(write_taken & write_row[0], 1) | $past(write_taken & write_row[0], 2) | $past(write_taken & write_row[0], 3) | $past(write_taken & write_row[0], 4) | $past(write_taken & write_row[0], 5)));
 
-  // staging write register, loaded in even cycles
+  // staging write register
   kv_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (rst | take_half),
@@ -182,7 +188,7 @@ module kv_return_tracker #(
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= take_half;
+      write_valid <= take_half | (write_valid & read_valid);
     end
   end
 

@@ -1,7 +1,6 @@
 module kv_staging (
   input  logic         clk,
   input  logic         rst,
-  input  logic         phase_odd,
 
   input  logic         write_valid,
   input  logic [7:0]   write_row,
@@ -19,11 +18,11 @@ module kv_staging (
   logic       sram_enable;
   logic [7:0] sram_addr;
 
-  // writes only in odd cycles, reads only in even ones
-  assign write_enable = write_valid & phase_odd;
-  assign read_enable = read_valid & ~phase_odd;
+  // a read takes the srams, a write goes in any other cycle
+  assign read_enable = read_valid;
+  assign write_enable = write_valid & ~read_valid;
   assign sram_enable = write_enable | read_enable;
-  assign sram_addr = phase_odd ? write_row : read_row;
+  assign sram_addr = read_valid ? read_row : write_row;
 
   kv_sram_256x64 u_sram_0 (
     .clk    (clk),
