@@ -27,9 +27,13 @@ class Engine:
         self.next_slot = 0
         self.write_busy_until = 0
         self.drain_busy_until = 0
+        self.write_half = None
+        self.second_half = False
+        self.read_row = None
+        self.rows_read = 0
 
 
-def run(depth, loop, cycles, warmup, seed, latency, interleave, router_buffer=0):
+def run(depth, loop, cycles, warmup, seed, latency, interleave, router_buffer=0, free_writes=False):
     rng = random.Random(seed)
     parked = [deque() for _ in range(ENGINES)]
     release_pointer = 0
@@ -111,8 +115,33 @@ def run(depth, loop, cycles, warmup, seed, latency, interleave, router_buffer=0)
                 if measuring:
                     port_beats += 1
 
-        # engines: one staging write and one drained beat every four cycles
+        # engines: one staging write and one drained beat every four cycles, or with free writes
+        # a write in any cycle without a drain read and a row read in even cycles
         for index, engine in enumerate(engines):
+            if free_writes:
+                reading = engine.read_row is not None
+                if reading and engine.read_row == 1:
+                    engine.written.discard(engine.head_slot)
+                    engine.head_slot = (engine.head_slot + 1) % STAGING_BEATS
+                    engine.allocated -= 1
+                    if measuring:
+                        output_beats += 1
+                engine.read_row = None
+                if engine.write_half is not None and not reading:
+                    if engine.write_half[1] == 1:
+                        engine.written.add(engine.write_half[0])
+                    engine.write_half = None
+                if engine.write_half is None and engine.fifo:
+                    engine.write_half = (engine.fifo[0], int(engine.second_half))
+                    if engine.second_half:
+                        engine.fifo.popleft()
+                        to_router.append((cycle + delay_out, index))
+                    engine.second_half = not engine.second_half
+                if cycle % 2 == 1 and engine.head_slot in engine.written:
+                    engine.read_row = engine.rows_read
+                    engine.rows_read = 1 - engine.rows_read
+                continue
+
             if engine.write_busy_until <= cycle and engine.fifo:
                 engine.write_busy_until = cycle + SERVICE_CYCLES
                 engine.written.add(engine.fifo[0])
@@ -149,13 +178,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--latency", default="64,160", help="read latency window in cycles")
     parser.add_argument("--router-buffer", type=int, default=0, help="beats of the row buffer in the router, common to its engines, 0 for none")
+    parser.add_argument("--free-writes", action="store_true", help="staging writes in every cycle without a drain read")
     args = parser.parse_args()
     latency = tuple(int(value) for value in args.latency.split(","))
 
     print("depth  returns      port_utilization  rready_low  engine_output")
     for depth in (int(value) for value in args.depths.split(",")):
         for interleave in (False, True):
-            port, stall, output = run(depth, args.loop, args.cycles, args.warmup, args.seed, latency, interleave, args.router_buffer)
+            port, stall, output = run(depth, args.loop, args.cycles, args.warmup, args.seed, latency, interleave, args.router_buffer, args.free_writes)
             order = "interleaved" if interleave else "whole"
             print(f"{depth:5d}  {order:11s}  {100 * port:15.1f}%  {100 * stall:9.1f}%  {100 * output:12.1f}%")
     return 0
