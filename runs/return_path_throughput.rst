@@ -63,3 +63,34 @@ Router registers                               7,563       7,663
 The throughput figures differ by less than the spread between seeds. The ranges run still fails its
 read-ahead assertion and the pages run still reports idle gaps. The testbench used was the version that
 measures the workload over steady windows. Every other run of the testbench passed before and after.
+
+Staging writes in free cycles
+-----------------------------
+
+The staging buffer was written only in odd cycles, so an engine absorbed one beat every four cycles even while
+its drain was waiting for the burst at its head. The tracker now writes a row in every cycle in which the drain
+does not read, and a write that meets a read waits one cycle in the tracker's write register. A waiting engine
+therefore absorbs one beat every two cycles and empties its return FIFO faster, which frees the router's
+shared buffer sooner. No register was added. Engine synthesis gives 34,197 cells before and 34,112 after, a
+difference within the spread that unrelated modules show between two syntheses.
+
+The workload run was repeated on seeds 1 to 4 with the testbench as committed. Port figures are means over both
+read ports. A build of the committed design, which also holds the page-table invalidate change, gave the same
+figures on every seed.
+
+======  ================  ================  ==================  ===================
+Seed    Full rate (%)     Mixed phase (%)   Ports busy, full    rready held, full
+======  ================  ================  ==================  ===================
+1       77.64 to 85.41    78.27 to 80.55    77.3% to 85.8%      22.7% to 14.2%
+2       79.18 to 84.05    78.60 to 87.75    81.2% to 85.5%      18.8% to 14.5%
+3       82.88 to 84.63    76.41 to 83.14    81.3% to 86.3%      17.6% to 13.4%
+4       77.04 to 83.91    81.61 to 83.12    76.8% to 84.9%      22.0% to 15.2%
+Mean    79.19 to 84.50    78.72 to 83.64    79.2% to 85.6%      20.3% to 14.3%
+======  ================  ================  ==================  ===================
+
+In the mixed phase the ports were busy 79.7% of the cycles before and 84.0% after, with rready held 20.2% and
+15.3% of the cycles. Lane 2 of the pages run no longer idles (72 idle cycles before). Lane 1 still idles for 90
+cycles (96 before), now in gaps of 2 to 40 cycles instead of one of 96, so the pages run still fails. The ranges
+run still fails its read-ahead assertion. Every other run passed before and after. The queue model with the new
+write rule (``--free-writes``) gives 98.0% port use for whole-burst returns behind the 12-beat router buffer,
+against 97.0% with odd-cycle writes, because it returns ready bursts in order rather than at random.
