@@ -227,10 +227,55 @@ module kv_array_tb;
   longint       lane_gap_cycles [8];
   longint       lane_gap_beats [8];
   string        gap_places [$];
+  longint       lane_gap_at_crossing [8];
+  longint       lane_gap_data_ready [8];
+  longint       data_to_lane_least;
+  longint       watch_from;
+  bit           gap_strict;
   longint       completions_of_engine [8];
   longint       engine_of_number [int];
   longint       desc_accept_cycle [$];
   bit           idle_check_on;
+
+  // An idle cycle counts as data present when the beat's lines had left the
+  // read port at least data_margin cycles before it, the fewest seen from
+  // port to lane on an idle engine.
+  longint data_margin = 24;
+
+  function automatic void watch_gap(int lane, descriptor_record record, longint k);
+    longint idle;
+    longint ready;
+    longint data_cycle;
+    bit     crossing;
+    data_cycle = beat_data_cycle(record, k);
+    if (data_cycle >= 0 && cycle - data_cycle < data_to_lane_least) begin
+      data_to_lane_least = cycle - data_cycle;
+    end
+    idle = cycle - lane_last_beat_cycle[lane] - 1;
+    lane_gap_beats[lane]++;
+
+    // the wait for a lane's first beat is start-up, not a gap
+    if (idle <= 0 || lane_last_beat_cycle[lane] < watch_from - 2) begin
+      return;
+    end
+    ready = data_cycle < 0 ? 0 : cycle - (data_cycle + data_margin);
+    ready = ready < 0 ? 0 : ready > idle ? idle : ready;
+    crossing = (16 * k) % record.model.page_size == 0;
+    lane_gap_cycles[lane] += idle;
+    lane_gap_data_ready[lane] += ready;
+    if (crossing) begin
+      lane_gap_at_crossing[lane] += idle;
+    end
+    if (gap_strict) begin
+      fail($sformatf("pages: engine %0d lane %0d, %s: expected beat %0d the cycle after beat %0d, seen it %0d cycles later (%s, data %s)",
+                     lane, lane, describe(record), k, k - 1, idle + 1, crossing ? "first beat of a page" : "inside a page",
+                     ready > 0 ? "at the port in time" : "late at the port"));
+    end
+    if (gap_places.size() < 16) begin
+      gap_places.push_back($sformatf(" %0d(%0d idle, %0d with data present%s)", k, idle, ready,
+                                     crossing ? ", page crossing" : ""));
+    end
+  endfunction
 
   // core-side ports, driven and sampled at the falling edge
   always @(negedge clk) begin
@@ -305,15 +350,12 @@ module kv_array_tb;
       for (int e = 0; e < 8; e++) begin
         if (tx_lane_valid[e]) begin
           total_beats++;
-          if (lane_gap_watch[e]) begin
-            lane_gap_cycles[e] += cycle - lane_last_beat_cycle[e] - 1;
-            lane_gap_beats[e]++;
-            if (cycle - lane_last_beat_cycle[e] > 1 && gap_places.size() < 16) begin
-              gap_places.push_back($sformatf(" %0d(%0d)", lane_beats[e], cycle - lane_last_beat_cycle[e] - 1));
-            end
+          checked_record = null;
+          check_beat(e, tx_data[128 * e +: 128], tx_lane_addr[44 * e +: 44], tx_lane_last[e]);
+          if (lane_gap_watch[e] && checked_record != null) begin
+            watch_gap(e, checked_record, checked_beat);
           end
           lane_last_beat_cycle[e] = cycle;
-          check_beat(e, tx_data[128 * e +: 128], tx_lane_addr[44 * e +: 44], tx_lane_last[e]);
         end
       end
     end
@@ -685,6 +727,7 @@ module kv_array_tb;
     $display("SUMMARY descriptors accepted %0d, register accesses checked %0d, reset idle checks %0d",
              descriptors_accepted, register_checks, idle_checks);
     $display("SUMMARY most finished descriptors waiting for completion on one lane %0d", lane_order_depth);
+    report_latency("SUMMARY whole run");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -767,6 +810,7 @@ module kv_array_tb;
     longint ports_from [2];
     longint stalls_from [2];
     longint remaining [8];
+    int     latency_from [3];
     longint beats_from;
     longint quarter_from;
     longint walks_from;
@@ -805,6 +849,7 @@ module kv_array_tb;
     ports_from = port_beats;
     stalls_from = port_stalls;
     walks_from = walk_reads;
+    latency_marks(latency_from);
     tiles = 0;
     longest_gap = '{default: 0};
     for (int q = 0; q < QUARTERS; q++) begin
@@ -864,6 +909,7 @@ module kv_array_tb;
              percent(port_beats[1] - ports_from[1], cycle - from_cycle),
              percent(port_stalls[1] - stalls_from[1], cycle - from_cycle));
     $display("workload %s: least work left in an engine at the window's end %0d beats", name, least);
+    report_latency($sformatf("workload %s", name), latency_from);
   endtask
 
   task automatic test_workload();
@@ -1413,44 +1459,92 @@ module kv_array_tb;
     $display("registers: engines 0 and 6 idle while the others transferred; accesses answered");
   endtask
 
-  // 512-byte receiver pages: one beat a cycle on a lane
-  task automatic test_pages();
-    logic [127:0] data;
-    descriptor_record record;
-    int lane;
+  // 512-byte receiver pages
+  task automatic watch_lanes(bit on);
+    for (int e = 0; e < 8; e++) begin
+      lane_gap_watch[e] = on;
+      if (on) begin
+        lane_gap_cycles[e] = 0;
+        lane_gap_beats[e] = 0;
+        lane_gap_at_crossing[e] = 0;
+        lane_gap_data_ready[e] = 0;
+      end
+    end
+    if (on) begin
+      gap_places.delete();
+      data_to_lane_least = 1 << 30;
+      watch_from = cycle;
+    end
+  endtask
+
+  function automatic string gap_list();
     string places;
+    places = "";
+    foreach (gap_places[i]) begin
+      places = {places, gap_places[i]};
+    end
+    return places;
+  endfunction
+
+  // The lane is held to one beat a cycle only in the first part, which is
+  // built so that data is never late: one engine active, so no other reads
+  // queue ahead of its own, and latencies of 64 to 72 cycles, far inside the
+  // 250 cycles that sixteen bursts in flight cover. An idle cycle there is
+  // the engine's own, such as a drain waiting for a page address. With full
+  // latencies and all engines sharing the ports a beat can also wait for its
+  // data, which the ports cannot tell apart from such a stall, so the second
+  // part prints its idle cycles and does not judge them.
+  task automatic test_pages();
+    descriptor_record record;
+    longint first;
+    int lane;
     start(48'h6600_0000_0000 + 48'(64 * $urandom_range(5000)), 7'd16);
     wait_ready();
+    track_lines = 1'b1;
+
+    // one engine, short latencies
+    latency_min = 64;
+    latency_max = 72;
     for (int pass = 0; pass < 2; pass++) begin
-      data = make_descriptor(16'h4100 + 16'(pass), 2, 1, 0, 16, 50, 1, 0, pass * 5);
-      send(data);
-      while (outstanding_count() == 0 || outstanding[0].next_beat < 300) begin
+      first = beats_checked;
+      send(make_descriptor(16'h4100 + 16'(pass), 2, 1, 0, 16, 50, 1, 0, pass * 5));
+      while (beats_checked == first) begin
         @(negedge clk);
       end
       record = outstanding[0];
       lane = record.engine;
-      lane_gap_cycles[lane] = 0;
-      lane_gap_beats[lane] = 0;
-      lane_gap_watch[lane] = 1'b1;
+      watch_lanes(1'b1);
+      gap_strict = 1'b1;
       while (record.next_beat < record.model.beats) begin
         @(negedge clk);
       end
-      lane_gap_watch[lane] = 1'b0;
-      $display("pages: lane %0d, offset %0d: %0d idle cycles over the last %0d beats", lane, pass * 5,
-               lane_gap_cycles[lane], lane_gap_beats[lane]);
-      if (gap_places.size() > 0) begin
-        places = "";
-        foreach (gap_places[i]) begin
-          places = {places, gap_places[i]};
-        end
-        $display("pages: first gaps at lane beat (idle cycles):%s", places);
-      end
-      gap_places.delete();
-      if (lane_gap_cycles[lane] != 0) begin
-        fail($sformatf("pages: lane %0d idle for %0d cycles with 512-byte pages", lane, lane_gap_cycles[lane]));
+      gap_strict = 1'b0;
+      watch_lanes(1'b0);
+      $display("pages: lane %0d, offset %0d: %0d idle cycles over %0d beats, %0d of them at page crossings",
+               lane, pass * 5, lane_gap_cycles[lane], lane_gap_beats[lane], lane_gap_at_crossing[lane]);
+      $display("pages: fewest cycles from a beat's data at the read port to the beat on the lane %0d",
+               data_to_lane_least);
+      if (pass == 0 || data_to_lane_least < data_margin) begin
+        data_margin = data_to_lane_least;
       end
       wait_idle("pages");
     end
+
+    // every engine, full latencies, printed only
+    latency_min = 64;
+    latency_max = 160;
+    watch_lanes(1'b1);
+    for (int n = 0; n < 8; n++) begin
+      send(make_descriptor(16'h4200 + 16'(n), 2, 1, 4 * n, 4, 60, 1, 0, n % 8));
+    end
+    wait_idle("pages all engines");
+    watch_lanes(1'b0);
+    for (int e = 0; e < 8; e++) begin
+      $display("pages: all engines, lane %0d: %0d idle cycles over %0d beats, %0d at page crossings, %0d with data present",
+               e, lane_gap_cycles[e], lane_gap_beats[e], lane_gap_at_crossing[e], lane_gap_data_ready[e]);
+    end
+    $display("pages: all engines, first gaps at beat:%s", gap_list());
+    report_latency("pages");
   endtask
 
   // background traffic of small descriptors

@@ -43,6 +43,17 @@ package kv_bench_pkg;
   longint port_stalls [2];
   int     lane_order_depth;
 
+  // read latency from AR acceptance to the first beat offered, by kind;
+  // separate queues, since the simulator drops pushes into an array of queues
+  longint data_latency [$];
+  longint list_latency [$];
+  longint walk_latency [$];
+  longint data_wait [$];
+  longint list_wait [$];
+  longint walk_wait [$];
+  bit     track_lines;
+  longint line_taken [logic [47:0]];
+
   function automatic void fail(string what);
     errors++;
     if (errors <= 40) begin
@@ -86,6 +97,8 @@ package kv_bench_pkg;
   int unsigned      walk_lines [logic [47:0]];
   int               tag_counter;
   int               serial_counter;
+  descriptor_record checked_record;
+  longint           checked_beat;
 
   function automatic string describe(descriptor_record record);
     return $sformatf("descriptor %0d (tag %0d seq %h tiles %0d beats %0d engine %0d)", record.number,
@@ -226,6 +239,8 @@ package kv_bench_pkg;
                      lane, describe(record), k, addr, data, last, expected, record.model.beat_last(k)));
     end
     beats_checked++;
+    checked_record = record;
+    checked_beat = k;
     forget_address(record, addr);
     record.next_beat++;
     if (record.next_beat == record.model.beats) begin
@@ -355,14 +370,90 @@ package kv_bench_pkg;
     end
   endfunction
 
+  function automatic void record_latency(logic [5:0] id, longint latency, longint waited);
+    case (id[3:0])
+      4'd15: begin
+        walk_latency.push_back(latency);
+        walk_wait.push_back(waited);
+      end
+      4'd14: begin
+        list_latency.push_back(latency);
+        list_wait.push_back(waited);
+      end
+      default: begin
+        data_latency.push_back(latency);
+        data_wait.push_back(waited);
+      end
+    endcase
+  endfunction
+
+  function automatic string spread(longint samples [$], int from);
+    longint sorted [$];
+    for (int i = from; i < samples.size(); i++) begin
+      sorted.push_back(samples[i]);
+    end
+    if (sorted.size() == 0) begin
+      return "none";
+    end
+    sorted.sort();
+    return $sformatf("median %0d p90 %0d max %0d", sorted[sorted.size() / 2], sorted[(sorted.size() * 9) / 10],
+                     sorted[sorted.size() - 1]);
+  endfunction
+
+  function automatic void latency_marks(output int from [3]);
+    from[0] = data_latency.size();
+    from[1] = list_latency.size();
+    from[2] = walk_latency.size();
+  endfunction
+
+  // The wait is the part of the latency spent behind other reads of the
+  // port, after the read's own latency had run out.
+  function automatic void report_latency(string label, int from [3] = '{0, 0, 0});
+    $display("%s: data reads %0d, cycles from AR to first beat %s; wait past own latency %s", label,
+             data_latency.size() - from[0], spread(data_latency, from[0]), spread(data_wait, from[0]));
+    $display("%s: page-list reads %0d, cycles from AR to first beat %s; wait past own latency %s", label,
+             list_latency.size() - from[1], spread(list_latency, from[1]), spread(list_wait, from[1]));
+    $display("%s: page-table reads %0d, cycles from AR to first beat %s; wait past own latency %s", label,
+             walk_latency.size() - from[2], spread(walk_latency, from[2]), spread(walk_wait, from[2]));
+  endfunction
+
   // read data beat taken by the array
-  function automatic void read_beat_taken(int port, logic [5:0] id);
+  function automatic void read_beat_taken(int port, logic [5:0] id, logic [47:0] addr);
     int engine;
     read_beats++;
+    if (track_lines && id[3:0] < 4'd14) begin
+      line_taken[addr] = cycle;
+    end
     engine = 4 * port + int'(id[5:4]);
     if (id[3:0] == 4'd15 && walks_in_flight[engine] > 0) begin
       walks_in_flight[engine]--;
     end
+  endfunction
+
+  // cycle at which the read port handed over the last of the lines that
+  // hold beat k's bytes, or -1 while one is still missing
+  function automatic longint beat_data_cycle(descriptor_record record, longint k);
+    longint first;
+    longint last;
+    longint taken;
+    longint ends [2];
+    logic [47:0] line;
+    first = 16 * k - 2 * record.model.desc.dst_offset;
+    last = first + 15;
+    ends[0] = first < 0 ? 0 : first;
+    ends[1] = last >= record.model.tiles * TILE_BYTES ? record.model.tiles * TILE_BYTES - 1 : last;
+    taken = 0;
+    foreach (ends[i]) begin
+      line = record.model.burst_address(ends[i] / TILE_BYTES, int'((ends[i] % TILE_BYTES) / 256)) +
+             48'(64 * ((ends[i] % 256) / 64));
+      if (!line_taken.exists(line)) begin
+        return -1;
+      end
+      if (line_taken[line] > taken) begin
+        taken = line_taken[line];
+      end
+    end
+    return taken;
   endfunction
 
   function automatic int outstanding_count();

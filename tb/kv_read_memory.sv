@@ -27,6 +27,7 @@ module kv_read_memory #(
     logic [5:0]  id;
     logic [47:0] addr;
     int          length;
+    longint      accept_cycle;
     longint      ready_cycle;
     int          epoch;
   } read_t;
@@ -36,8 +37,10 @@ module kv_read_memory #(
   bit     busy;
   bit     waiting;
   int     beat;
+  bit     offered;
   int     epoch;
   longint now;
+  longint last_ready [logic [5:0]];
 
   initial begin
     arready = 1'b0;
@@ -53,6 +56,7 @@ module kv_read_memory #(
   // the read fabric forgets every outstanding read when the core reset falls
   always @(negedge rst_n) begin
     pending.delete();
+    last_ready.delete();
     busy = 1'b0;
     waiting = 1'b0;
     epoch++;
@@ -68,22 +72,26 @@ module kv_read_memory #(
     return $urandom_range(latency_max, latency_min);
   endfunction
 
-  // oldest ready read of a randomly chosen id, so ids stay in order
+  // Serve the read that became ready first, oldest accepted on a tie. Ready
+  // cycles never fall within one ID, so this keeps each ID in order.
   function automatic int pick_read();
-    int heads [$];
-    bit seen [logic [5:0]];
+    int best;
+    best = -1;
     foreach (pending[i]) begin
-      if (!seen.exists(pending[i].id)) begin
-        seen[pending[i].id] = 1'b1;
-        if (pending[i].ready_cycle <= now) begin
-          heads.push_back(i);
-        end
+      if (pending[i].ready_cycle <= now && (best < 0 || pending[i].ready_cycle < pending[best].ready_cycle)) begin
+        best = i;
       end
     end
-    if (heads.size() == 0) begin
-      return -1;
+    return best;
+  endfunction
+
+  function automatic bit oldest_of_id(int index);
+    for (int i = 0; i < index; i++) begin
+      if (pending[i].id == pending[index].id) begin
+        return 1'b0;
+      end
     end
-    return heads[$urandom_range(heads.size() - 1)];
+    return 1'b1;
   endfunction
 
   always @(negedge clk) begin
@@ -98,6 +106,7 @@ module kv_read_memory #(
       waiting = 1'b0;
       if (!enable) begin
         pending.delete();
+        last_ready.delete();
         busy = 1'b0;
       end
     end else begin
@@ -109,9 +118,12 @@ module kv_read_memory #(
         if (!busy) begin
           index = pick_read();
           if (index >= 0) begin
+            assert (oldest_of_id(index))
+            else fail($sformatf("port %0d serves id %0d out of its order", PORT, pending[index].id));
             current = pending[index];
             pending.delete(index);
             busy = 1'b1;
+            offered = 1'b0;
             beat = 0;
           end
         end
@@ -121,6 +133,10 @@ module kv_read_memory #(
           rdata = read_line(current.addr + 48'(64 * beat));
           rresp = line_error(current.addr + 48'(64 * beat)) ? RESP_SLVERR : RESP_OKAY;
           rlast = beat == current.length;
+          if (beat == 0 && !offered) begin
+            offered = 1'b1;
+            record_latency(current.id, now - current.accept_cycle, now - current.ready_cycle);
+          end
         end
       end
       waiting = 1'b0;
@@ -129,7 +145,7 @@ module kv_read_memory #(
         else fail($sformatf("port %0d delivers a beat of a read issued before the last core reset", PORT));
         if (rready) begin
           port_beats[PORT]++;
-          read_beat_taken(PORT, rid);
+          read_beat_taken(PORT, rid, current.addr + 48'(64 * beat));
           if (rlast) begin
             busy = 1'b0;
           end else begin
@@ -147,7 +163,14 @@ module kv_read_memory #(
         request.id = arid;
         request.addr = araddr;
         request.length = int'(arlen);
+        request.accept_cycle = now;
         request.ready_cycle = now + longint'(pick_latency());
+
+        // a read never becomes ready ahead of an earlier one of its id
+        if (last_ready.exists(arid) && last_ready[arid] > request.ready_cycle) begin
+          request.ready_cycle = last_ready[arid];
+        end
+        last_ready[arid] = request.ready_cycle;
         request.epoch = epoch;
         pending.push_back(request);
         check_read(PORT, arid, araddr, arlen);
