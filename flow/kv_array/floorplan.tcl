@@ -46,38 +46,60 @@ foreach engine [get_cells -filter "ref_name == kv_engine" *] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# cells that must stay in a box of the spine: the box's centre and size in microns
-proc keep_cells_in {name pattern centre_x centre_y width height} {
+# clock unit, found by its lite gate
+set clock_unit [regsub {\.u_gate_lite\.u_icg$} [get_full_name [get_cells *.u_gate_lite.u_icg]] {}]
+
+# scan flops in place of the flops, on the clock unit's scan enable as the engines have it; the clock unit's own
+# registers make the shift clocks and stay out of scan
+# the scan flop has more pins than the flop, which swapMaster refuses, so each is made anew and takes the old name;
+# the swap comes before any grouping of cells, which the new instances would not keep
+set scan_enable [$block findNet [get_full_name [get_nets -of_objects [get_pins u_engine_0/scan_en]]]]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match $clock_unit.* $name]} {
+    continue
+  }
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} {
+    continue
+  }
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_L] "${name}_scan"]
+  foreach pin {CLK D QN} {
+    [$scan_flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $scan_flop rename $name
+  incr swapped
+}
+puts "scan: $swapped flops swapped"
+
+# cells that must stay in a box: odb instances, the box's corners in microns
+proc keep_cells_in {name insts x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round(($centre_x - $width / 2) * $dbu)}] [expr {round(($centre_y - $height / 2) * $dbu)}] \
-    [expr {round(($centre_x + $width / 2) * $dbu)}] [expr {round(($centre_y + $height / 2) * $dbu)}]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
   set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach cell [get_cells $pattern] {
-    $group addInst [$block findInst [get_full_name $cell]]
-    incr count
+  foreach inst $insts {
+    $group addInst $inst
   }
-  puts "$name: $count cells at [format %.1f $centre_x] [format %.1f $centre_y]"
+  puts "$name: [llength $insts] cells in [format {%.1f %.1f %.1f %.1f} $x1 $y1 $x2 $y2]"
+}
+
+proc insts_of {pattern} {
+  set insts {}
+  foreach cell [get_cells $pattern] {
+    lappend insts [[ord::get_db_block] findInst [get_full_name $cell]]
+  }
+  return $insts
 }
 
 # clock unit at the centre of the spine, so that the phase and lite clocks start equally far from every engine
-set clock_unit [regsub {\.u_gate_lite\.u_icg$} [get_full_name [get_cells *.u_gate_lite.u_icg]] {}]
-keep_cells_in clock_unit $clock_unit.* [expr {$die_width / 2}] [expr {($spine_bottom + $spine_top) / 2}] 30 20
-
-# each row's return bus register midway between the first and last engine's return pins, its row's half of the
-# spine, so that no engine is more than half a row from it
-foreach router {0 1} {
-  set pin_x {}
-  for {set engine [expr {4 * $router}]} {$engine < 4 * $router + 4} {incr engine} {
-    set iterm [[$block findInst u_engine_$engine] findITerm {r_data[0]}]
-    lappend pin_x [expr {double([[$iterm getBBox] xMin]) / $dbu}]
-  }
-  set row_middle [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
-  set half_y [expr {$router ? ($spine_top - $spine_height / 4) : ($spine_bottom + $spine_height / 4)}]
-  keep_cells_in return_bus_$router u_id_router_$router.bus_* $row_middle $half_y 80 [expr {$spine_height / 2 - 2}]
-}
+set centre_x [expr {$die_width / 2}]
+set centre_y [expr {($spine_bottom + $spine_top) / 2}]
+keep_cells_in clock_unit [insts_of $clock_unit.*] [expr {$centre_x - 15}] [expr {$centre_y - 10}] \
+  [expr {$centre_x + 15}] [expr {$centre_y + 10}]
 
 # well taps within 30 um; rows keep 1 um from the engines
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
@@ -196,9 +218,13 @@ for {set engine 0} {$engine < 8} {incr engine} {
     lappend upper_east {*}$lane
   }
 }
-# scan ports first, into the bands, since they are timed only against the shift period
-lappend lower_west {*}[lsort -dictionary [port_names axi0_*]]
-lappend upper_west {*}[lsort -dictionary [port_names axi1_*]]
+# scan ports first, into the bands, since they are timed only against the shift period, then the read data, whose
+# edge registers can stand beside their pins; the request channel, whose ready input reaches the arbiter's queue,
+# stays in the spine
+foreach row {0 1} {
+  set read_port [concat [lsort -dictionary [port_names axi${row}_r*]] [lsort -dictionary [port_names axi${row}_ar*]]]
+  lappend [expr {$row ? "upper_west" : "lower_west"}] {*}$read_port
+}
 set spine_west [port_names {clk rst_n lite_rst_n test_mode scan_en desc_* cpl_* csr_*}]
 set spine_east [port_names {tx_valid tx_ready}]
 
@@ -316,29 +342,55 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 puts "west pins: [place_edge_pins 0 $lower_west $spine_west $upper_west] spine slots spare"
 puts "east pins: [place_edge_pins $die_width $lower_east $spine_east $upper_east] spine slots spare"
 
-# scan flops in place of the flops, on the clock unit's scan enable as the engines have it; the clock unit's own
-# registers make the shift clocks and stay out of scan
-# the scan flop has more pins than the flop, which swapMaster refuses, so each is made anew and takes the old name
-set scan_enable [$block findNet [get_full_name [get_nets -of_objects [get_pins u_engine_0/scan_en]]]]
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match $clock_unit.* $name]} {
-    continue
+
+# the register at each pin in a band, and the buffers between, stand in the edge strip beside the band, since
+# nothing between the pin and the spine can stand over the engine
+proc edge_register_cells {term} {
+  set cells {}
+  set nets [list [$term getNet]]
+  set output [expr {[$term getIoType] eq "OUTPUT"}]
+  for {set hop 0} {$hop < 4 && [llength $nets]} {incr hop} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] != $output} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || $inst in $cells} {
+          continue
+        }
+        lappend cells $inst
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set other [$inst findITerm [expr {$output ? "A" : "Y"}]]
+        if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+          lappend next [$other getNet]
+        }
+      }
+    }
+    set nets $next
   }
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} {
-    continue
-  }
-  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_L] "${name}_scan"]
-  foreach pin {CLK D QN} {
-    [$scan_flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
-  }
-  [$scan_flop findITerm SE] connect $scan_enable
-  odb::dbInst_destroy $inst
-  $scan_flop rename $name
-  incr swapped
+  return $cells
 }
-global_connect
-puts "scan: $swapped flops swapped"
+
+foreach {side strip_left strip_right} [list west 0 $edge east [expr {$die_width - $edge}] $die_width] {
+  foreach {row low high} [list lower $band_low $band_high upper [expr {$die_height - $band_high}] [expr {$die_height - $band_low}]] {
+    set insts {}
+    foreach term [$block getBTerms] {
+      if {[$term getSigType] in {POWER GROUND} || [llength [$term getBPins]] == 0} {
+        continue
+      }
+      set box [$term getBBox]
+      if {[$box xMax] < $strip_left * $dbu || [$box xMin] > $strip_right * $dbu || [$box yMin] < $low * $dbu
+          || [$box yMax] > $high * $dbu} {
+        continue
+      }
+      lappend insts {*}[edge_register_cells $term]
+    }
+    keep_cells_in ${side}_${row}_band $insts $strip_left $low $strip_right $high
+  }
+}
 
 save_stage 2_floorplan

@@ -1,5 +1,7 @@
 source flow/kv_array/setup.tcl
 load_stage 2_floorplan
+# the kit bars the *xp* cells, but the LVT delay cells came back free, and as repeaters they were slow
+set_dont_use {HB*xp67_ASAP7_75t_L}
 
 # a buffer at every port; those under case analysis get theirs by hand
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
