@@ -34,7 +34,12 @@ set_keep_hierarchy -all -across
 
 set_reset_inputs $::env(SYNTH_RESET)
 
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# a parameter of the top for sizing trials, such as CONTEXTS=5
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETER)] && $::env(SYNTH_PARAMETER) ne ""} {
+  set parameters [list -parameter $::env(SYNTH_PARAMETER)]
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
