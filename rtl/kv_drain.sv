@@ -1,5 +1,5 @@
 module kv_drain #(
-  parameter int CONTEXTS = 4,
+  parameter int CONTEXTS = 5,
   localparam int CONTEXT_BITS = (CONTEXTS > 1) ? $clog2(CONTEXTS) : 1
 ) (
   input  logic                    clk,

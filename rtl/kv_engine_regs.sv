@@ -1,5 +1,5 @@
 module kv_engine_regs #(
-  parameter int CONTEXTS = 4
+  parameter int CONTEXTS = 5
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -1,5 +1,5 @@
 module kv_read_issue #(
-  parameter int CONTEXTS = 4,
+  parameter int CONTEXTS = 5,
   parameter int AR_DEPTH = 2,
   localparam int CONTEXT_BITS = (CONTEXTS > 1) ? $clog2(CONTEXTS) : 1
 ) (
