@@ -13,6 +13,7 @@ module kv_array_tb;
   localparam int RESET_EXIT = 2;
   localparam int RESET_MIN = 16;
   localparam int SWEEP = 256;
+  localparam int CONTEXTS = 5;
   localparam logic [31:0] ID_VALUE = 32'h4B56_0001;
 
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -1331,7 +1332,7 @@ module kv_array_tb;
       csr_edge_parity[parity]++;
       configure(pt_base, 7'd4);
       for (int e = 0; e < 8; e++) begin
-        expect_register(engine_register(e, ENGINE_CONTEXTS), 32'd4);
+        expect_register(engine_register(e, ENGINE_CONTEXTS), 32'(CONTEXTS));
         expect_register(engine_register(e, ENGINE_STATUS), 32'd0);
       end
       for (int n = 0; n < 8; n++) begin
@@ -1407,7 +1408,7 @@ module kv_array_tb;
       csr_read(engine_register(5, ENGINE_CONTEXTS), read_value, read_resp, read_done);
     join
     register_checks++;
-    if (!done || !read_done || read_value != 32'd4) begin
+    if (!done || !read_done || read_value != 32'(CONTEXTS)) begin
       fail($sformatf("write and engine read outstanding together: read %h", read_value));
     end
     write_register(REG_NUM_HEADS, 32'd4);
@@ -1440,7 +1441,7 @@ module kv_array_tb;
     lane_from = lane_beats;
     expect_register(engine_register(0, ENGINE_STATUS), 32'd0, 32'h1ff);
     expect_register(engine_register(6, ENGINE_STATUS), 32'd0, 32'h1ff);
-    expect_register(engine_register(0, ENGINE_CONTEXTS), 32'd4);
+    expect_register(engine_register(0, ENGINE_CONTEXTS), 32'(CONTEXTS));
     expect_register(REG_ID, ID_VALUE);
     if (lane_beats[0] != lane_from[0] || lane_beats[6] != lane_from[6]) begin
       fail("lanes 0 and 6 sent beats while their engines should be idle");
@@ -1455,7 +1456,7 @@ module kv_array_tb;
                        engine_of_number[serial_from + 1 + k], predicted[k]));
       end
     end
-    expect_register(engine_register(6, ENGINE_CONTEXTS), 32'd4);
+    expect_register(engine_register(6, ENGINE_CONTEXTS), 32'(CONTEXTS));
     $display("registers: engines 0 and 6 idle while the others transferred; accesses answered");
   endtask
 
@@ -1601,7 +1602,7 @@ module kv_array_tb;
     send(make_descriptor(16'h6200, 1, 1, 0, 2, 4, 1, 2));
     csr_read(engine_register(2, ENGINE_CONTEXTS), value, resp, done);
     register_checks++;
-    if (!done || !((resp == RESP_OKAY && value == 32'd4) || (resp == RESP_SLVERR && value == 32'd0))) begin
+    if (!done || !((resp == RESP_OKAY && value == 32'(CONTEXTS)) || (resp == RESP_SLVERR && value == 32'd0))) begin
       fail($sformatf("engine read right after core reset: done %0d resp %0d data %h", done, resp, value));
     end
     expect_register(REG_CTRL, 32'd1, 32'd1);
@@ -1685,7 +1686,7 @@ module kv_array_tb;
     join
     register_checks++;
     if (core) begin
-      if (!done || !((resp == RESP_OKAY && value == (write ? 32'd0 : 32'd4)) ||
+      if (!done || !((resp == RESP_OKAY && value == (write ? 32'd0 : 32'(CONTEXTS))) ||
                      (resp == RESP_SLVERR && value == 32'd0))) begin
         fail($sformatf("core reset %0d cycles into an engine %s: done %0d resp %0d data %h", delay,
                        write ? "write" : "read", done, resp, value));
@@ -1697,7 +1698,7 @@ module kv_array_tb;
     if (!core) begin
       write_register(REG_CTRL, 32'd1);
     end
-    expect_register(engine_register((engine + 1) % 8, ENGINE_CONTEXTS), 32'd4);
+    expect_register(engine_register((engine + 1) % 8, ENGINE_CONTEXTS), 32'(CONTEXTS));
   endtask
 
   task automatic test_reset_min();
