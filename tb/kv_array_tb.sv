@@ -1843,6 +1843,134 @@ module kv_array_tb;
     wait_idle("scan after");
   endtask
 
+  // every engine in turn: cache ways, empty descriptors, staging order, arbiter order
+  task automatic send_to_engines(logic [15:0] seq, int layer, int block, int heads, int blocks, int page_code = 1);
+    for (int e = 0; e < 8; e++) begin
+      send(make_descriptor(seq, layer, 1, 8 * e, heads, block, blocks, page_code, e % 8));
+    end
+  endtask
+
+  task automatic expect_walks(string what, longint walks_from [8], int expected);
+    for (int e = 0; e < 8; e++) begin
+      if (walks_of_engine[e] - walks_from[e] != expected) begin
+        fail($sformatf("engines, %s: engine %0d read the page table %0d times, expected %0d", what, e,
+                       walks_of_engine[e] - walks_from[e], expected));
+      end
+    end
+  endtask
+
+  task automatic test_engines();
+    localparam int LAYER = 6;
+    localparam int BLOCK = 40;
+    longint walks_from [8];
+    longint completions_from [8];
+    logic [15:0] keys [4];
+    logic [127:0] data;
+    transfer_model probe;
+    int waited;
+
+    start(48'h3300_0000_0000 + 48'(64 * $urandom_range(5000)), 7'd32);
+    wait_ready();
+    foreach (keys[i]) begin
+      keys[i] = 16'h8000 + 16'(i * 16 + $urandom_range(15));
+    end
+
+    // Four keys of one set, one descriptor each per engine. The first two
+    // fill both ways, so they hit again; the next two fill a full set twice,
+    // so the victim bit sends them to different ways and the first key goes.
+    completions_from = completions_of_engine;
+    walks_from = walks_of_engine;
+    send_to_engines(keys[0], LAYER, BLOCK, 1, 1);
+    send_to_engines(keys[1], LAYER, BLOCK, 1, 1);
+    wait_idle("engines two keys");
+    expect_walks("two keys of a set", walks_from, 2);
+    for (int e = 0; e < 8; e++) begin
+      if (completions_of_engine[e] - completions_from[e] != 2) begin
+        fail($sformatf("engines: engine %0d took %0d of 16 descriptors sent to an idle array", e,
+                       completions_of_engine[e] - completions_from[e]));
+      end
+    end
+    walks_from = walks_of_engine;
+    send_to_engines(keys[1], LAYER, BLOCK, 1, 1);
+    send_to_engines(keys[0], LAYER, BLOCK, 1, 1);
+    wait_idle("engines two keys again");
+    expect_walks("both ways hit", walks_from, 0);
+    walks_from = walks_of_engine;
+    send_to_engines(keys[2], LAYER, BLOCK, 1, 1);
+    send_to_engines(keys[3], LAYER, BLOCK, 1, 1);
+    wait_idle("engines full set");
+    expect_walks("two fills of a full set", walks_from, 2);
+    walks_from = walks_of_engine;
+    send_to_engines(keys[2], LAYER, BLOCK, 1, 1);
+    send_to_engines(keys[3], LAYER, BLOCK, 1, 1);
+    wait_idle("engines full set again");
+    expect_walks("the last two keys hit", walks_from, 0);
+    walks_from = walks_of_engine;
+    send_to_engines(keys[0], LAYER, BLOCK, 1, 1);
+    wait_idle("engines first key");
+    expect_walks("the first key was replaced", walks_from, 1);
+
+    // Four tiles on a cached key per engine. In the first two tiles the
+    // bursts of even tokens come late and in the last two those of odd
+    // tokens, with gaps between beats, so the drain waits at a slot whose
+    // neighbour burst is already complete. One data beat of each descriptor
+    // has an error response.
+    rvalid_gap_pct = 70;
+    for (int e = 0; e < 8; e++) begin
+      data = make_descriptor(keys[0], LAYER, 1, 8 * e, 4, BLOCK, 1, 2, e % 8);
+      probe = new(data, pt_base_reg, num_heads_reg);
+      for (int tile = 0; tile < 4; tile++) begin
+        for (int token = 0; token < 16; token++) begin
+          if (token % 2 == (tile < 2 ? 0 : 1)) begin
+            slow_reads[probe.burst_address(tile, token)] = 240 + $urandom_range(40);
+          end
+        end
+      end
+      set_line_error(probe.burst_address(e % 4, 3 + e) + 48'(64 * (e % 4)));
+      send(data);
+    end
+
+    // arbiter order, with requests of every engine queued between port cycles
+    arready_period = 12;
+    wait_cycles(300);
+    rotation_check = 1'b1;
+    rotation_grants = '{default: 0};
+    waited = 0;
+    while ((rotation_grants[0] < 40 || rotation_grants[1] < 40) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    rotation_check = 1'b0;
+    if (waited == 3000) begin
+      fail($sformatf("engines: only %0d and %0d reads granted in 3000 cycles of the arbiter check", rotation_grants[0],
+                     rotation_grants[1]));
+    end
+    arready_period = 0;
+    wait_idle("engines staging order");
+    rvalid_gap_pct = 0;
+    slow_reads.delete();
+    clear_line_errors();
+
+    // Empty descriptors between transfers while the lanes are held back,
+    // so their marks wait in the packer queue at either parity, and every
+    // context of every engine holds a page list of two halves. Block counts
+    // of three take the tile count's digit of three.
+    tx_ready_pct = 40;
+    for (int round = 0; round < 3; round++) begin
+      for (int e = 0; e < 8; e++) begin
+        send(make_descriptor(16'h8100 + 16'(round), 7, 1, 8 * e, 1, 60 + 4 * round, round == 1 ? 1 : 3, 0,
+                             $urandom_range(7)));
+      end
+      for (int e = 0; e < 8; e++) begin
+        send(make_descriptor(16'h8200, 7, round == 0 ? 0 : 1, 8 * e, round == 1 ? 0 : 1, 60, round == 2 ? 0 : 1, 0,
+                             $urandom_range(7)));
+      end
+    end
+    wait_idle("engines empty marks");
+    tx_ready_pct = 100;
+    $display("engines: ways, staging order, arbiter order and empty marks checked on every engine");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1898,6 +2026,7 @@ module kv_array_tb;
       "resets":       test_resets();
       "reset_min":    test_reset_min();
       "scan":         test_scan();
+      "engines":      test_engines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -18,6 +18,13 @@ package kv_bench_pkg;
   int long_latency = 300;
   int rvalid_gap_pct = 0;
   int arready_pct = 100;
+  int arready_period = 0;
+  int slow_reads [logic [47:0]];
+
+  // read arbiter order at each port, judged while rotation_check is set
+  bit rotation_check;
+  int rotation_grants [2];
+  int rotation_last [2];
 
   // register mirror
   logic [47:0] pt_base_reg = '0;

@@ -65,7 +65,10 @@ module kv_read_memory #(
     arready = 1'b0;
   end
 
-  function automatic int pick_latency();
+  function automatic int pick_latency(logic [47:0] addr);
+    if (slow_reads.exists(addr)) begin
+      return slow_reads[addr];
+    end
     if (long_latency_pct > 0 && $urandom_range(99) < long_latency_pct) begin
       return long_latency + $urandom_range(40);
     end
@@ -158,13 +161,17 @@ module kv_read_memory #(
       end
 
       // read requests
-      arready = $urandom_range(99) < arready_pct;
+      if (arready_period > 0) begin
+        arready = now % arready_period == 0;
+      end else begin
+        arready = $urandom_range(99) < arready_pct;
+      end
       if (arvalid && arready) begin
         request.id = arid;
         request.addr = araddr;
         request.length = int'(arlen);
         request.accept_cycle = now;
-        request.ready_cycle = now + longint'(pick_latency());
+        request.ready_cycle = now + longint'(pick_latency(araddr));
 
         // a read never becomes ready ahead of an earlier one of its id
         if (last_ready.exists(arid) && last_ready[arid] > request.ready_cycle) begin
@@ -174,6 +181,18 @@ module kv_read_memory #(
         request.epoch = epoch;
         pending.push_back(request);
         check_read(PORT, arid, araddr, arlen);
+
+        // With every engine of the row holding queued requests, the
+        // arbiter must take them in turn.
+        if (rotation_check) begin
+          if (rotation_grants[PORT] > 0 && int'(arid[5:4]) != (rotation_last[PORT] + 1) % 4) begin
+            fail($sformatf("port %0d granted engine %0d after engine %0d, round robin takes engine %0d", PORT,
+                           4 * PORT + int'(arid[5:4]), 4 * PORT + rotation_last[PORT],
+                           4 * PORT + (rotation_last[PORT] + 1) % 4));
+          end
+          rotation_grants[PORT]++;
+          rotation_last[PORT] = int'(arid[5:4]);
+        end
       end
     end
   end
