@@ -66,7 +66,8 @@
       "+test=pages",
       "+test=resets",
       "+test=reset_min +seed=3",
-      "+test=scan"
+      "+test=scan",
+      "+test=engines"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,7 +44,7 @@ $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.v &: $(ENGINE_DIR)/stamps/place
 # abstract and timing views for the top, from the clock tree stage
 ENGINE_VIEW_STAGE ?= 4_cts
 
-engine_views: $(ENGINE_DIR)/views/kv_engine_ss.lib $(ENGINE_DIR)/views/kv_engine_ff.lib
+engine_views: $(ENGINE_DIR)/views/kv_engine_ss.lib $(ENGINE_DIR)/views/kv_engine_tt.lib $(ENGINE_DIR)/views/kv_engine_ff.lib
 
 $(ENGINE_DIR)/stamps/views: $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/views.tcl FORCE
 	$(call write_stamp,$(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/views.tcl)

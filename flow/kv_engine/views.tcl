@@ -1,6 +1,6 @@
 # one corner a session, so each view keeps its own corner's delays
 set view $::env(VIEW_CORNER)
-set corner [dict get {ss slow ff fast} $view]
+set corner [dict get {ss slow tt typical ff fast} $view]
 set corners [list $corner]
 source flow/kv_engine/setup.tcl
 

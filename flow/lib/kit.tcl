@@ -7,7 +7,7 @@ proc read_kit {{corners {slow fast}}} {
 
   # the SRAM has one view, so both corners read it
   define_corners {*}$corners
-  set processes {slow SS fast FF}
+  set processes {slow SS typical TT fast FF}
   foreach corner $corners {
     set process [dict get $processes $corner]
     foreach vt {LVT SLVT} {
