@@ -18,7 +18,7 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. Both levels are synthesized at full size and placed at 740.7 ps, and the
 engine has a clock tree. Nothing is routed yet, so no whole sign-off run exists, and every check that needs a
-routed layout is open. The figures below come from commit FIGURES_COMMIT unless a row says otherwise.
+routed layout is open. The figures below come from commit 4c2b349 unless a row says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
