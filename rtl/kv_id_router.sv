@@ -47,12 +47,15 @@ module kv_id_router #(
   logic [SLOT_BITS-1:0]     queue_head [ENGINES];
   logic [SLOT_BITS-1:0]     queue_tail [ENGINES];
   logic [COUNT_BITS-1:0]    queue_count [ENGINES];
+  logic [SLOT_BITS-1:0]     queue_first [ENGINES];
   logic [ROUTER_BUFFER-1:0] head_slot [ENGINES];
   logic [ENGINES-1:0]       push;
 
   logic [ENGINE_BITS-1:0]   control_engine [ROUTER_BUFFER];
   logic [SLOT_BITS-1:0]     control_slot [ROUTER_BUFFER];
   logic [SLOT_BITS-1:0]     control_head;
+  logic [ENGINE_BITS-1:0]   control_first_engine;
+  logic [SLOT_BITS-1:0]     control_first_slot;
   logic [SLOT_BITS-1:0]     control_tail;
   logic                     control_ready;
   logic [COUNT_BITS-1:0]    control_count;
@@ -134,9 +137,15 @@ module kv_id_router #(
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       push[e] = edge_valid && !edge_control && (edge_engine == ENGINE_BITS'(e));
+      queue_first[e] = '0;
+      for (int s = 0; s < ROUTER_BUFFER; s++) begin
+        if (queue_head[e] == SLOT_BITS'(s)) begin
+          queue_first[e] = queue[e][s];
+        end
+      end
       head_slot[e] = '0;
       for (int s = 0; s < ROUTER_BUFFER; s++) begin
-        head_slot[e][s] = (queue[e][queue_head[e]] == SLOT_BITS'(s));
+        head_slot[e][s] = (queue_first[e] == SLOT_BITS'(s));
       end
     end
   end
@@ -153,8 +162,12 @@ module kv_id_router #(
       end
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
+        for (int s = 0; s < ROUTER_BUFFER; s++) begin
+          if (push[e] && (queue_tail[e] == SLOT_BITS'(s))) begin
+            queue[e][s] <= write_index;
+          end
+        end
         if (push[e]) begin
-          queue[e][queue_tail[e]] <= write_index;
           queue_tail[e] <= (queue_tail[e] == SLOT_BITS'(ROUTER_BUFFER - 1)) ? '0 : queue_tail[e] + 1'b1;
         end
         if (data_grant[e] && !control_ready) begin
@@ -170,13 +183,21 @@ module kv_id_router #(
   assign control_ready = (control_count != '0);
 
   always_comb begin
+    control_first_engine = '0;
+    control_first_slot = '0;
+    for (int s = 0; s < ROUTER_BUFFER; s++) begin
+      if (control_head == SLOT_BITS'(s)) begin
+        control_first_engine = control_engine[s];
+        control_first_slot = control_slot[s];
+      end
+    end
     control_grant = '0;
     control_pick_slot = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      control_grant[e] = control_ready && (control_engine[control_head] == ENGINE_BITS'(e));
+      control_grant[e] = control_ready && (control_first_engine == ENGINE_BITS'(e));
     end
     for (int s = 0; s < ROUTER_BUFFER; s++) begin
-      control_pick_slot[s] = control_ready && (control_slot[control_head] == SLOT_BITS'(s));
+      control_pick_slot[s] = control_ready && (control_first_slot == SLOT_BITS'(s));
     end
   end
 
@@ -190,9 +211,13 @@ module kv_id_router #(
         control_slot[s] <= '0;
       end
     end else begin
+      for (int s = 0; s < ROUTER_BUFFER; s++) begin
+        if (control_push && (control_tail == SLOT_BITS'(s))) begin
+          control_engine[s] <= edge_engine;
+          control_slot[s] <= write_index;
+        end
+      end
       if (control_push) begin
-        control_engine[control_tail] <= edge_engine;
-        control_slot[control_tail] <= write_index;
         control_tail <= (control_tail == SLOT_BITS'(ROUTER_BUFFER - 1)) ? '0 : control_tail + 1'b1;
       end
       if (control_ready) begin
@@ -228,7 +253,7 @@ module kv_id_router #(
   always_comb begin
     grant_index = data_index;
     if (control_ready) begin
-      grant_index = control_engine[control_head];
+      grant_index = control_first_engine;
     end
   end
 
