@@ -159,6 +159,14 @@ module kv_array (
   logic [511:0]   row1_r_data;
   logic [1:0]     row1_r_resp;
   logic           row1_r_last;
+  logic [3:0]     row0_far_id;
+  logic [511:0]   row0_far_data;
+  logic [1:0]     row0_far_resp;
+  logic           row0_far_last;
+  logic [3:0]     row1_far_id;
+  logic [511:0]   row1_far_data;
+  logic [1:0]     row1_far_resp;
+  logic           row1_far_last;
 
   // engine scan outputs are stitched to the top's segments after placement
   /* verilator lint_off UNUSEDSIGNAL */
@@ -307,7 +315,8 @@ module kv_array (
   kv_id_router #(
     .ENGINES       (ROW),
     .RETURN_DEPTH  (8),
-    .ROUTER_BUFFER (12)
+    .ROUTER_BUFFER (12),
+    .NEAR_ENGINES  (2)
   ) u_id_router_0 (
     .clk             (clk_top),
     .rst             (core_rst),
@@ -323,13 +332,18 @@ module kv_array (
     .engine_r_data   (row0_r_data),
     .engine_r_resp   (row0_r_resp),
     .engine_r_last   (row0_r_last),
+    .far_r_id        (row0_far_id),
+    .far_r_data      (row0_far_data),
+    .far_r_resp      (row0_far_resp),
+    .far_r_last      (row0_far_last),
     .engine_r_credit (hop_r_credit[3:0])
   );
 
   kv_id_router #(
     .ENGINES       (ROW),
     .RETURN_DEPTH  (8),
-    .ROUTER_BUFFER (12)
+    .ROUTER_BUFFER (12),
+    .NEAR_ENGINES  (2)
   ) u_id_router_1 (
     .clk             (clk_top),
     .rst             (core_rst),
@@ -345,6 +359,10 @@ module kv_array (
     .engine_r_data   (row1_r_data),
     .engine_r_resp   (row1_r_resp),
     .engine_r_last   (row1_r_last),
+    .far_r_id        (row1_far_id),
+    .far_r_data      (row1_far_data),
+    .far_r_resp      (row1_far_resp),
+    .far_r_last      (row1_far_last),
     .engine_r_credit (hop_r_credit[7:4])
   );
 
@@ -425,8 +443,8 @@ module kv_array (
     );
   end
 
-  // the return bus has no hop, since one register at the west edge reaches a whole row
-  // within the top's half
+  // the return bus reaches columns 0 and 1 from the router's near bus register and columns 2
+  // and 3 from its far one at mid-row
 
   kv_engine u_engine_0 (
     .clk            (clk_phase[0]),
@@ -530,10 +548,10 @@ module kv_array (
     .ar_len         (engine_ar_len[23:16]),
     .ar_credit      (engine_ar_credit[2]),
     .r_valid        (row0_r_valid[2]),
-    .r_id           (row0_r_id),
-    .r_data         (row0_r_data),
-    .r_resp         (row0_r_resp),
-    .r_last         (row0_r_last),
+    .r_id           (row0_far_id),
+    .r_data         (row0_far_data),
+    .r_resp         (row0_far_resp),
+    .r_last         (row0_far_last),
     .r_credit       (engine_r_credit[2]),
     .tx_valid       (engine_tx_valid[2]),
     .tx_data        (engine_tx_data[383:256]),
@@ -573,10 +591,10 @@ module kv_array (
     .ar_len         (engine_ar_len[31:24]),
     .ar_credit      (engine_ar_credit[3]),
     .r_valid        (row0_r_valid[3]),
-    .r_id           (row0_r_id),
-    .r_data         (row0_r_data),
-    .r_resp         (row0_r_resp),
-    .r_last         (row0_r_last),
+    .r_id           (row0_far_id),
+    .r_data         (row0_far_data),
+    .r_resp         (row0_far_resp),
+    .r_last         (row0_far_last),
     .r_credit       (engine_r_credit[3]),
     .tx_valid       (engine_tx_valid[3]),
     .tx_data        (engine_tx_data[511:384]),
@@ -702,10 +720,10 @@ module kv_array (
     .ar_len         (engine_ar_len[55:48]),
     .ar_credit      (engine_ar_credit[6]),
     .r_valid        (row1_r_valid[2]),
-    .r_id           (row1_r_id),
-    .r_data         (row1_r_data),
-    .r_resp         (row1_r_resp),
-    .r_last         (row1_r_last),
+    .r_id           (row1_far_id),
+    .r_data         (row1_far_data),
+    .r_resp         (row1_far_resp),
+    .r_last         (row1_far_last),
     .r_credit       (engine_r_credit[6]),
     .tx_valid       (engine_tx_valid[6]),
     .tx_data        (engine_tx_data[895:768]),
@@ -745,10 +763,10 @@ module kv_array (
     .ar_len         (engine_ar_len[63:56]),
     .ar_credit      (engine_ar_credit[7]),
     .r_valid        (row1_r_valid[3]),
-    .r_id           (row1_r_id),
-    .r_data         (row1_r_data),
-    .r_resp         (row1_r_resp),
-    .r_last         (row1_r_last),
+    .r_id           (row1_far_id),
+    .r_data         (row1_far_data),
+    .r_resp         (row1_far_resp),
+    .r_last         (row1_far_last),
     .r_credit       (engine_r_credit[7]),
     .tx_valid       (engine_tx_valid[7]),
     .tx_data        (engine_tx_data[1023:896]),

@@ -1,7 +1,8 @@
 module kv_id_router #(
   parameter int ENGINES = 4,
   parameter int RETURN_DEPTH = 8,
-  parameter int ROUTER_BUFFER = 12
+  parameter int ROUTER_BUFFER = 12,
+  parameter int NEAR_ENGINES = 2
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -19,6 +20,10 @@ module kv_id_router #(
   output logic [511:0]       engine_r_data,
   output logic [1:0]         engine_r_resp,
   output logic               engine_r_last,
+  output logic [3:0]         far_r_id,
+  output logic [511:0]       far_r_data,
+  output logic [1:0]         far_r_resp,
+  output logic               far_r_last,
   input  logic [ENGINES-1:0] engine_r_credit
 );
 
@@ -83,6 +88,9 @@ module kv_id_router #(
   logic [STORE_WIDTH-1:0]   send_beat;
   logic [STORE_WIDTH-1:0]   bus_beat;
   logic                     clk_bus;
+  logic                     send_near;
+  logic [STORE_WIDTH-1:0]   far_beat;
+  logic                     clk_far;
 
   // edge register, loaded whenever rready is high
   kv_clock_gate u_gate_edge (
@@ -303,7 +311,7 @@ module kv_id_router #(
     end
   end
 
-  // slot read into the bus register
+  // slot read into the bus registers
   always_comb begin
     send_beat = '0;
     for (int s = 0; s < ROUTER_BUFFER; s++) begin
@@ -311,9 +319,13 @@ module kv_id_router #(
     end
   end
 
+  // two bus registers, one beside the near engines and one at mid-row for the far ones,
+  // so each half of the row bus is half a row long and no beat takes an extra cycle
+  assign send_near = (send_engine < ENGINE_BITS'(NEAR_ENGINES));
+
   kv_clock_gate u_gate_bus (
     .clk         (clk),
-    .enable      (send_valid),
+    .enable      (send_valid & send_near),
     .test_enable (scan_enable),
     .gated_clk   (clk_bus)
   );
@@ -322,7 +334,17 @@ module kv_id_router #(
     bus_beat <= send_beat;
   end
 
-  // the row bus leaves from this register stage
+  kv_clock_gate u_gate_far (
+    .clk         (clk),
+    .enable      (send_valid & ~send_near),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_far)
+  );
+
+  always_ff @(posedge clk_far) begin
+    far_beat <= send_beat;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       engine_r_valid <= '0;
@@ -337,5 +359,10 @@ module kv_id_router #(
   assign engine_r_data = bus_beat[514:3];
   assign engine_r_resp = bus_beat[2:1];
   assign engine_r_last = bus_beat[0];
+
+  assign far_r_id = far_beat[518:515];
+  assign far_r_data = far_beat[514:3];
+  assign far_r_resp = far_beat[2:1];
+  assign far_r_last = far_beat[0];
 
 endmodule
