@@ -35,6 +35,10 @@ module kv_read_arb #(
   logic [ENGINES*AR_DEPTH-1:0] clk_slot;
 
   logic                    load;
+  logic                    out_load;
+  logic                    skid_valid;
+  logic [ENGINE_BITS+RECORD_WIDTH-1:0] skid;
+  logic                    clk_skid;
   logic [ENGINES-1:0]      pick;
   logic [ENGINE_BITS-1:0]  pick_index;
   logic [ENGINE_BITS-1:0]  pick_last;
@@ -101,8 +105,10 @@ module kv_read_arb #(
     .index   (pick_index)
   );
 
-  assign load = ~arvalid | arready;
+  // arready reaches only the output enable and the skid register, never the queue arithmetic
+  assign load = ~skid_valid & (|queue_ready);
   assign pop = load ? pick : '0;
+  assign out_load = ~arvalid | arready;
 
   always_comb begin
     record = '0;
@@ -111,26 +117,52 @@ module kv_read_arb #(
     end
   end
 
-  // request register at the west edge
   always_ff @(posedge clk) begin
     if (rst) begin
-      arvalid <= 1'b0;
       pick_last <= '0;
       engine_ar_credit <= '0;
     end else begin
       engine_ar_credit <= pop;
       if (load) begin
-        arvalid <= |queue_ready;
-      end
-      if (load && (|queue_ready)) begin
         pick_last <= pick_index;
       end
     end
   end
 
+  // skid register for a request popped while the port stalls
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~out_load;
+    end else begin
+      skid_valid <= load & ~out_load;
+    end
+  end
+
+  kv_clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_skid)
+  );
+
+  always_ff @(posedge clk_skid) begin
+    skid <= {pick_index, record};
+  end
+
+  // request register at the west edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arvalid <= 1'b0;
+    end else if (out_load) begin
+      arvalid <= skid_valid | load;
+    end
+  end
+
   kv_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      ((load & (|queue_ready)) | rst),
+    .enable      ((out_load & (skid_valid | load)) | rst),
     .test_enable (scan_enable),
     .gated_clk   (clk_out)
   );
@@ -140,6 +172,10 @@ module kv_read_arb #(
       arid <= '0;
       araddr <= '0;
       arlen <= '0;
+    end else if (skid_valid) begin
+      arid <= skid[61:56];
+      araddr <= skid[55:8];
+      arlen <= skid[7:0];
     end else begin
       arid <= {pick_index, record[59:56]};
       araddr <= record[55:8];
