@@ -39,7 +39,10 @@ module kv_dispatch #(
   logic [2:0]             credit [ENGINES];
   logic [2:0]             credit_next [ENGINES];
   logic [ENGINES-1:0]     has_credit;
-  logic [ENGINES-1:0]     has_credit_next;
+  logic [ENGINES-1:0]     has_several;
+  logic                   credit_any;
+  logic                   credit_several;
+  logic                   credit_left;
   logic [ENGINES-1:0]     pick;
   logic [ENGINE_BITS-1:0] pick_index;
   logic [ENGINE_BITS-1:0] pick_last;
@@ -82,9 +85,22 @@ module kv_dispatch #(
     for (int e = 0; e < ENGINES; e++) begin
       credit_next[e] = credit[e] + {2'b0, engine_desc_credit[e]} - {2'b0, held_valid & pick[e]};
       has_credit[e] = credit[e] != '0;
-      has_credit_next[e] = credit_next[e] != '0;
+      has_several[e] = credit[e] > 3'd1;
     end
   end
+
+  // some credit is left after this cycle, from the registered counts alone
+  always_comb begin
+    credit_several = |has_several;
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int f = e + 1; f < ENGINES; f++) begin
+        credit_several = credit_several | (has_credit[e] & has_credit[f]);
+      end
+    end
+  end
+
+  assign credit_any = |has_credit;
+  assign credit_left = (|engine_desc_credit) | credit_several | (credit_any & ~held_valid);
 
   kv_round_robin #(
     .WIDTH (ENGINES)
@@ -109,7 +125,7 @@ module kv_dispatch #(
         credit[e] <= '0;
       end
     end else begin
-      desc_ready <= enable & (|has_credit_next) & ~accept;
+      desc_ready <= enable & credit_left & ~accept;
       held_valid <= accept;
       engine_desc_valid <= held_valid ? pick : '0;
       for (int e = 0; e < ENGINES; e++) begin
