@@ -44,7 +44,7 @@ def summary_slack(path):
 
 def check_slack(level, summary):
     slack = summary_slack(Path(summary))
-    key = f"{level}:place_setup_slack"
+    key = f"{level}_flow:place_setup_slack"
     if slack >= 0:
         return True, f"{level} placed setup slack {slack:.1f} ps"
     if key in pending_keys():
