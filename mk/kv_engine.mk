@@ -41,8 +41,8 @@ $(ENGINE_DIR)/stamps/place: $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_SDC) $(ENGINE
 $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.v &: $(ENGINE_DIR)/stamps/place
 	$(call engine_layout,place,place)
 
-# abstract and timing views for the top, from the clock tree stage
-ENGINE_VIEW_STAGE ?= 4_cts
+# abstract and timing views for the top, from the routed engine and its parasitics
+ENGINE_VIEW_STAGE ?= final/kv_engine
 
 engine_views: $(ENGINE_DIR)/views/kv_engine_ss.lib $(ENGINE_DIR)/views/kv_engine_tt.lib $(ENGINE_DIR)/views/kv_engine_ff.lib
 
@@ -94,3 +94,38 @@ $(ENGINE_DIR)/stamps/clock: $(ENGINE_DIR)/3_place.odb $(ENGINE_SDC) $(ENGINE_FLO
 
 $(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/stamps/clock
 	$(call engine_layout,clock,clock)
+
+# global route, repair on its wires, detailed route and fillers
+.PHONY: engine_route
+engine_route: $(ENGINE_DIR)/5_route.odb
+
+# detailed routing runs at its own pinned count
+export ROUTE_THREADS := 6
+
+$(ENGINE_DIR)/stamps/route: $(ENGINE_DIR)/4_cts.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/route.tcl FORCE
+	$(call write_stamp,$(ENGINE_DIR)/4_cts.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/route.tcl)
+
+$(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/stamps/route
+	$(call engine_layout,route,route)
+
+# the routed engine, or its ECO, written out with its parasitics
+.PHONY: engine_final
+ENGINE_FINAL_STAGE ?= 5_route
+
+engine_final: $(ENGINE_DIR)/final/kv_engine.odb
+
+$(ENGINE_DIR)/stamps/final: $(ENGINE_DIR)/$(ENGINE_FINAL_STAGE).odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/final.tcl FORCE
+	$(call write_stamp,$(ENGINE_DIR)/$(ENGINE_FINAL_STAGE).odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/final.tcl)
+
+$(ENGINE_DIR)/final/kv_engine.odb $(ENGINE_DIR)/final/kv_engine.def $(ENGINE_DIR)/final/kv_engine.v $(ENGINE_DIR)/final/kv_engine.spef &: $(ENGINE_DIR)/stamps/final
+	FINAL_STAGE=$(ENGINE_FINAL_STAGE) $(call engine_layout,final,final)
+
+PYTHON_EXE ?= python3
+
+# GDS: the routed DEF merged with the kit's cell layouts
+.PHONY: engine_gds
+engine_gds: $(ENGINE_DIR)/final/kv_engine.gds
+
+$(ENGINE_DIR)/final/kv_engine.gds: $(ENGINE_DIR)/final/kv_engine.def flow/kv_engine/gds.py
+	$(PYTHON_EXE) flow/kv_engine/gds.py $< $@ > $(ENGINE_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ENGINE_DIR)/logs/gds.log; exit 1; }

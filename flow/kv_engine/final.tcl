@@ -1,0 +1,45 @@
+source flow/kv_engine/setup.tcl
+load_stage $::env(FINAL_STAGE)
+set final $result_dir/final
+set reports $result_dir/reports/final
+file mkdir $final $reports
+
+# checks of the routed layout
+check_placement
+check_antennas -report_file $reports/antenna.rpt
+drt::check_drc -output_file $reports/route_drc.rpt
+
+# the database and DEF go out before extraction, which drops the router's patches
+write_db $final/kv_engine.odb
+write_def $final/kv_engine.def
+write_verilog -remove_cells {FILLER*_ASAP7_75t_* TAPCELL_ASAP7_75t_L} $final/kv_engine.v
+
+# parasitics; the kit has one rule set, so both corners read the same file
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final/kv_engine.spef
+foreach corner $corners {
+  read_spef -corner $corner $final/kv_engine.spef
+}
+
+# timing on extracted wires, setup at the slow corner and hold at the fast one
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+report_clock_skew -digits 1 > $reports/clock_skew.txt
+
+set summary [open $reports/summary.txt w]
+foreach corner $corners {
+  puts $summary [format "setup_slack_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
+  puts $summary [format "hold_slack_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
+}
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {FILLER*} [[$inst getMaster] getName]] && ![string match {TAPCELL*} [[$inst getMaster] getName]]} {
+    incr cells
+  }
+}
+puts $summary "cells $cells"
+close $summary
+report_design_area >> $reports/summary.txt
