@@ -17,13 +17,13 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - DR1
      - Two 4 KB blocks, each drained only when full, idle the output for the read latency in every block, so at most 82% of full rate at 112 cycles.
      - high
-     - Reads in receiver order into an in-order reorder buffer of 128 slots over all four SRAMs. Even cycles read and odd cycles write.
-     - ``+test=workload`` full-rate window and its figure, and ``scripts/return_queue_model.py``
+     - Reads in receiver order into an in-order reorder buffer of 128 slots over all four SRAMs. The drain reads only in even cycles and the tracker writes in any other cycle.
+     - ``+test=workload`` full-rate window (97.31% at the current RTL, seed 1), and ``scripts/return_queue_model.py``
    * - DR2
      - Port and staging both run at exactly full rate. Two bursts for one engine back to back fill a four-beat FIFO and stall the whole row.
      - high
-     - Return FIFO of ``RETURN_DEPTH`` = 8 with credits. The six-cycle bound is stated for a beat with none ahead of it.
-     - assertion of the six-cycle bound in ``kv_return_tracker``, and the ``+test=workload`` figure
+     - Return FIFO of ``RETURN_DEPTH`` = 8 with credits, and a shared buffer of 12 beats a row in the router (see R1). Staging is written in any cycle without a drain read. The six-cycle bound is stated for a beat with none ahead of it.
+     - assertion of the six-cycle bound in ``kv_return_tracker``, active in every bench run, and the ``+test=workload`` figure
    * - DR3
      - The scheduler took the free block before translating, so a miss held it empty for a walk, about 65% at 90% hits.
      - high
@@ -33,67 +33,67 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - A page-list beat of eight addresses fits only an empty buffer of eight, so the drain waits a read latency every 512 beats at 1 KB pages.
      - medium
      - Sixteen addresses a context, refilled when eight are free.
-     - bench assertion of the read-ahead page at every crossing, and ``+test=ranges`` (every page size)
+     - assertion in ``kv_out_packer`` that the next page is held at every crossing inside a descriptor, active in every bench run, ``+test=pages`` (512-byte pages, idle cycles judged on a lone engine only), and ``+test=ranges`` (every page size)
    * - DR5
      - The phase 0 gate closed with engines 0 and 6 idle and stopped the top and ``clk_lite``.
      - high
      - Phase gates open in ``func`` and ``capture``. Activity gating is done inside the units.
-     - ``+test=registers`` (accesses while the array is idle), and ``+test=workload``
+     - ``+test=registers`` (engines 0 and 6 given only empty descriptors while the others transfer, and accesses while the array is idle), and ``+test=workload``
    * - DR6
      - A chain from a top segment on phase 0 into an engine on a later phase makes two flops take the same bit.
      - high
      - Chain order ``scan_in``, engine chain, lockup latch, top segment on phase 0, ``scan_out``.
-     - shift simulation through every chain on the final netlist (own script), and shift-mode setup and hold at both corners (sign-off)
+     - shift simulation through every chain on the final netlist (own script), and shift-mode setup and hold at both corners (sign-off), neither run yet
    * - DR7
      - The top's edge and hop registers push 96 chains to about 1,030 flops.
      - medium
      - Chains set from the first scan netlist, 20 an engine and 160 in all, at most 1,000 flops, balanced within 5%.
-     - floorplan and scan check in CI (685 flops an engine chain, balanced)
+     - floorplan and scan check in CI (engine chains of 747 and 748 flops). The top's segments are not stitched, so whole chains (about 965 flops estimated) are not checked yet.
    * - DR8
      - An outside divide-by-two master one cycle out of phase leaves 0.7 ps, and a core pulse can fall between lite edges.
      - medium
      - ``clk_lite`` is forwarded as ``csr_clk`` and the budgets count from its pin. Core pulses are held until a lite edge takes them.
-     - sign-off timing of ``csr_*`` against ``csr_clk``, and ``+test=registers`` (engine registers in both divider phases)
+     - sign-off timing of ``csr_*`` against ``csr_clk`` (not run yet), and ``+test=registers`` (engine registers in both divider phases)
    * - DR9
      - A chain ending on phase 3 misses a common strobe by 444 ps.
      - medium
      - Every chain ends on a phase 0 flop.
-     - shift simulation strobing every ``scan_out`` on the phase 0 frame
+     - shift simulation strobing every ``scan_out`` on the phase 0 frame, not built yet
    * - DR10
      - The staging SRAMs under the band, fed from one side by M5, drop 19 mV.
      - medium
      - An M6 strap pair beyond the band and double M5 over it. The IR split is 1.6% top and 0.8% engine.
-     - sign-off IR of the engine with the worst location, and the same location in the shift report
+     - sign-off IR of the engine with the worst location, and the same location in the shift report, not run yet
    * - DR11
      - Phase 0 shifts the top and two engines, about 34,000 flops against 22,000.
      - low
      - None, because the requirements put the top on the first phase.
-     - shift-mode IR report with the worst drop, its location and its phase
+     - shift-mode IR report with the worst drop, its location and its phase, not run yet
    * - R1
      - Head-of-line blocking on the read return. A beat for an engine whose four-beat FIFO is full holds ``rready`` low for the whole row.
      - high
-     - ``RETURN_DEPTH`` = 8 with credits, sized by the queue model. A depth of 8 alone keeps the port 69% busy on whole bursts, so the router also parks beats in a buffer of 12 for the row, which gives 97%.
-     - ``scripts/return_queue_model.py``, and the full-rate figure of ``+test=workload``
+     - The router parks every beat in a buffer of 12 beats shared by the row and sends each engine's beats from its own slot queue, so a beat for a full engine no longer stops the others. Walk and page-list beats go first without a credit. The queue model gives 69% port use on whole bursts with the engine FIFO of 8 alone and 97% with the shared buffer.
+     - ``+test=workload``: 96.44% of full rate at a 90% hit rate and 97.31% at 100% hits (seed 1), and ``scripts/return_queue_model.py``
    * - R2
      - Switching between shift and capture had no defined pulse count.
      - medium
      - Capture sequencer in ``kv_clock_unit``, with 8 settle cycles, exactly two capture pulses and a restart at count 0.
-     - ``+test=scan``, and a load, capture and unload simulation on the final netlists, which are not built yet
+     - ``+test=scan``, which checks the shift, capture and restart pulses as seen on ``csr_clk`` (phase 0 only). A load, capture and unload simulation on the final netlists is not built yet.
    * - R3
      - Read data from before a core reset could be taken as the answer to a new read on the same ID.
      - high
-     - Integration rule: the read fabric discards every outstanding read before ``rst_n`` is released.
-     - bench assertion with read latencies above the sweep (``+test=resets``, ``+test=reset_min``)
+     - Integration rule: the read fabric discards every outstanding read before ``rst_n`` is released. The array itself does not filter stale beats.
+     - ``+test=resets``, with a quarter of the reads answered after 300 to 340 cycles, longer than the sweep. The bench memory discards its outstanding reads when ``rst_n`` falls and asserts that no beat of an earlier read is delivered. ``+test=reset_min`` repeats the resets at their minimum length.
    * - R4
      - A completion could overtake the last transmit beats of its descriptor.
      - medium
-     - A completion follows the acceptance of its last beat at ``tx_valid & tx_ready``, signalled by ``tx_done`` from the merger.
-     - scoreboard check of every completion against its accepted beats (``+test=backpressure``)
+     - A completion follows the acceptance of its last beat at ``tx_valid & tx_ready``, which ``kv_tx_merger`` reports to the engine as ``tx_done`` with that lane's credit.
+     - scoreboard check in every run that each completion is offered only after all its beats were accepted, in lane order, and ``+test=backpressure`` (long ``tx_ready`` and ``cpl_ready`` stalls)
    * - R5
      - Clock insertion delay said to use up the AXI output budget.
      - none
-     - Port budgets count from the mean clock arrival at the port registers, as sign-off applies them, and the insertion delay is stated for the chip's clock in the integration notes. The port registers on both edges are balanced within the sign-off window, so an early west branch would break that balance.
-     - sign-off port budgets and port-register skew
+     - The finding is wrong. Port budgets count from the mean clock arrival at the port registers, as sign-off applies them, and the insertion delay is stated for the chip's clock in the integration notes. An early branch toward the west edge would break the balance of the port registers on both edges.
+     - sign-off port budgets and port-register skew, not run yet (the top's clock tree is not built)
 
 The model-checking cases (TR1, PT1 to PT5) are listed with their rules in the specification's model
 results.

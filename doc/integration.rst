@@ -1,7 +1,7 @@
 KV-cache transfer engine array: integration notes
 =================================================
 
-``kv_array`` is a hard macro of about 810 um by 270 um with its signal pins on the west and east edges
+``kv_array`` is a hard macro of 822.096 um by 274.86 um in its current floorplan with its signal pins on the west and east edges
 and its supply on a 50 um bump grid. These notes give what the chip around it must provide. Ports and
 registers are specified in the interface specification, and the clocking and resets in the
 specification.
@@ -60,9 +60,16 @@ Resets
 ------
 
 ``rst_n`` and ``lite_rst_n`` are asynchronous and active low, and each must be held for at least 16
-``clk`` cycles. Each may be applied alone. The lite reset leaves transfers running. After the core
-reset, software programs ``PT_BASE`` and ``NUM_HEADS`` if they changed, and sets ``CTRL.ENABLE``. The
-array takes descriptors after its 256-cycle page-table sweep.
+``clk`` cycles. Each may be applied alone. After the core reset, software programs ``PT_BASE`` and
+``NUM_HEADS`` if they changed, and sets ``CTRL.ENABLE``. The array takes descriptors after its
+256-cycle page-table sweep.
+
+The lite reset returns ``CTRL``, ``PT_BASE`` and ``NUM_HEADS`` to their reset values while the engines
+run on. Descriptors already accepted complete, but their walks and bursts issued after the lite reset
+use ``PT_BASE`` 0 and ``NUM_HEADS`` 1. The chip must therefore apply the lite reset alone only while
+``STATUS`` bits 15:8 are 0, or discard the transfers in flight, whose data may then come from the
+wrong host addresses without an error in their completions. Afterwards software programs the
+configuration again and sets ``CTRL.ENABLE``.
 
 Test protocol
 -------------
@@ -81,7 +88,7 @@ slower.
 4. Sample every ``scan_out`` between cycles 6 and 13 after the phase 0 pulse. Every chain ends on a
    phase 0 flop, and chains invert.
 5. Shift as many periods as the longest chain holds flops. The chain and phase map gives the lengths
-   (about 885 flops a chain).
+   (about 965 flops a chain, estimated from the synthesized register counts).
 6. Set ``scan_en`` to 0. The current period is finished, the gates stay closed for 8 cycles, every
    phase gate then passes exactly two ``clk`` pulses, and the gates close again.
 7. Set ``scan_en`` to 1 to unload the result while loading the next pattern. Shifting restarts at

@@ -7,9 +7,11 @@ specified here. Formats of the host page table, the source pages and the receive
 reset lengths, are given in the specification.
 
 Every output is driven by a register. Every input feeds a register at its edge, and a ready input may
-gate the enable of the output register it serves. All valid/ready interfaces follow the AXI rule. A
-transfer takes place at a rising edge where valid and ready are both high, and a source keeps valid
-and its payload unchanged until the transfer.
+gate the enable of the output register it serves. Two ready inputs reach further: ``tx_ready`` also
+selects the next lane queue counts, pointers and credits of the transmit merger, and ``cpl_ready`` the
+completion queue counts and round-robin pointer of dispatch. All valid/ready interfaces follow the AXI
+rule. A transfer takes place at a rising edge where valid and ready are both high, and a source keeps
+valid and its payload unchanged until the transfer.
 
 Ports
 -----
@@ -30,6 +32,9 @@ Port              Dir    Width   Function
 ``scan_out``      out    160     chain outputs, low while the internal scan enable is low
 ================  =====  ======  =========================================================================
 
+The RTL ties ``scan_out`` to 0. The chains and the gate that holds each ``scan_out`` low outside shift
+are added when the top's scan segments are stitched after placement, which has not been done yet.
+
 Descriptor and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -45,7 +50,9 @@ Port              Dir    Width   Function
 ================  =====  ======  =========================================================================
 
 ``desc_ready`` is low in the cycle after every acceptance, so at most one descriptor is accepted every
-two cycles. The top picks the engine round robin among engines with a free context.
+two cycles. It is registered, and computed from the top's count of descriptor credits, so it may stay
+low for a few cycles after a context frees while the credit crosses the spine. The top picks the
+engine round robin among engines that hold a credit.
 
 ==========  ==================  =================================================================
 Bits        Field               Meaning
@@ -150,8 +157,9 @@ Address    Name            Access  Function
 =========  ==============  ======  ====================================================================
 0x0000     ``ID``          ro      0x4B560001
 0x0004     ``CTRL``        rw      bit 0 ``ENABLE``, descriptors are accepted only while 1, reset 0
-0x0008     ``STATUS``      ro      bit 0 invalidate busy, bits 15:8 engine ``e`` has an active
-                                   context, bit 16 core domain in reset
+0x0008     ``STATUS``      ro      bit 0 a page-table sweep is pending or running in some engine,
+                                   bits 15:8 engine ``e`` holds a descriptor that has not
+                                   completed, bit 16 core domain in reset
 0x000C     ``INVALIDATE``  wo      writing 1 to bit 0 starts a sweep of every engine's page-table
                                    cache, reads 0
 0x0010     ``PT_BASE_LO``  rw      ``PT_BASE`` bits 31:6 in bits 31:6, bits 5:0 read 0, reset 0
@@ -172,24 +180,31 @@ Engine registers, at ``0x1000 + 0x100 * e + r``:
 0x04    ``DESC_DONE``    rw      descriptors completed
 0x08    ``BEATS_SENT``   rw      output beats passed to the transmit merger
 0x0C    ``PTC_HITS``     rw      lookups that hit (replays not counted)
-0x10    ``PTC_MISSES``   rw      walks started
+0x10    ``PTC_MISSES``   rw      misses taken by the walker, counting one answered by its replay
 0x14    ``PAGE_FAULTS``  rw      tiles that faulted
 0x18    ``READ_ERRORS``  rw      data beats returned with ``rresp`` other than OKAY
 0x1C    ``CONTEXTS``     ro      the engine's ``CONTEXTS``
 ======  ===============  ======  ========================================================================
 
 Counters are 32 bits and wrap. A write with any data and at least one strobe clears the counter. An
-event in the cycle of the clear is counted after it, so the counter reads 1.
+event that meets the clear is counted after it, so the counter reads 1. Writes to ``STATUS`` and
+``CONTEXTS`` are ignored, and offsets above 0x1C read 0.
+
+``STATUS`` bits 15:8 are counted by the top from the cycle a descriptor leaves dispatch for the engine
+until its completion reaches the top, so a bit may still be 1 for a few cycles after the engine's own
+``STATUS`` shows its contexts free. ``STATUS`` bit 0 is also 1 during the sweep that follows every core
+reset.
 
 Register access rules:
 
 * Bytes whose strobe is 0 keep their value. A write with no strobe set changes nothing and is
-  answered OKAY.
+  answered OKAY, except in an engine window while the core domain is in reset, where it ends with
+  SLVERR.
 * Unmapped addresses read 0 and ignore writes, with OKAY.
 * An access to an engine window while the core domain is in reset, or whose engine is reset during
   the access, ends with SLVERR and read data 0.
-* ``STATUS`` bit 0 rises with the ``INVALIDATE`` write and falls when every engine has seen the pulse
-  and finished its sweep.
+* ``STATUS`` bit 0 reads 1 in every read whose address is taken after the ``INVALIDATE`` write's
+  response, and falls when every engine has seen the pulse and finished its sweep.
 
 Collisions and order
 --------------------
@@ -232,7 +247,13 @@ AXI4-Lite read and write in the same cycle     The write takes effect first, so 
                                                new value.
 AW before W, or W before AW                    Both orders complete the same write.
 Register access during a core reset            Local registers are served. Engine windows end with
-                                               SLVERR and read data 0.
+                                               SLVERR and read data 0. An ``INVALIDATE`` write is
+                                               answered OKAY and dropped, and the sweep after the
+                                               reset clears the caches.
+Lite reset during a transfer                   The transfer runs to completion, but walks and bursts
+                                               issued after the lite reset use ``PT_BASE`` 0 and
+                                               ``NUM_HEADS`` 1, and no descriptor is accepted until
+                                               ``CTRL.ENABLE`` is written 1 again.
 =============================================  =======================================================
 
 Resets at the ports
@@ -245,8 +266,12 @@ Reset           Ports while it is asserted and in the cycles its synchronizer ad
                 ``axi1_rready`` and ``tx_valid`` are 0. After release ``desc_ready`` stays 0 until the
                 256-cycle page-table sweep has ended and ``CTRL.ENABLE`` is 1.
 ``lite_rst_n``  ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid``
-                are 0. The registers return to their reset values. Core traffic goes on.
+                are 0. The registers return to their reset values, so ``desc_ready`` falls with
+                ``CTRL.ENABLE``. Core traffic already accepted goes on, with the effect on walks and
+                bursts given in the table above.
 ==============  ==========================================================================================
 
-A reset reaches the logic through a two-flop synchronizer, so the ports above change two to three
-cycles after the pin. The first access after a reset ends is served normally.
+A reset reaches the logic through a two-flop synchronizer. The core ports above take their reset
+values at the third rising edge of ``clk`` after the pin falls, or the fourth when the first edge comes
+too close to the pin change, and the lite ports at most one edge later. They leave them at the same edges
+after the pin rises. The first access after a reset ends is served normally.

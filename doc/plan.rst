@@ -21,7 +21,7 @@ Parameters
 =================  ========  ====================================================================
 Name               Value     Meaning
 =================  ========  ====================================================================
-``CONTEXTS``       4         sequence contexts an engine, accepted 1 to 5, the sizing parameter
+``CONTEXTS``       5         sequence contexts an engine, accepted 1 to 5, the sizing parameter
 ``RETURN_DEPTH``   8         beats of an engine's return FIFO, the router's credits an engine
 ``ROUTER_BUFFER``  12        beats of the return buffer of each read port's router, common to its engines
 ``AR_DEPTH``       2         read requests the top queues for each engine, the engine's AR credits
@@ -31,7 +31,9 @@ Name               Value     Meaning
 ``SCAN_CHAINS``    20        scan chains an engine, 160 at the top
 =================  ========  ====================================================================
 
-``kv_array`` instantiates every engine with the default parameters.
+``kv_array`` instantiates every engine with the default parameters. The requirements plan four
+contexts. Five were chosen because the engine's synthesized size at five contexts (37,031 cells) is
+nearest the planned 36,000 (see Area and cells).
 
 Transfer
 --------
@@ -222,49 +224,61 @@ to complete.
 Return path
 ~~~~~~~~~~~
 
-A row's read port delivers at most one 64-byte beat a cycle for four engines, and an engine absorbs
-one beat every four cycles, so beats for one engine arrive in clusters. The ID router therefore
-parks every beat in one buffer of ``ROUTER_BUFFER`` slots for the row and keeps a queue of slot numbers for
-each engine. Each cycle it sends one parked beat onto the row's bus, chosen round robin among the
-engines that have a data beat and a credit. Walk and page-list beats (IDs 15 and 14) take no FIFO
-entry in the engine, so they wait in one queue of their own for the row, which is served first and
-without a credit check. The engine returns their credit as soon as they arrive, so an engine's credit
-count may run below zero for a few cycles. ``rready`` is high only while the buffer has room for the beat
-that may already be in the edge register and for the next one, so a beat for an engine without
-credit no longer stops the others.
+A row's read port delivers at most one 64-byte beat a cycle for four engines. An engine absorbs one
+beat every two cycles while its drain waits and one beat every four cycles while its drain reads at
+full rate, so beats for one engine arrive in clusters that it cannot take at once. The ID router
+therefore parks every beat in one buffer of ``ROUTER_BUFFER`` slots for the row and keeps a queue of
+slot numbers for each engine. Each cycle it sends at most one parked beat toward the engines, chosen
+round robin among the engines that have a queued data beat and a credit (or a credit arriving in that
+cycle). Walk and page-list beats (IDs 15 and 14) take no FIFO entry in the engine, so they wait in one
+queue of their own for the row, which is served ahead of data and without a credit check. The engine
+returns their credit as soon as they arrive, so an engine's credit count may run below zero for a few
+cycles. ``rready`` is high only while the buffer has room for the beat that may already be in the edge
+register and for the next one, so a beat for an engine without credit does not stop the others.
+
+The beat leaves the router through one of two bus registers, each behind its own clock gate. The near
+bus register drives columns 0 and 1 of the row (``u_engine_0``, ``u_engine_1``, ``u_engine_4``,
+``u_engine_5``), and the far bus register, placed at mid-row, drives columns 2 and 3. Each half of the
+bus is therefore about half a row long, and a beat for either half takes the same number of cycles.
+Each engine has its own valid register beside the bus registers.
 
 =====  ====================================================================================
 Cycle  Top, one read port
 =====  ====================================================================================
-R0     The beat is registered at the west edge (loaded whenever ``rready`` is high).
-R1     It is written into a free buffer slot and its slot number joins its engine's queue.
+R0     ``rvalid`` and ``rready`` are both high, and the beat is loaded into the edge register at
+       the west edge.
+R1     The beat is in the edge register. At the end of the cycle it is written into the lowest
+       free buffer slot, and the slot number joins its engine's queue or the row's queue for walk
+       and page-list beats.
 R2     Pick of the oldest walk or page-list beat, else round robin among engines with a queued data
-       beat and a credit, which takes the credit.
-R3     The picked slot is read into the bus register.
-R4     The row bus register drives the beat, with one valid an engine, along the row.
+       beat and a credit, which takes the credit. The pick and its slot are registered.
+R3     The picked slot is read through a decoded select into the near or the far bus register, and
+       the engine's valid register is set.
+R4     The bus register drives the beat along its half of the row into the engine's boundary
+       register.
 =====  ====================================================================================
-
-The row bus reaches all four engines in one cycle (800 um of repeated M6, about 250 ps), and R4 ends
-in the engine's boundary register.
 
 =====  ====================================================================================
 Cycle  Engine
 =====  ====================================================================================
 E0     The beat is in the boundary register. The tracker decodes its ID. A data beat's staging
        slot is the ID's base slot plus the ID's beat count, and the beat and its slot enter the
-       return FIFO at the end of the cycle. The last beat of a burst releases its ID. A walk beat
-       goes to the walker and a page-list beat to the page-list fetch, and their credits return
-       at once.
-E1     The beat is in the FIFO. In an even cycle the FIFO head's first half is loaded into the
-       staging write register.
-E2     In this odd cycle the first 256-bit half is written to the slot's first row.
-E3     The second half is loaded and the FIFO entry leaves. Its credit pulse follows.
-E4     In this odd cycle the second half is written, and the slot is complete.
+       return FIFO of ``RETURN_DEPTH`` entries at the end of the cycle. The last beat of a burst
+       releases its ID. A walk beat goes to the walker and a page-list beat to the page-list fetch
+       in this cycle, and their credits are queued at once.
+E1     The beat is at the head of the FIFO. Its first 256-bit half is loaded into the staging write
+       register, which takes a half in any cycle in which it is empty or its write is applied.
+E2     The first half is written to the slot's first row, unless the drain reads staging in this
+       cycle, in which case the write register holds it for one more cycle. In the cycle the first
+       half is written, the second half is loaded and the FIFO entry leaves. Its credit pulse
+       follows in the next cycle, or later when several credits fall together.
+E3     The second half is written in the same way, and the slot is complete.
 =====  ====================================================================================
 
-When E1 is an odd cycle everything after it moves one cycle later, so a beat with no beat ahead of it
-in the FIFO has its second half written within six cycles of the boundary register. The bench asserts
-this bound.
+Drain reads fall only in even cycles, so a write waits at most one cycle for each of them. A data
+beat that finds the FIFO empty has its second half written within six cycles of the boundary
+register, at the earliest in E3. An assertion in ``kv_return_tracker`` checks this bound in every
+bench run. A beat behind others in the FIFO has no such bound.
 
 The slot is decoded before the FIFO, not after it, because the ID is released when its last beat
 enters the FIFO and can be reissued at once. The return tracker model found the failure of the other
@@ -276,24 +290,36 @@ Staging reorder buffer
 Staging is four ``kv_sram_256x64`` used as one buffer of 128 slots of 64 bytes. Slot ``n`` is rows
 ``2n`` and ``2n + 1``, and a row is the word at that address in all four SRAMs (``{sram3, sram2,
 sram1, sram0}``). Staging is allocated in halves of 64 slots, in order, one tile a half. Burst ``t``
-of a tile (token ``t``) takes slots ``half * 64 + 4t`` to ``+ 3``. Even engine cycles read one row
-for the drain, odd cycles write one row for the tracker, so reads and writes never meet on an SRAM.
-At one output beat a cycle this is exactly the bandwidth needed. Because reads were issued in the
-receiver's order, the drain reads in order as soon as the slot at its head is complete, and a tile
-never has to be whole before it drains. Each engine keeps up to 14 data bursts (3.5 KB) in flight,
-which at 16 bytes a cycle covers a read latency of up to 224 cycles.
+of a tile (token ``t``) takes slots ``half * 64 + 4t`` to ``+ 3``. The drain reads one row only in
+even engine cycles (a cycle parity register in ``kv_engine`` sets them), and the tracker writes one
+row in any cycle without a read. A read and a write therefore never meet on an SRAM. At one output
+beat a cycle the drain reads in every even cycle and the tracker writes in every odd one, which is
+exactly the bandwidth needed. Because reads were issued in the receiver's order, the drain reads in
+order as soon as the slot at its head is complete, and a tile never has to be whole before it drains.
+Each engine keeps up to 14 data bursts (3.5 KB) in flight, which at 16 bytes a cycle covers a read
+latency of up to 224 cycles.
 
 Drain, rotators and packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain reads one row (two output beats) each even cycle from the head slot. The two rotators turn
-the row's 16-bit elements by the context's element offset and merge them with a carry register, so
-that any ``dst_offset`` gives full beats without a bubble. The last row of a descriptor with a non-zero
-offset leaves one partial beat, sent a cycle later. A zero tile takes zeros without reading staging.
+The drain decides in each odd cycle whether to read the next row, from a slot-complete flag it looked
+up in the cycle before, and reads the row in the following even cycle. A row read in even cycle ``c``
+reaches the packer's queue at the end of cycle ``c + 2``. The drain reads a row only when the packer's
+queue of eight beats has room for both of its beats, keeping one entry back for the final partial
+beat, so with data present and transmit credits free the output runs at one beat a cycle. The two
+rotators turn the row's 16-bit elements by the context's element offset and merge them with a carry
+register, so that any ``dst_offset`` gives full beats without a bubble. The last row of a descriptor
+with a non-zero offset leaves one partial beat, sent a cycle later. A zero tile takes zeros without
+reading staging.
+
 The packer attaches each beat's 44-bit address from the context's current page and the last flag,
-and sends one beat a cycle with a transmit credit. A page address is taken from the context's ring of
-sixteen as soon as the context has none and at each page crossing, so a crossing adds no bubble. The
-page-list fetch reads a line whenever eight of the sixteen slots are free.
+and sends one beat a cycle with a transmit credit (``TX_DEPTH`` credits to start). A page address is
+taken from the context's ring of sixteen as soon as the context has none and at each page crossing,
+so a crossing adds no bubble when the next address is already in the ring. An assertion in
+``kv_out_packer`` checks that it is, at every crossing inside a descriptor. The page-list fetch
+requests a line for a context when the addresses in its ring and in its lines in flight leave at
+least eight slots free, so each context has at most two lines in flight. Contexts are served lowest
+first, one request at a time.
 
 Completion order
 ~~~~~~~~~~~~~~~~
@@ -314,9 +340,11 @@ Register interface      ``kv_csr``           AXI4-Lite slave on ``clk_lite``, co
 Descriptor dispatch     ``kv_dispatch``      accepts a descriptor when an engine has a credit and
                                              ``CTRL.ENABLE`` is 1, picks engines round robin, tags,
                                              merges completions
-Read arbiter            ``kv_read_arb``      one a port, round robin over its row, AR register at
-                                             the west edge
-ID router               ``kv_id_router``     one a port, row return buffer, per-engine credits
+Read arbiter            ``kv_read_arb``      one a port, a queue of ``AR_DEPTH`` requests an
+                                             engine, round robin over its row, skid register and
+                                             AR register at the west edge
+ID router               ``kv_id_router``     one a port, row return buffer, per-engine slot
+                                             queues and credits, near and far bus registers
 Transmit merger         ``kv_tx_merger``     a queue of ``TX_DEPTH`` beats a lane, output word at
                                              the east edge, credits and ``tx_done``
 Clock unit              ``kv_clock_unit``    ``clk_lite`` divider, four phase gates, capture
@@ -328,11 +356,31 @@ Spine hops              ``kv_pipe``          one register stage beside each engi
 The AXI ID of a read is ``{engine index within the row, engine ID}``. Engines 0 to 3 use port 0 and
 engines 4 to 7 port 1. Lane ``e`` of the transmit word belongs to engine ``e``.
 
+Dispatch holds an accepted descriptor for one cycle, sends it to the engine picked round robin among
+those with a descriptor credit, and counts the tag. ``desc_ready`` is computed from the registered
+credit counts alone (a credit arriving, two or more credits held, or one credit and no descriptor
+held), so only the acceptance term depends on ``desc_valid``. It is low in the cycle after every
+acceptance.
+
+The read arbiter pops a request from an engine's queue whenever its skid register is empty, and
+returns that engine's AR credit in the next cycle. The request goes straight into the AR register
+when the port is free (``arvalid`` low or ``arready`` high), and otherwise waits in the skid register
+and goes out next. ``arready`` therefore reaches only the AR register and the skid register, and the
+queue counts, credits and round-robin pointer do not depend on it. ``arvalid`` never falls before
+``arready``, and no request is lost or repeated.
+
+The transmit merger loads its output word whenever ``tx_valid`` is low or ``tx_ready`` is high, with
+every lane whose queue holds a beat. When the word is taken it returns one credit for every lane in
+it, and ``tx_done`` with the credit of a lane whose beat had the last flag. ``tx_ready`` selects between
+queue counts made ahead of it, so unlike the other ready inputs it reaches the lane queue pointers and
+the credit registers as well as the output register's enable. ``cpl_ready`` does the same in the
+completion merge of dispatch.
+
 Every signal between the top and an engine passes one hop register beside the engine's column, so
 the top's half of each boundary path is a short wire. The wide downward signals (descriptor data,
 register bus, ``PT_BASE``, ``NUM_HEADS``) share one hop between the two engines of a column. The
 engine reset takes the same hop depth as every other engine-facing signal. The row's return bus has
-no hop, since its bus register reaches the whole row within the top's half.
+no hop. Its near and far bus registers each reach half a row.
 
 Clocks and modes
 ----------------
@@ -351,7 +399,8 @@ Mode           ``test_mode``  ``scan_en``  Clocks
 ``func``       0              0            phase gates open, ``clk_lite`` every second cycle
 ``shift``      1              1            phase ``k`` passes one pulse in 14 cycles (96.4 MHz), three
                                            cycles after phase ``k - 1``, lite gate open
-``capture``    1              0            two pulses on every phase, then closed (capture sequencer)
+``capture``    1              0            two pulses on every phase, then closed (capture sequencer),
+                                           ``clk_lite`` passes one of the two
 =============  =============  ===========  ==============================================================
 
 The phase gates stay open in ``func``, because the top and every engine's boundary registers and
@@ -374,8 +423,11 @@ follows the sequencer, not the pin. With ``test_mode`` high the sequencer runs:
 6. Back to hold, closed until ``scan_en`` rises again, and shifting restarts at count 0 after the
    settle cycles.
 
-The sequencer's counter and state, the divider and the registered ``test_mode`` are the only registers
-out of scan, because the shift clocks come from them.
+The registers of the clock unit are the only ones out of scan, because the shift clocks come from
+them: the registered ``test_mode``, the sequencer's state and counter, the phase enables, the internal
+scan enable and the divider. They have no reset. With ``test_mode`` low they are forced to the
+functional values (phase gates open, scan enable low) at every edge, and the divider is held open by
+the lite reset.
 
 Scan architecture
 ~~~~~~~~~~~~~~~~~
@@ -406,10 +458,13 @@ Phase  Logic               Chains (``scan_in`` index)
 =====  ==================  ==================================================
 
 Chains hold at most 1,000 flops and are balanced within 5%. The plan's estimate of 100,000 flops gave
-13 chains an engine (104 in all). The first synthesis gave 13,699 scan flops an engine and about
-32,000 in the top with the router buffers, so each engine has 20 chains of 685 flops, and with a top
-segment of about 200 flops each top chain holds about 885. The chain and phase map produced with the
-final netlist gives every chain's length and phase.
+13 chains an engine (104 in all), which the measured counts rule out. At five contexts the engine has
+14,943 registers (First synthesis and engine sizing), so 13 chains would hold 1,150 flops each. The
+engine has 20 chains, stitched at placement to 747 or 748 flops each (Engine placement and clock
+tree). The top has 34,695 registers in its synthesis from the current RTL (Runs), about 217 for
+each of the 160 top segments, so a top chain holds about 965 flops. That leaves 35 flops, 3.5%, under
+the limit. The top's segments are not stitched yet. The chain and phase map produced with the final
+netlist gives every chain's length and phase.
 
 Resets
 ------
@@ -431,9 +486,18 @@ The descriptor tag and the counters restart at zero.
 ``lite_rst_n`` alone resets the AXI4-Lite interface and the lite registers to their reset values. It
 also resets the divider, whose gate is held open while the lite reset is asserted, so every lite
 register sees its reset on ``clk`` edges. After release ``clk_lite`` returns to every second cycle. The
-core domain runs on, and a transfer in flight is not disturbed.
+core registers keep their values, but the configuration they read does not: ``CTRL.ENABLE`` falls to
+0, so ``desc_ready`` falls and stays low until software sets it again, and ``PT_BASE`` and
+``NUM_HEADS`` return to 0 and 1. Descriptors already accepted run to completion, but every walk and
+burst issued after the lite reset uses the reset values. Software must therefore apply the lite reset
+alone only while ``STATUS`` bits 15:8 are 0, or write the same configuration back before any engine
+samples it, which the array does not guarantee. The testbench applies the lite reset in mid-traffic
+only with the configuration at its reset values.
 
-While a domain is in reset no port behind it accepts a transfer.
+While a domain is in reset no port behind it accepts a transfer. The AXI4-Lite port stays up during
+a core reset: local registers are served, engine windows end with SLVERR, and an ``INVALIDATE``
+written then is answered OKAY but has no effect, since the sweep that follows the core reset clears
+the caches anyway.
 
 ===================  ====================================================================================
 Reset                Port behaviour while asserted
@@ -479,15 +543,17 @@ Floorplan
 Engine
 ~~~~~~
 
-An engine holds about 36,000 cells, 11,000 of them scan flops in the plan, and six SRAMs (two for the
-page-table cache and four for staging). Its cells take about 6,200 um2 and its SRAMs 4,213 um2, so at
-60% starting utilization it needs about 17,300 um2. As a 2:1 rectangle that is about 190 um by 95 um
-(189.162 by 94.5 um, snapped to the rows and tracks).
+The plan sized the engine at about 36,000 cells, 11,000 of them scan flops, and six SRAMs (two for the
+page-table cache and four for staging), which at 60% starting utilization gave about 190 um by 95 um.
+The measured engine at five contexts has 37,031 cells and 14,943 registers after synthesis. Its cells
+take 6,702 um2 and its SRAMs 4,213 um2, so at 60% it needs 18,191 um2 of core. As a 2:1 rectangle
+with a 1.08 um margin, snapped to the rows and sites, the die is 193.968 um by 96.93 um (Engine
+placement and clock tree).
 
 =================================  ===================================================================
 Item                               Placement
 =================================  ===================================================================
-Outline                            2:1, about 190 x 95 um, 60% starting utilization
+Outline                            2:1, 193.968 x 96.93 um, 60% starting utilization
 SRAMs                              six in one row along the outer long edge (south in R0)
 Pins                               every signal and scan pin on the spine-facing long edge (north in
                                    R0), on M5
@@ -499,21 +565,22 @@ Supply beside the band             an M6 strap pair along the outer edge beyond 
                                    band are fed from both sides
 =================================  ===================================================================
 
-The band is the engine's contribution to the top's routing. Its height is a third of the 95 um edge,
-and at the M6 pitch of 64 nm it holds about 490 usable tracks.
+The band is the engine's contribution to the top's routing. Its height is a third of the 96.93 um
+edge, rounded to 32 um, and at the M6 pitch of 64 nm it holds 500 tracks.
 
 Die
 ~~~
 
-The die is about 810 um by 270 um: two rows of four engines, channels under 12 um between engines
-(10 um planned), a spine about 70 um high between the rows, and about 8 um at the west and east edges
-for port registers. The lower row is placed R0 with its pins facing north, the upper row MX, so both
-rows face the spine. Engines ``u_engine_0`` to ``u_engine_3`` are the lower row and ``u_engine_4`` to
+The die is 822.096 um by 274.86 um: two rows of four engines, channels of 9.936 um between engines
+(under 12 um), a spine 81 um high between the rows (300 rows), and 8.2 um at the west and east edges
+for port registers. These are the figures of the current floorplan, built from the engine's abstract.
+The plan's 810 um by 270 um assumed a 190 um by 95 um engine and a 70 um spine. The lower row is
+placed R0 with its pins facing north, the upper row MX, so both rows face the spine. Engines ``u_engine_0`` to ``u_engine_3`` are the lower row and ``u_engine_4`` to
 ``u_engine_7`` the upper row, west to east. The read ports, descriptor, completion, AXI4-Lite, clock,
 reset and test pins are on the west edge, the transmit stream on the east edge. The clock unit sits at
 the centre of the spine. Repeaters and hop registers stand in the channels and the spine, never over
 an engine. The top routes signals to M7 and supply to M9. The spine height is set from the first
-global route.
+global route. The spine was widened from the planned 70 um to 81 um after the first one.
 
 Power grid
 ~~~~~~~~~~
@@ -553,9 +620,12 @@ Scan ports              40% of 10,370 ps   6,200 ps                  10,369.8 - 
 Engine boundary         50% each side      348 ps each side          370.4 - 22
 ======================  =================  ========================  ==============================
 
-The skew between port registers is at most 120 ps across both levels. The row bus from the router's
-bus register to the farthest engine is about 800 um of repeated M6, about 250 ps, within the top's
-348 ps.
+The skew between port registers is at most 120 ps across both levels. The plan drove the row's return
+bus from one bus register at the west end, about 800 um of repeated M6 to the farthest engine, which
+it put at about 250 ps within the top's 348 ps. On global routes that bus read 242 ps short (Top
+placement), so the bus is now split at mid-row and each bus register drives about 400 um. The path
+from the router's slot select to the far bus register at mid-row then reads -301 ps on global routes
+(Runs), so the return path is not yet closed in timing and stays on the open list.
 
 The lookup cycle L2 starts with the SRAM's clock-to-output of 218 ps in its typical view, 240 ps with
 the 10% derate. That leaves 740.7 - 22 - 240 = 478 ps, and about 400 ps after the cell derate and
@@ -577,17 +647,38 @@ From phase             Setup                Hold margin
 Area and cells
 ~~~~~~~~~~~~~~
 
-===============  =================================  ===================================================
-Level            Plan                               Note
-===============  =================================  ===================================================
-Engine           about 36,000 cells, 18,000 of      six SRAMs, context state scales with ``CONTEXTS``
-                 them context state
-Top              about 28,000 cells                 plus the two router buffers, about 6,500 flops each
-Array            about 316,000 cells, 48 SRAMs      8 x 36,000 + 28,000
-===============  =================================  ===================================================
+The plan's cell counts were estimates. The measured counts replace them, and the budgets below are
+derived from the measured figures. Synthesized counts are taken at the slow corner with every
+register kept, placed counts after repair, and the engine's last count after its clock tree and hold
+repair.
 
-The sign-off limits allow twice the planned cells at each level. LVT is used for flops and clock
-buffers, SLVT for at most 28% of cells, and RVT where slack allows.
+=========  ================================  ======================================  =============================
+Level      Plan                              Measured                                Run record
+=========  ================================  ======================================  =============================
+Engine     about 36,000 cells, 18,000 of     37,031 cells and 14,943 registers       First synthesis and engine
+           them context state, 11,000 scan   synthesized at ``CONTEXTS`` = 5,        sizing, Engine placement and
+           flops                             40,445 placed, 49,434 after the clock   clock tree
+                                             tree
+Top        about 28,000 cells                62,177 cells and 34,695 registers       Runs (top synthesis and
+                                             synthesized, 92,217 placed              placement after the bus
+                                                                                     split)
+Array      about 316,000 cells, 48 SRAMs     358,425 synthesized (8 x 37,031 +       derived from the rows above
+                                             62,177), 48 SRAMs
+=========  ================================  ======================================  =============================
+
+The engine is 3% over the plan. Each context adds about 2,900 cells (30,970, 34,112 and 37,031 cells
+at three, four and five contexts), so five contexts came nearest 36,000. The top is more than twice
+the plan, because two queues that the credit loops and the return queue model set were not in the
+plan's count: the transmit merger's lane queues (8 lanes of 8 beats of 173 bits, about 12,600
+registers with the output word) and each read port's router buffer (12 beats of 519 bits, about
+7,600 registers a port). The array's placed count will be well above the requirements' 316,000
+cells, because hold repair after the engine's clock tree adds about 8,000 cells an engine (49,434 an
+engine, so about 395,500 for the eight before the top's own tree).
+
+The locked limits set the cell figure at twice the plan, 72,000 for the engine and 56,000 for the
+top, and sign-off accepts synthesized cells up to 1.5 times that figure. The engine uses 51% of its
+figure and the top 111%. LVT is used for flops and clock buffers, SLVT for at most 28% of cells
+(measured 2.6% in the engine after its tree and 10.8% in the placed top), and RVT where slack allows.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -614,11 +705,13 @@ Routing tracks
 ~~~~~~~~~~~~~~
 
 The worst cut across a row is between its third and fourth engine. There about 1,300 horizontal
-signals cross the cut: the 523-bit return bus, three transmit lanes of about 175 bits, the fourth
-engine's read requests and the column's downward hop signals. The band over the row holds about 490
-M6 tracks, and the row's half of the spine (35 um of M4 and M6) holds about 1,270 more. The signals
-therefore need about three quarters of the horizontal tracks at the cut. This is an estimate until
-the first global route of the top.
+signals cross the cut: the far half of the return bus (519 bits and two valids), three transmit lanes
+of about 175 bits, the fourth engine's read requests and the column's downward hop signals. The band
+over the row holds 500 M6 tracks, and the row's half of the spine (40.5 um of M4 and M6) holds about
+1,470 more. The signals therefore need about two thirds of the horizontal tracks at the cut. The
+global route of the placed top after the bus split leaves no overflow in its final congestion report,
+with M4 at 55% and M6 at 34% of their tracks, but 13% of the die is above what detailed routing can
+fill, at worst 126% (Runs). Whether the top routes is open until detailed routing runs.
 
 Return FIFO and router buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -627,8 +720,9 @@ The read port and an engine's staging both run at exactly full-rate demand, so e
 ``rready`` is low for lack of space is lost. The depth of the engine FIFO and the router buffer were
 set with a cycle model of one row (``scripts/return_queue_model.py``). Its port delivers one beat a
 cycle, reads are 4-beat bursts returned 64 to 160 cycles after issue, out of order across IDs, four
-engines absorb one beat every four cycles, each with 14 IDs and 128 staging slots, and the credit loop
-outside the FIFO is 6 cycles. The model was run with the command
+engines absorb one beat every four cycles while they drain (every two while they wait with
+``--free-writes``), each with 14 IDs and 128 staging slots, and the credit loop outside the FIFO is 6
+cycles. The model was run with the command
 ``python3 scripts/return_queue_model.py`` and then with ``--router-buffer 12``, 100,000 cycles after a warm-up
 of 5,000. "Whole" returns send each burst's beats back to back, "interleaved" mixes the beats of all
 ready bursts.
@@ -646,7 +740,17 @@ FIFO    whole / interleaved           whole / interleaved
 With only an engine FIFO, a beat for a full engine stops the port for the whole row, and a depth of
 8 leaves the port 69% busy on whole bursts, below the 80% throughput target. The design uses
 ``RETURN_DEPTH`` = 8 with a router buffer of 12 beats a row, which keeps the port 97% busy on
-whole bursts. The workload run of the testbench measures the full-rate figure of the real design.
+whole bursts. With staging written in every cycle without a drain read, the model (``--free-writes``)
+gives 98.0% on whole bursts. The model returns ready bursts in the order they became ready. With
+random order it gives 87% for the 12-beat buffer (Return path and page read-ahead under load), which
+is why the testbench's host memory serves ready reads in the order they became ready.
+
+The workload run of the testbench measures the real design. At the current RTL it gives 97.31% of
+full rate at 100% hits and 96.44% at a 90% hit rate (seed 1, Runs). In the full-rate window read port
+0 is busy 98.2% of the cycles and port 1 97.2%, with ``rready`` held low 1.9% and 2.8% of the cycles.
+The requirements ask each engine for one beat a cycle on hits. The array stays below that because
+the port and staging both run at exactly full-rate demand and every page-list read takes a port
+cycle from data.
 
 Model results
 -------------
@@ -674,7 +778,7 @@ host. It reads the cache state where the pipeline reads it and writes it where t
 with only the priorities and stalls stated above and no bypass.
 
 Each rule below was decided with the models. The model was run with the rule weakened, and each
-weaker rule failed with the counterexample shown. The testbench covers each case.
+weaker rule failed with the counterexample shown.
 
 =====  ==================================  ================================================  =============================
 Case   Weaker rule                         Counterexample                                    Rule kept
@@ -699,6 +803,14 @@ PT5    stale walker waits for its replay   the walker waits for a replay result 
 
 The models also showed that a tile taken in the cycle the sweep starts is harmless, and that the cache
 rule does not depend on the sweep lasting longer than the three-cycle pipeline.
+
+Only some of these cases have a directed bench run. ``+test=misses`` covers PT3 (two contexts of each
+engine miss on one entry, and the entry then hits without a host read), although it fails only when an
+engine reads the entry more than twice. It also writes ``INVALIDATE`` while a walk is in flight, which
+would hang on PT5, but it changes no entry before that write, so a stale fill (PT4) would not be seen.
+Its first invalidate follows a change of the entries while the engines are idle, which no context
+holds, so it does not reach PT1. TR1 and PT2 have no directed run. The scoreboard checks every beat,
+so any run in which such a case occurred would fail, but no run is known to produce one.
 
 What the models leave out: page-list reads on ID 14, error responses, ``PT_BASE`` and ``NUM_HEADS``
 changes, more than one set, staging beyond three bursts, empty descriptors, and anything outside one
