@@ -1,0 +1,82 @@
+Runs
+====
+
+The runs below are those whose figures the specification and the README use. Slack is setup slack at
+the slow corner in ``func`` with 22 ps of uncertainty and 5% OCV (10% on the SRAMs). Placed figures
+use placement-estimated wires and ideal clocks unless the row says global routes. No run has reached
+detailed routing, so no row has a DRC count or extracted parasitics, and the SRAM paths in every row
+rest on the typical-only SRAM view.
+
+Runs by stage
+-------------
+
+=========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
+Level      Run                                 Stage        Setup WNS   Setup TNS    Hold WNS    Overflow          Cells, area               RTL
+=========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
+engine     first synthesis, 4 contexts         synthesis    n/a         n/a          n/a         n/a               34,171, 10,290 um2        before b41301a
+engine     sizing, 3 contexts                  synthesis    n/a         n/a          n/a         n/a               30,970, 9,742 um2         not recorded
+engine     sizing, 5 contexts                  synthesis    n/a         n/a          n/a         n/a               37,031, 10,830 um2        c2961ff
+engine     4 contexts                          clock tree   +56.1 ps    0            +5.9 ps     none              45,911, die 189.2 x 94.5  before b41301a
+engine     5 contexts                          clock tree   positive    0            +5.4 ps     none              49,434, die 194.0 x 96.9  c2961ff
+top        first synthesis, engines as boxes   synthesis    n/a         n/a          n/a         n/a               37,943                    before b56bbed
+top        with the 12-beat router buffers     synthesis    n/a         n/a          n/a         n/a               58,487                    after b56bbed
+top        stand-in engine abstract            placement    -93 ps      n/a          n/a         not recorded      not recorded              before 8f28596
+top        real engine views                   placement    -152.6 ps   -3,459 ps    n/a         not recorded      not recorded              before 8f28596
+top        pins in the engines' bands          placement    -13.3 ps    -29.2 ps     n/a         none              87,144, 18,270 um2        before d272f27
+top        same, on global routes              global rt.   -242 ps     -115 ns      n/a         none              87,144                    before d272f27
+top        after the bus split                 synthesis    -216 ps     -20.0 ns     n/a         n/a               62,177, 116,202 um2       efac469
+top        after the bus split                 placement    0.0 ps      0            -0.4 ps     n/a               92,217, 18,714 um2        efac469
+top        after the bus split, global routes  global rt.   -301 ps     -67.6 ns     n/a         none, 13% > 100%  92,217                    efac469
+=========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
+
+The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
+any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave
+the same netlist, 62,177 cells and 34,695 registers. Its placement and global route come from the
+placement reports of that netlist and have no record of their own yet. Its worst global-route path is
+the slot select into the far bus register, and its tightest global-route area is at 126% of what
+detailed routing can fill, with 13.0% of the die above 100%.
+
+===================================  =======  =========  ============  ===========  ==================
+Bench run (``kv_array_tb``)          Seed     Full rate  90% hits      Hit rate     RTL
+===================================  =======  =========  ============  ===========  ==================
+``+test=workload``                   1        97.31%     96.44%        90.00%       43f2965
+``+test=workload``, as in README     1        97.7%      96.6%         90.0%        4c2b349
+===================================  =======  =========  ============  ===========  ==================
+
+At 43f2965 all twelve bench runs of the sign-off configuration passed (the eleven runs, with
+``+test=backpressure`` on seeds 1 and 2 and ``+test=reset_min`` on seed 3), with its checks of the
+bench's instance, clock and reset. The figures before the router and staging changes are in Return
+path and page read-ahead under load.
+
+Run records
+-----------
+
+==========================================  ===============================================  ===================================
+Record                                      What it records                                  Commits
+==========================================  ===============================================  ===================================
+First synthesis and engine sizing           both levels at full size from the first run,     recorded in c0376d9. Engine at
+(``first_synthesis.rst``)                   the top with its router buffers, the engine at   five contexts from c2961ff, the
+                                            three to five contexts, and the choice of five   top with router buffers from a
+                                            contexts and 20 chains an engine                 top RTL between b56bbed and
+                                                                                             d272f27. The first syntheses
+                                                                                             name no commit
+Engine placement and clock tree             floorplan, placement, chain stitching and        recorded in c0376d9. Five
+(``engine_place.rst``)                      clock tree of the engine at four and five        contexts from c2961ff, four
+                                            contexts, worst paths, hold repair and           contexts from an engine RTL before
+                                            congestion                                       b41301a that the record does not
+                                                                                             name
+Top placement (``array_place.rst``)         the top's floorplan and placement with the       recorded in 4c2b349. Netlist of
+                                            engines as abstracts, the pin move into the      58,487 cells from a top RTL
+                                            engines' bands, and the return bus read on       between b56bbed and d272f27, pin
+                                            global routes                                    move from 8f28596. The bus split
+                                                                                             came after it
+Return path and page read-ahead under       router and page-list counters under the bench    recorded in 9527495 and f03c02f.
+load (``return_path_throughput.rst``)       runs, the release of walk and page-list beats    Before and after b73e565 (router)
+                                            ahead of data, and staging writes in free        and b41301a (staging writes),
+                                            cycles, with figures before and after            bench of b8997ba
+==========================================  ===============================================  ===================================
+
+Not yet recorded: the top's placement after the bus split, the skid register and the new
+``desc_ready`` (a7d81d4, de4cf97 and efac469), whose figures are in the table above and in the open
+items. The commit messages of those three changes give the slack of each changed path before and
+after.
