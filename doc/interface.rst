@@ -220,10 +220,11 @@ page-table entry                               entry. The second replays, hits a
 Contexts of different engines miss on one      Each engine walks on its own. The order of the host
 entry                                          reads is free.
 ``INVALIDATE`` against a lookup or walk        Every translation an engine made before it received
-                                               the pulse and that no tile has yet used is dropped and
-                                               made again after the sweep. A walk in flight fills
-                                               nothing and is redone. A tile whose first burst has
-                                               left keeps its frame.
+                                               the pulse and has not yet scheduled for a tile is
+                                               dropped and made again after the sweep. A walk in
+                                               flight fills nothing and is redone. A tile already
+                                               scheduled keeps its frame, even when some of its
+                                               bursts leave after the sweep.
 ``INVALIDATE`` during a sweep                  No second sweep. The running sweep leaves the cache
                                                empty, and ``STATUS`` bit 0 stays 1 until it ends.
 Beats on one ID                                The fabric returns the beats of a burst in order. The

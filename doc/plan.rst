@@ -141,7 +141,8 @@ for its next tile: lookup (it wants a translation), wait (its request is in the 
 and ready (it holds the frame, or a fault, of its next tile). The walk scheduler takes only ready
 contexts, round robin, and only when one of the two staging halves is free. Taking a tile moves the
 counters to the next tile, and the context looks that one up while the tile is read. A walk therefore
-never holds staging space, and a miss delays only its own context.
+never holds staging space, and a miss delays only its own context. Once its last tile is taken the
+context drains, and it is free again when its completion is sent.
 
 Page-table cache entry and set index
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,11 +216,13 @@ sweep needs no second sweep and is ignored. In the cycle the sweep starts:
   when it arrives and looks up again,
 * a walk in progress becomes stale. A stale walk fills nothing and delivers nothing of the host entry
   it read. If its read was granted, the walker takes and drops the beat. It then replays after the
-  sweep and carries on as a new walk for the same context.
+  sweep and carries on as a new walk for the same context. The one exception is a walk whose beat
+  arrives in the cycle the sweep starts or in the cycle before. It may still deliver a fault and
+  end, and the context, marked as above, drops the fault and looks up again, which starts a new walk.
 
-A tile whose first burst has gone out keeps its frame. Software that retires a host page therefore
-writes ``INVALIDATE``, waits for ``STATUS`` bit 0 to fall and for the descriptors that used the page
-to complete.
+A tile that the walk scheduler has already taken keeps its frame, even when some of its bursts leave
+after the sweep. Software that retires a host page therefore writes ``INVALIDATE``, waits for
+``STATUS`` bit 0 to fall and for the descriptors that used the page to complete.
 
 Return path
 ~~~~~~~~~~~
