@@ -669,7 +669,7 @@ Array      about 316,000 cells, 48 SRAMs     358,425 synthesized (8 x 37,031 +  
                                              62,177), 48 SRAMs
 =========  ================================  ======================================  =============================
 
-The engine is 3% over the plan. Each context adds about 2,900 cells (30,970, 34,112 and 37,031 cells
+The engine is 3% over the plan. Each context adds about 3,000 cells (30,970, 34,171 and 37,031 cells
 at three, four and five contexts), so five contexts came nearest 36,000. The top is more than twice
 the plan, because two queues that the credit loops and the return queue model set were not in the
 plan's count: the transmit merger's lane queues (8 lanes of 8 beats of 173 bits, about 12,600

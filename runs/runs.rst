@@ -32,7 +32,8 @@ top        after the bus split, global routes  global rt.   -301 ps     -67.6 ns
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave
 the same netlist, 62,177 cells and 34,695 registers. Its placement and global route come from the
-placement reports of that netlist and have no record of their own yet. Its worst global-route path is
+placement reports of that netlist and have no record of their own yet. The placed top uses 75% of its
+area with the engines, and 10.8% of its cells are SLVT. Its worst global-route path is
 the slot select into the far bus register, and its tightest global-route area is at 126% of what
 detailed routing can fill, with 13.0% of the die above 100%.
 
