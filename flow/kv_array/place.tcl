@@ -13,6 +13,7 @@ foreach port {test_mode scan_en} {
 # timing-driven spread over the spine, channels and edges; the engines and pins stay where the floorplan put them
 global_placement -timing_driven -routability_driven -density 0.6
 save_stage 3_1_global_place
+source flow/kv_array/scan.tcl
 
 # slew, load and fanout; the scan enable sits under case analysis and needs its tree too
 # outputs get a slew limit, without which the drivers of pins beside the engines stay small
