@@ -583,7 +583,7 @@ placed R0 with its pins facing north, the upper row MX, so both rows face the sp
 reset and test pins are on the west edge, the transmit stream on the east edge. The clock unit sits at
 the centre of the spine. Repeaters and hop registers stand in the channels and the spine, never over
 an engine. The top routes signals to M7 and supply to M9. The spine height is set from the first
-global route. The spine was widened from the planned 70 um to 81 um after the first one.
+global route. The floorplan uses 81 um, against the plan's 70 um.
 
 Power grid
 ~~~~~~~~~~
