@@ -17,7 +17,7 @@ scan_map: $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST)
 	python3 scripts/scan_map.py --top $(SCAN_TOP_NETLIST) --engine $(SCAN_ENGINE_NETLIST) --output $(SCAN_MAP)
 
 # the shift simulation runs on the same netlists and checks them against the committed map
-shift_sim: $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST) $(SCAN_MAP)
+shift_sim capture_sim: $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST) $(SCAN_MAP)
 
 # the top's chain check traces the engine's own chains in its placed DEF
 array_check_floorplan: export CHECK_ENGINE_DEF = $(ENGINE_DIR)/3_place.def

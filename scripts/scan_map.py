@@ -89,36 +89,31 @@ class Netlist:
 
 
 def engine_chain(engine, chain):
-    """Flops and inversions of one engine chain, from its scan_out back to its scan_in."""
-    net = f"scan_out[{chain}]"
-    flops = 0
-    inverts = 0
-    while True:
-        net, parity = engine.through_buffers(net)
-        inverts ^= parity
-        if net == f"scan_in[{chain}]":
-            return flops, inverts
+    """Flops of one engine chain from scan_in to scan_out, each with the inversions on its way in, and those
+    after its last flop."""
+    net, tail = engine.through_buffers(f"scan_out[{chain}]")
+    flops = []
+    while net != f"scan_in[{chain}]":
         if net not in engine.driver:
             raise SystemExit(f"engine chain {chain} breaks at net {net}")
         cell, pin = engine.driver[net]
         if not engine.cells[cell].startswith("SDFH"):
             raise SystemExit(f"engine chain {chain} reaches {cell} ({engine.cells[cell]})")
-        flops += 1
-        inverts ^= 1
-        net = engine.pins[cell]["SI"]
+        net, gap = engine.through_buffers(engine.pins[cell]["SI"])
+        flops.append((cell, gap))
+    return list(reversed(flops)), tail
 
 
 def top_chain(top, chain, chains_per_engine):
-    """Elements of one top chain from scan_in to scan_out, and its inversions outside the engine."""
-    net = f"scan_out[{chain}]"
-    net, inverts = top.through_buffers(net)
+    """Engine, lockup latch and top flops of one chain, the flops with the inversions on their way in."""
+    net, tail = top.through_buffers(f"scan_out[{chain}]")
 
     # the output gate: follow the input that does not come from the scan enable
     cell, pin = top.driver[net]
     if not top.cells[cell].startswith("AND2"):
         raise SystemExit(f"chain {chain}: scan_out is driven by {cell} ({top.cells[cell]}), not its gate")
     net, parity = top.through_buffers(top.pins[cell]["A"])
-    inverts ^= parity
+    tail ^= parity
 
     flops = []
     latch = ""
@@ -128,28 +123,29 @@ def top_chain(top, chain, chains_per_engine):
         cell, pin = top.driver[net]
         master = top.cells[cell]
         if master.startswith("SDFH"):
-            flops.append(cell)
-            inverts ^= 1
-            net = top.pins[cell]["SI"]
-        elif master.startswith("DLL"):
+            net, gap = top.through_buffers(top.pins[cell]["SI"])
+            flops.append([cell, gap])
+        elif master.startswith("DLL") and not latch:
             latch = cell
-            net = top.pins[cell]["D"]
+            net, gap = top.through_buffers(top.pins[cell]["D"])
+            if flops:
+                flops[-1][1] ^= gap
+            else:
+                tail ^= gap
         elif master == "kv_engine":
             break
         else:
             raise SystemExit(f"chain {chain} reaches {cell} ({master})")
-        net, parity = top.through_buffers(net)
-        inverts ^= parity
 
+    # inversions between the engine's scan_out pin and the first top flop belong to that flop
     engine = cell
     expected = (f"u_engine_{chain // chains_per_engine}", f"scan_out[{chain % chains_per_engine}]")
     if (engine, pin) != expected:
         raise SystemExit(f"chain {chain} leaves {engine} at {pin}, not {expected[0]} at {expected[1]}")
-    source, parity = top.through_buffers(top.pins[engine][f"scan_in[{chain % chains_per_engine}]"])
+    source, entry = top.through_buffers(top.pins[engine][f"scan_in[{chain % chains_per_engine}]"])
     if source != f"scan_in[{chain}]":
         raise SystemExit(f"chain {chain} enters {engine} from {source}")
-    inverts ^= parity
-    return engine, latch, list(reversed(flops)), inverts
+    return engine, latch, [tuple(flop) for flop in reversed(flops)], entry, tail
 
 
 def main():
@@ -157,6 +153,9 @@ def main():
     parser.add_argument("--top", required=True, help="netlist of kv_array")
     parser.add_argument("--engine", required=True, help="netlist of kv_engine")
     parser.add_argument("--output", required=True, help="the map, CSV")
+    parser.add_argument("--order", help="every flop of every chain in shift order, with the inversions before it")
+    parser.add_argument("--cases", help="flops to observe (CSV: name pattern, loaded value, captured value)")
+    parser.add_argument("--observe", help="the observed flops with their chain, position and inversions")
     arguments = parser.parse_args()
 
     engine = Netlist(arguments.engine, "kv_engine")
@@ -168,17 +167,33 @@ def main():
     chain_count = sum(1 for net in top.driver if re.fullmatch(r"scan_out\[\d+\]", net))
 
     rows = []
+    order = []
     for chain in range(chain_count):
-        name, latch, flops, inverts = top_chain(top, chain, chains_per_engine)
-        engine_flops, engine_inverts = engine_chains[chain % chains_per_engine]
+        name, latch, flops, entry, tail = top_chain(top, chain, chains_per_engine)
+        engine_flops, engine_tail = engine_chains[chain % chains_per_engine]
+        if not flops:
+            raise SystemExit(f"chain {chain} has no top flops")
+
+        # every flop inverts; parity is what the bit has passed through before the flop takes it
+        parity = entry
+        inverts = []
+        for index, (flop, gap) in enumerate(engine_flops + flops):
+            parity ^= gap
+            if index == len(engine_flops):
+                parity ^= engine_tail
+            inverts.append(parity)
+            order.append((chain, index + 1, parity, f"{name}/{flop}" if index < len(engine_flops) else flop))
+            parity ^= 1
+        total = parity ^ tail
+
         phase = top.clock_phase(top.pins[name]["clk"])
         latch_phase = top.clock_phase(top.pins[latch]["CLK"]) if latch else ""
-        flop_phases = {top.clock_phase(top.pins[flop]["CLK"]) for flop in flops}
+        flop_phases = {top.clock_phase(top.pins[flop]["CLK"]) for flop, gap in flops}
         if len(flop_phases) != 1:
             raise SystemExit(f"chain {chain}: top segment on phases {sorted(flop_phases)}")
-        rows.append([chain, name, chain % chains_per_engine, phase, engine_flops, latch or "none",
-                     latch_phase, len(flops), flop_phases.pop(), engine_flops + len(flops),
-                     inverts ^ engine_inverts, flops[-1]])
+        rows.append([chain, name, chain % chains_per_engine, phase, len(engine_flops), latch or "none",
+                     latch_phase, len(flops), flop_phases.pop(), len(engine_flops) + len(flops), total,
+                     flops[-1][0]])
 
     with open(arguments.output, "w") as out:
         out.write(f"# generated by scripts/scan_map.py (make scan_map) from the netlists "
@@ -188,6 +203,21 @@ def main():
                   "top_flops,top_phase,length,inverts,last_flop\n")
         for row in rows:
             out.write(",".join(str(value) for value in row) + "\n")
+    if arguments.order:
+        with open(arguments.order, "w") as out:
+            for chain, position, parity, flop in order:
+                out.write(f"{chain} {position} {parity} {flop}\n")
+
+    if arguments.cases:
+        cases = [line.strip().split(",") for line in open(arguments.cases)
+                 if line.strip() and not line.startswith("#")][1:]
+        with open(arguments.observe, "w") as out:
+            for pattern, loaded, captured in cases:
+                found = [entry for entry in order if re.match(pattern, entry[3])]
+                if not found:
+                    raise SystemExit(f"no flop on the chains matches {pattern}")
+                for chain, position, parity, flop in found:
+                    out.write(f"{chain} {position} {parity} {loaded} {captured} {flop}\n")
 
     lengths = [row[9] for row in rows]
     print(f"scan map: {len(rows)} chains of {min(lengths)} to {max(lengths)} flops, "

@@ -79,9 +79,17 @@ module kv_scan_tb;
   bit chain_inverts [CHAINS];
   int longest;
 
-  // bits driven into each chain and strobed out of it, by shift period
-  bit sent [CHAINS][MAX_PERIODS];
-  logic seen [CHAINS][MAX_PERIODS];
+  // bits driven into each chain and strobed out of it, by pass and shift period
+  bit sent [2][CHAINS][MAX_PERIODS];
+  logic seen [2][CHAINS][MAX_PERIODS];
+
+  // flops whose value after the two capture pulses is known, by chain position
+  int observed_chain [$];
+  int observed_position [$];
+  bit observed_parity [$];
+  bit observed_loaded [$];
+  bit observed_captured [$];
+  string observed_name [$];
 
   longint cycle;
   int errors;
@@ -171,12 +179,12 @@ module kv_scan_tb;
   endtask
 
   // the length and inversion that the strobed bits show, searched where the map's do not hold
-  task automatic measure(int chain, int periods);
+  task automatic measure(int pass, int chain, int periods);
     for (int length = 1; length + 16 <= periods; length++) begin
       for (int inverts = 0; inverts < 2; inverts++) begin
         bit match = 1'b1;
         for (int period = length - 1; period < periods && match; period++) begin
-          match = seen[chain][period] === (sent[chain][period - length + 1] ^ inverts[0]);
+          match = seen[pass][chain][period] === (sent[pass][chain][period - length + 1] ^ inverts[0]);
         end
         if (match) begin
           $display("  chain %0d shows %0d flops%s", chain, length, inverts != 0 ? ", inverting" : "");
@@ -187,15 +195,112 @@ module kv_scan_tb;
     $display("  chain %0d matches no length", chain);
   endtask
 
+  task automatic read_observed();
+    string path;
+    string name;
+    int file;
+    int chain;
+    int position;
+    int parity;
+    int loaded;
+    int captured;
+    if (!$value$plusargs("observe=%s", path)) begin
+      $fatal(1, "no list of observed flops given (+observe=FILE)");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "can't read the observed flops %s", path);
+    end
+    while ($fscanf(file, "%d %d %d %d %d %s", chain, position, parity, loaded, captured, name) == 6) begin
+      if (position >= chain_length[chain]) begin
+        $fatal(1, "%s ends chain %0d, where its captured bit is not strobed", name, chain);
+      end
+      observed_chain.push_back(chain);
+      observed_position.push_back(position);
+      observed_parity.push_back(parity != 0);
+      observed_loaded.push_back(loaded != 0);
+      observed_captured.push_back(captured != 0);
+      observed_name.push_back(name);
+    end
+    $fclose(file);
+    if (observed_chain.size() == 0) begin
+      $fatal(1, "no observed flops in %s", path);
+    end
+  endtask
+
   longint first_pulse;
   longint due;
   longint pulses [$];
+  longint expected_pulses [$];
+  int capture_pulse = -1;
   int periods;
   int failed_chains;
+  string test;
 
   always @(posedge csr_clk) begin
     pulses.push_back(cycle);
   end
+
+  // from scan_en rising to the end of the pass: phase k takes its bit at cycle 3k of the period, and the
+  // next bit follows in the cycle after; every chain ends on phase 0, so all outputs are strobed at one
+  // cycle of the period
+  task automatic shift_pass(int pass);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in[chain] = sent[pass][chain][0];
+    end
+    scan_en = 1'b1;
+    first_pulse = cycle + longint'(FIRST_PULSE);
+    for (int period = 0; period < periods; period++) begin
+      expected_pulses.push_back(first_pulse + longint'(period * SHIFT_PERIOD));
+      for (int count = 0; count < SHIFT_PERIOD; count++) begin
+        due = first_pulse + longint'(period * SHIFT_PERIOD) + longint'(count);
+        while (cycle <= due) begin
+          @(negedge clk);
+        end
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (count == PHASE_STEP * chain_phase[chain] && period + 1 < periods) begin
+            scan_in[chain] = sent[pass][chain][period + 1];
+          end
+        end
+        if (count == STROBE) begin
+          for (int chain = 0; chain < CHAINS; chain++) begin
+            seen[pass][chain][period] = scan_out[chain];
+          end
+          if (period + 1 == periods) begin
+            scan_en = 1'b0;
+          end
+        end
+      end
+    end
+  endtask
+
+  // each chain gives back its bits after as many periods as it holds flops
+  task automatic check_flush(int pass);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int wrong;
+      wrong = 0;
+      for (int period = chain_length[chain] - 1; period < periods; period++) begin
+        if (seen[pass][chain][period] !== (sent[pass][chain][period - chain_length[chain] + 1] ^ chain_inverts[chain])) begin
+          wrong++;
+        end
+      end
+      if (wrong != 0) begin
+        $error("pass %0d, chain %0d (phase %0d, %0d flops): %0d of %0d bits wrong", pass, chain, chain_phase[chain],
+               chain_length[chain], wrong, periods - chain_length[chain] + 1);
+        measure(pass, chain, periods);
+        failed_chains++;
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic check_no_output(string when);
+    @(negedge clk);
+    if (scan_out !== '0) begin
+      $error("scan_out is %h %s, with the scan enable low", scan_out, when);
+      errors++;
+    end
+  endtask
 
   initial begin
     {axi0_arready, axi0_rvalid, axi0_rid, axi0_rdata, axi0_rresp, axi0_rlast} = '0;
@@ -204,10 +309,33 @@ module kv_scan_tb;
     {csr_awvalid, csr_awaddr, csr_wvalid, csr_wdata, csr_wstrb, csr_bready, csr_arvalid, csr_araddr, csr_rready} = '0;
     cycle = 0;
     errors = 0;
+    failed_chains = 0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "flush";
+    end
     read_map();
     periods = longest + 64;
     if (periods > MAX_PERIODS) begin
       $fatal(1, "a chain of %0d flops is longer than the bench holds", longest);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        for (int period = 0; period < periods; period++) begin
+          sent[pass][chain][period] = 1'($urandom_range(1));
+        end
+      end
+    end
+
+    // the bit sent in period (periods - position) of the first pass is what an observed flop holds at its
+    // end, after the inversions before that flop
+    if (test == "capture") begin
+      read_observed();
+      foreach (observed_chain[index]) begin
+        sent[0][observed_chain[index]][periods - observed_position[index]] =
+          observed_loaded[index] ^ observed_parity[index];
+      end
+    end else if (test != "flush") begin
+      $fatal(1, "unknown test %s", test);
     end
 
     // functional mode with both resets, then test mode with the phase gates closed
@@ -222,79 +350,60 @@ module kv_scan_tb;
     lite_rst_n = 1'b1;
     test_mode = 1'b1;
     wait_cycles(24);
-    @(negedge clk);
-    if (scan_out !== '0) begin
-      $error("scan_out is %h while the scan enable is low", scan_out);
-      errors++;
-    end
-
-    // every chain's first bit waits at its scan_in for the first pulse of its phase
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int period = 0; period < periods; period++) begin
-        sent[chain][period] = 1'($urandom_range(1));
-      end
-      scan_in[chain] = sent[chain][0];
-    end
+    check_no_output("in test mode before shifting");
     pulses.delete();
-    scan_en = 1'b1;
-    first_pulse = cycle + longint'(FIRST_PULSE);
 
-    // phase k takes its bit at cycle 3k of the period, and the next bit follows in the cycle after;
-    // every chain ends on phase 0, so all outputs are strobed at one cycle of the period
-    for (int period = 0; period < periods; period++) begin
-      for (int count = 0; count < SHIFT_PERIOD; count++) begin
-        due = first_pulse + longint'(period * SHIFT_PERIOD) + longint'(count);
-        while (cycle <= due) begin
-          @(negedge clk);
-        end
-        for (int chain = 0; chain < CHAINS; chain++) begin
-          if (count == PHASE_STEP * chain_phase[chain] && period + 1 < periods) begin
-            scan_in[chain] = sent[chain][period + 1];
-          end
-        end
-        if (count == STROBE) begin
-          for (int chain = 0; chain < CHAINS; chain++) begin
-            seen[chain][period] = scan_out[chain];
-          end
+    shift_pass(0);
+    check_flush(0);
+
+    // after the last period and 8 settle cycles every phase passes two pulses, and the gates stay closed
+    // until scan_en rises again; the second pass unloads the captured bits while it loads new ones
+    if (test == "capture") begin
+      // csr_clk shows the capture pulse on which the divider is open, the first or the second
+      due = first_pulse + longint'(periods * SHIFT_PERIOD + 8);
+      expected_pulses.push_back(due);
+      capture_pulse = expected_pulses.size() - 1;
+      wait_cycles(40);
+      check_no_output("after capture");
+      shift_pass(1);
+      check_flush(1);
+
+      // the captured bit of the flop at position m is strobed in period length - m - 1
+      foreach (observed_chain[index]) begin
+        int chain;
+        int period;
+        logic expected;
+        chain = observed_chain[index];
+        period = chain_length[chain] - observed_position[index] - 1;
+        expected = observed_captured[index] ^ observed_parity[index] ^ chain_inverts[chain];
+        if (seen[1][chain][period] !== expected) begin
+          $error("%s (chain %0d, flop %0d) captured %b, expected %b", observed_name[index], chain,
+                 observed_position[index], seen[1][chain][period] ^ observed_parity[index] ^ chain_inverts[chain],
+                 observed_captured[index]);
+          errors++;
         end
       end
+      $display("capture: %0d observed flops checked after two capture pulses", observed_chain.size());
     end
+    wait_cycles(1);
 
-    // phase 0 reaches csr_clk: one pulse a period, on the bench's count
-    if (pulses.size() != periods) begin
-      $error("%0d csr_clk pulses in %0d shift periods", pulses.size(), periods);
+    // phase 0 reaches csr_clk: one pulse a shift period, and one in capture, on the bench's count
+    if (pulses.size() != expected_pulses.size()) begin
+      $error("%0d csr_clk pulses, expected %0d", pulses.size(), expected_pulses.size());
       errors++;
     end
-    foreach (pulses[index]) begin
-      due = first_pulse + longint'(index * SHIFT_PERIOD);
-      if (pulses[index] != due) begin
-        $error("csr_clk pulse %0d at cycle %0d, expected %0d", index, pulses[index], due);
+    foreach (expected_pulses[index]) begin
+      if (index >= pulses.size() || (pulses[index] != expected_pulses[index] &&
+          !(index == capture_pulse && pulses[index] == expected_pulses[index] + 1))) begin
+        $error("csr_clk pulse %0d at cycle %0d, expected %0d", index, index < pulses.size() ? pulses[index] : -1,
+               expected_pulses[index]);
         errors++;
         break;
       end
     end
 
-    // each chain gives back its bits after as many periods as it holds flops
-    failed_chains = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      int wrong;
-      wrong = 0;
-      for (int period = chain_length[chain] - 1; period < periods; period++) begin
-        if (seen[chain][period] !== (sent[chain][period - chain_length[chain] + 1] ^ chain_inverts[chain])) begin
-          wrong++;
-        end
-      end
-      if (wrong != 0) begin
-        $error("chain %0d (phase %0d, %0d flops): %0d of %0d bits wrong", chain, chain_phase[chain],
-               chain_length[chain], wrong, periods - chain_length[chain] + 1);
-        measure(chain, periods);
-        failed_chains++;
-        errors++;
-      end
-    end
-
-    $display("shift: %0d chains of up to %0d flops, %0d periods, %0d chains failed", CHAINS, longest, periods,
-             failed_chains);
+    $display("%s: %0d chains of up to %0d flops, %0d periods a pass, %0d chains failed", test, CHAINS, longest,
+             periods, failed_chains);
     if (errors != 0) begin
       $display("SHIFT FAIL");
       $fatal(1, "%0d errors", errors);
