@@ -18,13 +18,24 @@ four_state:
 SHIFT_DIR ?= build/shift_sim
 SHIFT_SEED ?= 1
 
-.PHONY: shift_sim
-shift_sim:
+# $(call run_shift,TEST,PLUSARGS): one run of the shift testbench, passed only on its closing line
+run_shift = status=0; $(SIMULATE) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps -nospecify --seed $(SHIFT_SEED) \
+	  tb/kv_scan_tb.sv $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST) model/fakeram_256x64.sv $(SHIFT_DIR)/cells.v \
+	  --top kv_scan_tb +test=$(1) +map=$(SCAN_MAP) $(2) > $(SHIFT_DIR)/$(1).log 2>&1 || status=1; \
+	grep -m 8 'ERROR\|FATAL\|chain .* shows\|matches no' $(SHIFT_DIR)/$(1).log; grep '^$(1):' $(SHIFT_DIR)/$(1).log; \
+	if [ $$status -eq 0 ] && tail -1 $(SHIFT_DIR)/$(1).log | grep -qx 'SHIFT PASS'; then echo "pass: shift simulation, $(1)"; \
+	else echo "FAIL: shift simulation, $(1) ($(SHIFT_DIR)/$(1).log)"; exit 1; fi
+
+.PHONY: shift_sim capture_sim shift_cells
+shift_cells:
 	@mkdir -p $(SHIFT_DIR)
 	python3 scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $(SHIFT_DIR)/cells.v
-	@status=0; $(SIMULATE) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps -nospecify --seed $(SHIFT_SEED) \
-	  tb/kv_scan_tb.sv $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST) model/fakeram_256x64.sv $(SHIFT_DIR)/cells.v \
-	  --top kv_scan_tb +map=$(SCAN_MAP) > $(SHIFT_DIR)/shift.log 2>&1 || status=1; \
-	grep -m 8 'ERROR\|FATAL\|chain .* shows\|matches no' $(SHIFT_DIR)/shift.log; grep '^shift:' $(SHIFT_DIR)/shift.log; \
-	if [ $$status -eq 0 ] && grep -qx 'SHIFT PASS' $(SHIFT_DIR)/shift.log; then echo "pass: shift simulation"; \
-	else echo "FAIL: shift simulation ($(SHIFT_DIR)/shift.log)"; exit 1; fi
+
+shift_sim: shift_cells
+	@$(call run_shift,flush,)
+
+# load, capture and unload through the capture sequencer, with flops whose captured values are known
+capture_sim: shift_cells
+	python3 scripts/scan_map.py --top $(SCAN_TOP_NETLIST) --engine $(SCAN_ENGINE_NETLIST) --output $(SHIFT_DIR)/traced.csv \
+	  --cases tests/cases/scan_capture.csv --observe $(SHIFT_DIR)/observed.txt
+	@$(call run_shift,capture,+observe=$(SHIFT_DIR)/observed.txt)
