@@ -118,6 +118,9 @@ if {$mode eq "shift"} {
       foreach delay {min max} {
         set paths [find_timing_paths -from [get_clocks shift_ph$from] -to [get_clocks shift_ph$to] -path_delay $delay \
           -group_path_count 200000 -endpoint_path_count 1]
+        if {[llength $paths] == 200000} {
+          error "paths from shift_ph$from to shift_ph$to were cut off at 200000"
+        }
         set worst 1e30
         set worst_scan 1e30
         set scan 0

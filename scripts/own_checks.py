@@ -13,6 +13,7 @@ SLVT_LIMIT_PCT = 28.0
 # shift drop at 1.25 times the activity: the 3% of the supply is shared between the levels as the workload's
 # 1.6% and 0.8% are
 SHIFT_IR_LIMIT_PCT = {"kv_array": 2.0, "kv_engine": 1.0}
+TOTAL_IR_LIMIT_PCT = 3.0
 
 # engines by phase, and the top on phase 0
 ENGINE_PHASE = [0, 1, 2, 3, 2, 3, 0, 1]
@@ -190,26 +191,28 @@ def engine_phase(level):
     return ENGINE_PHASE[int(match.group(1))] if match else 0
 
 
-def worst_node(path, rail):
+def read_nodes(path):
     path = Path(path)
     if not path.is_file():
         raise CheckError(f"{path} is missing")
-    worst = None
-    count = 0
+    nodes = []
     with path.open() as file:
         for number, row in enumerate(csv.reader(file), 1):
             if not row or number == 1 and not re.match(r"^-?[\d.]", row[0].strip()):
                 continue
             try:
-                x, y, volts = float(row[-3]), float(row[-2]), float(row[-1])
+                nodes.append((float(row[-3]), float(row[-2]), float(row[-1]), row[0] if len(row) > 3 else ""))
             except (ValueError, IndexError):
                 raise CheckError(f"{path}:{number}: unparsed line: {','.join(row)}") from None
-            count += 1
-            if worst is None or (volts < worst[2] if rail == "VDD" else volts > worst[2]):
-                worst = (x, y, volts, row[0] if len(row) > 3 else "")
-    if not count:
+    if not nodes:
         raise CheckError(f"{path}: no node")
-    return worst, count
+    return nodes
+
+
+def worst_node(path, rail):
+    nodes = read_nodes(path)
+    pick = min if rail == "VDD" else max
+    return pick(nodes, key=lambda node: node[2]), len(nodes)
 
 
 def engine_boxes(figures):
@@ -226,6 +229,8 @@ def region_of(engines, x, y):
 
 def shift_ir(args):
     verdict = Verdict(args.title, args.pending, args.prefix)
+    engine_worst = {}
+    at_engines = {}
     for path in args.summaries:
         figures = read_summary(path, SHIFT_IR_ITEMS)
         level = figures.get("level")
@@ -240,18 +245,33 @@ def shift_ir(args):
         engines = engine_boxes(figures)
         limit = args.limit if args.limit is not None else SHIFT_IR_LIMIT_PCT[level]
         for rail in ("VDD", "VSS"):
-            (x, y, volts, where), count = worst_node(Path(path).parent / f"{rail}.voltage.csv", rail)
+            nodes = read_nodes(Path(path).parent / f"{rail}.voltage.csv")
+            pick = min if rail == "VDD" else max
+            x, y, volts, where = pick(nodes, key=lambda node: node[2])
             drop = supply - volts if rail == "VDD" else volts
             percent = 100.0 * drop / supply
             if level == "kv_array":
                 region = region_of(engines, x, y)
                 place = f"over {region}, phase {engine_phase(region)}"
+                at_engines[rail] = {node[3]: (supply - node[2] if rail == "VDD" else node[2]) / supply
+                                    for node in nodes if node[3] in engines}
             else:
                 place = "inside every engine copy, on its own phase"
+                engine_worst[rail] = drop / supply
             key = f"{level}:{rail}"
             text = (f"worst drop {drop * 1000:.2f} mV ({percent:.2f}% of {supply:.2f} V, limit {limit}%) at "
-                    f"({x:.1f}, {y:.1f}) um {where}, {place}, of {count} nodes")
+                    f"({x:.1f}, {y:.1f}) um {where}, {place}, of {len(nodes)} nodes")
             verdict.item(key, percent <= limit, text)
+
+    # the top's drop at each engine's supply pins and the engine's own worst drop add up
+    for rail in engine_worst.keys() & at_engines.keys():
+        if len(at_engines[rail]) != 8:
+            raise CheckError(f"{len(at_engines[rail])} engines in the top's {rail} drop, 8 expected")
+        engine, top_share = max(at_engines[rail].items(), key=lambda item: item[1])
+        total = 100.0 * (top_share + engine_worst[rail])
+        verdict.item(f"total:{rail}", total <= TOTAL_IR_LIMIT_PCT,
+                     f"{total:.2f}% at {engine} (phase {engine_phase(engine)}): {100.0 * top_share:.2f}% from the "
+                     f"bumps to its pins and {100.0 * engine_worst[rail]:.2f}% inside it, limit {TOTAL_IR_LIMIT_PCT}%")
     return verdict.close()
 
 
