@@ -1489,26 +1489,45 @@ module kv_array_tb;
 
   // The lane is held to one beat a cycle only in the first part, which is
   // built so that data is never late: one engine active, so no other reads
-  // queue ahead of its own, and latencies of 64 to 72 cycles, far inside the
-  // 250 cycles that sixteen bursts in flight cover. An idle cycle there is
-  // the engine's own, such as a drain waiting for a page address. With full
-  // latencies and all engines sharing the ports a beat can also wait for its
-  // data, which the ports cannot tell apart from such a stall, so the second
-  // part prints its idle cycles and does not judge them.
+  // queue ahead of its own, and one latency of 68 cycles for every read, far
+  // inside the 224 cycles that fourteen bursts in flight cover. Every burst
+  // then reaches the port in the order it was issued, which is the stream's
+  // order, and the bench checks that it does. Latencies that differ by even
+  // a few cycles let a burst overtake the one the drain waits for, and while
+  // the drain runs an engine writes staging no faster than it reads, so the
+  // overtaking burst holds the head back by two cycles a beat. An idle cycle
+  // in the first part is therefore the engine's own, such as a drain waiting
+  // for a page address. With full latencies and all engines sharing the
+  // ports a beat can also wait for its data, which the ports cannot tell
+  // apart from such a stall, so the second part prints its idle cycles and
+  // does not judge them.
   task automatic test_pages();
     descriptor_record record;
+    transfer_model probe;
+    logic [127:0] data;
     longint first;
     int lane;
     start(48'h6600_0000_0000 + 48'(64 * $urandom_range(5000)), 7'd16);
     wait_ready();
     track_lines = 1'b1;
 
-    // one engine, short latencies
-    latency_min = 64;
-    latency_max = 72;
+    // one engine, one latency
+    latency_min = 68;
+    latency_max = 68;
     for (int pass = 0; pass < 2; pass++) begin
       first = beats_checked;
-      send(make_descriptor(16'h4100 + 16'(pass), 2, 1, 0, 16, 50, 1, 0, pass * 5));
+      data = make_descriptor(16'h4100 + 16'(pass), 2, 1, 0, 16, 50, 1, 0, pass * 5);
+      probe = new(data, pt_base_reg, num_heads_reg);
+      line_rank.delete();
+      rank_next = '{default: 0};
+      for (int tile = 0; tile < probe.tiles; tile++) begin
+        for (int token = 0; token < TOKENS; token++) begin
+          for (int line = 0; line < 4; line++) begin
+            line_rank[probe.burst_address(tile, token) + 48'(64 * line)] = 64 * tile + 4 * token + line;
+          end
+        end
+      end
+      send(data);
       while (beats_checked == first) begin
         @(negedge clk);
       end
@@ -1532,6 +1551,7 @@ module kv_array_tb;
     end
 
     // every engine, full latencies, printed only
+    line_rank.delete();
     latency_min = 64;
     latency_max = 160;
     watch_lanes(1'b1);

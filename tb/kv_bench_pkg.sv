@@ -61,6 +61,10 @@ package kv_bench_pkg;
   bit     track_lines;
   longint line_taken [logic [47:0]];
 
+  // stream position of each source line, and the next one due on each engine
+  longint line_rank [logic [47:0]];
+  longint rank_next [8];
+
   function automatic void fail(string what);
     errors++;
     if (errors <= 40) begin
@@ -434,6 +438,13 @@ package kv_bench_pkg;
     engine = 4 * port + int'(id[5:4]);
     if (id[3:0] == 4'd15 && walks_in_flight[engine] > 0) begin
       walks_in_flight[engine]--;
+    end
+    if (id[3:0] < 4'd14 && line_rank.exists(addr)) begin
+      if (line_rank[addr] != rank_next[engine]) begin
+        fail($sformatf("engine %0d took source line %0d of its stream at the port, expected line %0d", engine,
+                       line_rank[addr], rank_next[engine]));
+      end
+      rank_next[engine] = line_rank[addr] + 1;
     end
   endfunction
 
