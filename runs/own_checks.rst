@@ -144,9 +144,9 @@ Not checked
 -----------
 
 * Nothing here has run on a routed top or on its extracted SPEF. The top's parasitics are placement
-  estimates, the top's scan-enable tree and a few other nets have none, and 18 adder outputs in each
-  engine copy stay unannotated with the routed SPEF, for a reason not found. The parasitics item
-  therefore fails on both data sets.
+  estimates, and its scan-enable tree, its scan-out gates and about 190 other drivers get none (1,426
+  in all), so the parasitics item fails on both data sets. Every loaded driver inside the engine copies
+  is annotated from the routed SPEF.
 * The shift activity is the implied full toggle, not the shift simulation's, which writes no activity
   file yet. A static drop averages each phase's pulse over the 14-cycle period, so the peak of the phase
   0 pulse is not analysed.

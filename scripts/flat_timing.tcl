@@ -84,8 +84,13 @@ foreach line [split $annotation \n] {
       continue
     }
   }
-  if {[llength [get_fanout -from $pin -pin_levels 1 -trace_arcs all]] > 1} {
-    lappend unannotated $name
+  # one step from an output also crosses the cell's arcs to its other outputs, which are no loads
+  set owner [expr {[get_property $pin is_port] ? "" : [get_full_name [get_cells -of_objects $pin]]}]
+  foreach reached [get_fanout -from $pin -pin_levels 1 -trace_arcs all] {
+    if {[get_property $reached is_port] || [get_full_name [get_cells -of_objects $reached]] ne $owner} {
+      lappend unannotated $name
+      break
+    }
   }
 }
 set listing [open $out_dir/unannotated.txt w]

@@ -74,7 +74,8 @@ def read_pending(path, prefix):
     for line in path.read_text().splitlines():
         if not line.strip() or line.lstrip().startswith("#"):
             continue
-        key, _, reason = line.strip().partition(" ")
+        key, *rest = line.split(None, 1)
+        reason = rest[0] if rest else ""
         if key.startswith(prefix + ":"):
             if not reason.strip():
                 raise CheckError(f"{path}: row {key} gives no figure or cause")
