@@ -133,8 +133,8 @@ if {$level eq "kv_array"} {
 figure power_mw [format %.4f [expr {1000.0 * $power}]]
 figure sram_mw [format %.4f [expr {1000.0 * $srams * $sram_power}]]
 
-# sources: the bumps on M9 at the top, and at an engine its M6 supply pins where the top's M7 straps cross them,
-# one pair every 10.8 um
+# sources: the bumps on M9 at the top, and at an engine its M6 supply pins every 10.8 um, the pitch of the top's
+# M7 straps that feed them
 proc write_sources {net_name file_name volts} {
   global block dbu level
   set file [open $file_name w]

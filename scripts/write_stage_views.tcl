@@ -1,4 +1,3 @@
-# netlist and estimated parasitics of one level's saved stage, for the flat checks before routing
 set level $::env(STAGE_LEVEL)
 set stage $::env(STAGE_NAME)
 set out_dir $::env(STAGE_OUT)
