@@ -52,8 +52,8 @@ output changes once in each pulse of its phase, times 1.25, and so do the engine
 drive. The timer spreads that activity over the logic, and the SDC of ``shift`` gives the clock network
 the core rate up to the phase gates and the phase rate behind them. The SRAMs are idle at 0.1 mW each.
 Power is taken at the typical corner (0.70 V), as the sign-off command's power run does, with M8 and M9
-at 0.01 ohm. The engine is analysed first, fed at its M6 supply pins every 10.8 um where the top's M7
-straps cross them, and each engine copy then draws that power at the top, which is fed at its 40 VDD and
+at 0.01 ohm. The engine is analysed first, fed at its M6 supply pins every 10.8 um, the pitch of the top's
+M7 straps, and each engine copy then draws that power at the top, which is fed at its 40 VDD and
 40 VSS bumps on M9. The workload's split of 1.6% for the top and 0.8% inside an engine at 1.0 times the
 power gives 2.0% and 1.0% at 1.25 times, and 3.0% in all. The phase reported with the worst point is
 that of the engine under it, and phase 0 elsewhere.
