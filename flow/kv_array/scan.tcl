@@ -114,16 +114,28 @@ foreach row_chains [list $lower_chains $upper_chains] flops $row_flops {
     set chain [lindex $row_chains $i]
     set stripe [lrange $flops [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
 
-    # out from the engine's edge along the east half of the stripe and back along the west half
+    # the stripe is walked in an even number of columns, east to west, out from the engine's edge and back;
+    # about sqrt(width * flops / (3 * height)) columns balance the steps across a column against those along it
     set entry_y [lindex $chain 5]
     set distance {}
+    set xs {}
+    set heights {}
     foreach flop $stripe {
-      lappend distance [linsert $flop end [expr {abs([lindex $flop 1] - $entry_y)}]]
+      set away [expr {abs([lindex $flop 1] - $entry_y)}]
+      lappend distance [linsert $flop end $away]
+      lappend xs [lindex $flop 0]
+      lappend heights $away
     }
-    set middle [expr {[llength $distance] / 2}]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$heights] - [tcl::mathfunc::min {*}$heights])}]
+    set columns [expr {max(2, 2 * round(sqrt(double($width) * [llength $stripe] / (3.0 * $height)) / 2))}]
     set by_x [lsort -integer -decreasing -index 0 $distance]
-    set order [concat [lsort -integer -index 3 [lrange $by_x 0 [expr {$middle - 1}]]] \
-      [lsort -integer -decreasing -index 3 [lrange $by_x $middle end]]]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set part [lrange $by_x [expr {$column * [llength $by_x] / $columns}] \
+        [expr {($column + 1) * [llength $by_x] / $columns - 1}]]
+      lappend order {*}[lsort -integer [expr {$column % 2 ? "-decreasing" : "-increasing"}] -index 3 $part]
+    }
 
     # a synchronizer's first stage must not end a chain, because scan_out would then tap the crossing
     if {[string match *.stage1* [[lindex $order end 2] getName]]} {
