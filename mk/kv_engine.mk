@@ -108,9 +108,19 @@ $(ENGINE_DIR)/stamps/route: $(ENGINE_DIR)/4_cts.odb $(ENGINE_SDC) $(ENGINE_FLOW)
 $(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/stamps/route
 	$(call engine_layout,route,route)
 
-# the routed engine, or its ECO, written out with its parasitics
+# hold padded again on the extracted routed wires, then routed anew
+.PHONY: engine_eco_route
+engine_eco_route: $(ENGINE_DIR)/5_route_eco.odb
+
+$(ENGINE_DIR)/stamps/eco_route: $(ENGINE_DIR)/5_route.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/eco_route.tcl FORCE
+	$(call write_stamp,$(ENGINE_DIR)/5_route.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/eco_route.tcl)
+
+$(ENGINE_DIR)/5_route_eco.odb: $(ENGINE_DIR)/stamps/eco_route
+	$(call engine_layout,eco_route,eco_route)
+
+# the routed engine after its ECO, written out with its parasitics
 .PHONY: engine_final
-ENGINE_FINAL_STAGE ?= 5_route
+ENGINE_FINAL_STAGE ?= 5_route_eco
 
 engine_final: $(ENGINE_DIR)/final/kv_engine.odb
 

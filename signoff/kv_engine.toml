@@ -22,6 +22,34 @@ sdc = ["constraints/kv_engine/capture.sdc"]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]
 
+# inputs that the specification leaves unread inside the engine
+[[allow]]
+what = "unread_input"
+names = ["desc_data[23]", "desc_data[38]", "desc_data[39]", "desc_data[47]", "desc_data[71]",
+         "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]"]
+reason = "reserved fields of the descriptor, which the engine ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]"]
+reason = "bits 5:0 of the page list address, taken as 0 because the list is read in 64-byte lines"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "the engine's registers are read-only counters that a write of any value clears"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine's scan flops and clock gates take scan_en alone; test_mode is kept for the top's port list"
+
+# the netlist names the bits of these array registers by their declared range (47:6), and the
+# RTL reading counts them from 0, so they pair six bits apart; the equivalence job proves them equal
+[[retimed]]
+registers = ["u_page_list.line_addr*", "u_page_list.pl_ar_addr*"]
+reason = "register bits named by their declared range in the netlist and from 0 in the RTL reading"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

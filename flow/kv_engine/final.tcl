@@ -35,11 +35,18 @@ foreach corner $corners {
 }
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 set cells 0
+set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match {FILLER*} [[$inst getMaster] getName]] && ![string match {TAPCELL*} [[$inst getMaster] getName]]} {
-    incr cells
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match {FILLER*} [$master getName]] || [string match {TAPCELL*} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
   }
 }
 puts $summary "cells $cells"
+puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 close $summary
 report_design_area >> $reports/summary.txt

@@ -118,17 +118,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails on M1 and M2, M5 and M6 straps; supply pins on the M6 straps
 # the band keeps no M6 strap, so a wide M6 pair runs along the south edge beyond it
 # and M5 over the SRAMs is doubled, feeding the SRAMs under the band from both sides
+# the logic between the SRAMs under the band is fed by M5 alone over up to 20 um, which
+# dropped 2.6% with 0.12 um straps every 5.4 um, so they are 0.312 um wide every 2.7 um
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$band_top + 0.5 - $margin}]
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.352 -pitch 20.0 -offset 0.5 -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo 0
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.675
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen

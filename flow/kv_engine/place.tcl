@@ -6,12 +6,9 @@ global_placement -density 0.65
 puts "scan chains: [stitch_scan_chains [llength [get_ports scan_in*]] scan_in scan_out] flops"
 save_stage 3_1_scan
 
-# a buffer at every port; those under case analysis get theirs from repair_design
+# a buffer at every port; test_mode is under case analysis and read by nothing
+# inside the engine, so it gets none
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-foreach port {test_mode scan_en} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
-    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-}
 
 # timing-driven placement from the first one's places, so the chains keep their order
 global_placement -timing_driven -incremental -density 0.65
