@@ -160,9 +160,11 @@ module kv_read_arb #(
     end
   end
 
+  // arready selects the load at the registers, since behind the gate's early clock it would reach the
+  // enable too late
   kv_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      ((out_load & (skid_valid | load)) | rst),
+    .enable      (skid_valid | load | rst),
     .test_enable (scan_enable),
     .gated_clk   (clk_out)
   );
@@ -172,11 +174,11 @@ module kv_read_arb #(
       arid <= '0;
       araddr <= '0;
       arlen <= '0;
-    end else if (skid_valid) begin
+    end else if (out_load && skid_valid) begin
       arid <= skid[61:56];
       araddr <= skid[55:8];
       arlen <= skid[7:0];
-    end else begin
+    end else if (out_load) begin
       arid <= {pick_index, record[59:56]};
       araddr <= record[55:8];
       arlen <= record[7:0];

@@ -114,9 +114,10 @@ module kv_tx_merger #(
     end
   end
 
-  // a lane that stays empty keeps its zeros without a clock
+  // a lane that stays empty keeps its zeros without a clock. The gate follows registered state alone, because
+  // tx_ready would reach its enable too late behind the gate's early clock, and tx_ready selects the load instead
   for (genvar l = 0; l < LANES; l++) begin : g_out
-    assign lane_load[l] = (load & (queue_ready[l] | tx_lane_valid[l])) | rst;
+    assign lane_load[l] = queue_ready[l] | tx_lane_valid[l] | rst;
 
     kv_clock_gate u_gate_lane (
       .clk         (clk),
@@ -129,10 +130,10 @@ module kv_tx_merger #(
     logic [43:0]  addr;
 
     always_ff @(posedge clk_lane[l]) begin
-      if (rst || !queue_ready[l]) begin
+      if (rst || (load && !queue_ready[l])) begin
         data <= '0;
         addr <= '0;
-      end else begin
+      end else if (load) begin
         data <= queue_head[l][127:0];
         addr <= queue_head[l][171:128];
       end
