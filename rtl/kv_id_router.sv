@@ -89,6 +89,10 @@ module kv_id_router #(
   logic [STORE_WIDTH-1:0]   bus_beat;
   logic                     clk_bus;
   logic                     send_near;
+  logic [STORE_WIDTH-1:0]   far_hop;
+  logic                     clk_hop;
+  logic                     hop_valid;
+  logic [ENGINE_BITS-1:0]   hop_engine;
   logic [STORE_WIDTH-1:0]   far_beat;
   logic                     clk_far;
 
@@ -319,8 +323,9 @@ module kv_id_router #(
     end
   end
 
-  // two bus registers, one beside the near engines and one at mid-row for the far ones,
-  // so each half of the row bus is half a row long and no beat takes an extra cycle
+  // the near bus register serves the two engines beside the router. The far engines lie up to three quarters
+  // of a row away, so their beats take a hop register beside the store and reach the far bus register over
+  // those engines a cycle later
   assign send_near = (send_engine < ENGINE_BITS'(NEAR_ENGINES));
 
   kv_clock_gate u_gate_bus (
@@ -334,23 +339,43 @@ module kv_id_router #(
     bus_beat <= send_beat;
   end
 
-  kv_clock_gate u_gate_far (
+  kv_clock_gate u_gate_hop (
     .clk         (clk),
     .enable      (send_valid & ~send_near),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_hop)
+  );
+
+  always_ff @(posedge clk_hop) begin
+    far_hop <= send_beat;
+  end
+
+  kv_clock_gate u_gate_far (
+    .clk         (clk),
+    .enable      (hop_valid),
     .test_enable (scan_enable),
     .gated_clk   (clk_far)
   );
 
   always_ff @(posedge clk_far) begin
-    far_beat <= send_beat;
+    far_beat <= far_hop;
   end
 
+  // valids follow their beat's path
   always_ff @(posedge clk) begin
     if (rst) begin
+      hop_valid <= 1'b0;
+      hop_engine <= '0;
       engine_r_valid <= '0;
     end else begin
+      hop_valid <= send_valid && !send_near;
+      hop_engine <= send_engine;
       for (int e = 0; e < ENGINES; e++) begin
-        engine_r_valid[e] <= send_valid && (send_engine == ENGINE_BITS'(e));
+        if (e < NEAR_ENGINES) begin
+          engine_r_valid[e] <= send_valid && (send_engine == ENGINE_BITS'(e));
+        end else begin
+          engine_r_valid[e] <= hop_valid && (hop_engine == ENGINE_BITS'(e));
+        end
       end
     end
   end
