@@ -43,3 +43,32 @@ $(ARRAY_DIR)/3_place.odb: $(ARRAY_DIR)/stamps/place
 # the placed top against the floorplan's targets
 array_check_floorplan: $(ARRAY_DIR)/3_place.odb
 	CHECK_DEF=$(ARRAY_DIR)/3_place.def $(RUN_LAYOUT) scripts/check_array_floorplan.tcl
+
+# clock tree from the clock unit, and the repair behind it
+.PHONY: array_clock array_route
+array_clock: $(ARRAY_DIR)/4_cts.odb
+
+$(ARRAY_DIR)/stamps/clock: $(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/clock.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/clock.tcl)
+
+$(ARRAY_DIR)/4_cts.odb: $(ARRAY_DIR)/stamps/clock
+	$(call array_layout,clock)
+
+# global route with repair on its wires, where timing is judged before detailed routing
+.PHONY: array_global_route
+array_global_route: $(ARRAY_DIR)/5_1_global_route.odb
+
+$(ARRAY_DIR)/stamps/global_route: $(ARRAY_DIR)/4_cts.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/global_route.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/4_cts.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/global_route.tcl)
+
+$(ARRAY_DIR)/5_1_global_route.odb: $(ARRAY_DIR)/stamps/global_route
+	$(call array_layout,global_route)
+
+# detailed route and fillers
+array_route: $(ARRAY_DIR)/5_route.odb
+
+$(ARRAY_DIR)/stamps/route: $(ARRAY_DIR)/5_1_global_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/route.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/5_1_global_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/route.tcl)
+
+$(ARRAY_DIR)/5_route.odb: $(ARRAY_DIR)/stamps/route
+	$(call array_layout,route)

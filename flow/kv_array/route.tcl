@@ -1,0 +1,21 @@
+source flow/kv_array/setup.tcl
+load_stage 5_1_global_route
+set_dont_use {HB*xp67_ASAP7_75t_L}
+set report_dir $result_dir/reports/5_route
+file mkdir $report_dir
+
+# detailed route, then fillers
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+filler_placement {FILLER* DECAP*}
+global_connect
+check_placement
+save_stage 5_route
+write_verilog $result_dir/5_route.v
+
+# timing on extracted wires, after the database is saved, since extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_wns -max -digits 1 > $report_dir/timing.txt
+report_tns -max -digits 1 >> $report_dir/timing.txt
+report_worst_slack -min -digits 1 >> $report_dir/timing.txt
+report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -format end \
+  > $report_dir/ends.txt
