@@ -18,8 +18,9 @@ set step 0.432
 set column_pitch [expr {$step * ceil(($engine_width + 9.9) / $step)}]
 set channel [expr {$column_pitch - $engine_width}]
 set edge [expr {19 * $step}]
-# spine height in rows of 0.27 um, set from the global route's use of the spine's layers
-set spine_height [expr {300 * 0.27}]
+# spine height in rows of 0.27 um; at 300 rows the detailed route left over 200,000 shorts on the horizontal
+# layers beside the engines' pins, and 400 rows took the die's share above what it can fill from 14% to 7.5%
+set spine_height [expr {400 * 0.27}]
 set die_width [expr {3 * $column_pitch + $engine_width + 2 * $edge}]
 set die_height [expr {2 * $engine_height + $spine_height}]
 set spine_bottom $engine_height
