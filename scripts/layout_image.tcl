@@ -3,6 +3,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
+# hardened blocks' abstracts, for a top
+if {[info exists ::env(IMAGE_LEF)]} {
+  foreach lef $::env(IMAGE_LEF) {
+    read_lef $lef
+  }
+}
 read_def $::env(IMAGE_DEF)
 
 gui::set_display_controls "Instances/Physical/*" visible false

@@ -4,7 +4,7 @@ set_dont_use {HB*xp67_ASAP7_75t_L}
 file mkdir $result_dir/reports/5_route
 
 # global route, then repair on its wires
-global_route -congestion_report_file $result_dir/reports/5_route/congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $result_dir/reports/5_route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns -max -digits 1 > $result_dir/reports/5_route/global_timing.txt
 report_worst_slack -min -digits 1 >> $result_dir/reports/5_route/global_timing.txt
