@@ -1,5 +1,6 @@
 ARRAY_DIR ?= build/kv_array
 export ENGINE_VIEWS ?= build/kv_engine/views
+ENGINE_GDS ?= build/kv_engine/final/kv_engine.gds
 ARRAY_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ARRAY_SDC := $(wildcard constraints/kv_array/*.sdc)
 ARRAY_VIEWS := $(ENGINE_VIEWS)/kv_engine.lef $(ENGINE_VIEWS)/kv_engine_ss.lib $(ENGINE_VIEWS)/kv_engine_ff.lib
@@ -72,3 +73,19 @@ $(ARRAY_DIR)/stamps/route: $(ARRAY_DIR)/5_1_global_route.odb $(ARRAY_SDC) $(ARRA
 
 $(ARRAY_DIR)/5_route.odb: $(ARRAY_DIR)/stamps/route
 	$(call array_layout,route)
+
+# final database, netlist, parasitics and the merged GDS
+.PHONY: array_final array_gds
+array_final: $(ARRAY_DIR)/final/kv_array.odb
+
+$(ARRAY_DIR)/stamps/final: $(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl)
+
+$(ARRAY_DIR)/final/kv_array.odb $(ARRAY_DIR)/final/kv_array.def $(ARRAY_DIR)/final/kv_array.v $(ARRAY_DIR)/final/kv_array.spef &: $(ARRAY_DIR)/stamps/final
+	$(call array_layout,final)
+
+array_gds: $(ARRAY_DIR)/final/kv_array.gds
+
+$(ARRAY_DIR)/final/kv_array.gds: $(ARRAY_DIR)/final/kv_array.def $(ENGINE_VIEWS)/kv_engine.lef $(ENGINE_GDS) flow/kv_array/gds.py
+	$(PYTHON_EXE) flow/kv_array/gds.py $< $@ $(ENGINE_VIEWS)/kv_engine.lef $(ENGINE_GDS) > $(ARRAY_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ARRAY_DIR)/logs/gds.log; exit 1; }
