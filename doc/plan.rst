@@ -241,9 +241,9 @@ register and for the next one, so a beat for an engine without credit does not s
 
 The beat leaves the router through one of two bus registers, each behind its own clock gate. The near
 bus register drives columns 0 and 1 of the row (``u_engine_0``, ``u_engine_1``, ``u_engine_4``,
-``u_engine_5``), and the far bus register, placed at mid-row, drives columns 2 and 3. Each half of the
-bus is therefore about half a row long, and a beat for either half takes the same number of cycles.
-Each engine has its own valid register beside the bus registers.
+``u_engine_5``). A beat for columns 2 and 3 first takes a hop register beside the slot store and then
+the far bus register over those columns, so it reaches its engine one cycle later than a beat for the
+near columns. Each engine has its own valid register, set in the cycle its bus register is loaded.
 
 =====  ====================================================================================
 Cycle  Top, one read port
@@ -255,10 +255,11 @@ R1     The beat is in the edge register. At the end of the cycle it is written i
        and page-list beats.
 R2     Pick of the oldest walk or page-list beat, else round robin among engines with a queued data
        beat and a credit, which takes the credit. The pick and its slot are registered.
-R3     The picked slot is read through a decoded select into the near or the far bus register, and
-       the engine's valid register is set.
-R4     The bus register drives the beat along its half of the row into the engine's boundary
-       register.
+R3     The picked slot is read through a decoded select into the near bus register, with the
+       engine's valid register, or into the far hop register.
+R4     The near bus register drives the beat into the engine's boundary register. A far beat moves
+       from the hop register into the far bus register, and its engine's valid register is set.
+R5     The far bus register drives the beat into the engine's boundary register.
 =====  ====================================================================================
 
 =====  ====================================================================================
@@ -376,14 +377,19 @@ The transmit merger loads its output word whenever ``tx_valid`` is low or ``tx_r
 every lane whose queue holds a beat. When the word is taken it returns one credit for every lane in
 it, and ``tx_done`` with the credit of a lane whose beat had the last flag. ``tx_ready`` selects between
 queue counts made ahead of it, so unlike the other ready inputs it reaches the lane queue pointers and
-the credit registers as well as the output register's enable. ``cpl_ready`` does the same in the
-completion merge of dispatch.
+the credit registers as well as the output register's load select. ``cpl_ready`` does the same in the
+completion merge of dispatch. Neither ``tx_ready`` nor ``arready`` drives a clock gate's enable. The
+gates of the transmit lanes and of the AR register follow registered state alone, and the ready input
+selects the load at each register, because a gate's clock pin sees the edge up to 170 ps before the
+registers behind it, which took a gate's enable path from ``tx_ready`` 400 ps past the period after the
+clock tree.
 
 Every signal between the top and an engine passes one hop register beside the engine's column, so
 the top's half of each boundary path is a short wire. The wide downward signals (descriptor data,
 register bus, ``PT_BASE``, ``NUM_HEADS``) share one hop between the two engines of a column. The
 engine reset takes the same hop depth as every other engine-facing signal. The row's return bus has
-no hop. Its near and far bus registers each reach half a row.
+no column hop. Its near bus register reaches the first two columns, and the far beats take one hop
+register on the way to the far bus register.
 
 Clocks and modes
 ----------------
@@ -574,8 +580,8 @@ edge, rounded to 32 um, and at the M6 pitch of 64 nm it holds 500 tracks.
 Die
 ~~~
 
-The die is 822.096 um by 274.86 um: two rows of four engines, channels of 9.936 um between engines
-(under 12 um), a spine 81 um high between the rows (300 rows), and 8.2 um at the west and east edges
+The die is 822.096 um by 301.86 um: two rows of four engines, channels of 9.936 um between engines
+(under 12 um), a spine 108 um high between the rows (400 rows), and 8.2 um at the west and east edges
 for port registers. These are the figures of the current floorplan, built from the engine's abstract.
 The plan's 810 um by 270 um assumed a 190 um by 95 um engine and a 70 um spine. The lower row is
 placed R0 with its pins facing north, the upper row MX, so both rows face the spine. Engines ``u_engine_0`` to ``u_engine_3`` are the lower row and ``u_engine_4`` to
@@ -583,7 +589,10 @@ placed R0 with its pins facing north, the upper row MX, so both rows face the sp
 reset and test pins are on the west edge, the transmit stream on the east edge. The clock unit sits at
 the centre of the spine. Repeaters and hop registers stand in the channels and the spine, never over
 an engine. The top routes signals to M7 and supply to M9. The spine height is set from the first
-global route. The floorplan uses 81 um, against the plan's 70 um.
+global route. At 81 um (300 rows) the detailed route of the top left over 200,000 shorts, most of
+them on M2, M4 and M6 beside the engines' pins, and 14% of the die was above what detailed routing can
+fill. At 108 um that share fell to 7.5% at placement, so the floorplan uses 108 um, against the plan's
+70 um.
 
 Power grid
 ~~~~~~~~~~
@@ -628,7 +637,9 @@ bus from one bus register at the west end, about 800 um of repeated M6 to the fa
 it put at about 250 ps within the top's 348 ps. On global routes that bus read 242 ps short (Top
 placement), so the bus is now split at mid-row and each bus register drives about 400 um. The path
 from the router's slot select to the far bus register at mid-row then reads -301 ps on global routes
-(Runs), so the return path is not yet closed in timing and stays on the open list.
+(Runs). The far beats therefore take a hop register beside the store, one cycle more for columns 2 and
+3, and the bench's throughput at a 90% hit rate stays at 96.5%. Whether the return path closes is
+decided on the routed top (Runs).
 
 The lookup cycle L2 starts with the SRAM's clock-to-output of 218 ps in its typical view, 240 ps with
 the 10% derate. That leaves 740.7 - 22 - 240 = 478 ps, and about 400 ps after the cell derate and
@@ -710,11 +721,10 @@ Routing tracks
 The worst cut across a row is between its third and fourth engine. There about 1,300 horizontal
 signals cross the cut: the far half of the return bus (519 bits and two valids), three transmit lanes
 of about 175 bits, the fourth engine's read requests and the column's downward hop signals. The band
-over the row holds 500 M6 tracks, and the row's half of the spine (40.5 um of M4 and M6) holds about
-1,470 more. The signals therefore need about two thirds of the horizontal tracks at the cut. The
-global route of the placed top after the bus split leaves no overflow in its final congestion report,
-with M4 at 55% and M6 at 34% of their tracks, but 13% of the die is above what detailed routing can
-fill, at worst 126% (Runs). Whether the top routes is open until detailed routing runs.
+over the row holds 500 M6 tracks, and the row's half of the spine (54 um of M4 and M6) holds about
+1,960 more. The signals therefore need about half of the horizontal tracks at the cut. The first
+detailed route, on the 81 um spine, left most of its shorts on the horizontal layers M2, M4 and M6
+beside the engines' pin rows, which set the spine at 108 um (Die).
 
 Return FIFO and router buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,7 +23,7 @@ proc microns {value} {
 }
 
 # targets of the floorplan
-set die_target {810 270}
+set die_target {822 302}
 set die_tolerance 0.05
 set channel_limit 12.0
 set signal_top M7
