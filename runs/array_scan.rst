@@ -94,7 +94,7 @@ Each check was run once on a bad input:
 * The flush on a top netlist in which the last flop of chain 0 (phase 0) is moved in front of engine 2's
   chain 5 (phase 2) shows the failing case of the design review's shoot-through finding. That chain holds
   965 flops but gives back its bits after 964 periods with 965 inversions (``chain 45 shows 964 flops,
-  inverting``), because the engine's first flop takes the bit that the top flop took three cycles before.
+  inverting``), because the engine's first flop takes the bit that the top flop took six cycles before.
 * The capture run on a top netlist in which engine 0's reset hop takes its bit from the first synchronizer
   stage fails with ``u_reset_sync.u_engine_hop.stage[0][0] (chain 27, flop 803) captured 0, expected 1``.
 
