@@ -128,14 +128,18 @@ module kv_tx_merger #(
 
     logic [127:0] data;
     logic [43:0]  addr;
+    logic [171:0] lane_next;
+
+    // the next word is ready before tx_ready settles, which then only selects the load
+    assign lane_next = queue_ready[l] ? queue_head[l][171:0] : '0;
 
     always_ff @(posedge clk_lane[l]) begin
-      if (rst || (load && !queue_ready[l])) begin
+      if (rst) begin
         data <= '0;
         addr <= '0;
       end else if (load) begin
-        data <= queue_head[l][127:0];
-        addr <= queue_head[l][171:128];
+        data <= lane_next[127:0];
+        addr <= lane_next[171:128];
       end
     end
 
