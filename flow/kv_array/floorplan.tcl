@@ -102,6 +102,15 @@ set centre_y [expr {($spine_bottom + $spine_top) / 2}]
 keep_cells_in clock_unit [insts_of $clock_unit.*] [expr {$centre_x - 15}] [expr {$centre_y - 10}] \
   [expr {$centre_x + 15}] [expr {$centre_y + 10}]
 
+# each row's far bus register stands over its two far engines, whose read pins span 0.60 to 0.94 of the
+# die's width; left free, the placer keeps it beside the router's store. The box keeps 12 um from the engines'
+# pin rows, since a box against them crowded the wires into the pins
+foreach {row low high} [list 0 [expr {$spine_bottom + 12}] [expr {$centre_y - 14}] \
+                             1 [expr {$centre_y + 14}] [expr {$spine_top - 12}]] {
+  keep_cells_in far_bus_$row [insts_of u_id_router_$row.far_beat*] [expr {0.68 * $die_width}] $low \
+    [expr {0.78 * $die_width}] $high
+}
+
 # well taps within 30 um; rows keep 1 um from the engines
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1 -halo_width_y 1
