@@ -234,6 +234,8 @@ module kv_scan_tb;
   longint expected_pulses [$];
   int capture_pulse = -1;
   int periods;
+  int extra;
+  realtime chains_full;
   int failed_chains;
   string test;
 
@@ -265,6 +267,9 @@ module kv_scan_tb;
         if (count == STROBE) begin
           for (int chain = 0; chain < CHAINS; chain++) begin
             seen[pass][chain][period] = scan_out[chain];
+          end
+          if (pass == 0 && period + 1 == longest) begin
+            chains_full = $realtime;
           end
           if (period + 1 == periods) begin
             scan_en = 1'b0;
@@ -314,7 +319,10 @@ module kv_scan_tb;
       test = "flush";
     end
     read_map();
-    periods = longest + 64;
+    if (!$value$plusargs("extra=%d", extra)) begin
+      extra = 64;
+    end
+    periods = longest + extra;
     if (periods > MAX_PERIODS) begin
       $fatal(1, "a chain of %0d flops is longer than the bench holds", longest);
     end
@@ -404,6 +412,8 @@ module kv_scan_tb;
 
     $display("%s: %0d chains of up to %0d flops, %0d periods a pass, %0d chains failed", test, CHAINS, longest,
              periods, failed_chains);
+    // from here on every flop holds pattern bits, which is where shift activity is counted from
+    $display("FIGURE chains_full_ps %0d", longint'(chains_full * 1000.0));
     if (errors != 0) begin
       $display("SHIFT FAIL");
       $fatal(1, "%0d errors", errors);
