@@ -18,11 +18,18 @@ four_state:
 SHIFT_DIR ?= build/shift_sim
 SHIFT_SEED ?= 1
 
+# shift activity for the drop in shift: SHIFT_ACTIVITY names a SAIF file, counted from SHIFT_ACTIVITY_FROM (ps), which
+# the flush's log gives as chains_full_ps; SHIFT_EXTRA sets the periods shifted beyond the longest chain
+SHIFT_ACTIVITY ?=
+SHIFT_ACTIVITY_FROM ?= 0
+SHIFT_EXTRA ?= 64
+shift_activity = $(if $(SHIFT_ACTIVITY),--activity $(SHIFT_ACTIVITY) --activity-scope kv_scan_tb.dut --activity-from $(SHIFT_ACTIVITY_FROM))
+
 # $(call run_shift,TEST,PLUSARGS): one run of the shift testbench, passed only on its closing line
 run_shift = status=0; $(SIMULATE) sim --threads $(TOOL_THREADS) --timescale 1ns/1ps -nospecify --seed $(SHIFT_SEED) \
-	  tb/kv_scan_tb.sv $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST) model/fakeram_256x64.sv $(SHIFT_DIR)/cells.v \
-	  --top kv_scan_tb +test=$(1) +map=$(SCAN_MAP) $(2) > $(SHIFT_DIR)/$(1).log 2>&1 || status=1; \
-	grep -m 8 'ERROR\|FATAL\|chain .* shows\|matches no' $(SHIFT_DIR)/$(1).log; grep '^$(1):' $(SHIFT_DIR)/$(1).log; \
+	  $(shift_activity) tb/kv_scan_tb.sv $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST) model/fakeram_256x64.sv $(SHIFT_DIR)/cells.v \
+	  --top kv_scan_tb +test=$(1) +map=$(SCAN_MAP) +extra=$(SHIFT_EXTRA) $(2) > $(SHIFT_DIR)/$(1).log 2>&1 || status=1; \
+	grep -m 8 'ERROR\|FATAL\|chain .* shows\|matches no' $(SHIFT_DIR)/$(1).log; grep '^$(1):\|^FIGURE' $(SHIFT_DIR)/$(1).log; \
 	if [ $$status -eq 0 ] && tail -1 $(SHIFT_DIR)/$(1).log | grep -qx 'SHIFT PASS'; then echo "pass: shift simulation, $(1)"; \
 	else echo "FAIL: shift simulation, $(1) ($(SHIFT_DIR)/$(1).log)"; exit 1; fi
 
