@@ -9,7 +9,8 @@ estimate_parasitics -global_routing
 report_wns -max -digits 1 > $result_dir/reports/5_route/global_timing.txt
 report_worst_slack -min -digits 1 >> $result_dir/reports/5_route/global_timing.txt
 
-repair_design
+# no repair_design here: on global routes it buffered some 70,000 nets over the engines in chains of small
+# buffers every 20 um, which took the engines' hop paths 800 ps past the period; placement repaired slew already
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 detailed_placement
