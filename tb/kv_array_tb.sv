@@ -16,6 +16,11 @@ module kv_array_tb;
   localparam int CONTEXTS = 5;
   localparam logic [31:0] ID_VALUE = 32'h4B56_0001;
 
+  // Every engine leaves reset after the two synchronizer flops, the spine
+  // hop and its own reset register, sweeps, and its credit comes back
+  // through the hop to the desc_ready register.
+  localparam int READY_AFTER_RELEASE = 2 + 1 + 1 + SWEEP + 1 + 1;
+
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CTRL = 16'h0004;
   localparam logic [15:0] REG_STATUS = 16'h0008;
@@ -1302,6 +1307,16 @@ module kv_array_tb;
     expect_register(REG_PT_BASE_LO, {pt_base[31:16], 8'hff, pt_base[7:6], 6'd0});
     write_register(REG_PT_BASE_LO, {pt_base[31:6], 6'd0});
 
+    // writes without strobes change nothing
+    csr_write(REG_CTRL, 32'd0, 4'b0000, resp, done);
+    register_checks++;
+    if (!done || resp != RESP_OKAY) begin
+      fail("write without strobes to CTRL not answered OKAY");
+    end
+    expect_register(REG_CTRL, 32'd1, 32'd1);
+    csr_write(REG_NUM_HEADS, 32'h0000_007f, 4'b1110, resp, done);
+    expect_register(REG_NUM_HEADS, 32'd4, 32'h7f);
+
     // unmapped addresses
     write_register(16'h0024, 32'hffff_ffff);
     write_register(16'h1800, 32'hffff_ffff);
@@ -1342,6 +1357,12 @@ module kv_array_tb;
       for (int e = 0; e < 8; e++) begin
         expect_register(engine_register(e, ENGINE_DESC_DONE), 32'(completions_of_engine[e]));
         expect_register(engine_register(e, ENGINE_BEATS_SENT), 32'(lane_beats[e]));
+        csr_write(engine_register(e, ENGINE_BEATS_SENT), 32'd0, 4'b0000, resp, done);
+        register_checks++;
+        if (!done || resp != RESP_OKAY) begin
+          fail($sformatf("write without strobes to engine %0d not answered OKAY", e));
+        end
+        expect_register(engine_register(e, ENGINE_BEATS_SENT), 32'(lane_beats[e]));
         write_register(engine_register(e, ENGINE_DESC_DONE), 32'h1234);
         write_register(engine_register(e, ENGINE_BEATS_SENT), 32'h0);
         expect_register(engine_register(e, ENGINE_DESC_DONE), 32'd0);
@@ -1369,6 +1390,7 @@ module kv_array_tb;
     wait_idle("registers counts");
     expect_register(REG_DESC_COUNT, desc_count + 12);
     expect_register(REG_CPL_COUNT, cpl_count + 12);
+    csr_write(REG_INVALIDATE, 32'h0000_0001, 4'b1110, resp, done);
     expect_register(REG_STATUS, 32'd0, 32'h0001_ff01);
 
     // engine window while the core is in reset
@@ -1632,8 +1654,8 @@ module kv_array_tb;
       @(negedge clk);
     end
     $display("resets: first descriptor after the core reset accepted %0d cycles after release", cycle - release_cycle);
-    if (cycle - release_cycle < SWEEP) begin
-      fail($sformatf("descriptor accepted %0d cycles after core reset, before the page-table sweep",
+    if (cycle - release_cycle < READY_AFTER_RELEASE) begin
+      fail($sformatf("descriptor accepted %0d cycles after core reset, before the page-table sweep could end",
                      cycle - release_cycle));
     end
     for (int n = 0; n < 8; n++) begin
