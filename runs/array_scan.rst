@@ -98,6 +98,15 @@ Each check was run once on a bad input:
 * The capture run on a top netlist in which engine 0's reset hop takes its bit from the first synchronizer
   stage fails with ``u_reset_sync.u_engine_hop.stage[0][0] (chain 27, flop 803) captured 0, expected 1``.
 
+After the far return beats' hop register
+----------------------------------------
+
+The hop register and the taller spine (5333208, 02714c3) bring the top to 35,725 scan flops. Placed from
+the checkout of 65bf2be, the segments hold 223 to 224 flops, the chains 970 to 972 with the same 120
+latches, the floorplan check passes and both simulations pass against the regenerated map (1,036 periods a
+pass). The flush's shift activity for the drop in shift can be written as SAIF. With 200 periods beyond
+the longest chain, counted from ``chains_full_ps`` (10,107,660 ps), it covers 2.08 us with no net unknown.
+
 Not run or not checked
 ----------------------
 
