@@ -242,6 +242,10 @@ module kv_array_tb;
   longint       engine_of_number [int];
   longint       desc_accept_cycle [$];
   bit           idle_check_on;
+  bit           tile_watch;
+  int           tile_lanes [$];
+  int           tile_numbers [$];
+  int           tiles_of_number [int];
 
   // An idle cycle counts as data present when the beat's lines had left the
   // read port at least data_margin cycles before it, the fewest seen from
@@ -360,6 +364,11 @@ module kv_array_tb;
           check_beat(e, tx_data[128 * e +: 128], tx_lane_addr[44 * e +: 44], tx_lane_last[e]);
           if (lane_gap_watch[e] && checked_record != null) begin
             watch_gap(e, checked_record, checked_beat);
+          end
+          if (tile_watch && checked_record != null && checked_beat % 256 == 0) begin
+            tile_lanes.push_back(e);
+            tile_numbers.push_back(checked_record.number);
+            tiles_of_number[checked_record.number] = int'(checked_record.model.tiles);
           end
           lane_last_beat_cycle[e] = cycle;
         end
@@ -1901,9 +1910,126 @@ module kv_array_tb;
     end
   endtask
 
+  function automatic void check_context_order();
+    int owners [$];
+    int numbers [$];
+    int context_of [int];
+    int taken [CONTEXTS];
+    int previous;
+    int expected;
+    int now_context;
+    for (int e = 0; e < 8; e++) begin
+      owners.delete();
+      foreach (tile_numbers[i]) begin
+        if (tile_lanes[i] == e) begin
+          owners.push_back(tile_numbers[i]);
+        end
+      end
+      numbers = owners.unique();
+      numbers.sort();
+      if (numbers.size() != CONTEXTS) begin
+        fail($sformatf("engines, context order: lane %0d carried tiles of %0d descriptors, expected %0d", e,
+                       numbers.size(), CONTEXTS));
+        continue;
+      end
+      foreach (numbers[i]) begin
+        context_of[numbers[i]] = i;
+      end
+      taken = '{default: 0};
+      foreach (owners[i]) begin
+        now_context = context_of[owners[i]];
+        if (i >= 2) begin
+          expected = -1;
+          for (int step = 1; step <= CONTEXTS && expected < 0; step++) begin
+            if (taken[(previous + step) % CONTEXTS] < tiles_of_number[numbers[(previous + step) % CONTEXTS]]) begin
+              expected = (previous + step) % CONTEXTS;
+            end
+          end
+          if (now_context != expected) begin
+            fail($sformatf("engines, context order: lane %0d tile %0d from context %0d after context %0d, round robin takes context %0d",
+                           e, i, now_context, previous, expected));
+          end
+        end
+        taken[now_context]++;
+        previous = now_context;
+      end
+    end
+  endfunction
+
+  // The scheduler must pass over contexts that are not ready. In each round
+  // every engine takes five descriptors: context 0 one tile, contexts 1 to
+  // p empty, contexts p+1 to 3 one tile each behind a walk of 200 cycles,
+  // and context 4 one tile (two when p is 3). Context 4 is ready while the
+  // walks run, so its first tile follows the tile of context 0 on the lane,
+  // whatever context was taken last. Over four rounds every engine takes p
+  // from 0 to 3.
+  localparam int SKIP_LAYER = 6;
+  localparam int SKIP_BLOCK = 40;
+  logic [15:0] skip_key;
+
+  task automatic test_context_skip();
+    int first_engine;
+    int serial_from;
+    int sent;
+    int engine;
+    int skip;
+    int first_number [8];
+    int last_number [8];
+    int owners [$];
+    logic [15:0] seq;
+    logic [47:0] line;
+
+    serial_from = serial_counter;
+    send(make_descriptor(16'h8300, 7, 1, 0, 0, 60, 1, 0));
+    wait_idle("engines skip probe");
+    first_engine = int'(engine_of_number[serial_from]);
+    sent = 0;
+    for (int round = 0; round < 4; round++) begin
+      tile_lanes.delete();
+      tile_numbers.delete();
+      tile_watch = 1'b1;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        for (int j = 0; j < 8; j++) begin
+          engine = (first_engine + 1 + sent) % 8;
+          skip = (engine + round) % 4;
+          if (k == 0) begin
+            first_number[engine] = serial_from + 1 + sent;
+            send(make_descriptor(skip_key, SKIP_LAYER, 1, engine, 1, SKIP_BLOCK, 1, 2));
+          end else if (k <= skip) begin
+            send(make_descriptor(16'h8300, 7, 1, 0, 0, 60, 1, 0));
+          end else if (k < 4) begin
+            seq = 16'h8400 + 16'(32 * round + 4 * engine + k);
+            line = entry_address(pt_base_reg, page_table_key(seq, SKIP_LAYER, 100 + k));
+            slow_reads[{line[47:6], 6'd0}] = 200;
+            send(make_descriptor(seq, SKIP_LAYER, 1, engine, 1, 100 + k, 1, 2));
+          end else begin
+            last_number[engine] = serial_from + 1 + sent;
+            send(make_descriptor(skip_key, SKIP_LAYER, 1, 8 + engine, skip == 3 ? 2 : 1, SKIP_BLOCK, 1, 2));
+          end
+          sent++;
+        end
+      end
+      wait_idle("engines context skip", 20000);
+      tile_watch = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        owners.delete();
+        foreach (tile_numbers[i]) begin
+          if (tile_lanes[i] == e && owners.size() < 2) begin
+            owners.push_back(tile_numbers[i]);
+          end
+        end
+        if (owners.size() < 2 || owners[0] != first_number[e] || owners[1] != last_number[e]) begin
+          fail($sformatf("engines, context skip round %0d: lane %0d began with tiles of descriptors %p, expected %0d then %0d",
+                         round, e, owners, first_number[e], last_number[e]));
+        end
+      end
+    end
+    slow_reads.delete();
+  endtask
+
   task automatic test_engines();
-    localparam int LAYER = 6;
-    localparam int BLOCK = 40;
+    localparam int LAYER = SKIP_LAYER;
+    localparam int BLOCK = SKIP_BLOCK;
     longint walks_from [8];
     longint completions_from [8];
     logic [15:0] keys [4];
@@ -1916,6 +2042,7 @@ module kv_array_tb;
     foreach (keys[i]) begin
       keys[i] = 16'h8000 + 16'(i * 16 + $urandom_range(15));
     end
+    skip_key = keys[0];
 
     // Four keys of one set, one descriptor each per engine. The first two
     // fill both ways, so they hit again; the next two fill a full set twice,
@@ -2010,6 +2137,24 @@ module kv_array_tb;
     end
     wait_idle("engines empty marks");
     tx_ready_pct = 100;
+
+    // Five descriptors of two tiles per engine fill every context, lowest
+    // free first, so the descriptors of an engine hold contexts 0 to 4 in
+    // acceptance order. Once both staging halves have been taken, every
+    // context with a tile left is ready at each take, and the tiles must
+    // follow the contexts round robin.
+    wait_cycles(50);
+    tile_lanes.delete();
+    tile_numbers.delete();
+    tile_watch = 1'b1;
+    for (int n = 0; n < 8 * CONTEXTS; n++) begin
+      send(make_descriptor(keys[0], LAYER, 1, n % 64, 2, BLOCK, 1, 2));
+    end
+    wait_idle("engines context order");
+    tile_watch = 1'b0;
+    check_context_order();
+
+    test_context_skip();
     $display("engines: ways, staging order, arbiter order and empty marks checked on every engine");
   endtask
 
