@@ -2036,6 +2036,7 @@ module kv_array_tb;
     logic [127:0] data;
     transfer_model probe;
     int waited;
+    bit late;
 
     start(48'h3300_0000_0000 + 48'(64 * $urandom_range(5000)), 7'd32);
     wait_ready();
@@ -2154,8 +2155,55 @@ module kv_array_tb;
     tile_watch = 1'b0;
     check_context_order();
 
+    // Single tiles in turn, two in each staging half with the even tokens
+    // late and two with the odd ones. A late burst comes after the other
+    // burst of its pair and with eight idle cycles between its beats, so the
+    // drain waits at every slot of it while the slot of the same beat in the
+    // partner burst is already complete. Pairs are 140 cycles apart, which
+    // is more than a row's four engines take of the port for one pair.
+    for (int round = 0; round < 4; round++) begin
+      for (int e = 0; e < 8; e++) begin
+        data = make_descriptor(keys[0], LAYER, 1, 4 * e + round, 1, BLOCK, 1, 2);
+        probe = new(data, pt_base_reg, num_heads_reg);
+        for (int token = 0; token < TOKENS; token++) begin
+          late = token % 2 == (round < 2 ? 0 : 1);
+          slow_reads[probe.burst_address(0, token)] = 100 + 140 * (token / 2) + (late ? 60 : 0);
+          if (late) begin
+            beat_gaps[probe.burst_address(0, token)] = 8;
+          end
+        end
+        send(data);
+      end
+      wait_idle("engines staging waits");
+    end
+    slow_reads.delete();
+    beat_gaps.delete();
+
+    // Empty marks between single tiles while the lanes are held back. The
+    // two marks of an engine land on packer entries of either parity, and
+    // the first beat of the tile behind each of them waits at the head of
+    // the packer queue for its page address, which comes late.
+    tx_ready_pct = 40;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      for (int e = 0; e < 8; e++) begin
+        if (k % 2 == 0) begin
+          data = make_descriptor(keys[0], LAYER, 1, 4 * e + k, 1, BLOCK, 1, 2);
+          probe = new(data, pt_base_reg, num_heads_reg);
+          if (k > 0) begin
+            slow_reads[probe.page_line_address(0)] = k == 2 ? 700 : 1700;
+          end
+          send(data);
+        end else begin
+          send(make_descriptor(16'h8300, 7, 1, 0, 0, 60, 1, 0, $urandom_range(7)));
+        end
+      end
+    end
+    wait_idle("engines marks at both parities");
+    tx_ready_pct = 100;
+    slow_reads.delete();
+
     test_context_skip();
-    $display("engines: ways, staging order, arbiter order and empty marks checked on every engine");
+    $display("engines: ways, staging order and waits, arbiter order, empty marks and context order checked on every engine");
   endtask
 
   initial begin

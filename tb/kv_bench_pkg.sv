@@ -20,6 +20,7 @@ package kv_bench_pkg;
   int arready_pct = 100;
   int arready_period = 0;
   int slow_reads [logic [47:0]];
+  int beat_gaps [logic [47:0]];
 
   // read arbiter order at each port, judged while rotation_check is set
   bit rotation_check;

@@ -38,6 +38,7 @@ module kv_read_memory #(
   bit     waiting;
   int     beat;
   bit     offered;
+  int     hold;
   int     epoch;
   longint now;
   longint last_ready [logic [5:0]];
@@ -59,6 +60,7 @@ module kv_read_memory #(
     last_ready.delete();
     busy = 1'b0;
     waiting = 1'b0;
+    hold = 0;
     epoch++;
     rvalid = 1'b0;
     rlast = 1'b0;
@@ -111,6 +113,7 @@ module kv_read_memory #(
         pending.delete();
         last_ready.delete();
         busy = 1'b0;
+        hold = 0;
       end
     end else begin
 
@@ -130,7 +133,9 @@ module kv_read_memory #(
             beat = 0;
           end
         end
-        if (busy && $urandom_range(99) >= rvalid_gap_pct) begin
+        if (busy && hold > 0) begin
+          hold--;
+        end else if (busy && $urandom_range(99) >= rvalid_gap_pct) begin
           rvalid = 1'b1;
           rid = current.id;
           rdata = read_line(current.addr + 48'(64 * beat));
@@ -153,6 +158,9 @@ module kv_read_memory #(
             busy = 1'b0;
           end else begin
             beat++;
+            if (beat_gaps.exists(current.addr)) begin
+              hold = beat_gaps[current.addr];
+            end
           end
         end else begin
           port_stalls[PORT]++;
