@@ -28,6 +28,12 @@ lef = "build/kv_engine/views/kv_engine.lef"
 gds = "build/kv_engine/final/kv_engine.gds"
 lib = { slow = "build/kv_engine/views/kv_engine_ss.lib", typical = "build/kv_engine/views/kv_engine_tt.lib", fast = "build/kv_engine/views/kv_engine_ff.lib" }
 
+# lockup latches where a chain passes from an engine's shift phase to phase 0
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each DLLx1 holds a chain's last engine bit for half a period where the shift phase changes, as the scan architecture requires"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
