@@ -1,0 +1,61 @@
+Top clock tree and routing
+==========================
+
+The top was taken from placement through the clock tree, global routing with repair and a detailed route
+bounded to four iterations (``make array_route array_final array_gds``). Each run below changed one
+thing that the previous run's paths or congestion pointed to. All slacks are func setup at the slow
+corner, read on placement estimates or on global routes as the column says.
+
+Runs
+----
+
+========  =====================================================  =========  =========  ==========  =============
+Run       Change                                                 Placed     Global     After tree  Global routes
+                                                                                       (placed)    after repair
+========  =====================================================  =========  =========  ==========  =============
+base      spine of 300 rows, engine views from the clock tree     0.0 ps     -301 ps    -400.8 ps   -210.1 ps
+regions   router store, near and far bus registers in boxes      -259 ps    -565 ps    not run     not run
+far box   far bus register in a box over its engines             -10.1 ps   -348 ps    not run     not run
+hop       far hop register, far box, ready load selects          -55.4 ps   -392 ps    -92.8 ps    overflow
+tall      as hop, spine of 400 rows                               0.0 ps     -146 ps    -84.1 ps    overflow
+E         400 rows, hop, no box, earlier engine views             0.0 ps     -221 ps    -75.5 ps    -189.8 ps
+F         as E, far box clear of the pin rows, lane next word,    0.0 ps     -242 ps    -81.1 ps    -822.3 ps
+          routed engine views
+G         as F, no repair_design on global routes                 0.0 ps     -242 ps    -81.1 ps    -197.8 ps
+========  =====================================================  =========  =========  ==========  =============
+
+"Overflow" marks a global route that stopped on congestion with the layer adjustments tried in that run
+(0.4 on M2, 0.25 on M4 and M6).
+
+Diagnosis and fixes
+-------------------
+
+The return bus runs from a slot store of 12 beats through a 12-to-1 select to engines up to 700 um
+away. With two register stages, the select and the far half of the row did not fit one period
+(``far_beat`` -301 ps, then ``u_engine_3/r_data`` -180 ps once the register stood over its engines).
+Compact boxes for the store and the bus registers packed the wires against the engines' pin rows
+(3,029% of what detailed routing can fill at one corner), so only the far bus register keeps a box,
+12 um clear of the pin rows. The far beats take one hop register beside the store, and the return bus
+then left the list of failing paths in run G.
+
+After the clock tree, ``tx_ready`` and ``axi*_arready`` reached clock-gate enables whose clock pins see
+the edge up to 170 ps before the registers behind them (-400.8 ps). The gates now follow registered
+state and the ready inputs select the load at each register (-92.8 ps after the tree). In run G the
+worst paths are the 1,376 transmit-lane registers behind ``tx_ready`` (-197.8 ps), the engines'
+upward hop registers (``g_hop[*].u_hop_up``) and the west read requests.
+
+In run F, repair_design on global routes added 74,566 buffers on 54,819 nets that run over the engines,
+in chains of small buffers about 20 um apart, and the hop paths into the engines reached -822 ps. The
+global-route stage now runs setup and hold repair alone.
+
+The first detailed route, on the 300-row spine, left 231,842 markers after two iterations, most of
+them shorts on M2, M4 and M6. The spine was raised to 400 rows (108 um), which took the share of the
+die above what detailed routing can fill from 14% to 7.5% at placement. The detailed route of run E
+still began with 362,846 markers, so the spine height alone does not explain them.
+
+Not run or not closed
+---------------------
+
+The top's timing is not closed on global routes. The clock tree's latency is 512 to 795 ps from the
+clock unit at the spine's centre, and the top's registers lie 136 ps apart by the timer. No ECO stage
+has run on the routed top.
