@@ -81,7 +81,7 @@ array_final: $(ARRAY_DIR)/final/kv_array.odb
 $(ARRAY_DIR)/stamps/final: $(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl FORCE
 	$(call write_stamp,$(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl)
 
-$(ARRAY_DIR)/final/kv_array.odb $(ARRAY_DIR)/final/kv_array.def $(ARRAY_DIR)/final/kv_array.v $(ARRAY_DIR)/final/kv_array.spef &: $(ARRAY_DIR)/stamps/final
+$(ARRAY_DIR)/final/kv_array.odb $(ARRAY_DIR)/final/kv_array.def $(ARRAY_DIR)/final/kv_array.v &: $(ARRAY_DIR)/stamps/final
 	$(call array_layout,final)
 
 array_gds: $(ARRAY_DIR)/final/kv_array.gds

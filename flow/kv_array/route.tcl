@@ -14,10 +14,16 @@ check_placement
 save_stage 5_route
 write_verilog $result_dir/5_route.v
 
-# timing on extracted wires, after the database is saved, since extraction drops the router's patches
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_wns -max -digits 1 > $report_dir/timing.txt
-report_tns -max -digits 1 >> $report_dir/timing.txt
-report_worst_slack -min -digits 1 >> $report_dir/timing.txt
-report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -format end \
-  > $report_dir/ends.txt
+# timing on extracted wires, after the database is saved, since extraction drops the router's patches; the
+# extractor refuses a layout with opens, and the report then says so
+if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+  set report [open $report_dir/timing.txt w]
+  puts $report "extraction failed: $message"
+  close $report
+} else {
+  report_wns -max -digits 1 > $report_dir/timing.txt
+  report_tns -max -digits 1 >> $report_dir/timing.txt
+  report_worst_slack -min -digits 1 >> $report_dir/timing.txt
+  report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -format end \
+    > $report_dir/ends.txt
+}
