@@ -141,6 +141,8 @@ three cycles, when the transmit lanes and the completion port carry their start 
 9-cycle stall at a page start. The RTL bench, run from a random start (``+verilator+rand+reset+2``,
 seed 2), fails the same tests in the same cycles, so these failures come from the design's or the
 bench's handling of the start state and not from the netlists. Both misses stand in the pending list.
+The gate-level check was run again alone with the bench of a later commit and failed in the same cycles
+with the same messages.
 
 The first route's sign-off run was stopped once its drop had failed and the layout had been rebuilt,
 before its last timing audits ended, so its constraint checks have no result. The run on the final
