@@ -28,6 +28,12 @@ lef = "build/kv_engine/views/kv_engine.lef"
 gds = "build/kv_engine/final/kv_engine.gds"
 lib = { slow = "build/kv_engine/views/kv_engine_ss.lib", typical = "build/kv_engine/views/kv_engine_tt.lib", fast = "build/kv_engine/views/kv_engine_ff.lib" }
 
+# AXI4-Lite addresses are word aligned
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word selects nothing"
+
 # lockup latches where a chain passes from an engine's shift phase to phase 0
 [[allow]]
 what = "latch"
