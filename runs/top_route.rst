@@ -53,6 +53,29 @@ them shorts on M2, M4 and M6. The spine was raised to 400 rows (108 um), which t
 die above what detailed routing can fill from 14% to 7.5% at placement. The detailed route of run E
 still began with 362,846 markers, so the spine height alone does not explain them.
 
+Routed top (run G)
+------------------
+
+Run G went on through the detailed route, bounded to four iterations, the final stage and the GDS merge,
+from the checkout of 7a5ab03 with the global-route, route and final scripts of cc8a973 and the engine's
+routed views of 63f8372. Global routing ended with an overflow of 1,992 tracks, and 13.3% of the die above
+what detailed routing can fill, at worst 279% at the east edge beside ``u_engine_7``. The detailed route
+began with 536,144 markers and ended with 243,843::
+
+    Viol/Layer       M2     M3     M4     M5     M6     M7
+    eolKeepOut    25250   8466  33146   5246   7820    926
+    EOL           12784   3423  12528   1737   2788    293
+    Short         27024  15428  19358   8378  13288   4003
+    Open            123    131    110    107    213     69
+
+The extractor then refused the layout (``RCX-0577``, 44,015 faults, opens among them), so the final stage
+wrote its database, DEF and netlist and read timing on global-route estimates: setup -209.1 ps at the slow
+corner (TNS -104 ns), hold -0.4 ps at the fast corner. The final top has 165,883 cells without fillers and
+taps, 24.8% of them SLVT, and 72% utilization with the engines. The GDS is the routed DEF merged with the
+kit's cell layouts and the engine's GDS. The worst endpoints by group are 831 transmit-lane data registers
+and 273 address registers behind ``tx_ready``, 441 return edge registers of the read ports, and 243
+upward hop registers.
+
 Not run or not closed
 ---------------------
 
