@@ -4,7 +4,7 @@ Runs
 The runs below are those whose figures the specification and the README use. Slack is setup slack at
 the slow corner in ``func`` with 22 ps of uncertainty and 5% OCV (10% on the SRAMs). Placed figures
 use placement-estimated wires and ideal clocks unless the row says global routes. No run has reached
-detailed routing, so no row has a DRC count or extracted parasitics, and the SRAM paths in every row
+detailed routing in the first table. The second table holds the routed runs. The SRAM paths in every row
 rest on the typical-only SRAM view.
 
 Runs by stage
@@ -28,6 +28,21 @@ top        after the bus split                 synthesis    -216 ps     -20.0 ns
 top        after the bus split                 placement    0.0 ps      0            -0.4 ps     n/a               92,217, 18,714 um2        efac469
 top        after the bus split, global routes  global rt.   -301 ps     -67.6 ns     n/a         none, 13% > 100%  92,217                    efac469
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
+
+Routed runs
+-----------
+
+=========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
+Level      Run                                 Stage        Setup WNS   Setup TNS    Hold WNS    Overflow, DRC     Cells, SLVT               RTL
+=========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
+engine     final layout                        sign-off     +35.3 ps    0            +9.4 ps     0, 0              54,365, 0.9%              63f8372
+top        run E, 108 um spine                 global rt.   -189.8 ps   not kept     n/a         none              not kept                  top branch of 02714c3
+top        run G                               global rt.   -197.8 ps   -105 ns      -2.7 ps     1,992 tracks      not kept                  7a5ab03
+top        run G                               routed       -209.1 ps   -104 ns      -0.4 ps     243,843 markers   165,883, 24.8%            7a5ab03
+=========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
+
+The routed top's timing is read on global-route estimates, because the extractor refused its layout
+(Top clock tree and routing). The engine's row is the sign-off command's, in ``func``.
 
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave
@@ -75,6 +90,15 @@ Return path and page read-ahead under       router and page-list counters under 
 load (``return_path_throughput.rst``)       runs, the release of walk and page-list beats    Before and after b73e565 (router)
                                             ahead of data, and staging writes in free        and b41301a (staging writes),
                                             cycles, with figures before and after            bench of b8997ba
+Engine routing and first sign-off           the engine's route, hold ECO, supply-grid        63f8372
+(``engine_route.rst``)                      change, GDS, views and whole sign-off run
+Top scan chains (``array_scan.rst``)        the top's chain stitching, the chain map, the    8182ec5 and later, as the record
+                                            shift and capture simulations                    says
+Own checks (``own_checks.rst``)             flat timing, port-register skew, shift IR and    placement-stage data, as the
+                                            SLVT share on the data that existed              record says
+Top clock tree and routing                  the top's runs from placement to the routed      7a5ab03 with the scripts of
+(``top_route.rst``)                         database, the return-bus hop, the spine height   cc8a973
+                                            and the refused extraction
 ==========================================  ===============================================  ===================================
 
 Not yet recorded: the top's placement after the bus split, the skid register and the new
