@@ -36,7 +36,7 @@ Routed runs
 Level      Run                                 Stage        Setup WNS   Setup TNS    Hold WNS    Overflow, DRC     Cells, SLVT               RTL
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 engine     final layout                        sign-off     +35.3 ps    0            +9.4 ps     0, 0              54,365, 0.9%              63f8372
-top        run E, 108 um spine                 global rt.   -189.8 ps   not kept     n/a         none              not kept                  top branch of 02714c3
+top        run E, 108 um spine                 global rt.   -189.8 ps   not kept     n/a         none              not kept                  RTL of 5333208       
 top        run G                               global rt.   -197.8 ps   -105 ns      -2.7 ps     1,992 tracks      not kept                  7a5ab03
 top        run G                               routed       -209.1 ps   -104 ns      -0.4 ps     243,843 markers   165,883, 24.8%            7a5ab03
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
