@@ -58,7 +58,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - A chain ending on phase 3 misses a common strobe by 444 ps.
      - medium
      - Every chain ends on a phase 0 flop.
-     - shift simulation strobing every ``scan_out`` on the phase 0 frame, not built yet
+     - shift simulation strobing every ``scan_out`` on the phase 0 frame (``make shift_sim``), which passes on the placed netlists of both levels and fails on a phase 0 flop moved ahead of a later phase (Top scan chains)
    * - DR10
      - The staging SRAMs under the band, fed from one side by M5, drop 19 mV.
      - medium
@@ -78,7 +78,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Switching between shift and capture had no defined pulse count.
      - medium
      - Capture sequencer in ``kv_clock_unit``, with 8 settle cycles, exactly two capture pulses and a restart at count 0.
-     - ``+test=scan``, which checks the shift, capture and restart pulses as seen on ``csr_clk`` (phase 0 only). A load, capture and unload simulation on the final netlists is not built yet.
+     - ``+test=scan``, which checks the shift, capture and restart pulses as seen on ``csr_clk`` (phase 0 only). The load, capture and unload simulation (``make capture_sim``) passes on the placed netlists of both levels, and has not run on routed netlists.
    * - R3
      - Read data from before a core reset could be taken as the answer to a new read on the same ID.
      - high
@@ -93,7 +93,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Clock insertion delay said to use up the AXI output budget.
      - none
      - The finding is wrong. Port budgets count from the mean clock arrival at the port registers, as sign-off applies them, and the insertion delay is stated for the chip's clock in the integration notes. An early branch toward the west edge would break the balance of the port registers on both edges.
-     - sign-off port budgets and port-register skew, not run yet (the top's clock tree is not built)
+     - port-register skew across both levels, 71.2 ps on a trial top tree (Own checks), and sign-off port budgets of the routed top, whose parasitics could not be extracted (Top clock tree and routing)
 
 The model-checking cases (TR1, PT1 to PT5) are listed with their rules in the specification's model
 results.
