@@ -44,13 +44,16 @@ $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.v &: $(ENGINE_DIR)/stamps/place
 # abstract and timing views for the top, from the routed engine and its parasitics
 ENGINE_VIEW_STAGE ?= final/kv_engine
 
-engine_views: $(ENGINE_DIR)/views/kv_engine_ss.lib $(ENGINE_DIR)/views/kv_engine_tt.lib $(ENGINE_DIR)/views/kv_engine_ff.lib
+engine_views: $(ENGINE_DIR)/views/kv_engine.lef $(ENGINE_DIR)/views/kv_engine_ss.lib $(ENGINE_DIR)/views/kv_engine_tt.lib $(ENGINE_DIR)/views/kv_engine_ff.lib
 
 $(ENGINE_DIR)/stamps/views: $(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/views.tcl FORCE
 	$(call write_stamp,$(ENGINE_DIR)/$(ENGINE_VIEW_STAGE).odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/kv_engine/views.tcl)
 
 $(ENGINE_DIR)/views/kv_engine_%.lib: $(ENGINE_DIR)/stamps/views
 	VIEW_CORNER=$* VIEW_STAGE=$(ENGINE_VIEW_STAGE) $(call engine_layout,views,views_$*)
+
+# the slow corner's session writes the abstract as well
+$(ENGINE_DIR)/views/kv_engine.lef: $(ENGINE_DIR)/views/kv_engine_ss.lib
 
 # equivalence of the synthesized and the placed netlist with the RTL
 .PHONY: engine_eqcheck
