@@ -76,6 +76,29 @@ kit's cell layouts and the engine's GDS. The worst endpoints by group are 831 tr
 and 273 address registers behind ``tx_ready``, 441 return edge registers of the read ports, and 243
 upward hop registers.
 
+Sign-off of the routed top
+--------------------------
+
+A whole run of ``signoff run signoff/kv_array.toml -j 2`` was started on the routed top of run G and
+stopped after 50 minutes, before most checks had ended, since its placement check alone took 37
+minutes. The checks that had ended:
+
+==========  ======================================================================================
+Check       Result
+==========  ======================================================================================
+lock        PASS, 2 of 2
+design      PASS, 14 of 14
+size        PASS, 2 of 2 (cells inside the engines not counted)
+structure   FAIL, 6 of 7: ``csr_araddr[1:0]`` and ``csr_awaddr[1:0]`` unread, since listed under
+            ``[[allow]]`` with their reason
+placement   PASS, 4 of 4
+antenna     N/A, the kit has no antenna rules
+==========  ======================================================================================
+
+Bench, mutants, gate-level simulation, coverage, equivalence, crossings, routing, DRC, LVS, timing in the
+three modes, power and IR had not ended, so no whole sign-off run of the top exists yet. Routing, DRC and
+parasitics are expected to fail on this layout.
+
 Not run or not closed
 ---------------------
 

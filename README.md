@@ -39,7 +39,7 @@ global routes. The figures below name their run; the layout figures of the top c
 | Shift simulation and load-capture-unload | pass on the placed netlists of both levels | `make shift_sim`, `make capture_sim` |
 | SLVT at most 28% of cells | engine 0.9%, top 24.8% routed | final reports |
 | Flat timing, port-register skew, shift IR | run on the placed top only | [runs/own_checks.rst](runs/own_checks.rst) |
-| Top whole sign-off | see [runs/top_route.rst](runs/top_route.rst) | `signoff run signoff/kv_array.toml` |
+| Top whole sign-off | not complete: a run on the routed top was stopped after 50 minutes with lock, design, size and placement passed | [runs/top_route.rst](runs/top_route.rst) |
 | Coverage | not measured | needs a whole top run |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
