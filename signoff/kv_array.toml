@@ -40,8 +40,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each DLLx1 holds a chain's last engine bit for half a period where the shift phase changes, as the scan architecture requires"
 
+# the scan flops' enables come from the clock unit's capture sequencer, which holds them low in func mode
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
@@ -51,3 +52,7 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 workload = "test=workload"
 from_ns = "full_rate_from_ns"
 to_ns = "full_rate_to_ns"
+# feed points: the centre of each bump's pin on its M9 strap, as written by scripts/bump_sources.py from the
+# floorplan's DEF (96 bumps on the 50 um grid, VDD and VSS alternating)
+sources.VDD = [["M9", 21.875, 25], ["M9", 21.875, 125], ["M9", 21.875, 225], ["M9", 71.875, 75], ["M9", 71.875, 175], ["M9", 71.875, 275], ["M9", 121.875, 25], ["M9", 121.875, 125], ["M9", 121.875, 225], ["M9", 171.875, 75], ["M9", 171.875, 175], ["M9", 171.875, 275], ["M9", 221.875, 25], ["M9", 221.875, 125], ["M9", 221.875, 225], ["M9", 271.875, 75], ["M9", 271.875, 175], ["M9", 271.875, 275], ["M9", 321.875, 25], ["M9", 321.875, 125], ["M9", 321.875, 225], ["M9", 371.875, 75], ["M9", 371.875, 175], ["M9", 371.875, 275], ["M9", 421.875, 25], ["M9", 421.875, 125], ["M9", 421.875, 225], ["M9", 471.875, 75], ["M9", 471.875, 175], ["M9", 471.875, 275], ["M9", 521.875, 25], ["M9", 521.875, 125], ["M9", 521.875, 225], ["M9", 571.875, 75], ["M9", 571.875, 175], ["M9", 571.875, 275], ["M9", 621.875, 25], ["M9", 621.875, 125], ["M9", 621.875, 225], ["M9", 671.875, 75], ["M9", 671.875, 175], ["M9", 671.875, 275], ["M9", 721.875, 25], ["M9", 721.875, 125], ["M9", 721.875, 225], ["M9", 771.875, 75], ["M9", 771.875, 175], ["M9", 771.875, 275]]
+sources.VSS = [["M9", 28.125, 75], ["M9", 28.125, 175], ["M9", 28.125, 275], ["M9", 78.125, 25], ["M9", 78.125, 125], ["M9", 78.125, 225], ["M9", 128.125, 75], ["M9", 128.125, 175], ["M9", 128.125, 275], ["M9", 178.125, 25], ["M9", 178.125, 125], ["M9", 178.125, 225], ["M9", 228.125, 75], ["M9", 228.125, 175], ["M9", 228.125, 275], ["M9", 278.125, 25], ["M9", 278.125, 125], ["M9", 278.125, 225], ["M9", 328.125, 75], ["M9", 328.125, 175], ["M9", 328.125, 275], ["M9", 378.125, 25], ["M9", 378.125, 125], ["M9", 378.125, 225], ["M9", 428.125, 75], ["M9", 428.125, 175], ["M9", 428.125, 275], ["M9", 478.125, 25], ["M9", 478.125, 125], ["M9", 478.125, 225], ["M9", 528.125, 75], ["M9", 528.125, 175], ["M9", 528.125, 275], ["M9", 578.125, 25], ["M9", 578.125, 125], ["M9", 578.125, 225], ["M9", 628.125, 75], ["M9", 628.125, 175], ["M9", 628.125, 275], ["M9", 678.125, 25], ["M9", 678.125, 125], ["M9", 678.125, 225], ["M9", 728.125, 75], ["M9", 728.125, 175], ["M9", 728.125, 275], ["M9", 778.125, 25], ["M9", 778.125, 125], ["M9", 778.125, 225]]
