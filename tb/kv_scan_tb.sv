@@ -82,6 +82,7 @@ module kv_scan_tb;
   // bits driven into each chain and strobed out of it, by pass and shift period
   bit sent [2][CHAINS][MAX_PERIODS];
   logic seen [2][CHAINS][MAX_PERIODS];
+  logic seen_before [2][CHAINS];
 
   // flops whose value after the two capture pulses is known, by chain position
   int observed_chain [$];
@@ -212,8 +213,8 @@ module kv_scan_tb;
       $fatal(1, "can't read the observed flops %s", path);
     end
     while ($fscanf(file, "%d %d %d %d %d %s", chain, position, parity, loaded, captured, name) == 6) begin
-      if (position >= chain_length[chain]) begin
-        $fatal(1, "%s ends chain %0d, where its captured bit is not strobed", name, chain);
+      if (position > chain_length[chain]) begin
+        $fatal(1, "%s at position %0d lies beyond the end of chain %0d", name, position, chain);
       end
       observed_chain.push_back(chain);
       observed_position.push_back(position);
@@ -249,6 +250,10 @@ module kv_scan_tb;
   task automatic shift_pass(int pass);
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = sent[pass][chain][0];
+    end
+    // each chain's last flop shows on scan_out before the first pulse
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      seen_before[pass][chain] = scan_out[chain];
     end
     scan_en = 1'b1;
     first_pulse = cycle + longint'(FIRST_PULSE);
@@ -376,17 +381,20 @@ module kv_scan_tb;
       shift_pass(1);
       check_flush(1);
 
-      // the captured bit of the flop at position m is strobed in period length - m - 1
+      // the captured bit of the flop at position m is strobed in period length - m - 1, the last flop's
+      // before the first pulse
       foreach (observed_chain[index]) begin
         int chain;
         int period;
         logic expected;
+        logic strobed;
         chain = observed_chain[index];
         period = chain_length[chain] - observed_position[index] - 1;
+        strobed = period < 0 ? seen_before[1][chain] : seen[1][chain][period];
         expected = observed_captured[index] ^ observed_parity[index] ^ chain_inverts[chain];
-        if (seen[1][chain][period] !== expected) begin
+        if (strobed !== expected) begin
           $error("%s (chain %0d, flop %0d) captured %b, expected %b", observed_name[index], chain,
-                 observed_position[index], seen[1][chain][period] ^ observed_parity[index] ^ chain_inverts[chain],
+                 observed_position[index], strobed ^ observed_parity[index] ^ chain_inverts[chain],
                  observed_captured[index]);
           errors++;
         end
