@@ -276,3 +276,11 @@ A reset reaches the logic through a two-flop synchronizer. The core ports above 
 values at the third rising edge of ``clk`` after the pin falls, or the fourth when the first edge comes
 too close to the pin change, and the lite ports at most one edge later. They leave them at the same edges
 after the pin rises. The first access after a reset ends is served normally.
+
+The registers of the clock unit have no reset, and at power-up they can hold the phase gates closed for
+the first two edges of ``clk``, which the synchronizers then miss. The first reset after power-up
+therefore reaches the core ports at the fifth rising edge after the pin falls and the lite ports at the
+sixth, and every output, the transmit lanes and ``cpl_data`` included, is undefined before then. The
+testbench holds both resets low from time zero for 16 cycles and judges the core and lite ports from the
+falling edge that follows those edges, and after every later reset from the falling edge that follows the
+third and the fourth.

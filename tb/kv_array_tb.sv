@@ -11,6 +11,12 @@ module kv_array_tb;
   localparam int RESET_ENTRY = 2;
   localparam int LITE_ENTRY = 3;
   localparam int RESET_EXIT = 2;
+
+  // The clock unit's registers have no reset, and from a random start its
+  // phase gates can stay shut for the first two edges, so the reset that
+  // follows power-up reaches the ports two edges later than any other.
+  localparam int POWER_UP_ENTRY = RESET_ENTRY + 2;
+  localparam int POWER_UP_LITE_ENTRY = LITE_ENTRY + 2;
   localparam int RESET_MIN = 16;
   localparam int SWEEP = 256;
   localparam int CONTEXTS = 5;
@@ -40,9 +46,9 @@ module kv_array_tb;
   localparam int ENGINE_CONTEXTS = 'h1C;
 
   // ports
-  logic          clk;
-  logic          rst_n;
-  logic          lite_rst_n;
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          lite_rst_n = 1'b0;
   logic          axi0_arvalid;
   logic          axi0_arready;
   logic [5:0]    axi0_arid;
@@ -209,7 +215,6 @@ module kv_array_tb;
 
   // clock
   initial begin
-    clk = 1'b0;
     wait (period_ns > 0.0);
     forever begin
       #(period_ns / 2.0);
@@ -226,6 +231,10 @@ module kv_array_tb;
   int           lite_high;
   bit           core_held;
   bit           lite_held;
+  int           core_entry = POWER_UP_ENTRY;
+  int           lite_entry = POWER_UP_LITE_ENTRY;
+  bit           core_defined;
+  bit           lite_defined;
   int           lite_epoch;
   longint       total_beats;
   longint       lane_last_beat_cycle [8];
@@ -299,8 +308,10 @@ module kv_array_tb;
       core_low = 0;
       core_high++;
     end
-    if (core_low > RESET_ENTRY && !core_held) begin
+    if (core_low > core_entry && !core_held) begin
       core_held = 1'b1;
+      core_defined = 1'b1;
+      core_entry = RESET_ENTRY;
       core_reset();
     end else if (core_high > 0 && core_held) begin
       core_held = 1'b0;
@@ -315,10 +326,14 @@ module kv_array_tb;
     if (lite_low == 1) begin
       lite_epoch++;
     end
-    lite_held = lite_low > LITE_ENTRY;
+    lite_held = lite_low > lite_entry;
+    if (lite_held) begin
+      lite_defined = 1'b1;
+      lite_entry = LITE_ENTRY;
+    end
 
     // nothing moves while the logic behind a port is in reset
-    if (idle_check_on && (core_held || (core_high > 0 && core_high <= RESET_EXIT))) begin
+    if (idle_check_on && core_defined && (core_held || (core_high > 0 && core_high <= RESET_EXIT))) begin
       idle_checks++;
       if (desc_ready || cpl_valid || axi0_arvalid || axi1_arvalid || tx_valid || tx_lane_valid != 8'd0) begin
         fail($sformatf("core reset (pin low %0d, high %0d cycles): desc_ready %0d cpl_valid %0d arvalid %0d/%0d tx_valid %0d lanes %b",
@@ -332,31 +347,31 @@ module kv_array_tb;
         fail("core reset: transmit lanes not zero");
       end
     end
-    if (idle_check_on && (lite_held || (lite_high > 0 && lite_high <= RESET_EXIT))) begin
+    if (idle_check_on && lite_defined && (lite_held || (lite_high > 0 && lite_high <= RESET_EXIT))) begin
       idle_checks++;
       if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
         fail($sformatf("lite reset (pin low %0d, high %0d cycles): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                        lite_low, lite_high, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
       end
     end
-    if (!scan_en && scan_out != '0) begin
+    if (core_defined && !scan_en && scan_out != '0) begin
       fail("scan_out not low while scan_en is low");
     end
     scan_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
 
     // transmit
     tx_ready = $urandom_range(99) < tx_ready_pct;
-    if (checks_on && tx_valid != (tx_lane_valid != 8'd0)) begin
+    if (checks_on && core_defined && tx_valid != (tx_lane_valid != 8'd0)) begin
       fail($sformatf("tx_valid %0d with lane valids %b", tx_valid, tx_lane_valid));
     end
     for (int e = 0; e < 8; e++) begin
-      if (checks_on && !tx_lane_valid[e] && (tx_data[128 * e +: 128] != '0 || tx_lane_addr[44 * e +: 44] != '0 ||
+      if (checks_on && core_defined && !tx_lane_valid[e] && (tx_data[128 * e +: 128] != '0 || tx_lane_addr[44 * e +: 44] != '0 ||
           tx_lane_last[e])) begin
         fail($sformatf("invalid lane %0d carries data %h address %h last %0d", e, tx_data[128 * e +: 128],
                        tx_lane_addr[44 * e +: 44], tx_lane_last[e]));
       end
     end
-    if (tx_valid && tx_ready) begin
+    if (core_defined && tx_valid && tx_ready) begin
       for (int e = 0; e < 8; e++) begin
         if (tx_lane_valid[e]) begin
           total_beats++;
@@ -377,7 +392,7 @@ module kv_array_tb;
 
     // completions
     cpl_ready = $urandom_range(99) < cpl_ready_pct;
-    if (cpl_valid) begin
+    if (core_defined && cpl_valid) begin
       if (cpl_ready) begin
         completions_of_engine[cpl_data[26:24]]++;
         if (by_tag[cpl_data[23:16]] != null) begin
@@ -420,10 +435,10 @@ module kv_array_tb;
   end
 
   always @(negedge csr_clk) begin
-    if (lite_rst_n && !lite_held && csr_bvalid && !csr_write_active) begin
+    if (lite_defined && lite_rst_n && !lite_held && csr_bvalid && !csr_write_active) begin
       fail("write response with no write outstanding");
     end
-    if (lite_rst_n && !lite_held && csr_rvalid && !csr_read_active) begin
+    if (lite_defined && lite_rst_n && !lite_held && csr_rvalid && !csr_read_active) begin
       fail("read response with no read outstanding");
     end
   end
@@ -2222,8 +2237,6 @@ module kv_array_tb;
     desc_valid_pct = 100;
     memory_enable = 1'b1;
     idle_check_on = 1'b1;
-    rst_n = 1'b0;
-    lite_rst_n = 1'b0;
     desc_valid = 1'b0;
     desc_data = '0;
     cpl_ready = 1'b0;
@@ -2243,13 +2256,10 @@ module kv_array_tb;
     next_page_list = 48'h6000_0000_0000;
     $display("run %s seed %0d period %0.4f ns", test_name, seed, period_ns);
 
-    // nothing is judged until a first reset has acted
-    idle_check_on = 1'b0;
-    wait_cycles(8);
+    // both resets are low from the start, and no output is judged before they have acted
+    wait_cycles(RESET_MIN);
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
-    wait_cycles(4);
-    idle_check_on = 1'b1;
     case (test_name)
       "workload":     test_workload();
       "backpressure": test_backpressure();
