@@ -19,7 +19,8 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+# about 25,000 shift paths between store registers need a hold buffer, past the default limit of buffers
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 detailed_placement
 check_placement
 save_stage 4_cts

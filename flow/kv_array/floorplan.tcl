@@ -126,7 +126,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# the M5 pairs keep 2 um from the west and east edges, since a pair over the M4 pin stubs left their vias no room
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 # M8 and M9 pairs 6.25 um apart every 12.5 um, centred on the bump rows and columns, so that a 16 um bump
@@ -191,9 +192,8 @@ for {set column 0} {25 + 50 * $column < $die_width} {incr column} {
 puts "bumps: $bumps strap pins"
 
 # pins on the west and east edges, after the grid so that they keep off its M6 straps
-# beside an engine only the band that it leaves free on M6 can take pins, since M4 and the rest of M6 stop at its
-# edge, so each row's read port, scan chains and transmit lanes fill its band first and then the spine from its own
-# side; the other interfaces take the middle of the spine
+# every pin stands in the spine's stretch of its edge: pins beside an engine, in the band that it leaves free on M6,
+# sent 243 wires a row through the 8 um strip between the engine and the edge, which overflowed its vertical tracks
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -202,7 +202,7 @@ proc port_names {patterns} {
   return $names
 }
 
-# pin groups
+# pin groups: each row's own ports from its side of the spine, the shared ones in the middle
 set lower_west {}
 set upper_west {}
 set lower_east {}
@@ -228,9 +228,8 @@ for {set engine 0} {$engine < 8} {incr engine} {
     lappend upper_east {*}$lane
   }
 }
-# scan ports first, into the bands, since they are timed only against the shift period, then the read data, whose
-# edge registers can stand beside their pins; the request channel, whose ready input reaches the arbiter's queue,
-# stays in the spine
+# scan ports outermost, since they are timed only against the shift period; the request channel, whose ready input
+# reaches the arbiter's queue, stays nearest the middle
 foreach row {0 1} {
   set read_port [concat [lsort -dictionary [port_names axi${row}_r*]] [lsort -dictionary [port_names axi${row}_ar*]]]
   lappend [expr {$row ? "upper_west" : "lower_west"}] {*}$read_port
@@ -238,37 +237,7 @@ foreach row {0 1} {
 set spine_west [port_names {clk rst_n lite_rst_n test_mode scan_en desc_* cpl_* csr_*}]
 set spine_east [port_names {tx_valid tx_ready}]
 
-# the band: the widest stretch of the engine's height that its abstract leaves free on M6
-set m4 [[ord::get_db_tech] findLayer M4]
-set m6 [[ord::get_db_tech] findLayer M6]
-set blocked {}
-foreach box [$engine_master getObstructions] {
-  if {[$box getTechLayer] eq $m6} {
-    lappend blocked [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-  }
-}
-foreach mterm [$engine_master getMTerms] {
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[$box getTechLayer] eq $m6} {
-        lappend blocked [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-      }
-    }
-  }
-}
-set band {0 0}
-set free_from 0.0
-foreach span [lsort -real -index 0 $blocked] {
-  lassign $span low high
-  if {$low - $free_from > [lindex $band 1] - [lindex $band 0]} {
-    set band [list $free_from $low]
-  }
-  set free_from [expr {max($free_from, $high)}]
-}
-lassign $band band_low band_high
-puts "band: $band_low to $band_high um of the engine's height"
-
-# slots on every second track, kept 0.5 um inside each stretch
+# slots on every second track, kept 0.5 um inside the spine
 proc track_slots {layer low high} {
   set track_grid [[ord::get_db_block] findTrackGrid $layer]
   set slots {}
@@ -287,9 +256,9 @@ proc track_slots {layer low high} {
 
 # pins of one edge: the lower row's group from the bottom, the upper row's from the top, the middle group between
 proc place_edge_pins {x lower middle upper} {
-  global m4 m6 band_low band_high spine_bottom spine_top die_height straps
-  set lower_band [track_slots $m6 $band_low $band_high]
-  set upper_band [lreverse [track_slots $m6 [expr {$die_height - $band_high}] [expr {$die_height - $band_low}]]]
+  global spine_bottom spine_top straps
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set m6 [[ord::get_db_tech] findLayer M6]
   set spine [lsort -real -index 0 [concat [track_slots $m4 $spine_bottom $spine_top] [track_slots $m6 $spine_bottom $spine_top]]]
 
   set free {}
@@ -309,16 +278,14 @@ proc place_edge_pins {x lower middle upper} {
   }
   set spine $free
 
-  set lower_count [expr {max(0, [llength $lower] - [llength $lower_band])}]
-  set upper_count [expr {max(0, [llength $upper] - [llength $upper_band])}]
-  set spare [expr {[llength $spine] - $lower_count - $upper_count - [llength $middle]}]
+  set spare [expr {[llength $spine] - [llength $lower] - [llength $upper] - [llength $middle]}]
   if {$spare < 0} {
     error "[llength $spine] spine slots at x $x are too few by [expr {-$spare}]"
   }
-  set middle_first [expr {$lower_count + $spare / 2}]
-  set slots [concat [lrange $lower_band 0 [llength $lower]-1] [lrange $spine 0 $lower_count-1]]
+  set middle_first [expr {[llength $lower] + $spare / 2}]
+  set slots [lrange $spine 0 [llength $lower]-1]
   lappend slots {*}[lrange $spine $middle_first [expr {$middle_first + [llength $middle] - 1}]]
-  lappend slots {*}[concat [lrange $upper_band 0 [llength $upper]-1] [lreverse [lrange $spine end-[expr {$upper_count - 1}] end]]]
+  lappend slots {*}[lreverse [lrange $spine end-[expr {[llength $upper] - 1}] end]]
   # each pin a 0.5 um stub on its track, drawn in the database, since one place_pin a port takes minutes here
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -338,6 +305,7 @@ proc place_edge_pins {x lower middle upper} {
 }
 
 # M6 straps of the grid, which the M6 slots keep clear of
+set m6 [[ord::get_db_tech] findLayer M6]
 set straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
@@ -351,56 +319,5 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 
 puts "west pins: [place_edge_pins 0 $lower_west $spine_west $upper_west] spine slots spare"
 puts "east pins: [place_edge_pins $die_width $lower_east $spine_east $upper_east] spine slots spare"
-
-
-# the register at each pin in a band, and the buffers between, stand in the edge strip beside the band, since
-# nothing between the pin and the spine can stand over the engine
-proc edge_register_cells {term} {
-  set cells {}
-  set nets [list [$term getNet]]
-  set output [expr {[$term getIoType] eq "OUTPUT"}]
-  for {set hop 0} {$hop < 4 && [llength $nets]} {incr hop} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] != $output} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || $inst in $cells} {
-          continue
-        }
-        lappend cells $inst
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          continue
-        }
-        set other [$inst findITerm [expr {$output ? "A" : "Y"}]]
-        if {$other ne "NULL" && [$other getNet] ne "NULL"} {
-          lappend next [$other getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $cells
-}
-
-foreach {side strip_left strip_right} [list west 0 $edge east [expr {$die_width - $edge}] $die_width] {
-  foreach {row low high} [list lower $band_low $band_high upper [expr {$die_height - $band_high}] [expr {$die_height - $band_low}]] {
-    set insts {}
-    foreach term [$block getBTerms] {
-      if {[$term getSigType] in {POWER GROUND} || [llength [$term getBPins]] == 0} {
-        continue
-      }
-      set box [$term getBBox]
-      if {[$box xMax] < $strip_left * $dbu || [$box xMin] > $strip_right * $dbu || [$box yMin] < $low * $dbu
-          || [$box yMax] > $high * $dbu} {
-        continue
-      }
-      lappend insts {*}[edge_register_cells $term]
-    }
-    keep_cells_in ${side}_${row}_band $insts $strip_left $low $strip_right $high
-  }
-}
 
 save_stage 2_floorplan

@@ -11,7 +11,10 @@ foreach port {test_mode scan_en} {
 }
 
 # timing-driven spread over the spine, channels and edges; the engines and pins stay where the floorplan put them
-global_placement -timing_driven -routability_driven -density 0.6
+# at a density of 0.6 the store, merger and edge registers packed to 60-85% with the buses running over them, and
+# the detailed route never converged; at 0.30 with two sites each side the spine averages about a third
+set_placement_padding -global -left 2 -right 2
+global_placement -timing_driven -routability_driven -density 0.30
 save_stage 3_1_global_place
 source flow/kv_array/scan.tcl
 
@@ -36,7 +39,8 @@ report_checks -path_delay max -corner slow -group_path_count 2000 -endpoint_path
 
 # timing on the global routes, and their use of each layer, by which the spine height is set
 set report_dir $result_dir/reports/3_place
-global_route -allow_congestion -verbose
+set_global_routing_layer_adjustment M2-M7 0.15
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_wns -max -digits 1 > $report_dir/route_timing.txt
 report_tns -max -digits 1 >> $report_dir/route_timing.txt
