@@ -74,15 +74,26 @@ $(ARRAY_DIR)/stamps/route: $(ARRAY_DIR)/5_1_global_route.odb $(ARRAY_SDC) $(ARRA
 $(ARRAY_DIR)/5_route.odb: $(ARRAY_DIR)/stamps/route
 	$(call array_layout,route)
 
+# setup and hold repaired on the extracted routed wires, then routed anew
+.PHONY: array_eco_route
+array_eco_route: $(ARRAY_DIR)/5_route_eco.odb
+
+$(ARRAY_DIR)/stamps/eco_route: $(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/eco_route.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/eco_route.tcl)
+
+$(ARRAY_DIR)/5_route_eco.odb: $(ARRAY_DIR)/stamps/eco_route
+	$(call array_layout,eco_route)
+
 # final database, netlist, parasitics and the merged GDS
 .PHONY: array_final array_gds
+ARRAY_FINAL_STAGE ?= 5_route_eco
 array_final: $(ARRAY_DIR)/final/kv_array.odb
 
-$(ARRAY_DIR)/stamps/final: $(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl FORCE
-	$(call write_stamp,$(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl)
+$(ARRAY_DIR)/stamps/final: $(ARRAY_DIR)/$(ARRAY_FINAL_STAGE).odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/$(ARRAY_FINAL_STAGE).odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl)
 
 $(ARRAY_DIR)/final/kv_array.odb $(ARRAY_DIR)/final/kv_array.def $(ARRAY_DIR)/final/kv_array.v &: $(ARRAY_DIR)/stamps/final
-	$(call array_layout,final)
+	FINAL_STAGE=$(ARRAY_FINAL_STAGE) $(call array_layout,final)
 
 array_gds: $(ARRAY_DIR)/final/kv_array.gds
 

@@ -1,5 +1,5 @@
 source flow/kv_array/setup.tcl
-load_stage 5_route
+load_stage $::env(FINAL_STAGE)
 set final $result_dir/final
 set reports $result_dir/reports/final
 file mkdir $final $reports

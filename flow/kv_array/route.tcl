@@ -5,9 +5,9 @@ set report_dir $result_dir/reports/5_route
 file mkdir $report_dir
 
 # detailed route, then fillers
-# four iterations at most: on this spine the router still left about 300,000 markers after its first, so an
-# open-ended route would not end within the flow's time
-detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 4 -verbose 1
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+set_thread_count $::env(PNR_THREADS)
 filler_placement {FILLER* DECAP*}
 global_connect
 check_placement
