@@ -40,6 +40,41 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each DLLx1 holds a chain's last engine bit for half a period where the shift phase changes, as the scan architecture requires"
 
+# reset pins into their synchronizers; in test mode both bypass them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync_core.stage1"]
+modes = ["func"]
+reason = "core reset pin into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lite_rst_n"]
+to = ["u_reset_sync.u_sync_lite.stage1"]
+modes = ["func"]
+reason = "lite reset pin into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_engine_*.rst_n"]
+modes = ["func"]
+reason = "the test-mode bypass behind the engine reset hops; the clock unit's test_mode_sync register selects it, and it is held off in func, as the case analysis on that register's output states"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine_*.scan_in"]
+modes = ["func"]
+reason = "scan data reaches only the engines' scan inputs, which their flops take only while the scan enable is high"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["capture"]
+reason = "in test mode both resets bypass their synchronizers and the tester holds them steady through the capture pulses"
+
 # the scan flops' enables come from the clock unit's capture sequencer, which holds them low in func mode
 [[inserted]]
 hold = { scan_en = 0, "SDFH*/SE" = 0 }
