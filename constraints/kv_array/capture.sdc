@@ -25,3 +25,7 @@ set_input_delay {*}$core 0 [get_ports scan_in*]
 set_output_delay {*}$core 0 [get_ports scan_out*]
 # scan data moves only while scan_en is high, and this mode holds it low
 set_false_path -from [get_ports scan_in*]
+
+# in test mode both resets bypass their synchronizers and reach every register, and the tester holds them
+# steady through a whole pattern
+set_false_path -from [get_ports {rst_n lite_rst_n}]

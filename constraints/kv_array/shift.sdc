@@ -43,3 +43,7 @@ for {set engine 0} {$engine < 8} {incr engine} {
 # every chain ends on a phase 0 flop of the top
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# in test mode both resets bypass their synchronizers and reach every register, and the tester holds them
+# steady through a whole pattern
+set_false_path -from [get_ports {rst_n lite_rst_n}]
