@@ -2256,10 +2256,13 @@ module kv_array_tb;
     next_page_list = 48'h6000_0000_0000;
     $display("run %s seed %0d period %0.4f ns", test_name, seed, period_ns);
 
-    // both resets are low from the start, and no output is judged before they have acted
+    // Both resets are low from the start for the minimum length, and no
+    // output is judged before they have acted. They are released for a few
+    // cycles, so that the release from a random start is checked too.
     wait_cycles(RESET_MIN);
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
+    wait_cycles(RESET_EXIT + 2);
     case (test_name)
       "workload":     test_workload();
       "backpressure": test_backpressure();
