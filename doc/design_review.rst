@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it. DR1 to DR11 are
-the findings of the first review, and R1 to R5 those of a second reading of the plan. Bench runs are
+the findings of the first review, R1 to R5 those of a second reading of the plan, and A1 to A7 those of a review of
+the later changes (the far hop register, the 108 um spine, ready inputs as load selects and the pins in
+the spine's stretch of each edge). Bench runs are
 runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
 
 .. list-table::
@@ -78,7 +80,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Switching between shift and capture had no defined pulse count.
      - medium
      - Capture sequencer in ``kv_clock_unit``, with 8 settle cycles, exactly two capture pulses and a restart at count 0.
-     - ``+test=scan``, which checks the shift, capture and restart pulses as seen on ``csr_clk`` (phase 0 only). The load, capture and unload simulation (``make capture_sim``) passes on the placed netlists of both levels, and has not run on routed netlists.
+     - ``+test=scan``, which checks the shift, capture and restart pulses as seen on ``csr_clk`` (phase 0 only), and the load, capture and unload simulation (``make capture_sim``), which passes on the routed netlists of both levels (Top routing after the spread placement).
    * - R3
      - Read data from before a core reset could be taken as the answer to a new read on the same ID.
      - high
@@ -93,7 +95,42 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Clock insertion delay said to use up the AXI output budget.
      - none
      - The finding is wrong. Port budgets count from the mean clock arrival at the port registers, as sign-off applies them, and the insertion delay is stated for the chip's clock in the integration notes. An early branch toward the west edge would break the balance of the port registers on both edges.
-     - port-register skew across both levels, 71.2 ps on a trial top tree (Own checks), and sign-off port budgets of the routed top, whose parasitics could not be extracted (Top clock tree and routing)
+     - port-register skew across both levels, 81.0 ps on the routed top at the slow corner (Own checks), and the sign-off port budgets of the routed top
+   * - A1
+     - ``tx_ready`` as a load select still reaches about 1,376 lane registers and the merger's pointers and credits across the die within the port budget, which by the plan's own figures misses by about 230 ps.
+     - high
+     - Open. The routed top misses by about 40 ps on 37 lane registers and by about 35 ps on the merger's queue counts. The fix proposed is a one-word register slice at the east edge, so that ``tx_ready`` reaches only the output and skid words and a registered accept bit. A box for the lane output words alone, tried at placement, stretched the select from the lane queues by 140 ps.
+     - flat timing and the sign-off timing of the routed top (Top routing after the spread placement)
+   * - A2
+     - The worst routing cut moved west of mid-row, where the near bus and the far beats' hop wires run together, about 1,750 to 2,300 signals against 2,468 tracks.
+     - medium
+     - The count is entered in the plan. The spread placement of the 108 um spine routes with one router marker.
+     - detailed route of the routed top (Top routing after the spread placement)
+   * - A3
+     - The slot select into the hop register and the near bus register's drive to the second engine leave no margin between them.
+     - medium
+     - Neither path is among the routed top's failing endpoints after its ECO. No change.
+     - setup ends of the routed top after its ECO
+   * - A4
+     - Lane data and address registers could keep an old word after a core reset, so that an idle lane carries data.
+     - none
+     - The finding does not hold: each lane register loads zero in reset, which is part of its load select.
+     - the check in every bench run, ``+test=resets`` and ``+test=reset_min`` among them, that a lane without a beat carries zero data, address and last flag
+   * - A5
+     - Phase 0 shifts 2.2 times the flops of any other phase, not a third more.
+     - low
+     - The figure is corrected in the plan. The shift drop is computed from every phase's flops.
+     - own shift IR check of the routed top, 1.04% at worst against 3.0% (Own checks)
+   * - A6
+     - Bump count and current per bump were those of the plan's first outline.
+     - low
+     - Corrected to 96 bumps and about 16.5 mA for each VDD bump. The sign-off drop analysis is fed at the 96 bump points.
+     - sign-off ``ir`` of the routed top
+   * - A7
+     - The interface still allowed a ready input to gate a clock-gate enable, and the plan did not state where the port pins stand.
+     - low
+     - The interface now says that ready inputs select loads, and the plan gives the pin slots of each edge.
+     - floorplan check of the placed top (pin sides)
 
 The model-checking cases (TR1, PT1 to PT5) are listed with their rules in the specification's model
 results.

@@ -6,8 +6,9 @@ transmit stream, an AXI4-Lite register port and the test ports. Everything seen 
 specified here. Formats of the host page table, the source pages and the receiver stream, and the
 reset lengths, are given in the specification.
 
-Every output is driven by a register. Every input feeds a register at its edge, and a ready input may
-gate the enable of the output register it serves. Two ready inputs reach further: ``tx_ready`` also
+Every output is driven by a register. Every input feeds a register at its edge, and a ready input
+selects the load of the output register it serves, never a clock gate's enable. Two ready inputs reach
+further: ``tx_ready`` also
 selects the next lane queue counts, pointers and credits of the transmit merger, and ``cpl_ready`` the
 completion queue counts and round-robin pointer of dispatch. All valid/ready interfaces follow the AXI
 rule. A transfer takes place at a rising edge where valid and ready are both high, and a source keeps

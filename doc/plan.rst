@@ -543,6 +543,11 @@ edge register as the reset, so it reaches an engine that is already out of reset
 does not have to fit into the reset, because it starts after release and holds the descriptor credits
 at zero until it ends.
 
+The first reset after power-up reaches the logic two edges later, since the clock unit's registers have
+no reset and can hold the phase gates closed for the first two edges of ``clk``. Its deepest register
+then sees the reset 8 cycles after the pin falls, and 16 cycles still hold every register in reset for
+at least 8 edges.
+
 The core reset does not cancel reads that have left the array. The integration notes require the read
 fabric to discard every outstanding read of the array before ``rst_n`` is released.
 
@@ -581,23 +586,34 @@ Die
 ~~~
 
 The die is 822.096 um by 301.86 um: two rows of four engines, channels of 9.936 um between engines
-(under 12 um), a spine 108 um high between the rows (400 rows), and 8.2 um at the west and east edges
-for port registers. These are the figures of the current floorplan, built from the engine's abstract.
-The plan's 810 um by 270 um assumed a 190 um by 95 um engine and a 70 um spine. The lower row is
-placed R0 with its pins facing north, the upper row MX, so both rows face the spine. Engines ``u_engine_0`` to ``u_engine_3`` are the lower row and ``u_engine_4`` to
-``u_engine_7`` the upper row, west to east. The read ports, descriptor, completion, AXI4-Lite, clock,
-reset and test pins are on the west edge, the transmit stream on the east edge. The clock unit sits at
-the centre of the spine. Repeaters and hop registers stand in the channels and the spine, never over
-an engine. The top routes signals to M7 and supply to M9. The spine height is set from the first
-global route. At 81 um (300 rows) the detailed route of the top left over 200,000 shorts, most of
-them on M2, M4 and M6 beside the engines' pins, and 14% of the die was above what detailed routing can
-fill. At 108 um that share fell to 7.5% at placement, so the floorplan uses 108 um, against the plan's
-70 um.
+(under 12 um), a spine 108 um high between the rows (400 rows), and 8.2 um at the west and east edges.
+These are the figures of the current floorplan, built from the engine's abstract. The plan's 810 um by
+270 um assumed a 190 um by 95 um engine and a 70 um spine. The lower row is placed R0 with its pins
+facing north, the upper row MX, so both rows face the spine. Engines ``u_engine_0`` to ``u_engine_3`` are
+the lower row and ``u_engine_4`` to ``u_engine_7`` the upper row, west to east. The read ports,
+descriptor, completion, AXI4-Lite, clock, reset and test pins are on the west edge, the transmit stream
+on the east edge. The clock unit sits at the centre of the spine. Repeaters and hop registers stand in
+the channels and the spine, never over an engine. The top routes signals to M7 and supply to M9.
+
+Every port pin stands in the spine's stretch of its edge, on every second M4 and M6 track and clear of
+the M6 straps, which gives 1,968 slots an edge. The west edge uses 1,778 of them and the east edge
+1,394. Each row's own ports start from its side of the spine (scan ports outermost, then the read
+port's data and request channel), and the shared ports take the middle. Pins beside an engine, in the
+band that it leaves free on M6, would send their wires through the 8.2 um strip between the outer
+engine and the die's edge, and at 243 pins a row that strip overflowed its vertical tracks. The M5
+strap pairs keep 2 um from both edges, since a pair over the 0.5 um pin stubs leaves their vias no room.
+
+The top's cells are placed at a target density of 0.30 with two sites of padding on each side, which
+spreads the spine's logic to about a third of its area. At 0.6 the router's store, the merger and the
+edge registers packed to 60-85% with the buses running over them, and the detailed route did not
+converge. The spine height is set from the first global route. At 81 um (300 rows) the detailed route of
+the top left over 200,000 shorts, and 14% of the die was above what detailed routing can fill. At 108 um
+that share fell to 7.5% at placement, so the floorplan uses 108 um, against the plan's 70 um.
 
 Power grid
 ~~~~~~~~~~
 
-Bumps stand on a 50 um grid over the whole outline, VDD and VSS alternating, about 80 sites. Each
+Bumps stand on a 50 um grid over the whole outline, VDD and VSS alternating, 96 sites (16 columns of 6). Each
 feeds the M9 straps under it. The top's grid is M7, M8 and M9, joined to the engines' M6 straps and to
 the spine's M5 and M6.
 
@@ -638,7 +654,7 @@ it put at about 250 ps within the top's 348 ps. On global routes that bus read 2
 placement), so the bus is now split at mid-row and each bus register drives about 400 um. The path
 from the router's slot select to the far bus register at mid-row then reads -301 ps on global routes
 (Runs). The far beats therefore take a hop register beside the store, one cycle more for columns 2 and
-3, and the bench's throughput at a 90% hit rate stays at 96.5%. Whether the return path closes is
+3, and the bench's throughput at a 90% hit rate stays at 96.4%. Whether the return path closes is
 decided on the routed top (Runs).
 
 The lookup cycle L2 starts with the SRAM's clock-to-output of 218 ps in its typical view, 240 ps with
@@ -710,21 +726,24 @@ Total at workload power            2.4%       15.1 mV
 Total at 1.25 times that power     3.0%       18.9 mV
 =================================  =========  ==========
 
-At 0.5 W the array draws about 0.8 A, about 20 mA for each VDD bump. Shift is held to the same shares
-at 1.25 times the shift simulation's activity, with the SRAMs idle at 0.1 mW. Phase 0 shifts the top
-and two engines, about a third more flops than any other phase, so the shift analysis must cover its
-pulse and the phase 0 engines and the spine.
+At 0.5 W the array draws about 0.8 A, about 16.5 mA for each of the 48 VDD bumps. Shift is held to the
+same shares at 1.25 times the shift simulation's activity, with the SRAMs idle at 0.1 mW. Phase 0 shifts
+the top and two engines, 65,611 scan flops against 29,886 for any other phase (2.2 times), so the shift
+analysis must cover its pulse and the phase 0 engines and the spine.
 
 Routing tracks
 ~~~~~~~~~~~~~~
 
-The worst cut across a row is between its third and fourth engine. There about 1,300 horizontal
-signals cross the cut: the far half of the return bus (519 bits and two valids), three transmit lanes
-of about 175 bits, the fourth engine's read requests and the column's downward hop signals. The band
-over the row holds 500 M6 tracks, and the row's half of the spine (54 um of M4 and M6) holds about
-1,960 more. The signals therefore need about half of the horizontal tracks at the cut. The first
-detailed route, on the 81 um spine, left most of its shorts on the horizontal layers M2, M4 and M6
-beside the engines' pin rows, which set the spine at 108 um (Die).
+With the far hop the worst cut across a row lies between its first and second engine, west of
+mid-row, where the near bus and the far beats' hop-to-bus wires run side by side. There about 1,750 to
+2,300 horizontal signals cross the cut: the near bus and the far beats (519 bits and two valids each),
+the first engine's transmit lane of about 175 bits, the other three engines' read requests and
+downward hop signals, and the scan chains. The band over the row holds 500 M6 tracks, and the row's
+half of the spine (54 um of M4 and M6) holds about 1,968 more, so the signals need 71 to 93% of the
+horizontal tracks at that cut. Between the third and fourth engine about 1,300 signals cross, about
+half of the tracks. The first detailed route, on the 81 um spine, left most of its shorts on the
+horizontal layers M2, M4 and M6 beside the engines' pin rows, which set the spine at 108 um (Die). The
+spread placement of the 108 um spine routes with one marker (Top routing after the spread placement).
 
 Return FIFO and router buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
