@@ -142,8 +142,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# the engines' M6 strap pins join the M7 straps that cross them
-define_pdn_grid -name engine -voltage_domains CORE -macro -cells kv_engine
+# the engines' M6 strap pins join the M7 straps that cross them; the halo keeps the spine's M6 strap ends 0.3 um
+# from each engine, since one that stopped 48 nm short of an engine broke the M6 spacing to its obstruction
+define_pdn_grid -name engine -voltage_domains CORE -macro -cells kv_engine -halo 0.3
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
