@@ -66,8 +66,8 @@ reason = "the test-mode bypass behind the engine reset hops; the clock unit's te
 scheme = "other"
 from = ["scan_in"]
 to = ["u_engine_*.scan_in"]
-modes = ["func"]
-reason = "scan data reaches only the engines' scan inputs, which their flops take only while the scan enable is high"
+modes = ["func", "capture"]
+reason = "scan data reaches only the engines' scan inputs, which their flops take only while the scan enable is high, and both modes hold it low"
 
 [[crossing]]
 scheme = "other"
