@@ -53,8 +53,8 @@ drive. The timer spreads that activity over the logic, and the SDC of ``shift`` 
 the core rate up to the phase gates and the phase rate behind them. The SRAMs are idle at 0.1 mW each.
 Power is taken at the typical corner (0.70 V), as the sign-off command's power run does, with M8 and M9
 at 0.01 ohm. The engine is analysed first, fed at its M6 supply pins every 10.8 um, the pitch of the top's
-M7 straps, and each engine copy then draws that power at the top, which is fed at its 40 VDD and
-40 VSS bumps on M9. The workload's split of 1.6% for the top and 0.8% inside an engine at 1.0 times the
+M7 straps, and each engine copy then draws that power at the top, which is fed at its bumps on M9
+(48 VDD and 48 VSS on the current outline). The workload's split of 1.6% for the top and 0.8% inside an engine at 1.0 times the
 power gives 2.0% and 1.0% at 1.25 times, and 3.0% in all. The phase reported with the worst point is
 that of the engine under it, and phase 0 elsewhere.
 
@@ -99,6 +99,41 @@ these lines::
     FAIL  kv_array_shift_ir:kv_engine:VDD  worst drop 9.14 mV (1.31% of 0.70 V, limit 1.0%) at (172.4, 21.9) um u_packer/_11345_, inside every engine copy, on its own phase, of 184719 nodes
     pass  kv_array_shift_ir:total:VDD  2.46% at u_engine_7 (phase 1): 1.16% from the bumps to its pins and 1.31% inside it, limit 3.0%
     FAIL  kv_array_shift_ir:kv_array:supply_pins  280 cells with a supply pin on no net, which draw no current
+
+Routed top
+----------
+
+The checks were then run on the routed top of run H2 (Top routing after the spread placement), after
+its ECO, with its extracted SPEF, and on the engine's routed final database and SPEF::
+
+    make -k -j3 check_flat_timing check_port_skew check_shift_ir check_slvt CHECKS_DIR=build/checks_h \
+      ARRAY_FINAL=<run H2>/kv_array/final ENGINE_FINAL=build/kv_engine/final
+
+=========================================  ========================================================
+Figure                                     Routed top (H2)
+=========================================  ========================================================
+Setup WNS, ``func`` slow                   -62.1 ps, TNS -9.7 ns (read ports' ``arready`` paths)
+Setup WNS, ``capture`` slow                -62.1 ps, the same paths
+Setup WNS, ``shift`` slow                  -132.8 ps on the reset bypass, +22.1 ps once the reset
+                                           pins were taken out of timing in ``shift`` and ``capture``
+Hold WNS, every mode, fast and slow        +10.0 ps fast, +22.1 ps slow
+Setup WNS, fast, every mode                +98.6 ps (``func``, ``capture``), +190.6 ps (``shift``)
+Scan crossings into phase 0                40 from each phase, worst hold +2,544.4 ps, worst setup
+                                           +3,027.7 ps
+Port-register spread, ``clk``, slow, fast  81.0 ps, 57.2 ps (limit 120 ps)
+Shift drop, top, VDD and VSS               0.83% and 0.82% (limit 2.0%)
+Shift drop, inside an engine, VDD, VSS     0.24% and 0.29% (limit 1.0%)
+Shift drop added up, VDD and VSS           1.03% at ``u_engine_3``, 1.04% at ``u_engine_7`` (limit 3.0%)
+Shift power, one engine and the array      11.2 and 139.0 mW
+SLVT share, engine and top                 0.9% and 10.8%
+=========================================  ========================================================
+
+The shift figures of the first run were -132.8 ps in ``shift`` and ``capture`` on paths from ``rst_n``,
+which in test mode bypasses its synchronizer and reaches every register in one period. The tester holds
+both reset pins through a pattern, so the shift and capture SDC now take them out of timing (844fdea),
+and the sessions of those two modes were run again. ``check_flat_timing`` fails on the ``arready``
+paths, which stand in ``signoff/pending``. ``check_func_ir`` reads the sign-off run's power and is run
+after it.
 
 Findings
 --------
