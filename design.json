@@ -73,7 +73,7 @@
       "+test=resets",
       "+test=reset_min +seed=3",
       "+test=scan",
-      "+test=engines"
+      "+test=engines +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
