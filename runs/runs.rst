@@ -39,10 +39,14 @@ engine     final layout                        sign-off     +35.3 ps    0       
 top        run E, 108 um spine                 global rt.   -189.8 ps   not kept     n/a         none              not kept                  RTL of 5333208       
 top        run G                               global rt.   -197.8 ps   -105 ns      -2.7 ps     1,992 tracks      not kept                  7a5ab03
 top        run G                               routed       -209.1 ps   -104 ns      -0.4 ps     243,843 markers   165,883, 24.8%            7a5ab03
+top        run H2, spread placement            global rt.   -125.9 ps   -47.8 ns     +8.3 ps     476 tracks        not read                  b99c001
+top        run H2                              routed, ECO  -51.2 ps    -6.2 ns      +10.0 ps    1 marker          177,262, 10.8%            b99c001
+top        run H5, strap halo                  routed, ECO  -58.2 ps    -6.2 ns      +8.1 ps     0 markers         181,073, 9.9%             b99c001
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 
-The routed top's timing is read on global-route estimates, because the extractor refused its layout
-(Top clock tree and routing). The engine's row is the sign-off command's, in ``func``.
+Run G's timing is read on global-route estimates, because the extractor refused its layout (Top clock
+tree and routing). Runs H2 and H5 are extracted, and their routed figures are after the ECO stage (Top
+routing after the spread placement). The engine's row is the sign-off command's, in ``func``.
 
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave
@@ -94,11 +98,15 @@ Engine routing and first sign-off           the engine's route, hold ECO, supply
 (``engine_route.rst``)                      change, GDS, views and whole sign-off run
 Top scan chains (``array_scan.rst``)        the top's chain stitching, the chain map, the    8182ec5 and later, as the record
                                             shift and capture simulations                    says
-Own checks (``own_checks.rst``)             flat timing, port-register skew, shift IR and    placement-stage data, as the
-                                            SLVT share on the data that existed              record says
+Own checks (``own_checks.rst``)             flat timing, port-register skew, shift IR and    placement-stage data, then the
+                                            SLVT share on the data that existed, then on     routed top of run H2
+                                            the routed top
 Top clock tree and routing                  the top's runs from placement to the routed      7a5ab03 with the scripts of
 (``top_route.rst``)                         database, the return-bus hop, the spine height   cc8a973
                                             and the refused extraction
+Top routing after the spread placement      the placement density, pins in the spine's       RTL of b99c001; scripts of
+(``top_spread.rst``)                        stretch, the converging route, the ECO, the      e69f721 (H2) and 902b866 (H5)
+                                            strap halo and the interrupted sign-off run
 ==========================================  ===============================================  ===================================
 
 Not yet recorded: the top's placement after the bus split, the skid register and the new

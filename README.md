@@ -16,51 +16,62 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. The engine is routed clean and has a whole
-sign-off run in all three modes, with two checks open. The top has a routed database and a GDS, but its detailed
-route ended with router markers and opens, so its parasitics cannot be extracted and its timing is read on
-global routes. The figures below name their run; the layout figures of the top come from the checkout of
-7a5ab03 with the route scripts of cc8a973, and the engine's from 63f8372.
+The design is **not signed off**. The RTL is frozen at b99c001: a later change to `rtl/` needs a reason
+from a report, a review finding or a failing test, and none has been made since. Both levels are routed
+and have a GDS. The engine routes clean and the top routes with no router marker, and both are
+extracted. The top still misses setup at the slow corner on its AXI read ports and transmit lanes.
+
+The top's figures come from two runs of the same netlist (synthesis of the RTL at b99c001, engine views
+of 63f8372). Run H2 was built with the scripts of e69f721 and has the whole sign-off run below; it ended
+with one router marker at the corner of `u_engine_4`. Run H5 was built with the scripts of 902b866, which
+add a halo that keeps the spine's M6 strap ends off the engines, and routes with none; it has the
+partial sign-off run named below. [Top routing after the spread placement](runs/top_spread.rst) records
+both.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 96.48% | bench `+test=workload`, at b99c001 |
 | Hit rate of that phase, at most 90% | 90.0% | same run, from the PTC_HITS and PTC_MISSES registers |
-| Full-rate figure at 100% hits (no target) | 96.31%, window 1,944 to 3,424 ns | same run |
-| Bench, twelve runs | 15 of 15 items pass | `signoff run --only bench` |
-| Mutants, 26 of 30 over all modules and the control-logic draw | 26 of 30, control logic 20 of 20 | `signoff run --only mutants` |
-| Engine cells, about 36,000 at the chosen `CONTEXTS` | 37,031 synthesized at `CONTEXTS` = 5, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 65,764 synthesized, 165,883 routed | [runs/top_route.rst](runs/top_route.rst) |
-| Engine sign-off, func setup / hold | +35.3 ps at SS / +9.4 ps at FF; DRC, LVS, routing, IR pass | [runs/engine_route.rst](runs/engine_route.rst) |
-| Engine whole sign-off | FAIL: 26 checks pass, `gatesim` and `record` open | [signoff/pending](signoff/pending) |
-| Top placed func setup, no worse than -37 ps | 0.0 ps with placement wires, -197.8 ps on global routes after repair | [runs/top_route.rst](runs/top_route.rst) |
-| Top detailed route | 243,843 router markers after four iterations; 44,015 opens stop extraction | [runs/top_route.rst](runs/top_route.rst) |
-| Scan chains at most 1,000 flops, within 5% | 160 chains of 970 to 972, 120 lockup latches | [runs/array_scan.rst](runs/array_scan.rst) |
-| Shift simulation and load-capture-unload | pass on the placed netlists of both levels | `make shift_sim`, `make capture_sim` |
-| SLVT at most 28% of cells | engine 0.9%, top 24.8% routed | final reports |
-| Flat timing, port-register skew, shift IR | run on the placed top only | [runs/own_checks.rst](runs/own_checks.rst) |
-| Top whole sign-off | not complete: a run on the routed top was stopped after 50 minutes with lock, design, size and placement passed | [runs/top_route.rst](runs/top_route.rst) |
-| Coverage | not measured | needs a whole top run |
+| Bench, twelve runs | 15 of 15 items pass | top run on H2, engine whole run, CI trial of 3544f5b |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | 26 of 30 (86.7%), control logic 20 of 20 | CI trial of 3544f5b |
+| Coverage, 90% of lines and branches | engine: COVERAGE_E; top: not measured, since its run did not reach the check | engine whole run |
+| Engine cells, about 36,000 | 37,031 synthesized, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 65,764 synthesized, 177,262 routed (H2), 181,073 (H5) | [runs/top_spread.rst](runs/top_spread.rst) |
+| Engine whole sign-off, all three modes | ENGINE | engine whole run at 2231736 |
+| Top whole sign-off, all three modes | not ended: 12 checks passed and crossings failed (since listed, and passed on H5) before the run was stopped by the out-of-memory killer | [runs/top_spread.rst](runs/top_spread.rst) |
+| Top func setup at the slow corner | -51.2 ps (H2), -58.2 ps (H5) after the ECO; hold +10.0 and +8.1 ps at the fast corner | final reports |
+| Top router markers | 1 (H2), 0 (H5) | route and ECO stages |
+| Scan chains at most 1,000 flops, within 5% | 160 chains of 970 to 972, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv) |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels (H2) | `make shift_sim`, `make capture_sim` |
+| Flat timing across both levels | setup -62.1 ps in `func` and `capture`, +22.1 ps in `shift` at the slow corner; hold met | [runs/own_checks.rst](runs/own_checks.rst), H2 |
+| Port-register skew, at most 120 ps | 81.0 ps | same |
+| Shift drop, 3.0% in all | 1.04% at the worst engine | same |
+| SLVT at most 28% of cells | engine 0.9%, top 10.8% | same |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
 
 Known weaknesses that no check lists yet:
 
-- The top's detailed route does not converge: most markers are shorts and end-of-line spacing on M2 to M4
-  in the spine and beside the engines' pin rows. The spine was raised to 108 um for it, which did not cure it.
-- The top misses timing on global routes on the 1,376 transmit-lane registers behind `tx_ready`, the engines'
-  upward hop registers, the read ports' edge registers and the west read requests.
-- Every top-level figure from the sign-off command rests on that routed top, so timing, power and IR there are
-  not yet meaningful.
-- The engine's gate-level runs fail from random and all-ones start states, as the RTL bench does from a
-  random start: outputs carry start values in the first cycles of reset, since every reset is synchronous.
+- No whole sign-off run of the top has ended. The run on H2 was stopped by the out-of-memory killer after
+  the checks listed in its record, while other runs shared the machine, so mutants, gate-level
+  simulation, coverage, routing, DRC, parasitics, timing, electrical, IR and levels of the top are not
+  judged by the sign-off command. The top's timing figures above come from the flow and the own flat
+  timing check.
+- The read ports' address registers stand about 350 um from their pins, and the `arready` and `tx_ready`
+  load selects miss their port budgets by up to 62 ps in flat timing. Boxes that keep the port registers
+  beside their pins made the global-route slack worse (Top routing after the spread placement); the
+  review's proposal is a register slice at each port (A1 in the review table).
+- The top's clock tree puts its registers 135 ps apart by the timer, against a 25 ps target, and about
+  25,000 shift paths between store registers need hold buffers.
+- The routed netlist of the engine is not cycle-identical to its RTL in the bench (the workload's
+  full-rate window starts 1933.6 ns against 1942.5 ns); every run passes on both.
+- No output is judged in the first four core edges (five for the lite ports) after power-up, while the
+  clock unit's registers, which have no reset, settle.
 - The packer's page read-ahead assertion fires in `+test=pages` on seed 29 of 44, on a page-list read that
   waited behind data on a saturated port; the specification bounds no page-list latency.
 - The interface says the array issues a new read on an ID only after the last beat of the previous one, but
   the page-list fetch has two reads on ID 14 in flight.
-- The far return beats' hop register, the taller spine and the ready-input load selects change the
-  architecture after the design review and have had no review of their own.
 - The SRAM's timing and power rest on its typical-only model.
 
 ## Layout
