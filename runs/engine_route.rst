@@ -152,3 +152,35 @@ about 3 minutes.
 The SRAM has a typical timing view only, so every path through it and the SRAMs' share of power and
 drop are estimates. Antenna rules are not judged, because the kit has none. The flat timing of the top
 with these views has not been run, and the top has not been rebuilt on them.
+
+Second whole run
+----------------
+
+The testbench no longer judges any port before the power-up reset has reached it (c6cc565, 2231736).
+Outputs hold their start values until the fifth rising edge of ``clk`` after power-up (the sixth for the
+lite ports), because the clock unit's registers have no reset and can keep the phase gates closed for
+the first two edges. The bench's own counters had counted those start values as beats and completions,
+which gave the one-short ``BEATS_SENT`` and ``DESC_DONE``. No register was found whose start value
+outlives the reset.
+
+``signoff run signoff/kv_engine.toml -j 2 --record`` was then run on the same final layout, from the
+checkout of 2231736 (the bench's run list was changed to that of 3544f5b while it ran, so its mutants
+check may have read either list)::
+
+    PASS  coverage     3 of 3 items passed, 5173 s
+    PASS  slack        54 of 54 items passed, 5878 s
+    PASS  drc          3 of 3 items passed, 8204 s
+    FAIL  gatesim      24 of 25 items passed, 9006 s
+            fail pending/*: nothing fails under the pending row kv_engine:gatesim: remove the row
+    PASS  mutants      2 of 2 items passed, 10031 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row kv_engine:record: remove the row
+            note: 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL kv_engine (not signed off): 26 passed; failed: gatesim, record
+
+Every gate-level run passed from random and all-ones starts, and the run wrote the engine's row of
+``runs/signoff.csv``, so both misses of the first run are gone and their pending rows were removed. The
+only failures are those two rows themselves. Line coverage was 98.8% and branch coverage 97.9%, and the
+mutants caught 86.7% of the whole draw and 90% of the control-logic draw. The run has not been repeated
+without the two rows, so the engine has no SIGNOFF PASS on record. It took 167 minutes with ``-j 2`` on a
+machine shared with the top's runs.

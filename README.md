@@ -22,7 +22,7 @@ and have a GDS. The engine routes clean and the top routes with no router marker
 extracted. The top still misses setup at the slow corner on its AXI read ports and transmit lanes.
 
 The top's figures come from two runs of the same netlist (synthesis of the RTL at b99c001, engine views
-of 63f8372). Run H2 was built with the scripts of e69f721 and has the whole sign-off run below; it ended
+of 63f8372). Run H2 was built with the scripts of e69f721 and has the interrupted sign-off run below; it ended
 with one router marker at the corner of `u_engine_4`. Run H5 was built with the scripts of 902b866, which
 add a halo that keeps the spine's M6 strap ends off the engines, and routes with none; it has the
 partial sign-off run named below. [Top routing after the spread placement](runs/top_spread.rst) records
@@ -30,15 +30,15 @@ both.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 96.48% | bench `+test=workload`, at b99c001 |
-| Hit rate of that phase, at most 90% | 90.0% | same run, from the PTC_HITS and PTC_MISSES registers |
+| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.16% | bench `+test=workload` of the testbench at 2231736, RTL of b99c001 (engine's second whole run) |
+| Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
 | Bench, twelve runs | 15 of 15 items pass | top run on H2, engine whole run, CI trial of 3544f5b |
 | Mutants, at least 85% over all modules and 70% of the control-logic draw | 26 of 30 (86.7%), control logic 20 of 20 | CI trial of 3544f5b |
-| Coverage, 90% of lines and branches | engine: COVERAGE_E; top: not measured, since its run did not reach the check | engine whole run |
+| Coverage, 90% of lines and branches | engine 98.8% of lines, 97.9% of branches; top not measured, since its run did not reach the check | engine's second whole run |
 | Engine cells, about 36,000 | 37,031 synthesized, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
 | Top cells, locked limit 56,000 (1.5 times allowed) | 65,764 synthesized, 177,262 routed (H2), 181,073 (H5) | [runs/top_spread.rst](runs/top_spread.rst) |
-| Engine whole sign-off, all three modes | ENGINE | engine whole run at 2231736 |
-| Top whole sign-off, all three modes | not ended: 12 checks passed and crossings failed (since listed, and passed on H5) before the run was stopped by the out-of-memory killer | [runs/top_spread.rst](runs/top_spread.rst) |
+| Engine whole sign-off, all three modes | 26 checks pass; gatesim and record failed only on their own pending rows, which were then removed; not repeated | [runs/engine_route.rst](runs/engine_route.rst), at 2231736 |
+| Top whole sign-off, all three modes | not ended: 11 checks passed and crossings failed (since listed, and passed on H5) before the run was stopped by the out-of-memory killer | [runs/top_spread.rst](runs/top_spread.rst) |
 | Top func setup at the slow corner | -51.2 ps (H2), -58.2 ps (H5) after the ECO; hold +10.0 and +8.1 ps at the fast corner | final reports |
 | Top router markers | 1 (H2), 0 (H5) | route and ECO stages |
 | Scan chains at most 1,000 flops, within 5% | 160 chains of 970 to 972, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv) |
