@@ -435,10 +435,10 @@ module kv_array_tb;
   end
 
   always @(negedge csr_clk) begin
-    if (lite_defined && lite_rst_n && !lite_held && csr_bvalid && !csr_write_active) begin
+    if (checks_on && lite_defined && lite_rst_n && !lite_held && csr_bvalid && !csr_write_active) begin
       fail("write response with no write outstanding");
     end
-    if (lite_defined && lite_rst_n && !lite_held && csr_rvalid && !csr_read_active) begin
+    if (checks_on && lite_defined && lite_rst_n && !lite_held && csr_rvalid && !csr_read_active) begin
       fail("read response with no read outstanding");
     end
   end
