@@ -84,9 +84,19 @@ $(ARRAY_DIR)/stamps/eco_route: $(ARRAY_DIR)/5_route.odb $(ARRAY_SDC) $(ARRAY_FLO
 $(ARRAY_DIR)/5_route_eco.odb: $(ARRAY_DIR)/stamps/eco_route
 	$(call array_layout,eco_route)
 
+# scan_out gates onto the scan_en pin, and slew repaired on the nets that the functional SDC holds constant
+.PHONY: array_eco_test
+array_eco_test: $(ARRAY_DIR)/5_route_test.odb
+
+$(ARRAY_DIR)/stamps/eco_test: $(ARRAY_DIR)/5_route_eco.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/eco_test.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/5_route_eco.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/eco_test.tcl)
+
+$(ARRAY_DIR)/5_route_test.odb: $(ARRAY_DIR)/stamps/eco_test
+	$(call array_layout,eco_test)
+
 # final database, netlist, parasitics and the merged GDS
 .PHONY: array_final array_gds
-ARRAY_FINAL_STAGE ?= 5_route_eco
+ARRAY_FINAL_STAGE ?= 5_route_test
 array_final: $(ARRAY_DIR)/final/kv_array.odb
 
 $(ARRAY_DIR)/stamps/final: $(ARRAY_DIR)/$(ARRAY_FINAL_STAGE).odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl FORCE
