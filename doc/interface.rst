@@ -30,11 +30,12 @@ Port              Dir    Width   Function
 ``test_mode``     in     1       1 in ``shift`` and ``capture``, where the resets come from the pins
 ``scan_en``       in     1       1 requests shift, 0 requests capture (capture sequencer)
 ``scan_in``       in     160     chain inputs, chain ``c`` starts in engine ``c / 20``
-``scan_out``      out    160     chain outputs, low while the internal scan enable is low
+``scan_out``      out    160     chain outputs, low while ``scan_en`` is low
 ================  =====  ======  =========================================================================
 
-The RTL ties ``scan_out`` to 0. The chains and the gate that holds each ``scan_out`` low outside shift
-are added when the top's scan segments are stitched after placement, which has not been done yet.
+The RTL ties ``scan_out`` to 0. The chains are stitched after placement, and each ``scan_out`` passes an
+AND gate with the buffered ``scan_en`` pin, so that it falls with ``scan_en`` and not with the clock unit's
+internal scan enable, which ends the current shift frame first.
 
 Descriptor and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -454,8 +454,8 @@ runs in this order:
 A chain never passes from an earlier phase to a later one, because the later flop would take the bit
 that the earlier one had just taken in the same period. From phase ``k`` to phase 0 the data has
 ``14 - 3k`` core cycles of setup and ``3k`` cycles of hold margin. ``scan_in[c]`` is timed against
-engine ``e``'s phase and every ``scan_out`` against phase 0. ``scan_out`` is low while the scan enable
-is low. ASAP7's scan flop has only an inverted output, so chains invert.
+engine ``e``'s phase and every ``scan_out`` against phase 0. ``scan_out`` is low while the ``scan_en``
+pin is low. ASAP7's scan flop has only an inverted output, so chains invert.
 
 =====  ==================  ==================================================
 Phase  Logic               Chains (``scan_in`` index)
