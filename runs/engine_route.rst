@@ -184,3 +184,20 @@ only failures are those two rows themselves. Line coverage was 98.8% and branch 
 mutants caught 86.7% of the whole draw and 90% of the control-logic draw. The run has not been repeated
 without the two rows, so the engine has no SIGNOFF PASS on record. It took 167 minutes with ``-j 2`` on a
 machine shared with the top's runs.
+
+Third whole run
+---------------
+
+The same command was run again on the same final layout, from the checkout of 224ded6, without the two
+rows (05:13 to about 08:05, ``-j 2``, beside the top's runs)::
+
+    PASS  drc          3 of 3 items passed, 9547 s
+    PASS  gatesim      24 of 24 items passed, 9593 s
+    PASS  mutants      2 of 2 items passed, 10266 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    SIGNOFF PASS kv_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every check passed. Line coverage was 98.8% (1,080 of 1,093) and branch coverage 97.9% (331 of 338),
+and the mutants caught 26 of 30 in the whole draw and 18 of 20 in the control-logic draw. The 17 figures
+it wrote to ``runs/signoff.csv`` equal those of the second run. This report is the one that the top's
+``levels`` check reads for each engine copy.

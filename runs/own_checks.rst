@@ -135,6 +135,34 @@ and the sessions of those two modes were run again. ``check_flat_timing`` fails 
 paths, which stand in ``signoff/pending``. ``check_func_ir`` reads the sign-off run's power and is run
 after it.
 
+Routed top after the test-net ECO
+---------------------------------
+
+The same checks ran on run H6 (Top sign-off runs), the routed top of H5 after its test-net ECO, with the
+engine's routed database as before::
+
+    make -j1 check_flat_timing check_port_skew check_slvt check_shift_ir CHECKS_DIR=build/checks_h6 \
+      ARRAY_FINAL=<run H6>/kv_array/final
+
+=========================================  ========================================================
+Figure                                     Routed top (H6)
+=========================================  ========================================================
+Setup WNS, ``func`` and ``capture`` slow   -58.7 ps, TNS -6.5 ns (read ports' ``arready`` paths)
+Setup WNS, ``shift`` slow                  +12.1 ps
+Hold WNS, every mode, fast and slow        +4.6 ps fast (``shift``), +22.1 ps slow
+Setup WNS, fast, every mode                +93.5 ps (``func``, ``capture``), +205.3 ps (``shift``)
+Scan crossings into phase 0                40 from each phase, worst hold +2,547.9 ps, worst setup
+                                           +3,058.5 ps
+Port-register spread, ``clk``, slow, fast  60.8 ps, 39.6 ps (limit 120 ps)
+Shift drop, top, VDD and VSS               0.85% and 0.79% (limit 2.0%)
+Shift drop, inside an engine, VDD, VSS     0.24% and 0.29% (limit 1.0%)
+Shift drop added up, VDD and VSS           1.03% at ``u_engine_3``, 1.04% at ``u_engine_7`` (limit 3.0%)
+SLVT share, engine and top                 0.9% and 10.0%
+=========================================  ========================================================
+
+The flush and the load-capture-unload simulations (``make shift_sim capture_sim`` with H6's netlist as
+``SCAN_TOP_NETLIST``) pass on the same netlists, with ``scan_out`` now gated by the ``scan_en`` pin.
+
 Findings
 --------
 
