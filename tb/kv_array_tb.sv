@@ -296,6 +296,13 @@ module kv_array_tb;
     end
   endfunction
 
+  // scan enable as the design holds it
+  logic scan_en_held;
+
+  always @(posedge clk) begin
+    scan_en_held <= scan_en;
+  end
+
   // core-side ports, driven and sampled at the falling edge
   always @(negedge clk) begin
     cycle++;
@@ -354,7 +361,9 @@ module kv_array_tb;
                        lite_low, lite_high, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
       end
     end
-    if (core_defined && !scan_en && scan_out != '0) begin
+    // scan_out is judged from the cycle after scan_en falls. The bench lowers scan_en on this same edge, and in the
+    // gate-level run the gates behind scan_out can settle after this check has seen the new scan_en.
+    if (core_defined && !scan_en_held && !scan_en && scan_out != '0) begin
       fail("scan_out not low while scan_en is low");
     end
     scan_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
