@@ -159,4 +159,4 @@ Not run or not closed
 ---------------------
 
 Setup at the slow corner is not met on either run. No whole sign-off run of the top has ended. The
-layout picture ``runs/kv_array_route.png`` shows H2.
+layout picture ``runs/kv_array_route.png`` now shows H6 (Top sign-off runs).
