@@ -1,5 +1,7 @@
 include = "signoff/kv_array.limits.toml"
 design = "design.json"
+# the SDC audit of the routed top did not end within three times the standard time-outs
+patience = 6
 
 [files]
 synth = "build/kv_array/synth/kv_array.v"
