@@ -76,16 +76,16 @@ Run H6
 
 The test-net ECO on H5's routed database, then the final stage and the GDS merge:
 
-==========================================  ============  ============
-Figure                                      H5            H6
-==========================================  ============  ============
-Setup WNS, slow corner                      -58.2 ps      -58.3 ps
-Setup TNS                                   -6.2 ns       -6.2 ns
-Hold WNS, fast corner                       +8.1 ps       +8.1 ps
-Slew, load and fanout pins over, flow       171           0
-Router markers                              0             0
-Cells (without fillers and taps), SLVT      181,073, 9.9% 181,243, 10.0%
-==========================================  ============  ============
+==========================================  ==============  ==============
+Figure                                      H5              H6
+==========================================  ==============  ==============
+Setup WNS, slow corner                      -58.2 ps        -58.3 ps
+Setup TNS                                   -6.2 ns         -6.2 ns
+Hold WNS, fast corner                       +8.1 ps         +8.1 ps
+Slew, load and fanout pins over, flow       171             0
+Router markers                              0               0
+Cells (without fillers and taps), SLVT      181,073, 9.9%   181,243, 10.0%
+==========================================  ==============  ==============
 
 The ECO opened 202 nets, inserted 167 buffers and resized 53 cells, and a second round after extraction
 mended 2 nets that the new route had lengthened (3 buffers).
@@ -97,33 +97,47 @@ Whole run on H6
 and GDS, started at 07:00. The engine's third whole run, which passed, was linked in as the report that
 ``levels`` reads:
 
-==========  ===========  ================================================================================
-Check       Result       Figures
-==========  ===========  ================================================================================
-lock        PASS 2/2
-size        PASS 2/2
-design      PASS 14/14
-structure   PASS 7/7
-bench       PASS 15/15
-coverage    PASS 3/3     2 points in constant code not counted
-crossings   PASS 9/9
-equiv       PASS 6/6
-placement   PASS 4/4
-grid        PASS 7/7
-rtl         PASS 6/6
-macros      PASS 7/7
-gatesim     FAIL 23/24   ``final/test=scan`` from every start: ``scan_out`` not low in the cycle in which
-                         ``scan_en`` falls (759.98 and 844.34 ns)
-power       PASS 3/3     each engine copy counts with its own run's 56.3 mW
-parasitics  PASS 3/3
-electrical  PASS 19/19   no slew, load or fanout miss
-slack       OPEN 52/54   setup -63.3 ps in ``func`` (178 endpoints, 6.43 ns in all) and ``capture``
-                         (173 endpoints, 6.41 ns), ``axi1_arready`` to ``u_read_arb_1.araddr[40]``
-corners     PASS 14/14
-lvs         PASS 7/7
-mutants     PASS 2/2     survivors not tried for equivalence (the proof timed out)
-ir          OPEN 0/2     VDD 15.18% (106 mV), VSS 11.22% (78.5 mV), both at ``u_engine_0``
-==========  ===========  ================================================================================
+===========  ===========  ================================================================================
+Check        Result       Figures
+===========  ===========  ================================================================================
+lock         PASS 2/2
+size         PASS 2/2
+design       PASS 14/14
+structure    PASS 7/7
+bench        PASS 15/15
+coverage     PASS 3/3     2 points in constant code not counted
+crossings    PASS 9/9
+equiv        PASS 6/6
+placement    PASS 4/4
+grid         PASS 7/7
+rtl          PASS 6/6
+macros       PASS 7/7
+gatesim      FAIL 23/24   ``final/test=scan`` from every start: ``scan_out`` not low in the cycle in which
+                          ``scan_en`` falls (759.98 and 844.34 ns)
+power        PASS 3/3     each engine copy counts with its own run's 56.3 mW
+parasitics   PASS 3/3
+electrical   PASS 19/19   no slew, load or fanout miss
+slack        OPEN 52/54   setup -63.3 ps in ``func`` (178 endpoints, 6.43 ns in all) and ``capture``
+                          (173 endpoints, 6.41 ns), ``axi1_arready`` to ``u_read_arb_1.araddr[40]``
+corners      PASS 14/14
+lvs          PASS 7/7
+mutants      PASS 2/2     survivors not tried for equivalence (the proof timed out)
+ir           OPEN 0/2     VDD 15.18% (106 mV), VSS 11.22% (78.5 mV), both at ``u_engine_0``
+routing      PASS 6/6
+drc          FAIL 3/4     rule M4.W.3, 2,677 markers in 515 of 2,573 windows, inside the engine copies
+sdc          ERROR        the SDC audit in ``func`` at SS had not ended after 60 minutes, so ``sdc``,
+exceptions   ERROR        ``exceptions``, ``clocks`` and ``constrained`` were not judged
+clocks       ERROR
+constrained  ERROR
+levels       PASS 1/1     the engine's report says PASS
+goals        PASS 2/2
+===========  ===========  ================================================================================
+
+The run ended at 10:23 with ``SIGNOFF FAIL kv_array (not signed off): 21 passed; failed: gatesim, drc,
+clocks, sdc, constrained, exceptions; open: ir, slack``. Line coverage was 99.2% (1,621 of 1,634) and
+branch coverage 98.6% (573 of 581), and the mutants caught 26 of 30 over all modules and 20 of 20 in the
+control logic. Hold was met by +1.6 ps at the fast corner, and the run wrote its 14 figures to
+``runs/signoff.csv``.
 
 The electrical misses of H5 are gone. The gate-level scan test no longer fails on the lite port, and its
 one remaining failure per fall of ``scan_en`` was a race in the testbench: the checker read the bench's new
@@ -139,3 +153,7 @@ and how much in a model that feeds each copy at one point has not been found.
 
 The array-function step of CI (lock, design, bench and mutants) was also run on 067c5f1: the bench
 passed 15 of 15 and the mutants caught 26 of 30 over all modules and 20 of 20 in the control logic.
+
+The M4.W.3 markers lie inside the engine copies of the merged GDS, while the engine's own run found none
+in the 40 windows that it drew. Their cause has not been found. The SDC audit is given twice the time
+(``patience = 6``), which no run has used yet. Both stand in the pending file.

@@ -16,58 +16,66 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at b99c001: a later change to `rtl/` needs a reason
-from a report, a review finding or a failing test, and none has been made since. Both levels are routed
-and have a GDS. The engine routes clean and the top routes with no router marker, and both are
-extracted. The top still misses setup at the slow corner on its AXI read ports and transmit lanes.
+The design is **not signed off**. The engine is: its third whole sign-off run ends SIGNOFF PASS with every
+check passing ([runs/engine_route.rst](runs/engine_route.rst)). The top has a whole sign-off run in all
+three modes on its routed layout (run H6), with the open items listed below and in
+[signoff/pending](signoff/pending). The RTL is frozen at b99c001: a later change to `rtl/` needs a reason
+from a report, a review finding or a failing test, and none has been made since. The testbench was changed
+twice after the top's gate-level run (3a9c088, 067c5f1).
 
-The top's figures come from two runs of the same netlist (synthesis of the RTL at b99c001, engine views
-of 63f8372). Run H2 was built with the scripts of e69f721 and has the interrupted sign-off run below; it ended
-with one router marker at the corner of `u_engine_4`. Run H5 was built with the scripts of 902b866, which
-add a halo that keeps the spine's M6 strap ends off the engines, and routes with none; it has the
-partial sign-off run named below. [Top routing after the spread placement](runs/top_spread.rst) records
-both.
+The top's figures come from run H6: the netlist synthesized from the RTL at b99c001, the engine views of
+63f8372, the layout scripts of 902b866 up to the routed ECO (run H5), and then the test-net ECO of
+983e158, which gates `scan_out` with the `scan_en` pin and buffers the test-mode and scan-enable nets.
+[Top sign-off runs](runs/top_signoff.rst) records both whole runs, and
+[Top routing after the spread placement](runs/top_spread.rst) the runs before them.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.16% | bench `+test=workload` of the testbench at 2231736, RTL of b99c001 (engine's second whole run) |
+| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.16% | bench `+test=workload`, engine's third whole run (RTL of b99c001) |
 | Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
-| Bench, twelve runs | 15 of 15 items pass | top run on H2, engine whole run, CI trial of 3544f5b |
-| Mutants, at least 85% over all modules and 70% of the control-logic draw | 26 of 30 (86.7%), control logic 20 of 20 | CI trial of 3544f5b |
-| Coverage, 90% of lines and branches | engine 98.8% of lines, 97.9% of branches; top not measured, since its run did not reach the check | engine's second whole run |
+| Bench, twelve runs | 15 of 15 items pass | engine's third whole run, top's whole run on H6 |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | engine 26 of 30 (86.7%), control 18 of 20; top 26 of 30 (86.7%), control 20 of 20 | engine's third whole run; top: CI's array-function step on 067c5f1 (the whole run on H6 also passed) |
+| Coverage, 90% of lines and branches | engine 98.8% of lines, 97.9% of branches; top 99.2% of lines, 98.6% of branches | engine's third whole run, top's whole run on H6 |
 | Engine cells, about 36,000 | 37,031 synthesized, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 65,764 synthesized, 177,262 routed (H2), 181,073 (H5) | [runs/top_spread.rst](runs/top_spread.rst) |
-| Engine whole sign-off, all three modes | 26 checks pass; gatesim and record failed only on their own pending rows, which were then removed; not repeated | [runs/engine_route.rst](runs/engine_route.rst), at 2231736 |
-| Top whole sign-off, all three modes | not ended: 11 checks passed and crossings failed (since listed, and passed on H5) before the run was stopped by the out-of-memory killer | [runs/top_spread.rst](runs/top_spread.rst) |
-| Top func setup at the slow corner | -51.2 ps (H2), -58.2 ps (H5) after the ECO; hold +10.0 and +8.1 ps at the fast corner | final reports |
-| Top router markers | 1 (H2), 0 (H5) | route and ECO stages |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 65,764 synthesized, 181,243 routed | H6 |
+| Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks | engine's third whole run, checkout of 224ded6 |
+| Top whole sign-off, all three modes | ended SIGNOFF FAIL: 21 checks pass; open ir and slack; gatesim failed on a testbench race since mended (it passes alone on H6); drc fails on M4.W.3; the SDC audit timed out, so sdc, exceptions, clocks and constrained were not judged | [runs/top_signoff.rst](runs/top_signoff.rst), H6 |
+| Top setup at the slow corner | -63.3 ps in `func` and `capture` (178 and 173 of 77,360 endpoints), on the `axi*_arready` paths; hold +1.6 ps at the fast corner | top's whole run on H6 |
+| Top slew and load | no pin over its limit at any corner or mode (206 pins over before the test-net ECO) | same run |
+| Functional IR drop, 1.6% a rail | VDD 15.18%, VSS 11.22%, at engine `u_engine_0` with each copy at its own run's 56.3 mW | same run |
+| Top router markers and DRC | 0 markers; DRC fails rule M4.W.3 with 2,677 markers inside the engine copies (515 of 2,573 windows) | top's whole run on H6 |
 | Scan chains at most 1,000 flops, within 5% | 160 chains of 970 to 972, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv) |
-| Shift simulation and load-capture-unload | pass on the routed netlists of both levels (H2) | `make shift_sim`, `make capture_sim` |
-| Flat timing across both levels | setup -62.1 ps in `func` and `capture`, +22.1 ps in `shift` at the slow corner; hold met | [runs/own_checks.rst](runs/own_checks.rst), H2 |
-| Port-register skew, at most 120 ps | 81.0 ps | same |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H6 |
+| Flat timing across both levels | setup -58.7 ps in `func` and `capture`, +12.1 ps in `shift` at the slow corner; hold met | [runs/own_checks.rst](runs/own_checks.rst), H6 |
+| Port-register skew, at most 120 ps | 60.8 ps | same |
 | Shift drop, 3.0% in all | 1.04% at the worst engine | same |
-| SLVT at most 28% of cells | engine 0.9%, top 10.8% | same |
+| SLVT at most 28% of cells | engine 0.9%, top 10.0% | same |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
 
 Known weaknesses that no check lists yet:
 
-- No whole sign-off run of the top has ended. The run on H2 was stopped by the out-of-memory killer after
-  the checks listed in its record, while other runs shared the machine, so mutants, gate-level
-  simulation, coverage, routing, DRC, parasitics, timing, electrical, IR and levels of the top are not
-  judged by the sign-off command. The top's timing figures above come from the flow and the own flat
-  timing check.
+- The functional drop is read with each engine copy drawing its whole run's power at one point in the
+  middle of the copy (the figure names the instance at its centre), so how much of the 15% lies in the
+  top's straps over the engines and how much in that model has not been found. With the engines at their
+  Liberty power only, the worst drop was 3.98% at the east end of the spine, 47 um beyond the last bump
+  column (run H5). A grid centred on the die and a review of the straps over the engines are still to do.
 - The read ports' address registers stand about 350 um from their pins, and the `arready` and `tx_ready`
-  load selects miss their port budgets by up to 62 ps in flat timing. Boxes that keep the port registers
-  beside their pins made the global-route slack worse (Top routing after the spread placement); the
-  review's proposal is a register slice at each port (A1 in the review table).
+  load selects miss their port budgets by up to 63 ps. The review's proposal is a register slice at each
+  port (A1 in the review table); it is an RTL change and has not been made.
+- The placement step's scan stitching still gates `scan_out` with the clock unit's internal scan enable,
+  and the functional SDC's case analysis on that enable and on the registered test mode still keeps
+  placement repair off their nets. The ECO stage on the routed top corrects both, so a rebuild is right
+  only once that stage has run.
 - The top's clock tree puts its registers 135 ps apart by the timer, against a 25 ps target, and about
   25,000 shift paths between store registers need hold buffers.
 - The routed netlist of the engine is not cycle-identical to its RTL in the bench (the workload's
   full-rate window starts 1933.6 ns against 1942.5 ns); every run passes on both.
 - No output is judged in the first four core edges (five for the lite ports) after power-up, while the
   clock unit's registers, which have no reset, settle.
+- The testbench no longer judges `scan_out` in the cycle in which `scan_en` falls, since at gate level its
+  check raced the bench's own drive of `scan_en` in that time step.
 - The packer's page read-ahead assertion fires in `+test=pages` on seed 29 of 44, on a page-list read that
   waited behind data on a saturated port; the specification bounds no page-list latency.
 - The interface says the array issues a new read on an ID only after the last beat of the previous one, but
