@@ -1,6 +1,7 @@
 """Print the [power] sources of a top's sign-off configuration from the bump pins in its DEF.
 
-Each bump is a pin on the M9 strap of its net under the pad; the feed point is that pin's centre.
+Each bump is a pin on every M9 strap of its net under the pad. The pins are fed along their length, at points
+one strap width apart, so that the feed covers the pad's contact with each strap.
 Usage: python3 scripts/bump_sources.py build/kv_array/final/kv_array.def
 """
 import re
@@ -20,9 +21,17 @@ def bump_points(def_text):
         ports = re.findall(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
                            r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N", entry)
         for layer, x1, y1, x2, y2, x, y in ports:
-            cx = int(x) + (int(x1) + int(x2)) / 2
-            cy = int(y) + (int(y1) + int(y2)) / 2
-            points.setdefault(net, []).append((layer, cx, cy))
+            left, right = int(x) + int(x1), int(x) + int(x2)
+            bottom, top = int(y) + int(y1), int(y) + int(y2)
+            width = min(right - left, top - bottom)
+            length = max(right - left, top - bottom)
+            count = max(1, round(length / width))
+            for index in range(count):
+                along = (length / 2 if count == 1 else width / 2 + index * (length - width) / (count - 1))
+                if right - left >= top - bottom:
+                    points.setdefault(net, []).append((layer, left + along, (bottom + top) / 2))
+                else:
+                    points.setdefault(net, []).append((layer, (left + right) / 2, bottom + along))
     return points
 
 

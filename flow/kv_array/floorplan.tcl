@@ -130,10 +130,27 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-# M8 and M9 pairs 6.25 um apart every 12.5 um, centred on the bump rows and columns, so that a 16 um bump
-# stands over exactly one strap of its net
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 9.375 -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 9.375 -starts_with POWER
+# one more M7 pair over the centre of each engine column, where the drop analysis feeds an engine's current into
+# each of its supply pins; the regular pairs leave up to 5.4 um of the engine's thin M6 strap between that point
+# and a via
+for {set column 0} {$column < 4} {incr column} {
+  set engine_centre [expr {$edge + $column * $column_pitch + $engine_width / 2}]
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch $die_width \
+    -offset [expr {$engine_centre - 0.496}] -number_of_straps 1 -starts_with POWER
+}
+# bumps on a 50 um grid centred on the die; M8 and M9 straps of 2 um, the widest that the rules allow, alternate
+# VDD and VSS every 3.125 um, so that each bump centre falls between a strap of either net and its 16 um pad
+# covers two and a part of a third strap of its own net
+set bump_pitch 50.0
+set bump_columns [expr {int(($die_width - 16) / $bump_pitch) + 1}]
+set bump_rows [expr {int(($die_height - 16) / $bump_pitch) + 1}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+set strap_pitch 6.25
+set strap_x0 [expr {fmod($bump_x0 - $strap_pitch / 4, $strap_pitch)}]
+set strap_y0 [expr {fmod($bump_y0 - $strap_pitch / 4, $strap_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch $strap_pitch -offset $strap_y0 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch $strap_pitch -offset $strap_x0 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -148,8 +165,8 @@ define_pdn_grid -name engine -voltage_domains CORE -macro -cells kv_engine -halo
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
-# bumps on a 50 um grid, VDD and VSS alternating, each a pin on the M9 strap of its net under the 16 um pad;
-# they replace the pins that the grid leaves where its straps meet the die's edge
+# each bump is a pin on every M9 strap of its net under its 16 um pad, clipped to the pad; VDD and VSS alternate,
+# and the pins replace those that the grid leaves where its straps meet the die's edge
 foreach net_name {VDD VSS} {
   set term [$block findBTerm $net_name]
   if {$term ne "NULL"} {
@@ -159,14 +176,15 @@ foreach net_name {VDD VSS} {
   }
 }
 set m9 [[ord::get_db_tech] findLayer M9]
-set pad [expr {8 * $dbu}]
+set pad [expr {round(8 * $dbu)}]
 set bumps 0
-for {set column 0} {25 + 50 * $column < $die_width} {incr column} {
-  for {set row 0} {25 + 50 * $row < $die_height} {incr row} {
+set bump_pins 0
+for {set column 0} {$column < $bump_columns} {incr column} {
+  for {set row 0} {$row < $bump_rows} {incr row} {
     set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set net [$block findNet $net_name]
-    set x [expr {round((25 + 50 * $column) * $dbu)}]
-    set y [expr {round((25 + 50 * $row) * $dbu)}]
+    set x [expr {round(($bump_x0 + $bump_pitch * $column) * $dbu)}]
+    set y [expr {round(($bump_y0 + $bump_pitch * $row) * $dbu)}]
     set term [$block findBTerm $net_name]
     if {$term eq "NULL"} {
       set term [odb::dbBTerm_create $net $net_name]
@@ -174,23 +192,33 @@ for {set column 0} {25 + 50 * $column < $die_width} {incr column} {
       $term setIoType INOUT
       $term setSpecial
     }
+    set pins 0
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne $m9} {
+        if {[$box isVia] || [$box getTechLayer] ne $m9} {
           continue
         }
-        if {[$box xMax] < $x - $pad || [$box xMin] > $x + $pad || [$box yMax] < $y - $pad || [$box yMin] > $y + $pad} {
+        set x1 [expr {max([$box xMin], $x - $pad)}]
+        set x2 [expr {min([$box xMax], $x + $pad)}]
+        set y1 [expr {max([$box yMin], $y - $pad)}]
+        set y2 [expr {min([$box yMax], $y + $pad)}]
+        if {$x2 - $x1 < [$box getWidth] / 2 || $y2 <= $y1} {
           continue
         }
         set pin [odb::dbBPin_create $term]
-        odb::dbBox_create $pin $m9 [$box xMin] [expr {$y - $pad}] [$box xMax] [expr {$y + $pad}]
+        odb::dbBox_create $pin $m9 $x1 $y1 $x2 $y2
         $pin setPlacementStatus FIRM
-        incr bumps
+        incr pins
       }
     }
+    if {$pins < 2} {
+      error "bump at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) stands over $pins $net_name straps"
+    }
+    incr bumps
+    incr bump_pins $pins
   }
 }
-puts "bumps: $bumps strap pins"
+puts "bumps: $bumps bumps, $bump_pins strap pins"
 
 # pins on the west and east edges, after the grid so that they keep off its M6 straps
 # every pin stands in the spine's stretch of its edge: pins beside an engine, in the band that it leaves free on M6,
