@@ -22,9 +22,9 @@ OWN_CHECKS := python3 scripts/own_checks.py
 # every session runs afresh and reads the layouts as they stand, so a check never rebuilds a level; a missing input
 # stops the session, which fails the check
 
-.PHONY: checks check_flat_timing check_port_skew check_shift_ir check_func_ir check_slvt checks_estimated
+.PHONY: checks check_flat_timing check_port_skew check_shift_ir check_func_ir check_slvt check_drc_sram checks_estimated
 
-checks: check_flat_timing check_port_skew check_shift_ir check_func_ir check_slvt
+checks: check_flat_timing check_port_skew check_shift_ir check_func_ir check_slvt check_drc_sram
 
 # flat timing across both levels, one session for each mode and corner (make -j3 runs three at once, 3 GB each)
 FLAT_SESSIONS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
@@ -82,6 +82,13 @@ $(CHECKS_DIR)/slvt/kv_array/summary.tsv: scripts/slvt_share.tcl FORCE
 
 check_slvt: $(CHECKS_DIR)/slvt/kv_engine/summary.tsv $(CHECKS_DIR)/slvt/kv_array/summary.tsv
 	$(OWN_CHECKS) slvt $^
+
+# the top's sign-off DRC reads the SRAMs inside the engine copies as drawn metal, where the engine's own run takes
+# them as black boxes; each marker of the rules listed must lie on an SRAM's supply pin
+DRC_SRAM_MARKERS ?= $(SIGNOFF_ARRAY_DIR)/drc/violations.txt
+check_drc_sram:
+	$(OWN_CHECKS) drc_macros --top-def $(ARRAY_FINAL)/kv_array.def --engine-def $(ENGINE_FINAL)/kv_engine.def \
+		--engine-lef $(ENGINE_VIEWS)/kv_engine.lef --sram-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(DRC_SRAM_MARKERS)
 
 # the same checks before routing, on saved stages with parasitics estimated from placement
 ESTIMATE_ENGINE_DIR ?= build/kv_engine

@@ -305,6 +305,115 @@ def slvt_share(args):
     return verdict.close()
 
 
+def def_components(path, master):
+    placements = {}
+    text = Path(path).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise CheckError(f"{path}: no UNITS line")
+    dbu = float(units.group(1))
+    pattern = rf"^\s*-\s+(\S+)\s+{re.escape(master)}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+    for name, x, y, orientation in re.findall(pattern, text, re.MULTILINE):
+        if orientation not in ("N", "FN", "FS", "S"):
+            raise CheckError(f"{path}: {name} has orientation {orientation}, which this check does not read")
+        placements[name] = (int(x) / dbu, int(y) / dbu, orientation)
+    if not placements:
+        raise CheckError(f"{path}: no instance of {master}")
+    return placements
+
+
+def lef_macro(path, macro):
+    text = Path(path).read_text()
+    body = re.search(rf"^MACRO {re.escape(macro)}\b(.*?)^END {re.escape(macro)}\b", text, re.S | re.M)
+    if not body:
+        raise CheckError(f"{path}: no macro {macro}")
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body.group(1))
+    if not size:
+        raise CheckError(f"{path}: {macro} has no SIZE")
+    supply = []
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body.group(1), re.S | re.M):
+        if not re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+            continue
+        layer = None
+        for line in pin.group(2).splitlines():
+            word = line.split()
+            if word[:1] == ["LAYER"]:
+                layer = word[1]
+            elif word[:1] == ["RECT"]:
+                supply.append((pin.group(1), layer, *map(float, word[1:5])))
+    return float(size.group(1)), float(size.group(2)), supply
+
+
+def to_local(x, y, place, width, height):
+    origin_x, origin_y, orientation = place
+    local_x, local_y = x - origin_x, y - origin_y
+    if orientation in ("FN", "S"):
+        local_x = width - local_x
+    if orientation in ("FS", "S"):
+        local_y = height - local_y
+    return local_x, local_y
+
+
+def drc_macros(args):
+    print("sign-off DRC markers of the top inside the SRAMs that the engine copies hold")
+    engines = def_components(args.top_def, "kv_engine")
+    srams = def_components(args.engine_def, "fakeram_256x64")
+    engine_width, engine_height, _ = lef_macro(args.engine_lef, "kv_engine")
+    sram_width, sram_height, pins = lef_macro(args.sram_lef, "fakeram_256x64")
+    pins = [pin for pin in pins if pin[1] == args.layer]
+    if not pins:
+        raise CheckError(f"{args.sram_lef}: no supply pin on {args.layer}")
+    markers = Path(args.markers)
+    if not markers.is_file():
+        raise CheckError(f"{markers} is missing, so the sign-off DRC did not run")
+    verdict = Verdict("DRC inside the engines' SRAMs", args.pending, "kv_array_drc_sram")
+    counts = {}
+    lines = 0
+    tolerance = 0.002
+    for number, line in enumerate(markers.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        fields = line.split()
+        try:
+            rule, x1, y1, x2, y2 = fields[0], *map(float, fields[1:])
+        except ValueError:
+            raise CheckError(f"{markers}:{number}: unparsed line: {line}") from None
+        lines += 1
+        if rule not in args.rules:
+            continue
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        where = "outside every SRAM"
+        for engine, engine_place in engines.items():
+            engine_x, engine_y = to_local(x, y, engine_place, engine_width, engine_height)
+            if not (0 <= engine_x <= engine_width and 0 <= engine_y <= engine_height):
+                continue
+            where = f"in {engine} outside every SRAM"
+            for sram, sram_place in srams.items():
+                sram_x, sram_y = to_local(engine_x, engine_y, sram_place, sram_width, sram_height)
+                if not (0 <= sram_x <= sram_width and 0 <= sram_y <= sram_height):
+                    continue
+                where = f"in {engine}/{sram} off its supply pins"
+                for name, _, left, bottom, right, top in pins:
+                    if (left - tolerance <= sram_x <= right + tolerance
+                            and bottom - tolerance <= sram_y <= top + tolerance):
+                        where = "on an SRAM supply pin"
+                        break
+                break
+            break
+        entry = counts.setdefault((rule, where), [0, (x, y)])
+        entry[0] += 1
+    if not lines:
+        raise CheckError(f"{markers}: no marker at all, so the DRC output is not what this check reads")
+    for rule in args.rules:
+        found = {where: entry for (name, where), entry in counts.items() if name == rule}
+        total = sum(entry[0] for entry in found.values())
+        verdict.note(f"{rule}: {total} markers of {lines} in the file")
+        for where, (count, (x, y)) in sorted(found.items()):
+            verdict.item(f"{rule}:{where.replace(' ', '_')}", where == "on an SRAM supply pin",
+                         f"{count} markers {where}, e.g. ({x:.3f}, {y:.3f}) um")
+    return verdict.close()
+
+
 def main():
     parser = argparse.ArgumentParser(description="verdicts of the project's own layout checks")
     parser.add_argument("--pending", default="signoff/pending")
@@ -320,8 +429,17 @@ def main():
     func.add_argument("--signoff", required=True)
     func.add_argument("summary")
     commands.add_parser("slvt").add_argument("summaries", nargs="+")
+    drc = commands.add_parser("drc_macros")
+    drc.add_argument("--top-def", required=True)
+    drc.add_argument("--engine-def", required=True)
+    drc.add_argument("--engine-lef", required=True)
+    drc.add_argument("--sram-lef", required=True)
+    drc.add_argument("--layer", default="M4")
+    drc.add_argument("--rules", nargs="+", default=["M4.W.3"])
+    drc.add_argument("markers")
     args = parser.parse_args()
-    checks = {"timing": flat_timing, "skew": port_skew, "ir": shift_ir, "func_ir": func_ir, "slvt": slvt_share}
+    checks = {"timing": flat_timing, "skew": port_skew, "ir": shift_ir, "func_ir": func_ir, "slvt": slvt_share,
+              "drc_macros": drc_macros}
     try:
         return checks[args.command](args)
     except (CheckError, OSError) as error:
