@@ -3,7 +3,8 @@ Own layout checks
 
 Four checks judge what the sign-off command does not: timing with both levels flat, the spread of clock
 arrival at the port registers across the hierarchy, the static drop in ``shift``, and the SLVT share of
-each level. Each runs in router sessions from ``mk/checks.mk`` and reads the final databases, netlists
+each level. A fifth stands in where that command reads the top's GDS wrongly: the DRC markers inside
+the SRAMs of the engine copies. Each runs in router sessions from ``mk/checks.mk`` and reads the final databases, netlists
 and SPEF of ``build/kv_engine/final`` and ``build/kv_array/final`` by default (make variables
 ``ENGINE_NETLIST``, ``ENGINE_SPEF``, ``ENGINE_DB``, ``ARRAY_NETLIST``, ``ARRAY_SPEF``, ``ARRAY_DB``).
 A session that cannot read an input, stops early or leaves a line that the verdict cannot parse fails
@@ -27,9 +28,11 @@ Target                 Judged                                           Limit   
 ``check_func_ir``      not judged: the sign-off command's functional
                        drop, with its place and the phase there
 ``check_slvt``         SLVT cells of each level's final database        28%         ``kv_slvt:LEVEL``
+``check_drc_sram``     each top DRC marker of rule M4.W.3 on a supply   none off    ``kv_array_drc_sram:RULE:PLACE``
+                       pin of an SRAM inside an engine copy             the pins
 =====================  ===============================================  ==========  ==========================================
 
-``make checks`` runs all five, and ``make -j3`` runs three flat sessions at once (about 3 GB and 90 s
+``make checks`` runs all six, and ``make -j3`` runs three flat sessions at once (about 3 GB and 90 s
 each at about 550,000 cells). ``make checks_estimated`` writes netlists and placement-estimated SPEF from
 saved stages (``ESTIMATE_ENGINE_DIR``, ``ESTIMATE_ENGINE_STAGE``, ``ESTIMATE_ARRAY_DIR``,
 ``ESTIMATE_ARRAY_STAGE``, by default the engine's ``4_cts`` and the top's ``3_place``) and runs the same
@@ -54,7 +57,7 @@ the core rate up to the phase gates and the phase rate behind them. The SRAMs ar
 Power is taken at the typical corner (0.70 V), as the sign-off command's power run does, with M8 and M9
 at 0.01 ohm. The engine is analysed first, fed at its M6 supply pins every 10.8 um, the pitch of the top's
 M7 straps, and each engine copy then draws that power at the top, which is fed at its bumps on M9
-(48 VDD and 48 VSS on the current outline). The workload's split of 1.6% for the top and 0.8% inside an engine at 1.0 times the
+(one pin on each strap of its net under a bump, 51 bumps a net from run H7 on, and 48 before). The workload's split of 1.6% for the top and 0.8% inside an engine at 1.0 times the
 power gives 2.0% and 1.0% at 1.25 times, and 3.0% in all. The phase reported with the worst point is
 that of the engine under it, and phase 0 elsewhere.
 
@@ -163,6 +166,41 @@ SLVT share, engine and top                 0.9% and 10.0%
 The flush and the load-capture-unload simulations (``make shift_sim capture_sim`` with H6's netlist as
 ``SCAN_TOP_NETLIST``) pass on the same netlists, with ``scan_out`` now gated by the ``scan_en`` pin.
 
+Routed top of run H7
+--------------------
+
+The same checks on run H7 (Top sign-off runs), with the engine's routed database as before::
+
+    make -j1 -k check_flat_timing check_port_skew check_slvt check_shift_ir CHECKS_DIR=build/checks_h7 \
+      ARRAY_FINAL=<run H7>/kv_array/final
+
+=========================================  ========================================================
+Figure                                     Routed top (H7)
+=========================================  ========================================================
+Setup WNS, ``func`` and ``capture`` slow   -65.9 ps, TNS -27.2 ns (read ports' ``arready`` paths)
+Setup WNS, ``shift`` slow                  -1.2 ps, ``u_clock_unit.lite_open`` into the D pins of
+                                           three AXI4-Lite registers
+Hold WNS, ``func`` and ``capture`` fast    -3.2 ps, TNS -26.1 ps, on ``tx_data`` outputs
+Hold WNS, ``shift`` fast, every mode slow  +5.8 ps, +22.1 ps
+Setup WNS, fast, every mode                +94.4 ps (``func``, ``capture``), +186.9 ps (``shift``)
+Scan crossings into phase 0                40 from each phase, worst hold +2,544.2 ps, worst setup
+                                           +3,071.2 ps
+Port-register spread, ``clk``, slow, fast  88.5 ps, 56.5 ps (limit 120 ps)
+Shift drop, top, VDD and VSS               0.35% and 0.39% (limit 2.0%)
+Shift drop, inside an engine, VDD, VSS     0.24% and 0.29% (limit 1.0%)
+Shift drop added up, VDD and VSS           0.39% and 0.49% at ``u_engine_3`` (limit 3.0%)
+Shift power, one engine and the array      11.2 and 139.3 mW
+SLVT share, engine and top                 0.9% and 9.4%
+=========================================  ========================================================
+
+The wider M8 and M9 straps and the centred bumps took the top's shift drop from 0.85% to 0.35%. Three
+results are new and stand in the pending file. The ``tx_data`` hold miss is a matter of reference: the
+flat session takes the port budgets from the register at the mean clock arrival of both levels, an
+engine register 70 ps after the transmit lanes' registers, where the top's own run takes it among the
+top's registers. The ``shift`` setup miss is on the D pins of scan flops that ``scan_en`` holds on
+their scan inputs in that mode; H6 met the same paths by 12.1 ps. The flat TNS of ``func`` grew from
+6.5 to 27.2 ns with its worst paths unchanged.
+
 Findings
 --------
 
@@ -201,6 +239,7 @@ Check                       Input                                             Re
 ``check_func_ir``           no sign-off power run                             FAIL, the drop file missing
 ``check_func_ir``           a stand-in drop file with a broken line           FAIL, unparsed line
 ``check_slvt``              engine copy with every LVT cell swapped to SLVT   FAIL, 100.0%
+``check_drc_sram``          ``tests/cases/drc_markers_off_sram.txt``          FAIL on its three markers off an SRAM pin
 ==========================  ================================================  ===============================================
 
 Not checked
