@@ -94,9 +94,19 @@ $(ARRAY_DIR)/stamps/eco_test: $(ARRAY_DIR)/5_route_eco.odb $(ARRAY_SDC) $(ARRAY_
 $(ARRAY_DIR)/5_route_test.odb: $(ARRAY_DIR)/stamps/eco_test
 	$(call array_layout,eco_test)
 
+# a delay cell in front of each engine scan input, which the functional SDC leaves untimed
+.PHONY: array_eco_scan
+array_eco_scan: $(ARRAY_DIR)/5_route_scan.odb
+
+$(ARRAY_DIR)/stamps/eco_scan: $(ARRAY_DIR)/5_route_test.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/eco_scan.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/5_route_test.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/eco_scan.tcl)
+
+$(ARRAY_DIR)/5_route_scan.odb: $(ARRAY_DIR)/stamps/eco_scan
+	$(call array_layout,eco_scan)
+
 # final database, netlist, parasitics and the merged GDS
 .PHONY: array_final array_gds
-ARRAY_FINAL_STAGE ?= 5_route_test
+ARRAY_FINAL_STAGE ?= 5_route_scan
 array_final: $(ARRAY_DIR)/final/kv_array.odb
 
 $(ARRAY_DIR)/stamps/final: $(ARRAY_DIR)/$(ARRAY_FINAL_STAGE).odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl FORCE
