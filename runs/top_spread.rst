@@ -158,5 +158,6 @@ every mutant that seed 1 caught (3544f5b).
 Not run or not closed
 ---------------------
 
-Setup at the slow corner is not met on either run. No whole sign-off run of the top has ended. The
-layout picture ``runs/kv_array_route.png`` now shows H6 (Top sign-off runs).
+Setup at the slow corner is not met on either run. No whole sign-off run of the top had ended when these
+runs were recorded; Top sign-off runs records the whole runs that followed. The layout picture
+``runs/kv_array_route.png`` now shows H7, drawn by ``scripts/layout_image.tcl`` from its final DEF.

@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 
 # The functional SDC takes scan_in out of timing, so no earlier stage judged hold from the scan inputs into the
 # engines' chains. The sign-off run of H7 found four of them 0.7 to 5.6 ps short of hold at the fast corner in
-# shift, while a session here times the same paths up to 239 ps short, since it takes the phase clocks' latency
-# at the reference pin of the input delay differently. So every engine scan input gets one delay cell in front
-# of its pin, about 20 ps at the fast corner, which the shift period of 10 ns leaves room for.
+# shift, while a session here times the same paths up to 239 ps short, for a reason not yet found. So every
+# engine scan input gets one delay cell in front of its pin, about 30 ps at the fast corner, which the shift
+# period of 10 ns leaves room for.
 set delay_cell HB1xp67_ASAP7_75t_L
 remove_fillers
 global_route -start_incremental
