@@ -43,11 +43,13 @@ top        run H2, spread placement            global rt.   -125.9 ps   -47.8 ns
 top        run H2                              routed, ECO  -51.2 ps    -6.2 ns      +10.0 ps    1 marker          177,262, 10.8%            b99c001
 top        run H5, strap halo                  routed, ECO  -58.2 ps    -6.2 ns      +8.1 ps     0 markers         181,073, 9.9%             b99c001
 top        run H6, test-net ECO                sign-off     -63.3 ps    -6.4 ns      met         0 markers         181,243, 10.0%            b99c001
+top        run H7, new upper grid and bumps    sign-off     -50.3 ps    -5.7 ns      -5.6 ps     0 markers         181,330, 9.4%             b99c001
+top        run H7b, scan-input delay cells     sign-off     -49.8 ps    -5.4 ns      +8.6 ps     not checked       181,490, 9.4%             b99c001
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 
 Run G's timing is read on global-route estimates, because the extractor refused its layout (Top clock
 tree and routing). Runs H2 and H5 are extracted, and their routed figures are after the ECO stage (Top
-routing after the spread placement). Run H6's row is the sign-off command's, in ``func`` (Top sign-off runs). The engine's row is the sign-off command's, in ``func``.
+routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. The engine's row is the sign-off command's, in ``func``.
 
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave

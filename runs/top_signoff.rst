@@ -1,9 +1,10 @@
 Top sign-off runs
 =================
 
-The top's whole sign-off runs judge the routed top of run H5 (Top routing after the spread placement) and
-of run H6, which is H5 with the test-net ECO described below. Both use the engine views and GDS of
-63f8372 and the synthesized top of the RTL at b99c001.
+The top's whole sign-off runs judge the routed top of run H5 (Top routing after the spread placement), of
+run H6, which is H5 with the test-net ECO described below, and of run H7, which rebuilds H6 from a
+floorplan with a new upper supply grid and bump pattern. All use the engine views and GDS of 63f8372 and
+the synthesized top of the RTL at b99c001.
 
 Whole run on H5
 ---------------
@@ -155,5 +156,141 @@ The array-function step of CI (lock, design, bench and mutants) was also run on 
 passed 15 of 15 and the mutants caught 26 of 30 over all modules and 20 of 20 in the control logic.
 
 The M4.W.3 markers lie inside the engine copies of the merged GDS, while the engine's own run found none
-in the 40 windows that it drew. Their cause has not been found. The SDC audit is given twice the time
-(``patience = 6``), which no run has used yet. Both stand in the pending file.
+in the 40 windows that it drew. The SDC audit is given twice the time (``patience = 6``) from 45c915e on.
+
+Causes found after run H6
+-------------------------
+
+**DRC inside the engines.** Every one of the 2,677 M4.W.3 markers lies inside one of the SRAMs that the
+engine copies hold, on the edge of a 96 nm M4 pad of the engine grid's V4 vias, where those vias land on
+the SRAM's 96 nm M4 supply pins. The SRAM has an abstract and no layout, so its cell in the GDS is empty.
+In the engine's own run the sign-off command takes the SRAMs as black boxes and draws their pins, so each
+pad merges into its pin. At the top it reads the engine's GDS as drawn metal and finds the pads alone; one
+engine window of that run (window 33) holds the same pads merged into the SRAM's pins. The row in the
+pending file starts with ``tool:``, and ``make check_drc_sram`` stands in: it maps each marker through the
+top's and the engine's placements into the SRAM's own frame and requires it to lie on one of the SRAM's
+supply pins. On H6's markers it passes, 2,677 of 2,677, and on ``tests/cases/drc_markers_off_sram.txt``,
+with one marker in the spine, one in an engine outside its SRAMs and one on an SRAM away from its pins,
+it fails on those three.
+
+**Functional drop.** The current file of the run shows where the drop arose. Each bump fed its strap at
+one point of 1.6 by 1.6 um, and 26 mA left that point along a single 1.6 um M9 strap. Each engine copy's
+56.3 mW entered the top's grid at one node on each of its 22 supply pin straps (11 a net), at the copy's
+centre, about 7.3 mA a node, and crossed up to 5 um of the engine's 0.288 um M6 pin to the nearest top
+via (3.7 mA over 5 um of that strap). A scratch session of the same drop analysis on H6's database, with
+the run's instance powers and this project's feed points, put numbers on both: feeding each bump along
+its strap under the 16 um pad took the worst VDD drop from 14.8% to 8.8%, and M8 and M9 straps of 2 um
+every 3.125 um (the widest that the M8.W.5 and M9.W.5 rules allow) to 5.5%, with the spine then at about
+1.4% and the rest at the engines' feed nodes. The session is not part of the project; run H7 carries the
+changes, and its whole run gives the figures.
+
+Run H7
+------
+
+The floorplan of 9a6c7d4 changes only the supply grid and the bumps. The M8 and M9 straps are 2 um wide
+and alternate VDD and VSS every 3.125 um. The 50 um bump grid is centred on the die, 17 columns by 6
+rows (102 bumps), so that no point of the die lies more than 11 um beyond a bump column. Each bump
+centre falls between a VDD and a VSS strap, and the bump is a pin on every strap of its net under its
+16 um pad, three for each bump. An extra M7 pair runs over the centre of each engine column, 0.5 um on
+either side of the point where the drop analysis feeds the engine's pins (for ``u_engine_3`` the
+regular VDD strap stands 1.1 um from it, and the extra VDD strap was not drawn). The sign-off
+configuration feeds each bump's pins at points one strap width apart, 1,480 points a net, as
+``scripts/bump_sources.py`` writes them from the DEF.
+
+The rest of the flow is that of H6 (the test-net ECO included), rebuilt stage by stage from the
+floorplan on H6's synthesized netlist, with four threads and six for the router:
+
+==========================================  ==============  ==============
+Figure                                      H6              H7
+==========================================  ==============  ==============
+Setup WNS, slow corner, placed              not kept        -15.5 ps
+Setup WNS, slow corner, routed before ECO   not kept        -40.2 ps
+Setup WNS, slow corner                      -58.3 ps        -39.0 ps
+Setup TNS                                   -6.2 ns         -3.7 ns
+Hold WNS, fast corner                       +8.1 ps         +8.9 ps
+Slew, load and fanout pins over, flow       0               0
+Router markers                              0               0
+Cells (without fillers and taps), SLVT      181,243, 10.0%  181,330, 9.4%
+==========================================  ==============  ==============
+
+The placed top passes ``scripts/check_array_floorplan.tcl`` (54 of 54), and the scan map from H7's
+netlists has 160 chains of 970 to 972 flops with 120 lockup latches, as before; the committed map
+(``doc/generated/scan_chains.csv``) is now H7's. The same scratch drop session on H7's database read
+3.6% on VDD, at ``u_engine_3`` (25 mV), with the other lower engines at 20 mV, the upper ones at 12 to
+18 mV and no point of the spine above 7.4 mV.
+
+Whole run on H7
+---------------
+
+``signoff run signoff/kv_array.toml -j 7 --record`` on a checkout of 4a351ac, with H7's final database
+and GDS and the engine's third whole run linked in for ``levels``, ran from 12:13 to 15:15:
+
+===========  ===========  ================================================================================
+Check        Result       Figures
+===========  ===========  ================================================================================
+lock         PASS 2/2
+size         PASS 2/2
+design       PASS 14/14
+structure    PASS 7/7
+bench        PASS 15/15
+coverage     PASS 3/3     2 points in constant code not counted
+crossings    PASS 9/9
+equiv        PASS 6/6
+placement    PASS 4/4
+rtl          PASS 6/6
+gatesim      PASS 24/24   with the testbench of 067c5f1
+grid         PASS 7/7     the new M8 and M9 straps and 306 bump pins
+macros       PASS 7/7
+power        PASS 3/3     each engine copy counts with its own run's 56.32 mW
+parasitics   PASS 3/3
+electrical   PASS 19/19
+corners      PASS 14/14
+slack        FAIL 51/54   setup -50.3 ps in ``func`` and ``capture`` (392 endpoints, 5.65 ns in all),
+                          ``axi1_arready`` to ``u_read_arb_1.araddr[44]``; hold -5.6 ps in ``shift`` at FF,
+                          ``scan_in[80]`` to ``u_engine_4/scan_in[0]``, 4 endpoints
+mutants      PASS 2/2
+lvs          PASS 7/7     the GDS's metal and vias traced to the cells' pins
+ir           OPEN 0/2     VDD 3.58% (25.1 mV) at ``u_engine_3``, VSS 3.00% (21 mV) at ``u_engine_4``
+drc          OPEN 3/4     rule M4.W.3 only, 3,067 markers in 515 of 2,573 windows, all on the SRAMs'
+                          supply pins inside the engine copies
+sdc          FAIL 29/30   every item passes; the run failed the pending row that stood for the time-out
+exceptions   FAIL 3/4     as for ``sdc``
+clocks       FAIL 21/22   as for ``sdc``
+constrained  FAIL 26/27   as for ``sdc``
+routing      PASS 6/6     no router marker, no open or short
+levels       PASS 1/1     the engine's report says PASS
+goals        PASS 2/2
+===========  ===========  ================================================================================
+
+The run ended with ``SIGNOFF FAIL kv_array (not signed off): 22 passed; failed: slack, clocks, sdc,
+constrained, exceptions; open: ir, drc``. Line coverage was 99.2% and branch coverage 98.6%, the mutants
+caught 26 of 30 over all modules and 20 of 20 in the control logic, throughput at 90% hits was 97.16%,
+and the array drew 584.6 mW. The run wrote its figures to ``runs/signoff.csv``.
+
+The SDC audits ended within the doubled patience: ``func`` after about 73 minutes, ``capture`` and
+``shift`` after about 90. Every item of ``sdc``, ``exceptions``, ``clocks`` and ``constrained`` passes,
+and those four checks failed only on the pending rows that had stood for the time-out, which are now
+gone. The new grid broke no rule of the deck in the 515 windows drawn, and no LVS trace.
+
+Of the drop, every cell of the spine stays within the top's 1.6%: the worst reads 7.8 mV (1.11%) on VDD
+and 10.1 mV (1.44%) on VSS. The eight engine copies' feed nodes read 12.3 to 25.1 mV on VDD and 12.3 to
+21.0 mV on VSS, the lower row worse on VDD and the upper, mirrored, row on VSS. ``u_engine_3`` is the
+worst on VDD, where the extra VDD strap of its centre pair was not drawn.
+
+The four scan inputs short of hold are new. The functional SDC, which every layout stage times with,
+takes ``scan_in`` out of timing, so no stage saw these paths, and on H6 the same paths had passed.
+
+Run H7b
+-------
+
+The ECO stage ``flow/kv_array/eco_scan.tcl`` (71e3783) puts one ``HB1xp67`` delay cell in front of each
+of the 160 engine scan inputs of H7's routed database, routes the 160 new nets (no router marker), and
+feeds the final stage. A session of the layout tool cannot judge these paths: with both corners loaded
+its repair saw ``u_engine_4/scan_in[0]`` 389 ps short of hold, and with the fast corner alone 239 ps,
+where the sign-off command finds 5.6 ps, so the stage does not select by slack. A first try that let hold
+repair work in such a session resized 4,860 cells and inserted 894 buffers, and was not kept. ``signoff
+run --only slack,electrical`` on H7b (13:17 to 14:10) gave slack OPEN 52 of 54, the two setup items in
+the pending file alone, with hold met by 8.6 ps (``scan_in[80]`` now +11.0 ps, its delay cell 32 ps) and
+setup at -49.8 ps (360 endpoints, 5.45 ns), and electrical PASS 19 of 19. The layout flow's own figures
+on H7b are setup -39.1 ps and hold +8.9 ps, with 181,490 cells. No other check has run on H7b.
+
