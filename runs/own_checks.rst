@@ -193,7 +193,9 @@ Shift power, one engine and the array      11.2 and 139.3 mW
 SLVT share, engine and top                 0.9% and 9.4%
 =========================================  ========================================================
 
-The wider M8 and M9 straps and the centred bumps took the top's shift drop from 0.85% to 0.35%. Three
+``check_func_ir`` on the whole sign-off run of H7 reads VDD 25.07 mV (3.58%) over ``u_engine_3``
+(phase 3) and VSS 21.00 mV (3.00%) over ``u_engine_4`` (phase 2), of 582,262 nodes. The wider M8 and M9
+straps and the centred bumps took the top's shift drop from 0.85% to 0.35%. Three
 results are new and stand in the pending file. The ``tx_data`` hold miss is a matter of reference: the
 flat session takes the port budgets from the register at the mean clock arrival of both levels, an
 engine register 70 ps after the transmit lanes' registers, where the top's own run takes it among the
