@@ -10,14 +10,14 @@ M9 pins, joined to the engines' M6 strap pins.
 Runs
 ----
 
-=====================================================  ============  ============  ====================
+=====================================================  ============  ============  =======================
 Run                                                    Setup WNS     Setup TNS     Note
-=====================================================  ============  ============  ====================
-First placement, engine stand-in abstract                -93 ps        n/a         pins on M4 in the edges
-Real engine views, before the band pins                 -152.6 ps   -3,459 ps      ``axi0_arready`` path
-Scan and read-data pins in the engines' M6 bands         -13.3 ps       -29.2 ps     6 endpoints
-Same layout read on its global routes                   -242 ps       -115 ns      return bus
-=====================================================  ============  ============  ====================
+=====================================================  ============  ============  =======================
+First placement, engine stand-in abstract              -93 ps        n/a           pins on M4 in the edges
+Real engine views, before the band pins                -152.6 ps     -3,459 ps     ``axi0_arready`` path
+Scan and read-data pins in the engines' M6 bands       -13.3 ps      -29.2 ps      6 endpoints
+Same layout read on its global routes                  -242 ps       -115 ns       return bus
+=====================================================  ============  ============  =======================
 
 Slack is at the slow corner in func with ideal clocks. Global routing ends with no overflow on any layer
 (usage M2 39%, M3 18%, M4 50%, M5 14%, M6 30%, M7 6%). The tightest area is at the spine's upper edge beside

@@ -7,9 +7,9 @@ threshold and every register kept under its name. The figures are those that syn
 ========================================================  =======  =========
 Netlist                                                   Cells    Registers
 ========================================================  =======  =========
-``kv_engine``, first synthesis, ``CONTEXTS`` = 4            34,171     13,695
-``kv_array`` top, first synthesis, engine as black box      37,943     19,639
-``kv_array`` top, with the 12-beat router buffers           58,487     33,331
+``kv_engine``, first synthesis, ``CONTEXTS`` = 4          34,171   13,695
+``kv_array`` top, first synthesis, engine as black box    37,943   19,639
+``kv_array`` top, with the 12-beat router buffers         58,487   33,331
 ========================================================  =======  =========
 
 The top is over the plan's 28,000 cells because the transmit merger's lane queues hold 8 lanes of 8 beats of
