@@ -213,7 +213,9 @@ Router markers                              0               0
 Cells (without fillers and taps), SLVT      181,243, 10.0%  181,330, 9.4%
 ==========================================  ==============  ==============
 
-The placed top passes ``scripts/check_array_floorplan.tcl`` (54 of 54), and the scan map from H7's
+The test command (``make ci``) on a clean clone of f8efb49 passed 11 of 11 in 39 minutes, and built the
+same synthesized netlist and floorplan DEF as H7, byte for byte, with the same placed setup slack of
+-15.5 ps. The placed top passes ``scripts/check_array_floorplan.tcl`` (54 of 54), and the scan map from H7's
 netlists has 160 chains of 970 to 972 flops with 120 lockup latches, as before; the committed map
 (``doc/generated/scan_chains.csv``) is now H7's. The same scratch drop session on H7's database read
 3.6% on VDD, at ``u_engine_3`` (25 mV), with the other lower engines at 20 mV, the upper ones at 12 to
