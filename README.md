@@ -29,7 +29,8 @@ supply grid and bumps are new (2 um M8 and M9 straps every 3.125 um, 102 bumps c
 M7 pair over each engine column's centre). The whole run on H7 found four scan inputs short of hold in
 `shift`, and the layout stage that mends them (H7b, 5_route_scan) has been checked by the timing and
 electrical checks alone. [Top sign-off runs](runs/top_signoff.rst) records the whole runs on H5, H6 and
-H7, and [Top routing after the spread placement](runs/top_spread.rst) the runs before them.
+H7, and [Top routing after the spread placement](runs/top_spread.rst) the runs before them. The test
+command passed 11 of 11 on a clean clone of f8efb49, whose later commits change only run records.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
