@@ -91,3 +91,9 @@ min = 80
 [[goal]]
 figure = "bench_hit_rate_pct"
 max = 90
+
+# outline at RTL freeze: four engine columns with channels under 12 um, two engine rows around the spine
+# (822.1 x 301.9 um, 248,158 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 250000

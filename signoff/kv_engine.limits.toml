@@ -32,3 +32,9 @@ uncertainty_ns = [0.008, 0.022]
 name = "*"
 modes = ["func", "shift", "capture"]
 uncertainty_ns = [0.008, 0.022]
+
+# outline at RTL freeze: 2:1 at 60% starting utilization of the synthesized cells and the six SRAMs
+# (18,801 um2), with 1% for rounding to rows and tracks
+[[goal]]
+figure = "die_area_um2"
+max = 19000
