@@ -55,9 +55,9 @@ $(ENGINE_DIR)/views/kv_engine_%.lib: $(ENGINE_DIR)/stamps/views
 # the slow corner's session writes the abstract as well
 $(ENGINE_DIR)/views/kv_engine.lef: $(ENGINE_DIR)/views/kv_engine_ss.lib
 
-# equivalence of the synthesized and the placed netlist with the RTL
+# equivalence of the synthesized, placed and routed netlists with the RTL
 .PHONY: engine_eqcheck
-engine_eqcheck: $(ENGINE_DIR)/eqcheck/synth.pass $(ENGINE_DIR)/eqcheck/place.pass
+engine_eqcheck: $(ENGINE_DIR)/eqcheck/synth.pass $(ENGINE_DIR)/eqcheck/place.pass $(ENGINE_DIR)/eqcheck/final.pass
 
 $(ENGINE_DIR)/eqcheck/synth.pass: $(ENGINE_DIR)/synth/kv_engine.v
 	mkdir -p $(@D)
@@ -66,6 +66,10 @@ $(ENGINE_DIR)/eqcheck/synth.pass: $(ENGINE_DIR)/synth/kv_engine.v
 $(ENGINE_DIR)/eqcheck/place.pass: $(ENGINE_DIR)/3_place.v
 	mkdir -p $(@D)
 	$(call prove_engine,$(ENGINE_DIR)/eqcheck/place,$<,scan) > $@.new && mv $@.new $@
+
+$(ENGINE_DIR)/eqcheck/final.pass: $(ENGINE_DIR)/final/kv_engine.v
+	mkdir -p $(@D)
+	$(call prove_engine,$(ENGINE_DIR)/eqcheck/final,$<,scan) > $@.new && mv $@.new $@
 
 # pictures of the placed engine: cells, and the estimated routing congestion
 .PHONY: engine_images
