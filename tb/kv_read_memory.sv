@@ -42,6 +42,9 @@ module kv_read_memory #(
   int     epoch;
   longint now;
   longint last_ready [logic [5:0]];
+  int     open_reads [logic [5:0]];
+  bit     closing;
+  logic [5:0] closing_id;
 
   initial begin
     arready = 1'b0;
@@ -58,6 +61,7 @@ module kv_read_memory #(
   always @(negedge rst_n) begin
     pending.delete();
     last_ready.delete();
+    open_reads.delete();
     busy = 1'b0;
     waiting = 1'b0;
     hold = 0;
@@ -112,6 +116,7 @@ module kv_read_memory #(
       if (!enable) begin
         pending.delete();
         last_ready.delete();
+        open_reads.delete();
         busy = 1'b0;
         hold = 0;
       end
@@ -148,6 +153,7 @@ module kv_read_memory #(
         end
       end
       waiting = 1'b0;
+      closing = 1'b0;
       if (rvalid) begin
         assert (current.epoch == epoch)
         else fail($sformatf("port %0d delivers a beat of a read issued before the last core reset", PORT));
@@ -156,6 +162,8 @@ module kv_read_memory #(
           read_beat_taken(PORT, rid, current.addr + 48'(64 * beat));
           if (rlast) begin
             busy = 1'b0;
+            closing = 1'b1;
+            closing_id = rid;
           end else begin
             beat++;
             if (beat_gaps.exists(current.addr)) begin
@@ -174,7 +182,14 @@ module kv_read_memory #(
       end else begin
         arready = $urandom_range(99) < arready_pct;
       end
+      // A read whose last beat is taken at the same edge as the request
+      // still counts as open, because arvalid rose before that beat was taken.
       if (arvalid && arready) begin
+        if (open_reads.exists(arid) && open_reads[arid] > 0) begin
+          fail($sformatf("port %0d: read at %h on id %0d (engine %0d) issued while %0d earlier read(s) on that id have not returned their last beat",
+                         PORT, araddr, arid, 4 * PORT + int'(arid[5:4]), open_reads[arid]));
+        end
+        open_reads[arid] = open_reads.exists(arid) ? open_reads[arid] + 1 : 1;
         request.id = arid;
         request.addr = araddr;
         request.length = int'(arlen);
@@ -201,6 +216,9 @@ module kv_read_memory #(
           rotation_grants[PORT]++;
           rotation_last[PORT] = int'(arid[5:4]);
         end
+      end
+      if (closing && open_reads.exists(closing_id) && open_reads[closing_id] > 0) begin
+        open_reads[closing_id]--;
       end
     end
   end
