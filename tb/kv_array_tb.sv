@@ -225,16 +225,18 @@ module kv_array_tb;
   // stimulus state
   logic [127:0] desc_queue [$];
   bit           desc_taken;
-  int           core_low;
-  int           core_high;
-  int           lite_low;
-  int           lite_high;
-  bit           core_held;
-  bit           lite_held;
+  int           core_low = 0;
+  int           core_high = 0;
+  int           lite_low = 0;
+  int           lite_high = 0;
+  bit           core_held = 1'b0;
+  bit           lite_held = 1'b0;
   int           core_entry = POWER_UP_ENTRY;
   int           lite_entry = POWER_UP_LITE_ENTRY;
-  bit           core_defined;
-  bit           lite_defined;
+  bit           core_defined = 1'b0;
+  bit           lite_defined = 1'b0;
+  int           core_low_edges = 0;
+  int           lite_low_edges = 0;
   int           lite_epoch;
   longint       total_beats;
   longint       lane_last_beat_cycle [8];
@@ -296,6 +298,12 @@ module kv_array_tb;
     end
   endfunction
 
+  // reset pins as sampled by the rising edges
+  always @(posedge clk) begin
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+    lite_low_edges = lite_rst_n ? 0 : lite_low_edges + 1;
+  end
+
   // scan enable as the design holds it
   logic scan_en_held;
 
@@ -337,6 +345,27 @@ module kv_array_tb;
     if (lite_held) begin
       lite_defined = 1'b1;
       lite_entry = LITE_ENTRY;
+    end
+
+    // The valid and ready outputs must be low from the first edge of the
+    // power-up reset, from any start. The data and address outputs are only
+    // defined once the reset has passed the synchronizers, so the checks below
+    // take over from there.
+    if (idle_check_on && !core_defined && core_low_edges > 0) begin
+      idle_checks++;
+      if (desc_ready || cpl_valid || axi0_arvalid || axi1_arvalid || axi0_rready || axi1_rready || tx_valid ||
+          tx_lane_valid != 8'd0) begin
+        fail($sformatf("power-up core reset, edge %0d with the pin low: desc_ready %0d cpl_valid %0d arvalid %0d/%0d rready %0d/%0d tx_valid %0d lanes %b",
+                       core_low_edges, desc_ready, cpl_valid, axi0_arvalid, axi1_arvalid, axi0_rready, axi1_rready,
+                       tx_valid, tx_lane_valid));
+      end
+    end
+    if (idle_check_on && !lite_defined && lite_low_edges > 0) begin
+      idle_checks++;
+      if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
+        fail($sformatf("power-up lite reset, edge %0d with the pin low: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                       lite_low_edges, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
+      end
     end
 
     // nothing moves while the logic behind a port is in reset
@@ -2265,9 +2294,9 @@ module kv_array_tb;
     next_page_list = 48'h6000_0000_0000;
     $display("run %s seed %0d period %0.4f ns", test_name, seed, period_ns);
 
-    // Both resets are low from the start for the minimum length, and no
-    // output is judged before they have acted. They are released for a few
-    // cycles, so that the release from a random start is checked too.
+    // Both resets are low from the start for the minimum length. They are
+    // released for a few cycles, so that the release from a random start is
+    // checked too.
     wait_cycles(RESET_MIN);
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
