@@ -63,7 +63,7 @@
       "+test=errors",
       "+test=ranges",
       "+test=registers",
-      "+test=pages",
+      "+test=pages +seed=3",
       "+test=resets",
       "+test=reset_min +seed=3",
       "+test=scan",
