@@ -163,6 +163,19 @@ module kv_array (
   logic [511:0]   row0_far_data;
   logic [1:0]     row0_far_resp;
   logic           row0_far_last;
+  logic [1:0]     request_valid;
+  logic [1:0]     request_ready;
+  logic [5:0]     request_id [2];
+  logic [47:0]    request_addr [2];
+  logic [7:0]     request_len [2];
+
+  logic                 word_valid;
+  logic                 word_ready;
+  logic [1023:0]        word_data;
+  logic [ENGINES-1:0]   word_lane_valid;
+  logic [ENGINES-1:0]   word_lane_last;
+  logic [44*ENGINES-1:0] word_lane_addr;
+
   logic [3:0]     row1_far_id;
   logic [511:0]   row1_far_data;
   logic [1:0]     row1_far_resp;
@@ -286,11 +299,11 @@ module kv_array (
     .engine_ar_addr   (hop_ar_addr[191:0]),
     .engine_ar_len    (hop_ar_len[31:0]),
     .engine_ar_credit (unit_ar_credit[3:0]),
-    .arvalid          (axi0_arvalid),
-    .arready          (axi0_arready),
-    .arid             (axi0_arid),
-    .araddr           (axi0_araddr),
-    .arlen            (axi0_arlen)
+    .request_valid    (request_valid[0]),
+    .request_ready    (request_ready[0]),
+    .request_id       (request_id[0]),
+    .request_addr     (request_addr[0]),
+    .request_len      (request_len[0])
   );
 
   kv_read_arb #(
@@ -305,11 +318,46 @@ module kv_array (
     .engine_ar_addr   (hop_ar_addr[383:192]),
     .engine_ar_len    (hop_ar_len[63:32]),
     .engine_ar_credit (unit_ar_credit[7:4]),
-    .arvalid          (axi1_arvalid),
-    .arready          (axi1_arready),
-    .arid             (axi1_arid),
-    .araddr           (axi1_araddr),
-    .arlen            (axi1_arlen)
+    .request_valid    (request_valid[1]),
+    .request_ready    (request_ready[1]),
+    .request_id       (request_id[1]),
+    .request_addr     (request_addr[1]),
+    .request_len      (request_len[1])
+  );
+
+  // request slices, placed beside the read port pins
+  kv_ar_slice u_ar_slice0 (
+    .clk         (clk_top),
+    .rst         (core_rst),
+    .port_clear  (core_rst),
+    .scan_enable (scan_enable),
+    .in_valid    (request_valid[0]),
+    .in_ready    (request_ready[0]),
+    .in_id       (request_id[0]),
+    .in_addr     (request_addr[0]),
+    .in_len      (request_len[0]),
+    .arvalid     (axi0_arvalid),
+    .arready     (axi0_arready),
+    .arid        (axi0_arid),
+    .araddr      (axi0_araddr),
+    .arlen       (axi0_arlen)
+  );
+
+  kv_ar_slice u_ar_slice1 (
+    .clk         (clk_top),
+    .rst         (core_rst),
+    .port_clear  (core_rst),
+    .scan_enable (scan_enable),
+    .in_valid    (request_valid[1]),
+    .in_ready    (request_ready[1]),
+    .in_id       (request_id[1]),
+    .in_addr     (request_addr[1]),
+    .in_len      (request_len[1]),
+    .arvalid     (axi1_arvalid),
+    .arready     (axi1_arready),
+    .arid        (axi1_arid),
+    .araddr      (axi1_araddr),
+    .arlen       (axi1_arlen)
   );
 
   kv_id_router #(
@@ -378,7 +426,29 @@ module kv_array (
     .lane_in_data  (hop_tx_data),
     .lane_in_addr  (hop_tx_addr),
     .lane_in_last  (hop_tx_last),
-    .lane_credit   (unit_tx_credit),
+    .lane_credit     (unit_tx_credit),
+    .word_valid      (word_valid),
+    .word_ready      (word_ready),
+    .word_data       (word_data),
+    .word_lane_valid (word_lane_valid),
+    .word_lane_last  (word_lane_last),
+    .word_lane_addr  (word_lane_addr)
+  );
+
+  // transmit slice, placed beside the east pins
+  kv_tx_slice #(
+    .LANES (ENGINES)
+  ) u_tx_slice (
+    .clk           (clk_top),
+    .rst           (core_rst),
+    .port_clear    (core_rst),
+    .scan_enable   (scan_enable),
+    .in_valid      (word_valid),
+    .in_ready      (word_ready),
+    .in_data       (word_data),
+    .in_lane_valid (word_lane_valid),
+    .in_lane_last  (word_lane_last),
+    .in_lane_addr  (word_lane_addr),
     .lane_done     (unit_tx_done),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),

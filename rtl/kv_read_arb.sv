@@ -12,11 +12,11 @@ module kv_read_arb #(
   input  logic [8*ENGINES-1:0]  engine_ar_len,
   output logic [ENGINES-1:0]    engine_ar_credit,
 
-  output logic                  arvalid,
-  input  logic                  arready,
-  output logic [5:0]            arid,
-  output logic [47:0]           araddr,
-  output logic [7:0]            arlen
+  output logic                  request_valid,
+  input  logic                  request_ready,
+  output logic [5:0]            request_id,
+  output logic [47:0]           request_addr,
+  output logic [7:0]            request_len
 );
 
   localparam int ENGINE_BITS = $clog2(ENGINES);
@@ -105,10 +105,9 @@ module kv_read_arb #(
     .index   (pick_index)
   );
 
-  // arready reaches only the output enable and the skid register, never the queue arithmetic
   assign load = ~skid_valid & (|queue_ready);
   assign pop = load ? pick : '0;
-  assign out_load = ~arvalid | arready;
+  assign out_load = ~request_valid | request_ready;
 
   always_comb begin
     record = '0;
@@ -151,17 +150,15 @@ module kv_read_arb #(
     skid <= {pick_index, record};
   end
 
-  // request register at the west edge
+  // request register toward the port slice
   always_ff @(posedge clk) begin
     if (rst) begin
-      arvalid <= 1'b0;
+      request_valid <= 1'b0;
     end else if (out_load) begin
-      arvalid <= skid_valid | load;
+      request_valid <= skid_valid | load;
     end
   end
 
-  // arready selects the load at the registers, since behind the gate's early clock it would reach the
-  // enable too late
   kv_clock_gate u_gate_out (
     .clk         (clk),
     .enable      (skid_valid | load | rst),
@@ -171,17 +168,17 @@ module kv_read_arb #(
 
   always_ff @(posedge clk_out) begin
     if (rst) begin
-      arid <= '0;
-      araddr <= '0;
-      arlen <= '0;
+      request_id <= '0;
+      request_addr <= '0;
+      request_len <= '0;
     end else if (out_load && skid_valid) begin
-      arid <= skid[61:56];
-      araddr <= skid[55:8];
-      arlen <= skid[7:0];
+      request_id <= skid[61:56];
+      request_addr <= skid[55:8];
+      request_len <= skid[7:0];
     end else if (out_load) begin
-      arid <= {pick_index, record[59:56]};
-      araddr <= record[55:8];
-      arlen <= record[7:0];
+      request_id <= {pick_index, record[59:56]};
+      request_addr <= record[55:8];
+      request_len <= record[7:0];
     end
   end
 

@@ -11,14 +11,13 @@ module kv_tx_merger #(
   input  logic [44*LANES-1:0]    lane_in_addr,
   input  logic [LANES-1:0]       lane_in_last,
   output logic [LANES-1:0]       lane_credit,
-  output logic [LANES-1:0]       lane_done,
 
-  output logic                   tx_valid,
-  input  logic                   tx_ready,
-  output logic [128*LANES-1:0]   tx_data,
-  output logic [LANES-1:0]       tx_lane_valid,
-  output logic [LANES-1:0]       tx_lane_last,
-  output logic [44*LANES-1:0]    tx_lane_addr
+  output logic                   word_valid,
+  input  logic                   word_ready,
+  output logic [128*LANES-1:0]   word_data,
+  output logic [LANES-1:0]       word_lane_valid,
+  output logic [LANES-1:0]       word_lane_last,
+  output logic [44*LANES-1:0]    word_lane_addr
 );
 
   localparam int SLOT_BITS = $clog2(TX_DEPTH);
@@ -34,10 +33,6 @@ module kv_tx_merger #(
   logic [BEAT_WIDTH-1:0]  queue_head [LANES];
   logic [LANES*TX_DEPTH-1:0] slot_load;
   logic [LANES*TX_DEPTH-1:0] clk_slot;
-  logic [LANES-1:0]       lane_load;
-  logic [LANES-1:0]       clk_lane;
-  logic                   load;
-  logic                   taken;
   logic [LANES-1:0]       pop;
 
   // lane queues, one gate a slot
@@ -75,7 +70,7 @@ module kv_tx_merger #(
         if (pop[l]) begin
           queue_read[l] <= queue_read[l] + 1'b1;
         end
-        queue_count[l] <= load ? count_popped[l] : count_kept[l];
+        queue_count[l] <= word_ready ? count_popped[l] : count_kept[l];
       end
     end
   end
@@ -89,62 +84,24 @@ module kv_tx_merger #(
     end
   end
 
-  // output word at the east edge, loaded under tx_ready, which selects between counts made ahead
-  assign taken = tx_valid & tx_ready;
-  assign load = ~tx_valid | tx_ready;
-  assign pop = load ? queue_ready : '0;
+  // word of every lane that holds a beat, taken by the transmit slice whenever its skid entry is free
+  assign pop = word_ready ? queue_ready : '0;
+  assign word_valid = |queue_ready;
+  assign word_lane_valid = queue_ready;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tx_valid <= 1'b0;
-      tx_lane_valid <= '0;
-      tx_lane_last <= '0;
-      lane_credit <= '0;
-      lane_done <= '0;
-    end else begin
-      if (load) begin
-        tx_valid <= |queue_ready;
-        tx_lane_valid <= queue_ready;
-        for (int l = 0; l < LANES; l++) begin
-          tx_lane_last[l] <= queue_ready[l] & queue_head[l][172];
-        end
-      end
-      lane_credit <= taken ? tx_lane_valid : '0;
-      lane_done <= taken ? (tx_lane_valid & tx_lane_last) : '0;
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_out
+    assign word_data[128*l +: 128] = queue_ready[l] ? queue_head[l][127:0] : '0;
+    assign word_lane_addr[44*l +: 44] = queue_ready[l] ? queue_head[l][171:128] : '0;
+    assign word_lane_last[l] = queue_ready[l] & queue_head[l][172];
   end
 
-  // a lane that stays empty keeps its zeros without a clock. The gate follows registered state alone, because
-  // tx_ready would reach its enable too late behind the gate's early clock, and tx_ready selects the load instead
-  for (genvar l = 0; l < LANES; l++) begin : g_out
-    assign lane_load[l] = queue_ready[l] | tx_lane_valid[l] | rst;
-
-    kv_clock_gate u_gate_lane (
-      .clk         (clk),
-      .enable      (lane_load[l]),
-      .test_enable (scan_enable),
-      .gated_clk   (clk_lane[l])
-    );
-
-    logic [127:0] data;
-    logic [43:0]  addr;
-    logic [171:0] lane_next;
-
-    // the next word is ready before tx_ready settles, which then only selects the load
-    assign lane_next = queue_ready[l] ? queue_head[l][171:0] : '0;
-
-    always_ff @(posedge clk_lane[l]) begin
-      if (rst) begin
-        data <= '0;
-        addr <= '0;
-      end else if (load) begin
-        data <= lane_next[127:0];
-        addr <= lane_next[171:128];
-      end
+  // a beat's credit returns as it leaves its queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_credit <= '0;
+    end else begin
+      lane_credit <= pop;
     end
-
-    assign tx_data[128*l +: 128] = data;
-    assign tx_lane_addr[44*l +: 44] = addr;
   end
 
 endmodule
