@@ -86,6 +86,8 @@ module kv_array (
   logic       scan_enable;
   logic       core_rst;
   logic       lite_rst;
+  logic       core_port_clear;
+  logic       lite_port_clear;
 
   logic               enable;
   logic [41:0]        pt_base;
@@ -191,12 +193,13 @@ module kv_array (
     .clk            (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
+    .lite_rst_n     (lite_rst_n),
     .lite_rst       (lite_rst),
     .clk_phase      (clk_phase),
     .clk_lite       (clk_lite),
     .lite_tick      (lite_tick),
     .test_mode_sync (test_mode_sync),
-    .scan_enable    (scan_enable)
+    .shift_enable   (scan_enable)
   );
 
   assign clk_top = clk_phase[0];
@@ -217,12 +220,18 @@ module kv_array (
     .engine_rst_n (engine_rst_n)
   );
 
+  // The pins also clear the port handshakes directly, so that no port offers or accepts a transfer from
+  // the first edge of a reset, before the synchronizers have passed it.
+  assign core_port_clear = core_rst | ~rst_n;
+  assign lite_port_clear = lite_rst | ~lite_rst_n;
+
   // registers
   kv_csr #(
     .ENGINES (ENGINES)
   ) u_csr (
     .clk_lite     (clk_lite),
     .lite_rst     (lite_rst),
+    .port_clear   (lite_port_clear),
     .clk          (clk_top),
     .core_rst     (core_rst),
     .lite_tick    (lite_tick),
@@ -266,6 +275,7 @@ module kv_array (
   ) u_dispatch (
     .clk                (clk_top),
     .rst                (core_rst),
+    .port_clear         (core_port_clear),
     .scan_enable        (scan_enable),
     .enable             (enable),
     .desc_valid         (desc_valid),
@@ -329,7 +339,7 @@ module kv_array (
   kv_ar_slice u_ar_slice0 (
     .clk         (clk_top),
     .rst         (core_rst),
-    .port_clear  (core_rst),
+    .port_clear  (core_port_clear),
     .scan_enable (scan_enable),
     .in_valid    (request_valid[0]),
     .in_ready    (request_ready[0]),
@@ -346,7 +356,7 @@ module kv_array (
   kv_ar_slice u_ar_slice1 (
     .clk         (clk_top),
     .rst         (core_rst),
-    .port_clear  (core_rst),
+    .port_clear  (core_port_clear),
     .scan_enable (scan_enable),
     .in_valid    (request_valid[1]),
     .in_ready    (request_ready[1]),
@@ -368,6 +378,7 @@ module kv_array (
   ) u_id_router_0 (
     .clk             (clk_top),
     .rst             (core_rst),
+    .port_clear      (core_port_clear),
     .scan_enable     (scan_enable),
     .rvalid          (axi0_rvalid),
     .rready          (axi0_rready),
@@ -395,6 +406,7 @@ module kv_array (
   ) u_id_router_1 (
     .clk             (clk_top),
     .rst             (core_rst),
+    .port_clear      (core_port_clear),
     .scan_enable     (scan_enable),
     .rvalid          (axi1_rvalid),
     .rready          (axi1_rready),
@@ -441,7 +453,7 @@ module kv_array (
   ) u_tx_slice (
     .clk           (clk_top),
     .rst           (core_rst),
-    .port_clear    (core_rst),
+    .port_clear    (core_port_clear),
     .scan_enable   (scan_enable),
     .in_valid      (word_valid),
     .in_ready      (word_ready),

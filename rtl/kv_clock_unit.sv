@@ -2,12 +2,13 @@ module kv_clock_unit (
   input  logic       clk,
   input  logic       test_mode,
   input  logic       scan_en,
+  input  logic       lite_rst_n,
   input  logic       lite_rst,
   output logic [3:0] clk_phase,
   output logic       clk_lite,
   output logic       lite_tick,
   output logic       test_mode_sync,
-  output logic       scan_enable
+  output logic       shift_enable
 );
 
   localparam logic [2:0] HOLD = 3'd0;
@@ -27,6 +28,9 @@ module kv_clock_unit (
   logic [3:0] phase_open;
   logic [3:0] phase_open_next;
   logic       lite_open;
+  logic       scan_enable;
+  logic [3:0] phase_enable;
+  logic       lite_enable;
 
   // sequencer
   always_comb begin
@@ -95,38 +99,46 @@ module kv_clock_unit (
     end
   end
 
-  // divider, open every cycle while the lite reset is asserted
+  // With test_mode low the pin itself opens the phase gates and blocks the scan enable, because these
+  // registers start in any state and take two edges to settle. The pin stays fixed within a mode.
+  assign phase_enable = phase_open | {4{~test_mode}};
+  assign shift_enable = scan_enable & test_mode;
+
+  // divider, open every cycle while the lite reset is asserted. The pin opens the gate at once, so the
+  // lite registers see the first edge of a reset before the synchronizer has passed it.
   always_ff @(posedge clk) begin
     lite_open <= lite_rst | ~lite_open;
   end
+
+  assign lite_enable = lite_open | ~lite_rst_n;
 
   assign lite_tick = lite_open;
 
   // phase gates
   kv_clock_gate u_gate_ph0 (
     .clk         (clk),
-    .enable      (phase_open[0]),
+    .enable      (phase_enable[0]),
     .test_enable (1'b0),
     .gated_clk   (clk_phase[0])
   );
 
   kv_clock_gate u_gate_ph1 (
     .clk         (clk),
-    .enable      (phase_open[1]),
+    .enable      (phase_enable[1]),
     .test_enable (1'b0),
     .gated_clk   (clk_phase[1])
   );
 
   kv_clock_gate u_gate_ph2 (
     .clk         (clk),
-    .enable      (phase_open[2]),
+    .enable      (phase_enable[2]),
     .test_enable (1'b0),
     .gated_clk   (clk_phase[2])
   );
 
   kv_clock_gate u_gate_ph3 (
     .clk         (clk),
-    .enable      (phase_open[3]),
+    .enable      (phase_enable[3]),
     .test_enable (1'b0),
     .gated_clk   (clk_phase[3])
   );
@@ -134,8 +146,8 @@ module kv_clock_unit (
   // lite gate behind phase 0, held open in shift
   kv_clock_gate u_gate_lite (
     .clk         (clk_phase[0]),
-    .enable      (lite_open),
-    .test_enable (scan_enable),
+    .enable      (lite_enable),
+    .test_enable (shift_enable),
     .gated_clk   (clk_lite)
   );
 

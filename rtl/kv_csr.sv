@@ -3,6 +3,7 @@ module kv_csr #(
 ) (
   input  logic                  clk_lite,
   input  logic                  lite_rst,
+  input  logic                  port_clear,
   input  logic                  clk,
   input  logic                  core_rst,
   input  logic                  lite_tick,
@@ -124,8 +125,9 @@ module kv_csr #(
   assign w_full_next = w_full ? ~b_done : w_take;
   assign ar_full_next = ar_full ? ~r_done : ar_take;
 
+  // the handshake registers also clear straight from the reset pin, ahead of the synchronizer
   always_ff @(posedge clk_lite) begin
-    if (lite_rst) begin
+    if (port_clear) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
@@ -194,7 +196,7 @@ module kv_csr #(
 
   // responses
   always_ff @(posedge clk_lite) begin
-    if (lite_rst) begin
+    if (port_clear) begin
       csr_bvalid <= 1'b0;
       csr_bresp <= OKAY;
       csr_rvalid <= 1'b0;

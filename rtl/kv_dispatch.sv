@@ -4,6 +4,7 @@ module kv_dispatch #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_clear,
   input  logic                  scan_enable,
   input  logic                  enable,
 
@@ -125,7 +126,7 @@ module kv_dispatch #(
         credit[e] <= '0;
       end
     end else begin
-      desc_ready <= enable & credit_left & ~accept;
+      desc_ready <= ~port_clear & enable & credit_left & ~accept;
       held_valid <= accept;
       engine_desc_valid <= held_valid ? pick : '0;
       for (int e = 0; e < ENGINES; e++) begin
@@ -234,8 +235,10 @@ module kv_dispatch #(
     end else begin
       engine_cpl_credit <= cpl_pop;
       if (cpl_load) begin
-        cpl_valid <= |queue_ready;
+        cpl_valid <= ~port_clear & (|queue_ready);
         cpl_data <= {3'b0, cpl_record[25:24], cpl_pick_index, cpl_record[23:0]};
+      end else if (port_clear) begin
+        cpl_valid <= 1'b0;
       end
       if (cpl_load && (|queue_ready)) begin
         cpl_last <= cpl_pick_index;

@@ -6,6 +6,7 @@ module kv_id_router #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               port_clear,
   input  logic               scan_enable,
 
   input  logic               rvalid,
@@ -296,7 +297,7 @@ module kv_id_router #(
         credit_empty[e] <= 1'b0;
       end
     end else begin
-      rready <= pick ? (reserved <= COUNT_BITS'(ROUTER_BUFFER)) : (reserved <= COUNT_BITS'(ROUTER_BUFFER - 1));
+      rready <= ~port_clear & (pick ? (reserved <= COUNT_BITS'(ROUTER_BUFFER)) : (reserved <= COUNT_BITS'(ROUTER_BUFFER - 1)));
       edge_valid <= rready && rvalid;
       free_slots <= (free_slots & ~write_slot) | pick_slot;
       occupied <= occupied + COUNT_BITS'(edge_valid) - COUNT_BITS'(pick);
