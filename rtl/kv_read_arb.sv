@@ -1,6 +1,7 @@
 module kv_read_arb #(
   parameter int ENGINES = 4,
-  parameter int AR_DEPTH = 2
+  parameter int AR_DEPTH = 2,
+  parameter int LIST_DEPTH = 8
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -12,6 +13,9 @@ module kv_read_arb #(
   input  logic [8*ENGINES-1:0]  engine_ar_len,
   output logic [ENGINES-1:0]    engine_ar_credit,
 
+  input  logic                  burst_done,
+  input  logic [5:0]            burst_done_id,
+
   output logic                  request_valid,
   input  logic                  request_ready,
   output logic [5:0]            request_id,
@@ -22,6 +26,9 @@ module kv_read_arb #(
   localparam int ENGINE_BITS = $clog2(ENGINES);
   localparam int SLOT_BITS = $clog2(AR_DEPTH);
   localparam int RECORD_WIDTH = 60;
+  localparam int IDS = 16 * ENGINES;
+  localparam int LIST_BITS = $clog2(LIST_DEPTH);
+  localparam logic [3:0] LIST_ID = 4'd14;
 
   logic [RECORD_WIDTH-1:0] queue [ENGINES][AR_DEPTH];
   logic [SLOT_BITS-1:0]    queue_write [ENGINES];
@@ -43,6 +50,24 @@ module kv_read_arb #(
   logic [ENGINE_BITS-1:0]  pick_index;
   logic [ENGINE_BITS-1:0]  pick_last;
   logic [ENGINES-1:0]      pop;
+  logic [ENGINES-1:0]      issue;
+
+  logic [ENGINES-1:0]      head_list;
+  logic [ENGINES-1:0]      head_free;
+  logic [ENGINES-1:0]      move;
+  logic [41:0]             list [ENGINES][LIST_DEPTH];
+  logic [LIST_BITS-1:0]    list_write [ENGINES];
+  logic [LIST_BITS-1:0]    list_read [ENGINES];
+  logic [LIST_BITS:0]      list_count [ENGINES];
+  logic [ENGINES-1:0]      list_ready;
+  logic [ENGINES*LIST_DEPTH-1:0] list_load;
+  logic [ENGINES*LIST_DEPTH-1:0] clk_list;
+  logic [ENGINES-1:0]      request;
+  logic [RECORD_WIDTH-1:0] candidate [ENGINES];
+
+  logic [IDS-1:0]          id_busy;
+  logic [IDS-1:0]          id_issued;
+  logic [IDS-1:0]          id_returned;
   logic [RECORD_WIDTH-1:0] record;
   logic                    clk_out;
 
@@ -95,24 +120,95 @@ module kv_read_arb #(
     end
   end
 
+  // one read per id
+  // Page-list reads (id 14) move to a list of their own, which sends its head only while no page-list
+  // read of the engine is open, so that the engine's data requests do not wait behind them.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_list
+    for (genvar s = 0; s < LIST_DEPTH; s++) begin : g_slot
+      assign list_load[e*LIST_DEPTH+s] = move[e] & (list_write[e] == LIST_BITS'(s));
+
+      kv_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (list_load[e*LIST_DEPTH+s]),
+        .test_enable (scan_enable),
+        .gated_clk   (clk_list[e*LIST_DEPTH+s])
+      );
+
+      logic [41:0] entry;
+
+      always_ff @(posedge clk_list[e*LIST_DEPTH+s]) begin
+        entry <= queue_head[e][55:14];
+      end
+
+      assign list[e][s] = entry;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      head_list[e] = queue_ready[e] & (queue_head[e][59:56] == LIST_ID);
+      head_free[e] = queue_ready[e] & ~head_list[e] & ~id_busy[16*e + int'(queue_head[e][59:56])];
+      move[e] = head_list[e] & (list_count[e] != (LIST_BITS+1)'(LIST_DEPTH));
+      list_ready[e] = (list_count[e] != '0) & ~id_busy[16*e + int'(LIST_ID)];
+      request[e] = list_ready[e] | head_free[e];
+      candidate[e] = list_ready[e] ? {LIST_ID, list[e][list_read[e]], 6'd0, 8'd0} : queue_head[e];
+    end
+  end
+
+  always_comb begin
+    id_issued = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (issue[e]) begin
+        id_issued[16*e + int'(candidate[e][59:56])] = 1'b1;
+      end
+    end
+    id_returned = '0;
+    if (burst_done) begin
+      id_returned[burst_done_id] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      id_busy <= '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        list_write[e] <= '0;
+        list_read[e] <= '0;
+        list_count[e] <= '0;
+      end
+    end else begin
+      id_busy <= (id_busy & ~id_returned) | id_issued;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (move[e]) begin
+          list_write[e] <= list_write[e] + 1'b1;
+        end
+        if (issue[e] && list_ready[e]) begin
+          list_read[e] <= list_read[e] + 1'b1;
+        end
+        list_count[e] <= list_count[e] + (LIST_BITS+1)'(move[e]) - (LIST_BITS+1)'(issue[e] & list_ready[e]);
+      end
+    end
+  end
+
   // round robin over the row
   kv_round_robin #(
     .WIDTH (ENGINES)
   ) u_pick (
-    .request (queue_ready),
+    .request (request),
     .last    (pick_last),
     .grant   (pick),
     .index   (pick_index)
   );
 
-  assign load = ~skid_valid & (|queue_ready);
-  assign pop = load ? pick : '0;
+  assign load = ~skid_valid & (|request);
+  assign issue = load ? pick : '0;
+  assign pop = move | (issue & ~list_ready);
   assign out_load = ~request_valid | request_ready;
 
   always_comb begin
     record = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      record = record | (pick[e] ? queue_head[e] : '0);
+      record = record | (pick[e] ? candidate[e] : '0);
     end
   end
 
