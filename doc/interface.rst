@@ -7,12 +7,13 @@ specified here. Formats of the host page table, the source pages and the receive
 reset lengths, are given in the specification.
 
 Every output is driven by a register. Every input feeds a register at its edge, and a ready input
-selects the load of the output register it serves, never a clock gate's enable. Two ready inputs reach
-further: ``tx_ready`` also
-selects the next lane queue counts, pointers and credits of the transmit merger, and ``cpl_ready`` the
-completion queue counts and round-robin pointer of dispatch. All valid/ready interfaces follow the AXI
-rule. A transfer takes place at a rising edge where valid and ready are both high, and a source keeps
-valid and its payload unchanged until the transfer.
+selects the load of the output register it serves, never a clock gate's enable. ``arready`` and
+``tx_ready`` end in a two-entry slice beside their pins, where they reach only the slice's valid flops
+and the load select of its output register (and, for ``tx_ready``, the eight flops that report a taken
+last beat). ``cpl_ready`` also reaches the completion queue counts and round-robin pointer of dispatch.
+All valid/ready interfaces follow the AXI rule. A transfer takes place at a rising edge where valid and
+ready are both high, and a source keeps valid and its payload unchanged until the transfer. Both slices
+pass one transfer every cycle while ready stays high.
 
 Ports
 -----
@@ -111,6 +112,11 @@ Port              Dir    Width   Function
 Every read is an INCR burst of 64-byte beats. Size, burst type, cache and protection signals do not
 leave the array. The integration notes give their values. Engine IDs 0 to 13 carry data, 14 page-list
 lines and 15 page-table lines.
+
+Each of a port's 64 IDs carries at most one read at a time. The array issues the next read on an ID
+only after the ``rlast`` beat of the previous one was accepted, at the earliest three edges after that
+beat. This holds for page-list and page-table lines as well as data. The fabric may therefore return
+reads in any order across IDs.
 
 Transmit stream
 ~~~~~~~~~~~~~~~
@@ -231,7 +237,7 @@ entry                                          reads is free.
                                                empty, and ``STATUS`` bit 0 stays 1 until it ends.
 Beats on one ID                                The fabric returns the beats of a burst in order. The
                                                array issues a new read on an ID only after the last
-                                               beat of the previous one was accepted.
+                                               beat of the previous one was accepted, on every ID.
 Beats on different IDs                         Any interleaving and any order across IDs is accepted.
 Completions of one engine                      In the order of their descriptors' last beats on its
                                                lane. Each follows the acceptance of its last beat.
@@ -262,27 +268,48 @@ Lite reset during a transfer                   The transfer runs to completion, 
 Resets at the ports
 -------------------
 
-==============  ==========================================================================================
-Reset           Ports while it is asserted and in the cycles its synchronizer adds
-==============  ==========================================================================================
-``rst_n``       ``desc_ready``, ``cpl_valid``, ``axi0_arvalid``, ``axi1_arvalid``, ``axi0_rready``,
-                ``axi1_rready`` and ``tx_valid`` are 0. After release ``desc_ready`` stays 0 until the
-                256-cycle page-table sweep has ended and ``CTRL.ENABLE`` is 1.
-``lite_rst_n``  ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid``
-                are 0. The registers return to their reset values, so ``desc_ready`` falls with
-                ``CTRL.ENABLE``. Core traffic already accepted goes on, with the effect on walks and
-                bursts given in the table above.
-==============  ==========================================================================================
+Both reset pins are asynchronous. Each reaches its domain through a two-flop synchronizer, and it also
+clears the handshake registers at the ports directly, so that a port stops at the first rising edge of
+``clk`` at which its pin is sampled low. The table gives what every output shows from that edge, from
+any start state, including the power-up state of the clock unit, whose registers have no reset. With
+``test_mode`` low the pin holds the phase gates open and the internal scan enable low, so power-up
+needs no settling edges. Edge 1 is the first rising edge of ``clk`` at which the pin is sampled low.
 
-A reset reaches the logic through a two-flop synchronizer. The core ports above take their reset
-values at the third rising edge of ``clk`` after the pin falls, or the fourth when the first edge comes
-too close to the pin change, and the lite ports at most one edge later. They leave them at the same edges
-after the pin rises. The first access after a reset ends is served normally.
+==========================================  ===============================================================
+Outputs                                     From edge 1 of ``rst_n``
+==========================================  ===============================================================
+``axi0_arvalid``, ``axi1_arvalid``          0
+``axi0_rready``, ``axi1_rready``            0
+``desc_ready``, ``cpl_valid``               0
+``tx_valid``, ``tx_lane_valid``             0
+``axi*_arid``, ``axi*_araddr``,             may keep their values at edges 1 and 2, and are 0 from edge 3
+``axi*_arlen``
+``cpl_data``                                may keep its value at edges 1 and 2, and is 0 from edge 3
+``tx_data``, ``tx_lane_last``,              may keep their values at edges 1 and 2, and are 0 from edge 3
+``tx_lane_addr``
+==========================================  ===============================================================
 
-The registers of the clock unit have no reset, and at power-up they can hold the phase gates closed for
-the first two edges of ``clk``, which the synchronizers then miss. The first reset after power-up
-therefore reaches the core ports at the fifth rising edge after the pin falls and the lite ports at the
-sixth, and every output, the transmit lanes and ``cpl_data`` included, is undefined before then. The
-testbench holds both resets low from time zero for 16 cycles and judges the core and lite ports from the
-falling edge that follows those edges, and after every later reset from the falling edge that follows the
-third and the fourth.
+==========================================  ===============================================================
+Outputs                                     From edge 1 of ``lite_rst_n``
+==========================================  ===============================================================
+``csr_awready``, ``csr_wready``             0
+``csr_arready``                             0
+``csr_bvalid``, ``csr_rvalid``              0
+``csr_bresp``, ``csr_rresp``                0 (OKAY)
+``csr_rdata``                               0
+``csr_clk``                                 a pulse at every ``clk`` edge until the synchronizer releases,
+                                            then at every second edge
+==========================================  ===============================================================
+
+The outputs shown as 0 stay 0 until the second edge after their pin is sampled high, or the third
+when the pin rises close to an edge, and the data outputs stay 0 until the first transfer after
+release.
+
+``scan_out`` does not depend on either reset. It is 0 while the ``scan_en`` pin is low. After release
+``desc_ready`` stays 0 until the 256-cycle page-table sweep has ended and ``CTRL.ENABLE`` is 1. A lite
+reset also returns the registers to their reset values, so ``desc_ready`` falls with ``CTRL.ENABLE``,
+and core traffic already accepted goes on with the effect on walks and bursts given in the table of
+collisions. The first access after a reset ends is served normally.
+
+In ``shift`` and ``capture`` both resets come from the pins without their synchronizers, so the
+registers behind the ports take their reset values at the first phase 0 edge with the pin low.

@@ -329,9 +329,9 @@ Completion order
 ~~~~~~~~~~~~~~~~
 
 An engine's completion records follow its descriptors' last beats. A completion is sent to the top
-only after the transmit merger has returned ``tx_done`` for that last beat, which it does with the
-credit of a beat that had its last flag set and was accepted at ``tx_valid & tx_ready``. A completion
-therefore never overtakes its descriptor's beats.
+only after the transmit slice has returned ``tx_done`` for that last beat, which it does in the cycle
+after the beat with its last flag set was accepted at ``tx_valid & tx_ready``. A completion therefore
+never overtakes its descriptor's beats.
 
 Top
 ---
@@ -345,12 +345,17 @@ Descriptor dispatch     ``kv_dispatch``      accepts a descriptor when an engine
                                              ``CTRL.ENABLE`` is 1, picks engines round robin, tags,
                                              merges completions
 Read arbiter            ``kv_read_arb``      one a port, a queue of ``AR_DEPTH`` requests an
-                                             engine, round robin over its row, skid register and
-                                             AR register at the west edge
+                                             engine, a list of page-list reads an engine,
+                                             one read per ID, round robin over its row, skid
+                                             register and request register
+Read request slice      ``kv_ar_slice``      one a port (``u_ar_slice0``, ``u_ar_slice1``),
+                                             two-entry slice at the read port pins
 ID router               ``kv_id_router``     one a port, row return buffer, per-engine slot
                                              queues and credits, near and far bus registers
-Transmit merger         ``kv_tx_merger``     a queue of ``TX_DEPTH`` beats a lane, output word at
-                                             the east edge, credits and ``tx_done``
+Transmit merger         ``kv_tx_merger``     a queue of ``TX_DEPTH`` beats a lane, the word of
+                                             every lane queue head, credits
+Transmit slice          ``kv_tx_slice``      ``u_tx_slice``, two-entry slice at the transmit pins,
+                                             ``tx_done``
 Clock unit              ``kv_clock_unit``    ``clk_lite`` divider, four phase gates, capture
                                              sequencer
 Reset synchronizers     ``kv_reset_sync``    core and lite resets, engine reset hops
@@ -366,23 +371,71 @@ credit counts alone (a credit arriving, two or more credits held, or one credit 
 held), so only the acceptance term depends on ``desc_valid``. It is low in the cycle after every
 acceptance.
 
-The read arbiter pops a request from an engine's queue whenever its skid register is empty, and
-returns that engine's AR credit in the next cycle. The request goes straight into the AR register
-when the port is free (``arvalid`` low or ``arready`` high), and otherwise waits in the skid register
-and goes out next. ``arready`` therefore reaches only the AR register and the skid register, and the
-queue counts, credits and round-robin pointer do not depend on it. ``arvalid`` never falls before
-``arready``, and no request is lost or repeated.
+The read arbiter sends a request whenever its skid register is empty, and returns the engine's AR
+credit in the cycle after the request leaves the engine's queue. The request goes straight into the request register
+when the port slice can take it, and otherwise waits in the skid register and goes out next. The
+queue counts, credits and round-robin pointer therefore do not depend on the slice's ready.
 
-The transmit merger loads its output word whenever ``tx_valid`` is low or ``tx_ready`` is high, with
-every lane whose queue holds a beat. When the word is taken it returns one credit for every lane in
-it, and ``tx_done`` with the credit of a lane whose beat had the last flag. ``tx_ready`` selects between
-queue counts made ahead of it, so unlike the other ready inputs it reaches the lane queue pointers and
-the credit registers as well as the output register's load select. ``cpl_ready`` does the same in the
-completion merge of dispatch. Neither ``tx_ready`` nor ``arready`` drives a clock gate's enable. The
-gates of the transmit lanes and of the AR register follow registered state alone, and the ready input
-selects the load at each register, because a gate's clock pin sees the edge up to 170 ps before the
-registers behind it, which took a gate's enable path from ``tx_ready`` 400 ps past the period after the
-clock tree.
+The arbiter keeps one read on each ID of its port. A busy bit for each of the 64 IDs is set when a
+request on that ID is popped and cleared when the ID router's edge register holds the burst's
+``rlast`` beat, so the next read on the ID reaches the pins three edges after that beat at the
+earliest. The check stands in the top because the top sees every request and every last beat of its
+port, and the engine's layout is signed off. An engine reuses a data ID only after the return tracker
+has taken its last beat, and the walker serves one miss at a time on ID 15, so these requests rarely
+find their ID busy, and one that does waits at the head of its engine's queue.
+
+The page-list fetch, however, keeps up to two lines a context in flight on ID 14, which all contexts of
+an engine share, ten lines at five contexts. A page-list request therefore leaves the engine's queue,
+with its AR credit, for a list of ``LIST_DEPTH`` line addresses of its own (eight). The list's head
+takes part in the round robin only while no page-list read of that engine is open, and goes ahead of
+the engine's data request when both can go. Data requests pass the waiting lines, and only a page-list
+request that finds the list full waits at the queue head. Eight entries hold every line but the open
+one and the one at the queue head. Fewer are not enough, because the read issue unit serves page-list
+requests ahead of data, so both AR credits can end up behind waiting lines. A list of four left
+engines of the misses run without a data read for the whole of a walk.
+
+A page-list line now waits for the previous line of its engine, a full read latency, so read-ahead of
+receiver pages depends on the read latency more than before. In the testbench's workload run the
+throughput falls from 97.2% to 92.6% with the check.
+
+The transmit merger offers a word made of the head of every lane queue that holds a beat, with zeros
+in the other lanes, and pops every such lane when the transmit slice takes the word. A lane's credit
+returns in the cycle after its beat is popped.
+
+Port slices
+~~~~~~~~~~~
+
+Each AXI4 read port and the transmit port end in a two-entry slice, a separate module instance that
+is placed beside its pins: ``u_ar_slice0`` and ``u_ar_slice1`` at the read port pins on the west edge,
+``u_tx_slice`` at the transmit pins on the east edge. A slice has an output register, which drives
+the pins, and a skid register. Its ready toward the arbiter or merger is the inverted skid valid, so
+that signal is a register. A word offered while the skid register is free is loaded into it, and into
+the output register as well when the output is free or is being taken. The skid entry becomes valid
+only when the output stalls, and it moves to the output register at the next edge with the port ready.
+The port's ready input therefore reaches only the slice's valid flops and the load select of the output
+register, and one word a cycle passes while ready stays high. The gates of both registers follow the
+offered word and the slice's own state. A ready input never drives a gate's enable, because a gate's
+clock pin sees the edge up to 170 ps before the registers behind it, which took such a path from
+``tx_ready`` 400 ps past the period after the clock tree.
+
+The transmit slice also holds ``tx_done``. A lane's done bit is set in the cycle after a word with that
+lane's last flag is taken at the pins, so a completion still follows the acceptance of its last beat.
+On the return side ``rready`` already leaves a register and every beat is taken into the router's edge
+register, so the R channel has no slice.
+
+===================  ===================  =========================================================
+Slice                Flops                Latency
+===================  ===================  =========================================================
+``u_ar_slice0``,     126 each             one cycle more from the arbiter to ``arvalid``
+``u_ar_slice1``
+``u_tx_slice``       2,794                none, it replaces the merger's output word (1,401 flops)
+===================  ===================  =========================================================
+
+With the 128 busy bits and the eight page-list lists (346 flops each) the top holds 4,541 flops more
+than before. The descriptor and completion ports have no slice.
+``desc_ready``, ``cpl_valid`` and ``cpl_data`` already leave registers. ``desc_valid`` reaches one clock
+gate's enable and three flops, and ``cpl_ready`` the completion output register, queue counts and
+pointers of dispatch, about 60 flops, against the 1,376 that ``tx_ready`` reached before its slice.
 
 Every signal between the top and an engine passes one hop register beside the engine's column, so
 the top's half of each boundary path is a short wire. The wide downward signals (descriptor data,
@@ -436,7 +489,10 @@ The registers of the clock unit are the only ones out of scan, because the shift
 them: the registered ``test_mode``, the sequencer's state and counter, the phase enables, the internal
 scan enable and the divider. They have no reset. With ``test_mode`` low they are forced to the
 functional values (phase gates open, scan enable low) at every edge, and the divider is held open by
-the lite reset.
+the lite reset. Because they start in any state and take two edges to settle, the ``test_mode`` pin
+also opens the phase gates and blocks the internal scan enable directly, and the ``lite_rst_n`` pin
+opens the lite gate directly. ``test_mode`` is constant within a mode, so its paths are not timed,
+and the path from ``lite_rst_n`` is timed within one cycle like every path from a reset pin.
 
 Scan architecture
 ~~~~~~~~~~~~~~~~~
@@ -470,10 +526,10 @@ Chains hold at most 1,000 flops and are balanced within 5%. The plan's estimate 
 13 chains an engine (104 in all), which the measured counts rule out. At five contexts the engine has
 14,943 registers (First synthesis and engine sizing), so 13 chains would hold 1,150 flops each. The
 engine has 20 chains, stitched at placement to 747 or 748 flops each (Engine placement and clock
-tree). The top has 34,695 registers in its synthesis from the current RTL (Runs), about 217 for
-each of the 160 top segments, so a top chain holds about 965 flops. That leaves 35 flops, 3.5%, under
-the limit. The top's segments are not stitched yet. The chain and phase map produced with the final
-netlist gives every chain's length and phase.
+tree). The top had 34,695 registers in its synthesis (Runs), and the port slices and the read
+arbiters' ID check add 4,541 (Port slices), 39,236 in all, about 245 for each of the 160 top segments.
+A top chain then holds about 993 flops, 7 flops (0.7%) under the limit. The top's segments are not stitched yet. The chain and phase
+map produced with the final netlist gives every chain's length and phase.
 
 Resets
 ------
@@ -511,10 +567,17 @@ the caches anyway.
 ===================  ====================================================================================
 Reset                Port behaviour while asserted
 ===================  ====================================================================================
-core                 ``desc_ready``, ``cpl_valid``, ``axi*_arvalid``, ``axi*_rready`` and ``tx_valid`` are 0,
-                     an access to an engine register window ends with SLVERR and read data 0
+core                 ``desc_ready``, ``cpl_valid``, ``axi*_arvalid``, ``axi*_rready``, ``tx_valid`` and
+                     ``tx_lane_valid`` are 0, an access to an engine register window ends with SLVERR and
+                     read data 0
 lite                 ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and ``csr_rvalid`` are 0
 ===================  ====================================================================================
+
+Each pin clears these handshake registers directly as well as through its synchronizer
+(``core_port_clear`` and ``lite_port_clear`` in ``kv_array``), so they are 0 from the first edge of
+``clk`` at which the pin is sampled low, two edges before the rest of the domain. The pins are timed to
+those registers within one cycle like every other path from a reset pin. The interface specification
+gives every output from that edge.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -543,10 +606,8 @@ edge register as the reset, so it reaches an engine that is already out of reset
 does not have to fit into the reset, because it starts after release and holds the descriptor credits
 at zero until it ends.
 
-The first reset after power-up reaches the logic two edges later, since the clock unit's registers have
-no reset and can hold the phase gates closed for the first two edges of ``clk``. Its deepest register
-then sees the reset 8 cycles after the pin falls, and 16 cycles still hold every register in reset for
-at least 8 edges.
+The first reset after power-up takes the same number of edges, because with ``test_mode`` low the phase
+gates are open from the first edge of ``clk`` whatever state the clock unit's registers start in.
 
 The core reset does not cancel reads that have left the array. The integration notes require the read
 fabric to discard every outstanding read of the array before ``rst_n`` is released.
@@ -592,8 +653,11 @@ These are the figures of the current floorplan, built from the engine's abstract
 facing north, the upper row MX, so both rows face the spine. Engines ``u_engine_0`` to ``u_engine_3`` are
 the lower row and ``u_engine_4`` to ``u_engine_7`` the upper row, west to east. The read ports,
 descriptor, completion, AXI4-Lite, clock, reset and test pins are on the west edge, the transmit stream
-on the east edge. The clock unit sits at the centre of the spine. Repeaters and hop registers stand in
-the channels and the spine, never over an engine. The top routes signals to M7 and supply to M9.
+on the east edge. The clock unit sits at the centre of the spine. The read request slices
+``u_ar_slice0`` and ``u_ar_slice1`` are placed beside their ports' request pins on the west edge, and
+the transmit slice ``u_tx_slice`` beside the transmit pins on the east edge, so that a ready input and
+the outputs see only a short wire. Repeaters and hop registers stand in the channels and the spine,
+never over an engine. The top routes signals to M7 and supply to M9.
 
 Every port pin stands in the spine's stretch of its edge, on every second M4 and M6 track and clear of
 the M6 straps, which gives 1,968 slots an edge. The west edge uses 1,778 of them and the east edge
@@ -699,8 +763,8 @@ Array      about 316,000 cells, 48 SRAMs     358,425 synthesized (8 x 37,031 +  
 The engine is 3% over the plan. Each context adds about 3,000 cells (30,970, 34,171 and 37,031 cells
 at three, four and five contexts), so five contexts came nearest 36,000. The top is more than twice
 the plan, because two queues that the credit loops and the return queue model set were not in the
-plan's count: the transmit merger's lane queues (8 lanes of 8 beats of 173 bits, about 12,600
-registers with the output word) and each read port's router buffer (12 beats of 519 bits, about
+plan's count: the transmit merger's lane queues (8 lanes of 8 beats of 173 bits, about 11,100
+registers) and each read port's router buffer (12 beats of 519 bits, about
 7,600 registers a port). The array's placed count will be well above the requirements' 316,000
 cells, because hold repair after the engine's clock tree adds about 8,000 cells an engine (49,434 an
 engine, so about 395,500 for the eight before the top's own tree).
