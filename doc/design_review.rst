@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. DR1 to DR11 are
 the findings of the first review, R1 to R5 those of a second reading of the plan, and A1 to A7 those of a review of
 the later changes (the far hop register, the 108 um spine, ready inputs as load selects and the pins in
-the spine's stretch of each edge). Bench runs are
+the spine's stretch of each edge). B1 to B10 are those of a review of the port slices, the one read per
+ID at each read port and the ports' stop at the first edge of a reset. Bench runs are
 runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
 
 .. list-table::
@@ -99,7 +100,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - A1
      - ``tx_ready`` as a load select still reaches about 1,376 lane registers and the merger's pointers and credits across the die within the port budget, which by the plan's own figures misses by about 230 ps.
      - high
-     - Open. The routed top misses by about 40 ps on 37 lane registers and by about 35 ps on the merger's queue counts. The fix proposed is a one-word register slice at the east edge, so that ``tx_ready`` reaches only the output and skid words and a registered accept bit. A box for the lane output words alone, tried at placement, stretched the select from the lane queues by 140 ps.
+     - Resolved in the RTL by ``u_tx_slice``, on condition that it is placed beside the east pins (B4). ``tx_ready`` now reaches only the slice's valid flops, its eight done bits and the load select of its output word, and the merger's counts, pointers and credits follow the slice's registered ready. The read ports' ``arready`` misses get the same slice at each read port. Before the change the routed top missed by about 40 ps on 37 lane registers and by about 35 ps on the merger's queue counts. A box for the lane output words alone, tried at placement, stretched the select from the lane queues by 140 ps (B7).
      - flat timing and the sign-off timing of the routed top (Top routing after the spread placement)
    * - A2
      - The worst routing cut moved west of mid-row, where the near bus and the far beats' hop wires run together, about 1,750 to 2,300 signals against 2,468 tracks.
@@ -131,6 +132,56 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - low
      - The interface now says that ready inputs select loads, and the plan gives the pin slots of each edge.
      - floorplan check of the placed top (pin sides)
+   * - B1
+     - Fault. The plan counts the top's registers as 34,695 from its synthesis and puts a top chain at about 993 flops. The hop register and the taller spine had already brought the top to 35,725 scan flops (Top scan chains), so with the 4,541 flops of this change the top holds about 40,266, which is 251 or 252 a segment, and a chain of 747 or 748 engine flops then holds 998 to 1,000.
+     - high
+     - Open. The figure in the plan's scan architecture must be corrected. The limit is met with no margin, so either the change sheds flops or the top's flops take chains of their own before the segments are stitched.
+     - chain and phase map of the next scan netlist, and the floorplan and scan check in CI once the top's segments are stitched
+   * - B2
+     - Risk. ``rst_n`` now reaches the D pins of about 1,400 flops of ``u_tx_slice`` at the east edge (its valid flops, lane valids and whole output word), within the one-period bound that the constraints set on both reset pins. ``lite_rst_n`` likewise reaches the lite gate's enable in the clock unit at the centre of the spine. The pins stand on the west edge, 822 um from the transmit pins, and the flat timing of the routed top already finds ``rst_n`` 137 ps late at ``u_engine_3``, which is nearer (Own layout checks).
+     - high
+     - Open. Clear the output word with the synchronized reset alone, as the read slices do, since the interface lets the data outputs keep their values at edges 1 and 2. That leaves ten flops at the east edge on the pin. If the pin still cannot reach them in a period on the placed top, ``tx_valid`` must stop at edge 2, from a flop near the east pins that samples the pin, and the interface must say so.
+     - flat timing and sign-off timing of the placed top, not run for this change
+   * - B3
+     - Fault. The output word of ``u_tx_slice`` clears on the pin, but the word's gate has no pin term. From a random start with ``tx_valid``, the skid entry and the merger's counts low, the gate stays shut and the word keeps its start value until the synchronized reset opens the gate at edge 3. The interface allows that, but the comment that says the word is already zero then is wrong, and the pin's clear on 1,384 D pins achieves nothing.
+     - low
+     - Open. Taken away with the fix of B2, together with the comment.
+     - gate-level runs from random starts (sign-off ``gatesim``), not run for this change
+   * - B4
+     - Fault. The plan places ``u_ar_slice0``, ``u_ar_slice1`` and ``u_tx_slice`` beside their pins, but the floorplan script keeps no box for them and the floorplan check in CI does not look for them. On the routed top the read ports' address registers, which the placer was free to move, stood 250 to 350 um from their pins.
+     - medium
+     - Open. Keep each slice in a box beside its pins in the floorplan script, found by instance name, and add the slices to the floorplan check.
+     - floorplan check of the placed top, and the setup ends of ``arready`` and ``tx_ready`` on the placed top
+   * - B5
+     - Fault. The testbench still judges the core ports from the third edge after ``rst_n`` falls and from the fifth after power-up, and the lite ports one edge later. Nothing checks that a port stops at edge 1 from a random start, which is the purpose of the change, so a clear term taken out of any port flop passes every run.
+     - medium
+     - Open. The testbench must judge the handshake outputs from edge 1 and the data outputs from edge 3, after power-up from a random start as well, as the interface's tables of the ports in reset give them.
+     - ``+test=resets``, ``+test=reset_min`` and the power-up of every run, once the testbench judges those edges, and the mutants of the clear terms
+   * - B6
+     - Risk. Both reset pins are asynchronous, and they now drive the D pins of the port handshake flops and, for ``lite_rst_n``, the enable of the lite clock gate. An assertion close to an edge can leave a handshake output metastable for a cycle, the lite gate's latch can pass a short pulse on ``clk_lite`` and ``csr_clk``, and the west and east ports can stop one edge apart. A low pulse shorter than the synchronizer catches can drop ``arvalid`` or ``tx_valid`` before its transfer with nothing behind the port in reset. The one-period bound on the pins removes none of these.
+     - medium
+     - Open. Either the integration notes require both pins to fall in step with ``clk``, with a real input budget in place of the bound, or the clears and the lite gate's term come from one flop that samples each pin and the ports stop at edge 2. The interface must give the minimum low time at the pins in either case.
+     - clock-domain crossing check of the sign-off run, and ``+test=reset_min``
+   * - B7
+     - Risk. The merger now offers a word from every lane queue's head, through the queue's read mux and the zero mask, straight to the slice at the east edge, and ``tx_ready`` still selects the load of all 1,384 word flops. A1 records that a box for the lane output words at the east edge stretched the path from the lane queues by 140 ps, and the slice is that box.
+     - medium
+     - Open. Place the top with the slice beside its pins, and report the slack from the lane queues and from ``tx_ready`` before the change lands.
+     - placement timing of the top, not run for this change
+   * - B8
+     - Risk. The arbiter's pick now passes each queue head's ID through a 16-way lookup of the busy bits and the head of the page-list list through an 8-way mux before the round robin, the record mux and the enables of the skid and request gates. Before the change the arbiter's paths to the read ports' address registers had 47 ps to spare on an earlier routed top.
+     - medium
+     - Open. Check these paths, the gate enables among them, in the top's synthesis and placement timing. If they miss, the busy bit of each queue head can be registered when the head changes.
+     - synthesis and placement timing of the top, not run for this change
+   * - B9
+     - Note. ``+test=workload`` on this change gives 92.58% of full rate at a 90% hit rate, against the 80% required, and 94.38% in the full-rate window, against 97.31% in DR1. Page-list lines of one engine now wait a read latency each. All 12 bench runs pass.
+     - low
+     - No change needed for the requirement. The figures of DR1 and R1 and of the README's table must be replaced when the change lands.
+     - ``+test=workload`` (seed 1), with the bench runs of this change
+   * - B10
+     - Note. ``LIST_DEPTH`` is fixed at eight, which holds the ten lines of five contexts less the open line and the queue head, and so is right at the context count built. It does not follow the engine's context count, so at the planned four contexts the top would still hold 2,688 list flops where six entries a list would do.
+     - low
+     - Derive the depth from the engine's context count (two lines a context, less two) in the plan and in the top's parameters. At four contexts this gives back 672 flops.
+     - ``+test=pages`` and ``+test=misses`` at the context count built
 
 The model-checking cases (TR1, PT1 to PT5) are listed with their rules in the specification's model
 results.
