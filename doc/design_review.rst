@@ -153,7 +153,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Open. Keep each slice in a box beside its pins in the floorplan script, found by instance name, and add the slices to the floorplan check.
      - floorplan check of the placed top, and the setup ends of ``arready`` and ``tx_ready`` on the placed top
    * - B5
-     - Fault. The testbench still judges the core ports from the third edge after ``rst_n`` falls and from the fifth after power-up, and the lite ports one edge later. Nothing checks that a port stops at edge 1 from a random start, which is the purpose of the change. With both pin terms taken out of ``core_port_clear`` and ``lite_port_clear``, ``+test=resets``, ``+test=reset_min`` (seed 3) and ``+test=registers`` still pass.
+     - Fault. The testbench still judges the core ports from the third edge after ``rst_n`` falls and from the fifth after power-up, and the lite ports one edge later. Nothing checks that a port stops at edge 1 from a random start, which is the purpose of the change. With both pin terms taken out of ``core_port_clear`` and ``lite_port_clear``, ``+test=resets``, ``+test=reset_min`` (seed 3) and ``+test=registers`` still pass. The mutant check of this change catches 24 of 30 over all modules, where 26 are needed, and two of the survivors stand in the new terms: ``core_rst`` stuck at 0 in ``core_port_clear``, and the clock unit's scan enable stuck at 1 before its new gating by ``test_mode``.
      - medium
      - Open. The testbench must judge the handshake outputs from edge 1 and the data outputs from edge 3, after power-up from a random start as well, as the interface's tables of the ports in reset give them.
      - ``+test=resets``, ``+test=reset_min`` and the power-up of every run, once the testbench judges those edges, and the mutants of the clear terms
