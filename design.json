@@ -26,7 +26,7 @@
     "rtl/kv_csr.sv",
     "rtl/kv_dispatch.sv",
     "rtl/kv_read_arb.sv",
-    "rtl/kv_ar_slice.sv",
+    "rtl/kv_port_slice.sv",
     "rtl/kv_id_router.sv",
     "rtl/kv_tx_merger.sv",
     "rtl/kv_tx_slice.sv",

@@ -45,6 +45,8 @@
       "rtl/kv_read_arb.sv",
       "rtl/kv_id_router.sv",
       "rtl/kv_tx_merger.sv",
+      "rtl/kv_port_slice.sv",
+      "rtl/kv_tx_slice.sv",
       "rtl/kv_array.sv",
       "model/kv_model_pkg.sv",
       "tb/kv_bench_pkg.sv",

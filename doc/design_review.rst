@@ -135,22 +135,22 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - B1
      - Fault. The plan counts the top's registers as 34,695 from its synthesis and puts a top chain at about 993 flops. The hop register and the taller spine had already brought the top to 35,725 scan flops (Top scan chains), so with the 4,541 flops of this change the top holds about 40,266, which is 251 or 252 a segment, and a chain of 747 or 748 engine flops then holds 998 to 1,000.
      - high
-     - Open. The figure in the plan's scan architecture must be corrected. The limit is met with no margin, so either the change sheds flops or the top's flops take chains of their own before the segments are stitched.
+     - Resolved. The page-list hold keeps busy bits for the page-list ID alone (B8), and the completion slice adds 66 flops, so the top holds 40,212 scan flops in top segments of 251 or 252, and a chain holds at most 1,000 flops, the limit itself (run H8). A register at the merger's output ahead of the transmit slice, tried for B7, took the chains to 1,009 and was left out. The plan's figure is corrected.
      - chain and phase map of the next scan netlist, and the floorplan and scan check in CI once the top's segments are stitched
    * - B2
      - Risk. ``rst_n`` now reaches the D pins of about 1,400 flops of ``u_tx_slice`` at the east edge (its valid flops, lane valids and whole output word), within the one-period bound that the constraints set on both reset pins. ``lite_rst_n`` likewise reaches the lite gate's enable in the clock unit at the centre of the spine. The pins stand on the west edge, 822 um from the transmit pins, and the flat timing of the routed top already finds ``rst_n`` 137 ps late at ``u_engine_3``, which is nearer (Own layout checks).
      - high
-     - Open. Clear the output word with the synchronized reset alone, as the read slices do, since the interface lets the data outputs keep their values at edges 1 and 2. That leaves ten flops at the east edge on the pin. If the pin still cannot reach them in a period on the placed top, ``tx_valid`` must stop at edge 2, from a flop near the east pins that samples the pin, and the interface must say so.
+     - Resolved otherwise. The transmit slice's word has no reset, and each lane's data, address and last flag leave it through an AND with the lane's valid, so the pin reaches only the slice's valid flops and the word still shows zeros from edge 1. The lane valids meet the pin's bound by 48 ps at placement (run H8). ``lite_rst_n`` at the lite gate stays as it was.
      - flat timing and sign-off timing of the placed top, not run for this change
    * - B3
      - Fault. The output word of ``u_tx_slice`` clears on the pin, but the word's gate has no pin term. From a random start with ``tx_valid``, the skid entry and the merger's counts low, the gate stays shut and the word keeps its start value until the synchronized reset opens the gate at edge 3. The interface allows that, but the comment that says the word is already zero then is wrong, and the pin's clear on 1,384 D pins achieves nothing.
      - low
-     - Open. Taken away with the fix of B2, together with the comment.
+     - Resolved with B2: the word needs no clear, and the comment is gone.
      - gate-level runs from random starts (sign-off ``gatesim``), not run for this change
    * - B4
      - Fault. The plan places ``u_ar_slice0``, ``u_ar_slice1`` and ``u_tx_slice`` beside their pins, but the floorplan script keeps no box for them and the floorplan check in CI does not look for them. On the routed top the read ports' address registers, which the placer was free to move, stood 250 to 350 um from their pins.
      - medium
-     - Open. Keep each slice in a box beside its pins in the floorplan script, found by instance name, and add the slices to the floorplan check.
+     - Resolved in the floorplan script. Each slice's registers, with the gates that drive only them two levels back (which synthesis renames), are kept in a box beside their pins, and ``u_cpl_slice`` likewise. The floorplan check in CI does not look for the boxes yet.
      - floorplan check of the placed top, and the setup ends of ``arready`` and ``tx_ready`` on the placed top
    * - B5
      - Fault. The testbench still judges the core ports from the third edge after ``rst_n`` falls and from the fifth after power-up, and the lite ports one edge later. Nothing checks that a port stops at edge 1 from a random start, which is the purpose of the change. With both pin terms taken out of ``core_port_clear`` and ``lite_port_clear``, ``+test=resets``, ``+test=reset_min`` (seed 3) and ``+test=registers`` still pass. The mutant check of this change catches 24 of 30 over all modules, where 26 are needed, and two of the survivors stand in the new terms: ``core_rst`` stuck at 0 in ``core_port_clear``, and the clock unit's scan enable stuck at 1 before its new gating by ``test_mode``.
@@ -165,17 +165,17 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - B7
      - Risk. The merger now offers a word from every lane queue's head, through the queue's read mux and the zero mask, straight to the slice at the east edge, and ``tx_ready`` still selects the load of all 1,384 word flops. A1 records that a box for the lane output words at the east edge stretched the path from the lane queues by 140 ps, and the slice is that box.
      - medium
-     - Open. Place the top with the slice beside its pins, and report the slack from the lane queues and from ``tx_ready`` before the change lands.
+     - Placed with the slice in its box (run H8): the worst path runs from a lane queue's read pointer into the slice's word, 35 ps short at placement with 40 ps of total negative slack, and ``tx_ready`` into the word misses by 1.2 ps at worst. A box for the merger near the east edge overflowed the router's estimate and was left out.
      - placement timing of the top, not run for this change
    * - B8
      - Risk. The arbiter's pick now passes each queue head's ID through a 16-way lookup of the busy bits and the head of the page-list list through an 8-way mux before the round robin, the record mux and the enables of the skid and request gates. Before the change the arbiter's paths to the read ports' address registers had 47 ps to spare on an earlier routed top.
      - medium
-     - Open. Check these paths, the gate enables among them, in the top's synthesis and placement timing. If they miss, the busy bit of each queue head can be registered when the head changes.
+     - Resolved. The busy look-up by the head's ID took the pick path 80 ps past the period at placement, so the hold now keeps a busy bit for each engine's page-list ID alone. Data and page-table IDs carry one read at a time by the engines' own rules, which the testbench's check on every ID confirms in every run.
      - synthesis and placement timing of the top, not run for this change
    * - B9
      - Note. ``+test=workload`` on this change gives 92.58% of full rate at a 90% hit rate, against the 80% required, and 94.38% in the full-rate window, against 97.31% in DR1. Page-list lines of one engine now wait a read latency each. All 12 bench runs pass.
      - low
-     - No change needed for the requirement. The figures of DR1 and R1 and of the README's table must be replaced when the change lands.
+     - The figures move with the later revisions: ``+test=workload`` gives 93.46% of full rate and 94.51% in the full-rate window on the RTL that lands, and the README takes them.
      - ``+test=workload`` (seed 1), with the bench runs of this change
    * - B10
      - Note. ``LIST_DEPTH`` is fixed at eight, which holds the ten lines of five contexts less the open line and the queue head, and so is right at the context count built. It does not follow the engine's context count, so at the planned four contexts the top would still hold 2,688 list flops where six entries a list would do.

@@ -6,13 +6,13 @@ transmit stream, an AXI4-Lite register port and the test ports. Everything seen 
 specified here. Formats of the host page table, the source pages and the receiver stream, and the
 reset lengths, are given in the specification.
 
-Every output is driven by a register. Every input feeds a register at its edge, and a ready input
-selects the load of the output register it serves, never a clock gate's enable. ``arready`` and
-``tx_ready`` end in a two-entry slice beside their pins, where they reach only the slice's valid flops
-and the load select of its output register (and, for ``tx_ready``, the eight flops that report a taken
-last beat). ``cpl_ready`` also reaches the completion queue counts and round-robin pointer of dispatch.
-All valid/ready interfaces follow the AXI rule. A transfer takes place at a rising edge where valid and
-ready are both high, and a source keeps valid and its payload unchanged until the transfer. Both slices
+Every output is driven by a register, and the transmit lanes' data, address and last flag leave theirs
+through an AND with the lane's valid. Every input feeds a register at its edge, and a ready input
+selects the load of the output register it serves, never a clock gate's enable. ``arready``,
+``cpl_ready`` and ``tx_ready`` end in a two-entry slice beside their pins, where they reach only the
+slice's valid flops and the load select of its output register (and, for ``tx_ready``, the eight flops
+that report a taken last beat). All valid/ready interfaces follow the AXI rule. A transfer takes place at a rising edge where valid and
+ready are both high, and a source keeps valid and its payload unchanged until the transfer. The slices
 pass one transfer every cycle while ready stays high.
 
 Ports
@@ -114,9 +114,8 @@ leave the array. The integration notes give their values. Engine IDs 0 to 13 car
 lines and 15 page-table lines.
 
 Each of a port's 64 IDs carries at most one read at a time. The array issues the next read on an ID
-only after the ``rlast`` beat of the previous one was accepted, at the earliest three edges after that
-beat. This holds for page-list and page-table lines as well as data. The fabric may therefore return
-reads in any order across IDs.
+only after the ``rlast`` beat of the previous one was accepted. This holds for page-list and page-table
+lines as well as data. The fabric may therefore return reads in any order across IDs.
 
 Transmit stream
 ~~~~~~~~~~~~~~~
@@ -174,7 +173,7 @@ Address    Name            Access  Function
 0x0014     ``PT_BASE_HI``  rw      ``PT_BASE`` bits 47:32 in bits 15:0, reset 0
 0x0018     ``NUM_HEADS``   rw      bits 6:0, 0 means 64, reset 1
 0x001C     ``DESC_COUNT``  ro      descriptors accepted since the core reset, wraps
-0x0020     ``CPL_COUNT``   ro      completions sent since the core reset, wraps
+0x0020     ``CPL_COUNT``   ro      completions taken by the completion slice since the core reset, wraps
 0x1000     engine window   ro/rw   engine ``e``'s register ``r`` at ``0x1000 + 0x100 * e + r``,
                                    forwarded on the engine's register bus
 =========  ==============  ======  ====================================================================
@@ -285,7 +284,7 @@ Outputs                                     From edge 1 of ``rst_n``
 ``axi*_arid``, ``axi*_araddr``,             may keep their values at edges 1 and 2, and are 0 from edge 3
 ``axi*_arlen``
 ``cpl_data``                                may keep its value at edges 1 and 2, and is 0 from edge 3
-``tx_data``, ``tx_lane_last``,              may keep their values at edges 1 and 2, and are 0 from edge 3
+``tx_data``, ``tx_lane_last``,              0, since every lane's valid is 0
 ``tx_lane_addr``
 ==========================================  ===============================================================
 

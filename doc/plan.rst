@@ -348,8 +348,9 @@ Read arbiter            ``kv_read_arb``      one a port, a queue of ``AR_DEPTH``
                                              engine, a list of page-list reads an engine,
                                              one read per ID, round robin over its row, skid
                                              register and request register
-Read request slice      ``kv_ar_slice``      one a port (``u_ar_slice0``, ``u_ar_slice1``),
-                                             two-entry slice at the read port pins
+Port slice              ``kv_port_slice``    two-entry slice at the read request pins of each
+                                             port (``u_ar_slice0``, ``u_ar_slice1``) and at the
+                                             completion pins (``u_cpl_slice``)
 ID router               ``kv_id_router``     one a port, row return buffer, per-engine slot
                                              queues and credits, near and far bus registers
 Transmit merger         ``kv_tx_merger``     a queue of ``TX_DEPTH`` beats a lane, the word of
@@ -376,13 +377,13 @@ credit in the cycle after the request leaves the engine's queue. The request goe
 when the port slice can take it, and otherwise waits in the skid register and goes out next. The
 queue counts, credits and round-robin pointer therefore do not depend on the slice's ready.
 
-The arbiter keeps one read on each ID of its port. A busy bit for each of the 64 IDs is set when a
-request on that ID is popped and cleared when the ID router's edge register holds the burst's
-``rlast`` beat, so the next read on the ID reaches the pins three edges after that beat at the
-earliest. The check stands in the top because the top sees every request and every last beat of its
-port, and the engine's layout is signed off. An engine reuses a data ID only after the return tracker
-has taken its last beat, and the walker serves one miss at a time on ID 15, so these requests rarely
-find their ID busy, and one that does waits at the head of its engine's queue.
+An engine reuses a data ID only after its return tracker has taken the last beat, and the walker
+serves one miss at a time on ID 15, so these IDs carry one read at a time by construction. The
+arbiter holds a busy bit for each engine's page-list ID alone, set when a page-list request is sent
+and cleared when the ID router's edge register holds that burst's ``rlast`` beat. The hold stands in
+the top because the top sees every request and every last beat of its port, and the engine's layout
+is signed off. A busy bit for each of the 64 IDs of a port was tried first, and its look-up by the head
+request's ID took the pick path 80 ps past the period at placement.
 
 The page-list fetch, however, keeps up to two lines a context in flight on ID 14, which all contexts of
 an engine share, ten lines at five contexts. A page-list request therefore leaves the engine's queue,
@@ -405,9 +406,9 @@ returns in the cycle after its beat is popped.
 Port slices
 ~~~~~~~~~~~
 
-Each AXI4 read port and the transmit port end in a two-entry slice, a separate module instance that
-is placed beside its pins: ``u_ar_slice0`` and ``u_ar_slice1`` at the read port pins on the west edge,
-``u_tx_slice`` at the transmit pins on the east edge. A slice has an output register, which drives
+Each AXI4 read port, the completion port and the transmit port end in a two-entry slice, a separate
+module instance that the floorplan keeps in a box beside its pins: ``u_ar_slice0``, ``u_ar_slice1`` and
+``u_cpl_slice`` at their pins on the west edge, ``u_tx_slice`` at the transmit pins on the east edge. A slice has an output register, which drives
 the pins, and a skid register. Its ready toward the arbiter or merger is the inverted skid valid, so
 that signal is a register. A word offered while the skid register is free is loaded into it, and into
 the output register as well when the output is free or is being taken. The skid entry becomes valid
@@ -418,7 +419,9 @@ offered word and the slice's own state. A ready input never drives a gate's enab
 clock pin sees the edge up to 170 ps before the registers behind it, which took such a path from
 ``tx_ready`` 400 ps past the period after the clock tree.
 
-The transmit slice also holds ``tx_done``. A lane's done bit is set in the cycle after a word with that
+The transmit slice's word has no reset. Each lane's data, address and last flag leave it through an
+AND with the lane's valid, so a lane without a beat shows zeros from the first edge of a reset, and the
+reset pin reaches only the slice's valid flops. The transmit slice also holds ``tx_done``. A lane's done bit is set in the cycle after a word with that
 lane's last flag is taken at the pins, so a completion still follows the acceptance of its last beat.
 On the return side ``rready`` already leaves a register and every beat is taken into the router's edge
 register, so the R channel has no slice.
@@ -428,14 +431,19 @@ Slice                Flops                Latency
 ===================  ===================  =========================================================
 ``u_ar_slice0``,     126 each             one cycle more from the arbiter to ``arvalid``
 ``u_ar_slice1``
+``u_cpl_slice``      66                   one cycle more from dispatch to ``cpl_valid``
 ``u_tx_slice``       2,794                none, it replaces the merger's output word (1,401 flops)
 ===================  ===================  =========================================================
 
-With the 128 busy bits and the eight page-list lists (346 flops each) the top holds 4,541 flops more
-than before. The descriptor and completion ports have no slice.
-``desc_ready``, ``cpl_valid`` and ``cpl_data`` already leave registers. ``desc_valid`` reaches one clock
-gate's enable and three flops, and ``cpl_ready`` the completion output register, queue counts and
-pointers of dispatch, about 60 flops, against the 1,376 that ``tx_ready`` reached before its slice.
+With the eight page-list busy bits and the eight page-list lists (346 flops each) the top holds 40,212
+scan flops, which the 160 chains take as top segments of 251 or 252 flops beside the engines' 747 or
+748, so a chain holds at most 1,000 flops. A register at the merger's output ahead of the transmit
+slice was tried, since the lane queues' select reaches the slice's east-edge registers through 180 um of
+wire (86 ps short at placement), but its 1,401 flops took the chains to 1,009. The descriptor port has
+no slice: ``desc_ready`` leaves a register and ``desc_valid`` reaches one clock gate's enable and three
+flops. ``cpl_ready`` had reached the completion output register, queue counts and pointers of dispatch,
+about 60 flops, which missed by 59 ps at placement once the read slices stood at the west pins, so the
+completion port has a slice too. ``CPL_COUNT`` counts a completion when the slice takes it.
 
 Every signal between the top and an engine passes one hop register beside the engine's column, so
 the top's half of each boundary path is a short wire. The wide downward signals (descriptor data,
@@ -527,8 +535,8 @@ Chains hold at most 1,000 flops and are balanced within 5%. The plan's estimate 
 14,943 registers (First synthesis and engine sizing), so 13 chains would hold 1,150 flops each. The
 engine has 20 chains, stitched at placement to 747 or 748 flops each (Engine placement and clock
 tree). The top had 34,695 registers in its synthesis (Runs), and the port slices and the read
-arbiters' ID check add 4,541 (Port slices), 39,236 in all, about 245 for each of the 160 top segments.
-A top chain then holds about 993 flops, 7 flops (0.7%) under the limit. The top's segments are not stitched yet. The chain and phase
+arbiters' page-list hold give 40,212 in all (Port slices), 251 or 252 for each of the 160 top segments.
+A top chain then holds at most 1,000 flops, the limit itself. The top's segments are not stitched yet. The chain and phase
 map produced with the final netlist gives every chain's length and phase.
 
 Resets

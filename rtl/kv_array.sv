@@ -87,6 +87,9 @@ module kv_array (
   logic       core_rst;
   logic       lite_rst;
   logic       core_port_clear;
+  logic       slice_cpl_valid;
+  logic       slice_cpl_ready;
+  logic [31:0] slice_cpl_data;
   logic       lite_port_clear;
 
   logic               enable;
@@ -283,9 +286,9 @@ module kv_array (
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready),
     .desc_data          (desc_data),
-    .cpl_valid          (cpl_valid),
-    .cpl_ready          (cpl_ready),
-    .cpl_data           (cpl_data),
+    .cpl_valid          (slice_cpl_valid),
+    .cpl_ready          (slice_cpl_ready),
+    .cpl_data           (slice_cpl_data),
     .engine_desc_valid  (unit_desc_valid),
     .engine_desc_data   (unit_desc_data),
     .engine_desc_tag    (unit_desc_tag),
@@ -296,6 +299,22 @@ module kv_array (
     .desc_count         (desc_count),
     .cpl_count          (cpl_count),
     .engine_busy        (engine_busy)
+  );
+
+  // completion slice at the west pins, so that cpl_ready reaches only its flops and not the dispatch's queues
+  kv_port_slice #(
+    .WIDTH (32)
+  ) u_cpl_slice (
+    .clk         (clk_top),
+    .rst         (core_rst),
+    .port_clear  (core_port_clear),
+    .scan_enable (scan_enable),
+    .in_valid    (slice_cpl_valid),
+    .in_ready    (slice_cpl_ready),
+    .in_data     (slice_cpl_data),
+    .out_valid   (cpl_valid),
+    .out_ready   (cpl_ready),
+    .out_data    (cpl_data)
   );
 
   // read ports, engines 0 to 3 on port 0 and 4 to 7 on port 1
@@ -342,38 +361,34 @@ module kv_array (
   );
 
   // request slices, placed beside the read port pins
-  kv_ar_slice u_ar_slice0 (
+  kv_port_slice #(
+    .WIDTH (62)
+  ) u_ar_slice0 (
     .clk         (clk_top),
     .rst         (core_rst),
     .port_clear  (core_port_clear),
     .scan_enable (scan_enable),
     .in_valid    (request_valid[0]),
     .in_ready    (request_ready[0]),
-    .in_id       (request_id[0]),
-    .in_addr     (request_addr[0]),
-    .in_len      (request_len[0]),
-    .arvalid     (axi0_arvalid),
-    .arready     (axi0_arready),
-    .arid        (axi0_arid),
-    .araddr      (axi0_araddr),
-    .arlen       (axi0_arlen)
+    .in_data     ({request_id[0], request_addr[0], request_len[0]}),
+    .out_valid   (axi0_arvalid),
+    .out_ready   (axi0_arready),
+    .out_data    ({axi0_arid, axi0_araddr, axi0_arlen})
   );
 
-  kv_ar_slice u_ar_slice1 (
+  kv_port_slice #(
+    .WIDTH (62)
+  ) u_ar_slice1 (
     .clk         (clk_top),
     .rst         (core_rst),
     .port_clear  (core_port_clear),
     .scan_enable (scan_enable),
     .in_valid    (request_valid[1]),
     .in_ready    (request_ready[1]),
-    .in_id       (request_id[1]),
-    .in_addr     (request_addr[1]),
-    .in_len      (request_len[1]),
-    .arvalid     (axi1_arvalid),
-    .arready     (axi1_arready),
-    .arid        (axi1_arid),
-    .araddr      (axi1_araddr),
-    .arlen       (axi1_arlen)
+    .in_data     ({request_id[1], request_addr[1], request_len[1]}),
+    .out_valid   (axi1_arvalid),
+    .out_ready   (axi1_arready),
+    .out_data    ({axi1_arid, axi1_araddr, axi1_arlen})
   );
 
   kv_id_router #(

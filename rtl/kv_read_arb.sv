@@ -26,7 +26,6 @@ module kv_read_arb #(
   localparam int ENGINE_BITS = $clog2(ENGINES);
   localparam int SLOT_BITS = $clog2(AR_DEPTH);
   localparam int RECORD_WIDTH = 60;
-  localparam int IDS = 16 * ENGINES;
   localparam int LIST_BITS = $clog2(LIST_DEPTH);
   localparam logic [3:0] LIST_ID = 4'd14;
 
@@ -65,9 +64,9 @@ module kv_read_arb #(
   logic [ENGINES-1:0]      request;
   logic [RECORD_WIDTH-1:0] candidate [ENGINES];
 
-  logic [IDS-1:0]          id_busy;
-  logic [IDS-1:0]          id_issued;
-  logic [IDS-1:0]          id_returned;
+  logic [ENGINES-1:0]      list_busy;
+  logic [ENGINES-1:0]      list_issued;
+  logic [ENGINES-1:0]      list_returned;
   logic [RECORD_WIDTH-1:0] record;
   logic                    clk_out;
 
@@ -120,9 +119,10 @@ module kv_read_arb #(
     end
   end
 
-  // one read per id
-  // Page-list reads (id 14) move to a list of their own, which sends its head only while no page-list
-  // read of the engine is open, so that the engine's data requests do not wait behind them.
+  // one page-list read per engine
+  // The return tracker reuses a data id only after its last beat, but the page-list fetch keeps up to two
+  // lines in flight on id 14. Its reads move to a list of their own, which sends its head only while the
+  // engine has no page-list read open, so that data requests do not wait behind them.
   for (genvar e = 0; e < ENGINES; e++) begin : g_list
     for (genvar s = 0; s < LIST_DEPTH; s++) begin : g_slot
       assign list_load[e*LIST_DEPTH+s] = move[e] & (list_write[e] == LIST_BITS'(s));
@@ -147,37 +147,31 @@ module kv_read_arb #(
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       head_list[e] = queue_ready[e] & (queue_head[e][59:56] == LIST_ID);
-      head_free[e] = queue_ready[e] & ~head_list[e] & ~id_busy[16*e + int'(queue_head[e][59:56])];
+      head_free[e] = queue_ready[e] & ~head_list[e];
       move[e] = head_list[e] & (list_count[e] != (LIST_BITS+1)'(LIST_DEPTH));
-      list_ready[e] = (list_count[e] != '0) & ~id_busy[16*e + int'(LIST_ID)];
+      list_ready[e] = (list_count[e] != '0) & ~list_busy[e];
       request[e] = list_ready[e] | head_free[e];
       candidate[e] = list_ready[e] ? {LIST_ID, list[e][list_read[e]], 6'd0, 8'd0} : queue_head[e];
     end
   end
 
   always_comb begin
-    id_issued = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (issue[e]) begin
-        id_issued[16*e + int'(candidate[e][59:56])] = 1'b1;
-      end
-    end
-    id_returned = '0;
-    if (burst_done) begin
-      id_returned[burst_done_id] = 1'b1;
+      list_issued[e] = issue[e] & list_ready[e];
+      list_returned[e] = burst_done & (burst_done_id == {ENGINE_BITS'(e), LIST_ID});
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      id_busy <= '0;
+      list_busy <= '0;
       for (int e = 0; e < ENGINES; e++) begin
         list_write[e] <= '0;
         list_read[e] <= '0;
         list_count[e] <= '0;
       end
     end else begin
-      id_busy <= (id_busy & ~id_returned) | id_issued;
+      list_busy <= (list_busy & ~list_returned) | list_issued;
       for (int e = 0; e < ENGINES; e++) begin
         if (move[e]) begin
           list_write[e] <= list_write[e] + 1'b1;

@@ -32,6 +32,7 @@ module kv_tx_slice #(
   logic                  load;
   logic                  taken;
   logic [WORD_WIDTH-1:0] word_in;
+  logic [WORD_WIDTH-1:0] word;
   logic                  clk_word;
 
   assign in_ready = ~skid_valid;
@@ -84,24 +85,28 @@ module kv_tx_slice #(
     skid_lane_valid <= in_lane_valid;
   end
 
-  // output word at the pins, reloaded after every taken word so that an idle port shows zero lanes
+  // output word at the pins
   kv_clock_gate u_gate_word (
     .clk         (clk),
-    .enable      (accept | skid_valid | tx_valid | rst),
+    .enable      (accept | skid_valid),
     .test_enable (scan_enable),
     .gated_clk   (clk_word)
   );
 
-  // The data clears with the lane valids, so that an invalid lane never carries data. The gate needs no
-  // pin term, because the word is already zero whenever tx_valid is low and nothing is offered.
   always_ff @(posedge clk_word) begin
-    if (port_clear) begin
-      {tx_lane_last, tx_lane_addr, tx_data} <= '0;
-    end else if (load && skid_valid) begin
-      {tx_lane_last, tx_lane_addr, tx_data} <= skid;
+    if (load && skid_valid) begin
+      word <= skid;
     end else if (load) begin
-      {tx_lane_last, tx_lane_addr, tx_data} <= word_in;
+      word <= word_in;
     end
+  end
+
+  // Each lane's word leaves through an AND with its valid, so that a lane without a beat shows zeros from the
+  // first edge of a reset. Clearing the word itself would take the reset pin to 1,400 flops at the far edge.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign tx_data[128*l +: 128] = word[128*l +: 128] & {128{tx_lane_valid[l]}};
+    assign tx_lane_addr[44*l +: 44] = word[128*LANES + 44*l +: 44] & {44{tx_lane_valid[l]}};
+    assign tx_lane_last[l] = word[172*LANES + l] & tx_lane_valid[l];
   end
 
 endmodule

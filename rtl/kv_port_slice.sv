@@ -1,23 +1,19 @@
-module kv_ar_slice (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        port_clear,
-  input  logic        scan_enable,
+module kv_port_slice #(
+  parameter int WIDTH = 62
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             port_clear,
+  input  logic             scan_enable,
 
-  input  logic        in_valid,
-  output logic        in_ready,
-  input  logic [5:0]  in_id,
-  input  logic [47:0] in_addr,
-  input  logic [7:0]  in_len,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
 
-  output logic        arvalid,
-  input  logic        arready,
-  output logic [5:0]  arid,
-  output logic [47:0] araddr,
-  output logic [7:0]  arlen
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
 );
-
-  localparam int WIDTH = 62;
 
   logic             skid_valid;
   logic [WIDTH-1:0] skid;
@@ -28,26 +24,26 @@ module kv_ar_slice (
 
   assign in_ready = ~skid_valid;
   assign accept = in_valid & ~skid_valid;
-  assign load = ~arvalid | arready;
+  assign load = ~out_valid | out_ready;
 
   // handshake
   always_ff @(posedge clk) begin
     if (port_clear) begin
-      arvalid <= 1'b0;
+      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (load) begin
-        arvalid <= skid_valid | accept;
+        out_valid <= skid_valid | accept;
       end
       if (skid_valid) begin
-        skid_valid <= ~arready;
+        skid_valid <= ~out_ready;
       end else begin
-        skid_valid <= accept & arvalid & ~arready;
+        skid_valid <= accept & out_valid & ~out_ready;
       end
     end
   end
 
-  // the skid entry loads on every offered request while it is free, so arready never reaches its gate
+  // the skid entry loads on every offered word while it is free, so the ready input never reaches its gate
   kv_clock_gate u_gate_skid (
     .clk         (clk),
     .enable      (accept),
@@ -56,10 +52,10 @@ module kv_ar_slice (
   );
 
   always_ff @(posedge clk_skid) begin
-    skid <= {in_id, in_addr, in_len};
+    skid <= in_data;
   end
 
-  // request register at the pins
+  // output register at the pins
   kv_clock_gate u_gate_out (
     .clk         (clk),
     .enable      (accept | skid_valid | rst),
@@ -69,11 +65,11 @@ module kv_ar_slice (
 
   always_ff @(posedge clk_out) begin
     if (rst) begin
-      {arid, araddr, arlen} <= '0;
+      out_data <= '0;
     end else if (load && skid_valid) begin
-      {arid, araddr, arlen} <= skid;
+      out_data <= skid;
     end else if (load) begin
-      {arid, araddr, arlen} <= {in_id, in_addr, in_len};
+      out_data <= in_data;
     end
   end
 
