@@ -349,4 +349,80 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 puts "west pins: [place_edge_pins 0 $lower_west $spine_west $upper_west] spine slots spare"
 puts "east pins: [place_edge_pins $die_width $lower_east $spine_east $upper_east] spine slots spare"
 
+# port slices beside their pins: each box spans its pins' stretch of the edge, 2 um more at either end, and
+# reaches the given depth into the spine, so that the ready inputs and the outputs see only short wires
+proc pin_span {patterns} {
+  set block [ord::get_db_block]
+  set low 1e9
+  set high -1e9
+  foreach name [port_names $patterns] {
+    foreach pin [[$block findBTerm $name] getBPins] {
+      foreach box [$pin getBoxes] {
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double($low) / $dbu - 2}] [expr {double($high) / $dbu + 2}]]
+}
+
+# a slice's registers keep their names through synthesis but its gates do not: the gates that drive only the
+# slice's cells, two levels back from its registers, go into its box too
+proc slice_cells {pattern} {
+  set cells [insts_of $pattern]
+  foreach inst $cells {
+    set member([$inst getName]) 1
+  }
+  for {set level 0} {$level < 2} {incr level} {
+    set drivers {}
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          if {[$source isOutputSignal]} {
+            lappend drivers [$source getInst]
+          }
+        }
+      }
+    }
+    foreach driver [lsort -unique $drivers] {
+      set master [$driver getMaster]
+      if {[info exists member([$driver getName])] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      set inside 1
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && ![info exists member([[$load getInst] getName])]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        set member([$driver getName]) 1
+        lappend cells $driver
+      }
+    }
+  }
+  return $cells
+}
+
+foreach {name slice ports} {ar_slice_0 u_ar_slice0 axi0_ar* ar_slice_1 u_ar_slice1 axi1_ar* cpl_slice u_cpl_slice cpl_*} {
+  lassign [pin_span $ports] low high
+  keep_cells_in $name [slice_cells $slice.*] 1 [expr {max($low, $spine_bottom + 1)}] 16 [expr {min($high, $spine_top - 1)}]
+}
+lassign [pin_span {tx_*}] low high
+keep_cells_in tx_slice [slice_cells u_tx_slice.*] [expr {$die_width - 40}] [expr {max($low, $spine_bottom + 1)}] \
+  [expr {$die_width - 1}] [expr {min($high, $spine_top - 1)}]
+
 save_stage 2_floorplan
