@@ -20,6 +20,11 @@ set_case_analysis 0 [get_pins u_clock_unit.test_mode_sync*/QN]
 # the clock unit sequences scan_en into its registered scan enable, the one that the logic reads
 set_case_analysis 0 [get_pins u_clock_unit.scan_enable*/QN]
 
+# In shift the only paths from the core clock into phase 0 start at the lite divider and end at the D pins of the
+# AXI4-Lite registers, which the held scan enable deselects, and at the lite gate's enable, which its test enable
+# overrides. The scan flop's library also checks D without any condition on SE, so case analysis leaves them timed.
+set_false_path -from [get_clocks clk] -to [get_clocks shift_ph0]
+
 source constraints/kv_array/common.sdc
 
 source /opt/signoff/sdc.tcl
