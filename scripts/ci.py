@@ -31,25 +31,53 @@ def run(name, command, log):
     return result.returncode == 0, minutes, tail
 
 
-def summary_slack(path):
-    # worst setup slack of a stage's summary, in ps
+def summary_figure(path, pattern):
+    # first figure of a stage summary that matches, as a float
     if not path.exists():
         raise RuntimeError(f"{path} is missing")
     for line in path.read_text().splitlines():
-        match = re.match(r"wns max (-?[0-9.]+)$", line.strip())
+        match = re.match(pattern, line.strip())
         if match:
             return float(match.group(1))
-    raise RuntimeError(f"{path} has no 'wns max' line")
+    raise RuntimeError(f"{path} has no line matching {pattern}")
+
+
+def listed(key, text):
+    if key in pending_keys():
+        return True, f"{text}, listed as {key} in signoff/pending"
+    return False, f"{text}, not listed in signoff/pending"
 
 
 def check_slack(level, summary):
-    slack = summary_slack(Path(summary))
-    key = f"{level}_flow:place_setup_slack"
+    slack = summary_figure(Path(summary), r"wns max (-?[0-9.]+)$")
+    text = f"{level} placed setup slack {slack:.1f} ps"
     if slack >= 0:
-        return True, f"{level} placed setup slack {slack:.1f} ps"
-    if key in pending_keys():
-        return True, f"{level} placed setup slack {slack:.1f} ps, listed as {key} in signoff/pending"
-    return False, f"{level} placed setup slack {slack:.1f} ps, not listed in signoff/pending"
+        return True, text
+    return listed(f"{level}_flow:place_setup_slack", text)
+
+
+def router_markers(path):
+    # markers of a detailed-route report: three lines each, and any other line is an error
+    if not path.exists():
+        raise RuntimeError(f"{path} is missing")
+    markers = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("violation type:"):
+            markers += 1
+        elif not re.match(r"\s+(srcs:|bbox = )", line):
+            raise RuntimeError(f"{path}:{number} is not a marker line: {line[:80]}")
+    return markers
+
+
+def check_route(level, drc_report, summary):
+    markers = router_markers(Path(drc_report))
+    setup = summary_figure(Path(summary), r"setup_slack_slow_ps (-?[0-9.]+)$")
+    hold = summary_figure(Path(summary), r"hold_slack_fast_ps (-?[0-9.]+)$")
+    results = [(markers == 0, f"{level} router markers {markers}")]
+    for name, slack in (("setup", setup), ("hold", hold)):
+        text = f"{level} routed {name} slack {slack:.1f} ps"
+        results.append((True, text) if slack >= 0 else listed(f"{level}_flow:route_{name}_slack", text))
+    return all(ok for ok, _ in results), "; ".join(text for _, text in results)
 
 
 def main():
@@ -58,20 +86,29 @@ def main():
     parser.add_argument("--skip-mutants", action="store_true")
     args = parser.parse_args()
     out = Path("build/ci")
-    function_checks = "lock,design,bench" if args.skip_mutants else "lock,design,bench,mutants"
+    # the detailed route of the top's last ECO stage is the one its final database keeps
+    final_stage = "5_route_scan"
+    function_checks = "lock,design,bench,coverage" if args.skip_mutants else "lock,design,bench,coverage,mutants"
 
     steps = [
         ("array function", f"signoff run signoff/kv_array.toml --only {function_checks} -j {args.jobs} --out {out}/array_function"),
-        ("engine design", f"signoff run signoff/kv_engine.toml --only lock,design --out {out}/engine_function"),
+        ("engine function", f"signoff run signoff/kv_engine.toml --only lock,design,bench,coverage -j {args.jobs} --out {out}/engine_function"),
         ("engine flow", "make engine_place engine_views engine_images"),
         ("engine floorplan check", "make engine_check"),
         ("engine early sign-off", f"signoff run signoff/kv_engine.toml --early build/kv_engine/3_place.def -j {args.jobs} --out {out}/engine_early"),
         ("engine equivalence", "make engine_eqcheck"),
-        ("engine slack", ("slack", "kv_engine", "build/kv_engine/reports/3_place/summary.txt")),
+        ("engine slack", (check_slack, "kv_engine", "build/kv_engine/reports/3_place/summary.txt")),
+        ("engine route", (check_route, "kv_engine", "build/kv_engine/reports/final/route_drc.rpt",
+                          "build/kv_engine/reports/final/summary.txt")),
         ("array flow", "make array_place"),
         ("array floorplan check", "make array_check_floorplan"),
         ("array early sign-off", f"signoff run signoff/kv_array.toml --early build/kv_array/3_place.def -j {args.jobs} --out {out}/array_early"),
-        ("array slack", ("slack", "kv_array", "build/kv_array/reports/3_place/summary.txt")),
+        ("array slack", (check_slack, "kv_array", "build/kv_array/reports/3_place/summary.txt")),
+        ("array route", "make array_final"),
+        ("array route check", (check_route, "kv_array", f"build/kv_array/reports/{final_stage}/route_drc.rpt",
+                               "build/kv_array/reports/final/summary.txt")),
+        # the final netlist's proof gets no answer within its budget, which signoff/pending lists
+        ("array equivalence", "make build/kv_array/eqcheck/synth.pass"),
     ]
 
     passed = 0
@@ -79,7 +116,7 @@ def main():
     for name, command in steps:
         if isinstance(command, tuple):
             try:
-                ok, text = check_slack(command[1], command[2])
+                ok, text = command[0](*command[1:])
             except RuntimeError as error:
                 ok, text = False, str(error)
             print(f"{'PASS' if ok else 'FAIL'}  {name}: {text}", flush=True)
