@@ -129,15 +129,44 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # the M5 pairs keep 2 um from the west and east edges, since a pair over the M4 pin stubs left their vias no room
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-# one more M7 pair over the centre of each engine column, where the drop analysis feeds an engine's current into
-# each of its supply pins; the regular pairs leave up to 5.4 um of the engine's thin M6 strap between that point
-# and a via
+
+# M7 pairs at an eighteenth of the column pitch, so that every engine column meets the same pattern; over each
+# column's centre a band of pairs at the least spacing takes their place. The drop analysis feeds an engine's current
+# in at the centre of every M6 supply pin of the engine, and the thin pin costs 1.3 ohm/um up to the nearest V6 array,
+# so the band brings a strap of either net within 0.31 um of that point and more straps of both within a few um.
+# A strap within one space of another strap is dropped by the grid generator without a message, so the regular pairs
+# keep clear of the band, and every strap is looked for once the grid is built.
+set engine_centres {}
 for {set column 0} {$column < 4} {incr column} {
-  set engine_centre [expr {$edge + $column * $column_pitch + $engine_width / 2}]
-  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch $die_width \
-    -offset [expr {$engine_centre - 0.496}] -number_of_straps 1 -starts_with POWER
+  lappend engine_centres [expr {$edge + $column * $column_pitch + $engine_width / 2}]
 }
+set band_pairs 16
+set band_half [expr {0.616 * $band_pairs - 0.036}]
+set regular_pitch [expr {$column_pitch / 18}]
+set expected {}
+for {set x [expr {fmod([lindex $engine_centres 0] + $regular_pitch / 2, $regular_pitch)}]} {$x < $die_width - 1} \
+    {set x [expr {$x + $regular_pitch}]} {
+  set clear 1
+  foreach centre $engine_centres {
+    if {abs($x - $centre) < $band_half + 0.84} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch $die_width -offset [expr {$x - 0.496}] \
+      -number_of_straps 1 -starts_with GROUND
+    lappend expected VSS [expr {$x - 0.496}] VDD [expr {$x + 0.496}]
+  }
+}
+foreach centre $engine_centres {
+  set band_start [expr {$centre - 0.616 * $band_pairs + 0.308}]
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 \
+    -offset $band_start -number_of_straps $band_pairs -starts_with POWER
+  for {set pair 0} {$pair < $band_pairs} {incr pair} {
+    lappend expected VDD [expr {$band_start + 1.232 * $pair}] VSS [expr {$band_start + 1.232 * $pair + 0.616}]
+  }
+}
+
 # bumps on a 50 um grid centred on the die; M8 and M9 straps of 2 um, the widest that the rules allow, alternate
 # VDD and VSS every 3.125 um, so that each bump centre falls between a strap of either net and its 16 um pad
 # covers two and a part of a third strap of its own net
@@ -164,6 +193,25 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name engine -voltage_domains CORE -macro -cells kv_engine -halo 0.3
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# every M7 strap asked for, found by its centre line; the grid generator adds more in the channels
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach net_name {VDD VSS} {
+  set drawn($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7} {
+        lappend drawn($net_name) [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+foreach {net_name x} $expected {
+  if {[lsearch -exact -integer $drawn($net_name) [expr {round($x * $dbu)}]] < 0} {
+    error "the $net_name M7 strap at x $x um is missing"
+  }
+}
+puts "M7: [expr {[llength $expected] / 2}] straps, $band_pairs pairs over each engine column's centre"
 
 # each bump is a pin on every M9 strap of its net under its 16 um pad, clipped to the pad; VDD and VSS alternate,
 # and the pins replace those that the grid leaves where its straps meet the die's edge
