@@ -49,11 +49,15 @@ array_check_floorplan: $(ARRAY_DIR)/3_place.odb
 .PHONY: array_clock array_route
 array_clock: $(ARRAY_DIR)/4_cts.odb
 
-$(ARRAY_DIR)/stamps/clock: $(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/clock.tcl FORCE
-	$(call write_stamp,$(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/clock.tcl)
+# ARRAY_CLOCK = clock_spine takes the trunk along the spine with its taps in place of the builder's own tree
+ARRAY_CLOCK ?= clock
+ARRAY_CLOCK_FILES := flow/kv_array/$(ARRAY_CLOCK).tcl $(if $(filter clock_spine,$(ARRAY_CLOCK)),flow/kv_array/clock_trunk.tcl)
+
+$(ARRAY_DIR)/stamps/clock: $(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) $(ARRAY_CLOCK_FILES) FORCE
+	$(call write_stamp,$(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) $(ARRAY_CLOCK_FILES))
 
 $(ARRAY_DIR)/4_cts.odb: $(ARRAY_DIR)/stamps/clock
-	$(call array_layout,clock)
+	$(call array_layout,$(ARRAY_CLOCK))
 
 # global route with repair on its wires, where timing is judged before detailed routing
 .PHONY: array_global_route
