@@ -98,7 +98,7 @@ $(ARRAY_DIR)/stamps/eco_test: $(ARRAY_DIR)/5_route_eco.odb $(ARRAY_SDC) $(ARRAY_
 $(ARRAY_DIR)/5_route_test.odb: $(ARRAY_DIR)/stamps/eco_test
 	$(call array_layout,eco_test)
 
-# a delay cell in front of each engine scan input, which the functional SDC leaves untimed
+# hold repair of the engine scan inputs in shift by slack, which the functional SDC leaves untimed
 .PHONY: array_eco_scan
 array_eco_scan: $(ARRAY_DIR)/5_route_scan.odb
 
