@@ -130,6 +130,25 @@ foreach term [$block getBTerms] {
 check [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] pins off their edge [lrange $wrong_side 0 4]"
 check [expr {[llength $too_high] == 0}] "[llength $too_high] pins above $signal_top or $supply_top [lrange $too_high 0 4]"
 
+# port slices: every register of a slice stands within reach of its pins' edge
+set slice_reach 45.0
+foreach {slice edge} {u_ar_slice0 west u_ar_slice1 west u_cpl_slice west u_tx_slice east} {
+  set registers 0
+  set far 0
+  foreach inst [$block getInsts] {
+    if {![string match $slice.* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    incr registers
+    set x [microns [lindex [$inst getLocation] 0]]
+    set distance [expr {$edge eq "west" ? $x : $die_width - $x}]
+    if {$distance > $slice_reach} {
+      incr far
+    }
+  }
+  check [expr {$registers > 0 && $far == 0}] "$slice: $far of $registers registers over $slice_reach um from the $edge edge"
+}
+
 # signal wires, where routed, stay at or below the top signal layer
 set high_wires 0
 foreach net [$block getNets] {
