@@ -150,7 +150,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - B4
      - Fault. The plan places ``u_ar_slice0``, ``u_ar_slice1`` and ``u_tx_slice`` beside their pins, but the floorplan script keeps no box for them and the floorplan check in CI does not look for them. On the routed top the read ports' address registers, which the placer was free to move, stood 250 to 350 um from their pins.
      - medium
-     - Resolved in the floorplan script. Each slice's registers, with the gates that drive only them two levels back (which synthesis renames), are kept in a box beside their pins, and ``u_cpl_slice`` likewise. The floorplan check in CI does not look for the boxes yet.
+     - Resolved for the west edge. The floorplan script keeps each read request slice and ``u_cpl_slice`` in a box beside their pins, with the gates that drive only their registers two levels back, which synthesis renames, and the floorplan check holds their registers within 45 um of the west edge. ``u_tx_slice`` stays free, because a box for it at the east edge overflowed the placement's route estimate by 13,000 to 20,000 tracks at widths of 25 to 80 um (Port slices and run H8), and it stands about 120 um from its pins on average. ``tx_ready`` still reaches only the slice.
      - floorplan check of the placed top, and the setup ends of ``arready`` and ``tx_ready`` on the placed top
    * - B5
      - Fault. The testbench still judges the core ports from the third edge after ``rst_n`` falls and from the fifth after power-up, and the lite ports one edge later. Nothing checks that a port stops at edge 1 from a random start, which is the purpose of the change. With both pin terms taken out of ``core_port_clear`` and ``lite_port_clear``, ``+test=resets``, ``+test=reset_min`` (seed 3) and ``+test=registers`` still pass. The mutant check of this change catches 24 of 30 over all modules, where 26 are needed, and two of the survivors stand in the new terms: ``core_rst`` stuck at 0 in ``core_port_clear``, and the clock unit's scan enable stuck at 1 before its new gating by ``test_mode``.
@@ -165,7 +165,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - B7
      - Risk. The merger now offers a word from every lane queue's head, through the queue's read mux and the zero mask, straight to the slice at the east edge, and ``tx_ready`` still selects the load of all 1,384 word flops. A1 records that a box for the lane output words at the east edge stretched the path from the lane queues by 140 ps, and the slice is that box.
      - medium
-     - Placed with the slice in its box (run H8): the worst path runs from a lane queue's read pointer into the slice's word, 35 ps short at placement with 40 ps of total negative slack, and ``tx_ready`` into the word misses by 1.2 ps at worst. A box for the merger near the east edge overflowed the router's estimate and was left out.
+     - With the slice in a 40 um box at the east edge, the path from a lane queue's read pointer into the slice's word was 35 ps short at placement, but the route estimate overflowed by 20,158 tracks around the box, and boxes for the merger overflowed too. With the slice placed freely, run H8 is 19.1 ps short at placement with an overflow of 195 tracks (Port slices and run H8).
      - placement timing of the top, not run for this change
    * - B8
      - Risk. The arbiter's pick now passes each queue head's ID through a 16-way lookup of the busy bits and the head of the page-list list through an 8-way mux before the round robin, the record mux and the enables of the skid and request gates. Before the change the arbiter's paths to the read ports' address registers had 47 ps to spare on an earlier routed top.

@@ -355,7 +355,7 @@ ID router               ``kv_id_router``     one a port, row return buffer, per-
                                              queues and credits, near and far bus registers
 Transmit merger         ``kv_tx_merger``     a queue of ``TX_DEPTH`` beats a lane, the word of
                                              every lane queue head, credits
-Transmit slice          ``kv_tx_slice``      ``u_tx_slice``, two-entry slice at the transmit pins,
+Transmit slice          ``kv_tx_slice``      ``u_tx_slice``, two-entry slice of the transmit port,
                                              ``tx_done``
 Clock unit              ``kv_clock_unit``    ``clk_lite`` divider, four phase gates, capture
                                              sequencer
@@ -407,8 +407,11 @@ Port slices
 ~~~~~~~~~~~
 
 Each AXI4 read port, the completion port and the transmit port end in a two-entry slice, a separate
-module instance that the floorplan keeps in a box beside its pins: ``u_ar_slice0``, ``u_ar_slice1`` and
-``u_cpl_slice`` at their pins on the west edge, ``u_tx_slice`` at the transmit pins on the east edge. A slice has an output register, which drives
+module instance. The floorplan keeps ``u_ar_slice0``, ``u_ar_slice1`` and ``u_cpl_slice`` in boxes beside
+their pins on the west edge. ``u_tx_slice`` is placed freely and stands about 120 um from the transmit
+pins on average: in a box at the east edge its own wires took the horizontal tracks that the 1,392 pin
+wires leave, and the placement's route estimate overflowed by 16,430 tracks at a box of 25 um, 20,158
+at 40 um and 13,037 at 80 um, against 195 with the slice free (run H8). A slice has an output register, which drives
 the pins, and a skid register. Its ready toward the arbiter or merger is the inverted skid valid, so
 that signal is a register. A word offered while the skid register is free is loaded into it, and into
 the output register as well when the output is free or is being taken. The skid entry becomes valid
@@ -662,9 +665,9 @@ facing north, the upper row MX, so both rows face the spine. Engines ``u_engine_
 the lower row and ``u_engine_4`` to ``u_engine_7`` the upper row, west to east. The read ports,
 descriptor, completion, AXI4-Lite, clock, reset and test pins are on the west edge, the transmit stream
 on the east edge. The clock unit sits at the centre of the spine. The read request slices
-``u_ar_slice0`` and ``u_ar_slice1`` are placed beside their ports' request pins on the west edge, and
-the transmit slice ``u_tx_slice`` beside the transmit pins on the east edge, so that a ready input and
-the outputs see only a short wire. Repeaters and hop registers stand in the channels and the spine,
+``u_ar_slice0`` and ``u_ar_slice1`` and the completion slice ``u_cpl_slice`` are placed beside their
+pins on the west edge, so that a ready input and the outputs see only a short wire. The transmit slice
+is placed freely (Port slices). Repeaters and hop registers stand in the channels and the spine,
 never over an engine. The top routes signals to M7 and supply to M9.
 
 Every port pin stands in the spine's stretch of its edge, on every second M4 and M6 track and clear of

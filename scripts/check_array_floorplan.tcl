@@ -130,9 +130,9 @@ foreach term [$block getBTerms] {
 check [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] pins off their edge [lrange $wrong_side 0 4]"
 check [expr {[llength $too_high] == 0}] "[llength $too_high] pins above $signal_top or $supply_top [lrange $too_high 0 4]"
 
-# port slices: every register of a slice stands within reach of its pins' edge
+# port slices on the west edge: every register of a slice stands within reach of its pins
 set slice_reach 45.0
-foreach {slice edge} {u_ar_slice0 west u_ar_slice1 west u_cpl_slice west u_tx_slice east} {
+foreach {slice edge} {u_ar_slice0 west u_ar_slice1 west u_cpl_slice west} {
   set registers 0
   set far 0
   foreach inst [$block getInsts] {

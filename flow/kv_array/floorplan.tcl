@@ -469,8 +469,5 @@ foreach {name slice ports} {ar_slice_0 u_ar_slice0 axi0_ar* ar_slice_1 u_ar_slic
   lassign [pin_span $ports] low high
   keep_cells_in $name [slice_cells $slice.*] 1 [expr {max($low, $spine_bottom + 1)}] 16 [expr {min($high, $spine_top - 1)}]
 }
-lassign [pin_span {tx_*}] low high
-keep_cells_in tx_slice [slice_cells u_tx_slice.*] [expr {$die_width - 40}] [expr {max($low, $spine_bottom + 1)}] \
-  [expr {$die_width - 1}] [expr {min($high, $spine_top - 1)}]
 
 save_stage 2_floorplan
