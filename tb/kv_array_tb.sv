@@ -6,17 +6,13 @@ module kv_array_tb;
   import kv_model_pkg::*;
   import kv_bench_pkg::*;
 
-  // two synchronizer stages and the port register; the lite registers
-  // may wait one more cycle for their clock edge
+  // Every port stops at edge 1 of its reset, the first rising edge with
+  // the pin sampled low. The core data outputs may hold until edge 3, when
+  // the reset has passed the two synchronizer stages.
   localparam int RESET_ENTRY = 2;
-  localparam int LITE_ENTRY = 3;
+  localparam int DATA_ENTRY = 3;
   localparam int RESET_EXIT = 2;
 
-  // The clock unit's registers have no reset, and from a random start its
-  // phase gates can stay shut for the first two edges, so the reset that
-  // follows power-up reaches the ports two edges later than any other.
-  localparam int POWER_UP_ENTRY = RESET_ENTRY + 2;
-  localparam int POWER_UP_LITE_ENTRY = LITE_ENTRY + 2;
   localparam int RESET_MIN = 16;
   localparam int SWEEP = 256;
   localparam int CONTEXTS = 5;
@@ -231,8 +227,6 @@ module kv_array_tb;
   int           lite_high = 0;
   bit           core_held = 1'b0;
   bit           lite_held = 1'b0;
-  int           core_entry = POWER_UP_ENTRY;
-  int           lite_entry = POWER_UP_LITE_ENTRY;
   bit           core_defined = 1'b0;
   bit           lite_defined = 1'b0;
   int           core_low_edges = 0;
@@ -323,10 +317,9 @@ module kv_array_tb;
       core_low = 0;
       core_high++;
     end
-    if (core_low > core_entry && !core_held) begin
+    if (core_low_edges > 0 && !core_held) begin
       core_held = 1'b1;
       core_defined = 1'b1;
-      core_entry = RESET_ENTRY;
       core_reset();
     end else if (core_high > 0 && core_held) begin
       core_held = 1'b0;
@@ -341,53 +334,51 @@ module kv_array_tb;
     if (lite_low == 1) begin
       lite_epoch++;
     end
-    lite_held = lite_low > lite_entry;
+    lite_held = lite_low_edges > 0;
     if (lite_held) begin
       lite_defined = 1'b1;
-      lite_entry = LITE_ENTRY;
     end
 
-    // The valid and ready outputs must be low from the first edge of the
-    // power-up reset, from any start. The data and address outputs are only
-    // defined once the reset has passed the synchronizers, so the checks below
-    // take over from there.
-    if (idle_check_on && !core_defined && core_low_edges > 0) begin
-      idle_checks++;
-      if (desc_ready || cpl_valid || axi0_arvalid || axi1_arvalid || axi0_rready || axi1_rready || tx_valid ||
-          tx_lane_valid != 8'd0) begin
-        fail($sformatf("power-up core reset, edge %0d with the pin low: desc_ready %0d cpl_valid %0d arvalid %0d/%0d rready %0d/%0d tx_valid %0d lanes %b",
-                       core_low_edges, desc_ready, cpl_valid, axi0_arvalid, axi1_arvalid, axi0_rready, axi1_rready,
-                       tx_valid, tx_lane_valid));
-      end
-    end
-    if (idle_check_on && !lite_defined && lite_low_edges > 0) begin
-      idle_checks++;
-      if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
-        fail($sformatf("power-up lite reset, edge %0d with the pin low: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
-                       lite_low_edges, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
-      end
-    end
-
-    // nothing moves while the logic behind a port is in reset
+    // Every reset, the power-up one included, is judged from its edge 1
+    // and from any start, and the outputs stay quiet until RESET_EXIT edges
+    // after the pin is sampled high.
     if (idle_check_on && core_defined && (core_held || (core_high > 0 && core_high <= RESET_EXIT))) begin
       idle_checks++;
       if (desc_ready || cpl_valid || axi0_arvalid || axi1_arvalid || tx_valid || tx_lane_valid != 8'd0) begin
-        fail($sformatf("core reset (pin low %0d, high %0d cycles): desc_ready %0d cpl_valid %0d arvalid %0d/%0d tx_valid %0d lanes %b",
-                       core_low, core_high, desc_ready, cpl_valid, axi0_arvalid, axi1_arvalid, tx_valid, tx_lane_valid));
+        fail($sformatf("core reset (edge %0d with the pin low, high %0d cycles): desc_ready %0d cpl_valid %0d arvalid %0d/%0d tx_valid %0d lanes %b",
+                       core_low_edges, core_high, desc_ready, cpl_valid, axi0_arvalid, axi1_arvalid, tx_valid,
+                       tx_lane_valid));
       end
       if (axi0_rready || axi1_rready) begin
-        fail($sformatf("core reset (pin low %0d, high %0d cycles): rready %0d/%0d", core_low, core_high, axi0_rready,
-                       axi1_rready));
+        fail($sformatf("core reset (edge %0d with the pin low, high %0d cycles): rready %0d/%0d", core_low_edges,
+                       core_high, axi0_rready, axi1_rready));
       end
-      if (tx_data != '0 || tx_lane_addr != '0 || tx_lane_last != '0) begin
-        fail("core reset: transmit lanes not zero");
+      if (!core_held || core_low_edges >= DATA_ENTRY) begin
+        if (tx_data != '0 || tx_lane_addr != '0 || tx_lane_last != '0) begin
+          fail($sformatf("core reset (edge %0d with the pin low, high %0d cycles): transmit lanes not zero",
+                         core_low_edges, core_high));
+        end
+        if (axi0_arid != '0 || axi0_araddr != '0 || axi0_arlen != '0 || axi1_arid != '0 || axi1_araddr != '0 ||
+            axi1_arlen != '0) begin
+          fail($sformatf("core reset (edge %0d with the pin low, high %0d cycles): read request port 0 %h %h %h, port 1 %h %h %h",
+                         core_low_edges, core_high, axi0_arid, axi0_araddr, axi0_arlen, axi1_arid, axi1_araddr,
+                         axi1_arlen));
+        end
+        if (cpl_data != '0) begin
+          fail($sformatf("core reset (edge %0d with the pin low, high %0d cycles): cpl_data %h", core_low_edges,
+                         core_high, cpl_data));
+        end
       end
     end
     if (idle_check_on && lite_defined && (lite_held || (lite_high > 0 && lite_high <= RESET_EXIT))) begin
       idle_checks++;
       if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
-        fail($sformatf("lite reset (pin low %0d, high %0d cycles): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
-                       lite_low, lite_high, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
+        fail($sformatf("lite reset (edge %0d with the pin low, high %0d cycles): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                       lite_low_edges, lite_high, csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
+      end
+      if (csr_bresp != RESP_OKAY || csr_rresp != RESP_OKAY || csr_rdata != '0) begin
+        fail($sformatf("lite reset (edge %0d with the pin low, high %0d cycles): bresp %0d rresp %0d rdata %h",
+                       lite_low_edges, lite_high, csr_bresp, csr_rresp, csr_rdata));
       end
     end
     // scan_out is judged from the cycle after scan_en falls. The bench lowers scan_en on this same edge, and in the
@@ -403,8 +394,8 @@ module kv_array_tb;
       fail($sformatf("tx_valid %0d with lane valids %b", tx_valid, tx_lane_valid));
     end
     for (int e = 0; e < 8; e++) begin
-      if (checks_on && core_defined && !tx_lane_valid[e] && (tx_data[128 * e +: 128] != '0 || tx_lane_addr[44 * e +: 44] != '0 ||
-          tx_lane_last[e])) begin
+      if (checks_on && core_defined && (!core_held || core_low_edges >= DATA_ENTRY) && !tx_lane_valid[e] &&
+          (tx_data[128 * e +: 128] != '0 || tx_lane_addr[44 * e +: 44] != '0 || tx_lane_last[e])) begin
         fail($sformatf("invalid lane %0d carries data %h address %h last %0d", e, tx_data[128 * e +: 128],
                        tx_lane_addr[44 * e +: 44], tx_lane_last[e]));
       end
@@ -1900,8 +1891,8 @@ module kv_array_tb;
       capture.push_back(csr_edges[first + i] - last_shift);
     end
     $display("scan: capture pulses on csr_clk at %p cycles after the last shift pulse", capture);
-    if (capture.size() < 1 || capture.size() > 2) begin
-      fail($sformatf("capture: %0d csr_clk pulses", capture.size()));
+    if (capture.size() != 1) begin
+      fail($sformatf("capture: %0d csr_clk pulses, expected one of the two capture cycles", capture.size()));
     end else if (capture[0] < 14 + 8 || capture[0] > 14 + 8 + 2) begin
       fail($sformatf("capture: first pulse %0d cycles after the last shift pulse", capture[0]));
     end
@@ -1935,9 +1926,9 @@ module kv_array_tb;
     wait_cycles(30);
     test_mode = 1'b0;
     memory_enable = 1'b1;
+    idle_check_on = 1'b1;
     pulse_resets(1'b1, 1'b1, 24);
     checks_on = 1'b1;
-    idle_check_on = 1'b1;
     wait_cycles(8);
     configure('0, 7'd1);
     wait_ready();
