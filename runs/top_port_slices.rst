@@ -55,6 +55,69 @@ box that held only its registers left its select 84 ps short. A register at the 
 timing but brought every chain to 1,009 flops. The last row keeps each slice's registers, and the gates
 that drive only them two levels back, in a box beside their pins.
 
+Run H8
+------
+
+H8 is the top built from the RTL and scripts of bedecb7 with the engine views and GDS of 63f8372, from
+synthesis to GDS by ``make array_gds`` (placement to GDS in about 30 minutes at 4 to 6 threads). Its
+floorplan carries the new M7 band over each engine column (Functional drop at the top, below), its scan
+ECO stage repairs by slack, and its clock stage is the builder's tree as on H7.
+
+==========================================  ==================  ==================
+Figure                                      H7                  H8
+==========================================  ==================  ==================
+synthesized cells, registers                65,764, 35,725      77,141, 40,226
+placed setup WNS / TNS                      -15.5 / -655 ps     -19.1 / -27.7 ps
+route overflow at placement                 140 tracks          195 tracks
+setup after the tree                        -102.1 ps           -41.5 ps
+global route overflow                       553 tracks          552 tracks
+routed setup WNS / TNS, slow, extracted     -39.0 / -3,750 ps   -25.7 / -1,226 ps
+routed hold, fast                           +8.9 ps             +4.5 ps
+router markers                              0                   0
+hold buffers: tree / global route / ECO     48,446 / 18,155 /   64,607 / 46,362 /
+                                            about 12,100        13,378
+routed cells                                181,330             247,979
+SLVT share                                  9.4%                10.5%
+==========================================  ==================  ==================
+
+Hold buffers are the sums of the repair's counts in each stage's log. Of H8's routed cells, 124,239 are hold buffers, 41,566 repair buffers, 40,346 registers and latches,
+35,932 logic cells and 5,896 clock cells (counted by instance name and cell type in the routed netlist).
+The routed setup misses lie behind the ready inputs: the read request slices' output registers behind
+``axi0_arready``, the ``tx_data`` outputs and the transmit slice's word behind ``tx_ready`` (the slice
+stands about 120 um from its pins), and the read arbiters' request registers. The hold buffers grew by
+58% for 12% more registers, which has not been traced to its paths. The scan ECO stage put 12 delay
+cells on 12 of the 160 engine scan inputs (hold 1.9 ps before, 11.2 ps after, in ``shift`` at the fast
+corner), and reports the whole top's shift hold at -5.0 ps, outside the engine inputs.
+
+Functional drop at the top
+--------------------------
+
+On H7 the drop above the top's 1.6% lay at the nodes where the analysis feeds each engine copy's current
+into its M6 supply pins, at the copy's centre. In the east column the VDD strap of the extra M7 pair over
+the centre stood one minimum space from a regular VDD strap, and the grid generator dropped it without a
+message, so that ``u_engine_3``'s feed node stood 1.1 um of 0.288 um M6 pin from its nearest via. The
+floorplan now draws a band of 16 M7 pairs at the least spacing over each column's centre, with the
+regular pairs at an eighteenth of the column pitch clear of it, and stops if a strap it asked for is
+missing. The band takes 238 more M7 tracks an engine (666 of 3,030), and the global route's M7 capacity
+fell by 8%. An own analysis with OpenROAD's drop tool on the routed top, calibrated on H7's floorplan
+(3.55% against sign-off's 3.58%), read the band sizes as follows, VSS on the upper row's far rail:
+
+======================  ==========  ==========
+M7 band                 VDD         VSS
+======================  ==========  ==========
+H7                      3.55%       2.96%
+3 pairs                 2.03%       2.20%
+8 pairs                 1.88%       not run
+16 pairs (committed)    1.77%       1.87%
+32 pairs                1.70%       1.79%
+======================  ==========  ==========
+
+With the band, the far rail's drop splits into about 2.0 mV on the M6 pin, 0.9 mV in V6, 3.0 mV on M7,
+3.8 mV on M8 and 2.0 mV on M9, so M7 cannot remove the spreading in M8 and M9 to the farther bump, and
+1.6% needs a denser M8 and M9 mesh or another bump pattern. Moving the bumps 25 um so that both rails sit
+as far from each engine centre read worse (2.15% and 2.35%). Those figures are estimates of the own
+analysis; the sign-off command's figure on H8 is in Top sign-off runs.
+
 What was not run
 ----------------
 
