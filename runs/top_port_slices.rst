@@ -123,5 +123,8 @@ What was not run
 
 The mutants, gate-level and coverage checks of the new RTL are judged only where a sign-off run below
 says so. The packer's page read-ahead assertion fires in ``+test=reset_min`` with seed 3 on the new RTL
-(engine 1), since every page-list line of an engine now waits a full read latency for the one before
-it. The run stays in the bench as a listed miss.
+(engine 1, at 5,937 ns), since every page-list line of an engine now waits a full read latency for the
+one before it. The run where it fires moves with the design's timing: on the variant with a register at
+the merger's output it fired in ``+test=ranges`` instead, and ``+test=pages`` with seed 3, where it
+fired on the RTL of b99c001, now passes. The run stays in the bench as a listed miss, and it stops the
+coverage run, so coverage is not measured on this RTL.
