@@ -16,78 +16,86 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The engine is: its third whole sign-off run ends SIGNOFF PASS with every
-check passing ([runs/engine_route.rst](runs/engine_route.rst)). The top has whole sign-off runs in all
-three modes on two routed layouts, H6 and H7, with the open items listed below and in
-[signoff/pending](signoff/pending). The RTL is frozen at b99c001: a later change to `rtl/` needs a reason
-from a report, a review finding or a failing test, and none has been made since. The testbench was changed
-twice after the top's first gate-level run (3a9c088, 067c5f1).
+The design is **not signed off**. The engine's third whole sign-off run ended SIGNOFF PASS on its
+layout of 63f8372 ([runs/engine_route.rst](runs/engine_route.rst)); its RTL and layout have not changed
+since, but the shared testbench has, and on the current testbench the engine's bench and coverage checks
+are open on the same listed miss as the top's. The top has whole sign-off runs on H6 and H7 and a run
+of every check but mutants on H8, with the open items listed below and in
+[signoff/pending](signoff/pending).
 
-The top's figures come from run H7 unless a row says otherwise: the netlist synthesized from the RTL at
-b99c001, the engine views of 63f8372, and the layout scripts of 9a6c7d4 from the floorplan on, whose
-supply grid and bumps are new (2 um M8 and M9 straps every 3.125 um, 102 bumps centred on the die, an
-M7 pair over each engine column's centre). The whole run on H7 found four scan inputs short of hold in
-`shift`, and the layout stage that mends them (H7b, 5_route_scan) has been checked by the timing and
-electrical checks alone. [Top sign-off runs](runs/top_signoff.rst) records the whole runs on H5, H6 and
-H7, and [Top routing after the spread placement](runs/top_spread.rst) the runs before them. The test
-command passed 11 of 11 on a clean clone of f8efb49, whose later commits change only run records.
+The RTL was frozen at b99c001 and changed after it for three reasons: the top's setup misses on the
+`axi*_arready` paths in the whole run on H7 (review item A1), the interface's rule of one read per ID,
+which the engines' page-list fetch broke, and ports that showed their start values for the first edges
+after power-up. The testbench was changed first and failed on the RTL of b99c001, and the change was
+reviewed against the requirements before it landed (rows B1 to B10 of the review table). Each AXI4 read
+port, the completion port and the transmit port now end in a two-entry register slice, the read arbiters
+hold each engine's page-list reads to one in flight, and every port stops at the first edge at which its
+reset pin is sampled low, from any start state ([runs/top_port_slices.rst](runs/top_port_slices.rst)).
+The engine's RTL is unchanged.
+
+The top's figures come from run H8 unless a row says otherwise: the RTL and layout scripts of bedecb7,
+the engine views and GDS of 63f8372, synthesis to GDS by `make array_gds`. Its floorplan has a band of
+16 M7 pairs over each engine column, and its scan ECO stage repairs the engine scan inputs' hold in
+`shift` by slack. [Top sign-off runs](runs/top_signoff.rst) records the whole runs, and
+[Spine clock tree](runs/top_clock_spine.rst) the trial of a clock tree designed from the floorplan,
+which is not the default. The test command now takes both levels through detailed routing and adds
+coverage; TEST_COMMAND_LINE
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.16% | bench `+test=workload`, whole runs on the engine and on H7 (RTL of b99c001) |
-| Hit rate of that phase, at most 90% | 90% | same runs, from the PTC_HITS and PTC_MISSES registers |
-| Bench, twelve runs | 15 of 15 items pass | engine's third whole run, top's whole run on H7 |
-| Mutants, at least 85% over all modules and 70% of the control-logic draw | engine 26 of 30 (86.7%), control 18 of 20; top 26 of 30 (86.7%), control 20 of 20 | engine's third whole run; top's whole runs on H6 and H7 |
-| Coverage, 90% of lines and branches | engine 98.8% of lines, 97.9% of branches; top 99.2% of lines, 98.6% of branches | engine's third whole run, top's whole run on H7 |
+| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 93.82% (97.16% before the port change) | bench `+test=workload` on the RTL of bedecb7 |
+| Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
+| Bench, twelve runs | 14 of 16 items pass: `+test=reset_min` seed 3 stops on the engine packer's page read-ahead assertion, which the pending list holds | H8 run |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 24 of 30 (80%), control 20 of 20, on the RTL with the port slices; engine 26 of 30 and 18 of 20 on its unchanged RTL with the earlier testbench | MUTANT_RUN; engine's third whole run |
+| Coverage, 90% of lines and branches | not measured on the current testbench, since one run fails; engine 98.8% and 97.9%, top 99.2% and 98.6% before the change | H8 run; engine's third whole run and H7 |
 | Engine cells, about 36,000 | 37,031 synthesized, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 65,764 synthesized, 181,330 routed | H7 |
-| Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks | engine's third whole run, checkout of 224ded6 |
-| Top whole sign-off, all three modes | ended SIGNOFF FAIL: 22 checks pass; open ir and drc (a `tool:` row); slack failed on setup, which is pending, and on four scan inputs' hold in `shift`, which H7b mends; sdc, exceptions, clocks and constrained passed every item and failed only on their stale pending rows, since removed | [runs/top_signoff.rst](runs/top_signoff.rst), H7 |
-| Top setup at the slow corner | -50.3 ps in `func` and `capture` (392 of 77,360 endpoints), on the `axi*_arready` paths | top's whole run on H7 |
-| Top hold at the fast corner | +8.6 ps on H7b; H7 missed by 5.6 ps on four scan inputs in `shift`, which H7b's delay cells mend | H7 (whole run), H7b (`--only slack,electrical`: slack OPEN with only the pending setup items, electrical PASS) |
-| Top slew and load | no pin over its limit at any corner or mode | top's whole run on H7 |
-| Functional IR drop, 1.6% a rail | VDD 3.58% at `u_engine_3`, VSS 3.00% at `u_engine_4`, both at the engines' feed nodes; no cell of the spine over 1.11% (VDD) and 1.44% (VSS) | top's whole run on H7 (15.18% and 11.22% on H6) |
-| Top router markers and DRC | 0 router markers (routing PASS 6 of 6); DRC open only on rule M4.W.3, 3,067 markers in 515 of 2,573 windows, all on the M4 supply pins of the SRAMs inside the engine copies, which the top's run reads as drawn metal (a `tool:` row; `make check_drc_sram` stands in and passes) | top's whole run on H7 |
-| Scan chains at most 1,000 flops, within 5% | 160 chains of 970 to 972, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H7's netlists |
-| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H7 |
-| Flat timing across both levels | setup -65.9 ps in `func` and `capture`, -1.2 ps in `shift` at the slow corner; hold -3.2 ps on `tx_data` in `func` and `capture` at the fast corner | [runs/own_checks.rst](runs/own_checks.rst), H7 |
-| Port-register skew, at most 120 ps | 88.5 ps | same |
-| Shift drop, 3.0% in all | 0.49% at the worst engine | same |
-| SLVT at most 28% of cells | engine 0.9%, top 9.4% | same |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 77,141 synthesized, 247,979 routed | H8 |
+| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | engine's layout, H8 |
+| Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks, before the testbench change | engine's third whole run, checkout of 224ded6 |
+| Top sign-off, all three modes | WHOLE_RUN_LINE | H8 |
+| Top setup at the slow corner | SETUP_LINE | H8 |
+| Top hold at the fast corner | HOLD_LINE | H8 |
+| Functional IR drop, 1.6% a rail | IR_LINE | H8 |
+| Top router markers and DRC | 0 router markers; DRC_LINE | H8 |
+| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H8's netlists |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H8 |
+| Flat timing across both levels | setup -16.6 ps in `func` (the reset pin to the far engine) and -20.7 ps in `shift` and `capture` (the phase 0 gate's enable); hold -4.0 ps at the read request slices beside their pins | `make checks`, H8 |
+| Port-register skew, at most 120 ps | 122.7 ps at the slow corner (88.5 ps on H7) | same |
+| Shift drop, 3.0% in all | 0.59% at the worst engine | same |
+| SLVT at most 28% of cells | engine 0.9%, top 10.5% | same |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
 
 Known weaknesses that no check lists yet:
 
-- The functional drop is read with each engine copy's current fed in at one node of each of its supply
-  pin straps, at the copy's centre. On H7 every point of the spine is within the top's 1.6%, and the
-  drop above it lies at those nodes. More M7 straps near each copy's centre, or an engine abstract with
-  wider M6 pins, are the next steps; neither has been run.
-- The read ports' address registers stand 250 to 350 um from their pins, and the `arready` load selects
-  miss their port budgets by up to 50 ps. Their paths from the arbiter had 47 ps to spare on H6 and their
-  `araddr` outputs miss as well, so neither placement nor clock skew mends both. The review's proposal is
-  a register slice at each port (A1 in the review table); it is an RTL change and has not been made.
-- The layout tool's sessions time the scan inputs' hold in `shift` 239 ps short with the fast corner alone
-  (389 ps with both corners) where the sign-off command finds 5.6 ps, so the stage that mends them puts a
-  delay cell in front of every engine scan input rather than repairing by slack. Why the two timers differ
-  on these paths has not been found.
+- The transmit slice is placed freely and stands about 120 um from its pins on average: a box beside the
+  east pins overflowed the placement's route estimate by 13,000 to 38,000 tracks, since the slice's own
+  wires take the horizontal tracks that the 1,392 pin wires leave. `tx_ready` still reaches only the
+  slice, but its outputs leave a register that stands away from the pins.
+- The routed top holds 124,239 hold buffers, 58% more than H7 for 12% more registers, and the cause has
+  not been traced. The spine clock tree cut hold buffers by 16% on H7's placement but cost setup, so the
+  builder's tree stays the default, and the top's registers stand about 80 ps apart at global route
+  against the plan's aim of 50 ps.
+- The M7 band brings the functional drop to about 1.8% by the own analysis, but 1.6% needs a denser M8
+  and M9 mesh or another bump pattern, since the far rail's drop lies in M8 and M9.
+- The routed top's equivalence with its RTL gets no answer from the prover, so the test command proves
+  the synthesized netlist alone.
+- The reset pins are asynchronous and now clear the port handshake registers directly, so an assertion
+  close to an edge can leave a handshake output metastable for a cycle (review row B6).
+- The testbench judges the transmit lanes' data from the third edge of a reset, where the interface now
+  gives zeros from the first.
 - The placement step's scan stitching still gates `scan_out` with the clock unit's internal scan enable,
   and the functional SDC's case analysis on that enable and on the registered test mode still keeps
   placement repair off their nets. The ECO stage on the routed top corrects both, so a rebuild is right
   only once that stage has run.
-- The top's clock tree puts its registers 135 ps apart by the timer, against a 25 ps target, and about
-  25,000 shift paths between store registers need hold buffers.
+- The scan ECO stage carries its own copy of the sign-off command's rule for the reference latch of a
+  phase with no edge-triggered register, and gives no clock-reconvergence credit, so it repairs a few
+  inputs that sign-off finds met.
 - The routed netlist of the engine is not cycle-identical to its RTL in the bench (the workload's
   full-rate window starts 1933.6 ns against 1942.5 ns); every run passes on both.
-- No output is judged in the first four core edges (five for the lite ports) after power-up, while the
-  clock unit's registers, which have no reset, settle.
 - The testbench no longer judges `scan_out` in the cycle in which `scan_en` falls, since at gate level its
   check raced the bench's own drive of `scan_en` in that time step.
-- The packer's page read-ahead assertion fires in `+test=pages` on seed 29 of 44, on a page-list read that
-  waited behind data on a saturated port; the specification bounds no page-list latency.
-- The interface says the array issues a new read on an ID only after the last beat of the previous one, but
-  the page-list fetch has two reads on ID 14 in flight.
 - The SRAM's timing and power rest on its typical-only model.
 
 ## Layout
@@ -116,16 +124,16 @@ The build folder `build/` is created by make; it may be a link to a cache folder
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants of the sign-off command, the engine to its routed views and the top through placement, the floorplan and scan checks, early sign-off and equivalence; it closes with a line `N passed, N failed` |
+| `make ci` | the test command: lock, design, bench and coverage of the sign-off command at both levels and the top's mutants, both levels through detailed routing with their router markers and routed slack held to the pending list, the floorplan and scan checks, early sign-off, and equivalence of the engine's synthesized, placed and routed netlists and of the top's synthesized netlist; it closes with a line `N passed, N failed` |
 | `make engine_views`, `make engine_gds` | the engine to its routed database, its LEF and Liberty views at SS, TT and FF, and its GDS |
 | `make array_place` | top synthesis (engines as black boxes), floorplan, placement and scan stitching |
-| `make array_clock`, `make array_global_route`, `make array_route`, `make array_final`, `make array_gds` | the top's clock tree, global route with repair, detailed route, final database and merged GDS; the final stage follows the ECO stages `array_eco_route`, `array_eco_test` and `array_eco_scan` |
+| `make array_clock`, `make array_global_route`, `make array_route`, `make array_final`, `make array_gds` | the top's clock tree (`ARRAY_CLOCK=clock_spine` for the tree along the spine), global route with repair, detailed route, final database and merged GDS; the final stage follows the ECO stages `array_eco_route`, `array_eco_test` and `array_eco_scan` |
 | `make views` | the hand-off views of both levels |
 | `make signoff` | both levels to GDS, the sign-off command on the engine and then the top, and the own checks |
 | `make checks` | the own checks: flat timing, port-register skew, shift and functional IR, SLVT share, and the DRC markers inside the engines' SRAMs, which stand in for the sign-off command there |
 | `make shift_sim`, `make capture_sim`, `make scan_map` | the shift flush and the load, capture and unload simulations, and the chain and phase map |
 | `make engine_check`, `make array_check_floorplan` | the placed levels held to the floorplan and scan targets |
-| `make engine_eqcheck` | equivalence of the engine's synthesized and placed netlists with the RTL |
+| `make engine_eqcheck`, `make array_eqcheck` | equivalence of the engine's synthesized, placed and routed netlists, and of the top's synthesized and routed netlists, with the RTL |
 | `make four_state` | the four-state simulation of the reset and register runs |
 | `make model` | the Murphi models of the return tracker and the page-table cache |
 | `python3 scripts/return_queue_model.py` | the queue model that sizes the return buffers |
