@@ -2071,6 +2071,55 @@ module kv_array_tb;
     slow_reads.delete();
   endtask
 
+  // Each engine takes a tile ending in a partial beat, a mark, a tile of
+  // whole beats, a mark and a tile. The lanes are held until every packer
+  // queue and both staging halves are full and then run at 40%, so each mark
+  // is written while the beat ahead of it still waits in the queue, and the
+  // beat behind it is queued before the mark leaves. The two marks of an
+  // engine land on entries of opposite parity, whatever the queue's position.
+  localparam int BACKLOG_ROUNDS = 5;
+
+  task automatic test_marks_in_backlog(logic [15:0] key);
+    int serial_from;
+    int engine_of_slot [8];
+    int number;
+
+    serial_from = serial_counter;
+    tx_ready_pct = 0;
+    for (int round = 0; round < BACKLOG_ROUNDS; round++) begin
+      for (int e = 0; e < 8; e++) begin
+        case (round)
+          0: send(make_descriptor(key, SKIP_LAYER, 1, 4 * e, 1, SKIP_BLOCK, 1, 2, 3));
+          2: send(make_descriptor(key, SKIP_LAYER, 1, 4 * e + 1, 1, SKIP_BLOCK, 1, 2, 0));
+          4: send(make_descriptor(key, SKIP_LAYER, 1, 4 * e + 2, 1, SKIP_BLOCK, 1, 2, 5));
+          default: send(make_descriptor(16'h8300, 7, 1, 0, 0, 60, 1, 0, $urandom_range(7)));
+        endcase
+      end
+    end
+    wait_cycles(1000);
+    tx_ready_pct = 40;
+    wait_idle("engines marks in a backlog", 12000);
+    tx_ready_pct = 100;
+
+    // the pattern holds only if the dispatch gave every engine one descriptor of each round
+    for (int slot = 0; slot < 8; slot++) begin
+      engine_of_slot[slot] = int'(engine_of_number[serial_from + slot]);
+      for (int other = 0; other < slot; other++) begin
+        if (engine_of_slot[other] == engine_of_slot[slot]) begin
+          fail($sformatf("engines, marks in a backlog: descriptors %0d and %0d of the first round both went to engine %0d",
+                         other, slot, engine_of_slot[slot]));
+        end
+      end
+    end
+    for (int n = 8; n < 8 * BACKLOG_ROUNDS; n++) begin
+      number = serial_from + n;
+      if (engine_of_number[number] != engine_of_slot[n % 8]) begin
+        fail($sformatf("engines, marks in a backlog: descriptor %0d went to engine %0d, expected %0d", n,
+                       engine_of_number[number], engine_of_slot[n % 8]));
+      end
+    end
+  endtask
+
   task automatic test_engines();
     localparam int LAYER = SKIP_LAYER;
     localparam int BLOCK = SKIP_BLOCK;
@@ -2247,6 +2296,7 @@ module kv_array_tb;
     slow_reads.delete();
 
     test_context_skip();
+    test_marks_in_backlog(keys[0]);
     $display("engines: ways, staging order and waits, arbiter order, empty marks and context order checked on every engine");
   endtask
 
