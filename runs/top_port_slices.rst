@@ -118,6 +118,21 @@ With the band, the far rail's drop splits into about 2.0 mV on the M6 pin, 0.9 m
 as far from each engine centre read worse (2.15% and 2.35%). Those figures are estimates of the own
 analysis; the sign-off command's figure on H8 is in Top sign-off runs.
 
+Testbench and mutants
+---------------------
+
+The new RTL's mutant draw first caught 24 of 30 over all modules. Two survivors stood in new terms: the
+clock unit's scan enable stuck at 1 before its new gating by ``test_mode``, and a select bit of the
+packer's empty-marker queue. The testbench now judges every reset from the edge the interface gives, and
+``+test=engines`` sends each engine a tile ending in a partial beat, a mark, a tile of whole beats, a mark
+and a tile while the lanes are held, so that a mark waits behind a stalled beat on an even entry. The
+check then caught 26 of 30 over all modules and 20 of 20 in control logic (``signoff run --only
+mutants``, 1,527 s). The four survivors change nothing that a legal stimulus shows: a bit of the page
+table cache's reset tag, which the sweep after reset reloads before any compare, ``reg_wdata[0]``, since
+an engine register clears on any write whatever its data, a page-list clock gate's clock inverted, whose
+half is never read while it is written, and ``core_rst`` in ``core_port_clear``, which the pin's own
+term covers except in a reset shorter than the interface allows.
+
 What was not run
 ----------------
 

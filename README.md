@@ -46,7 +46,7 @@ coverage; TEST_COMMAND_LINE
 | Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 93.82% (97.16% before the port change) | bench `+test=workload` on the RTL of bedecb7 |
 | Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
 | Bench, twelve runs | 14 of 16 items pass: `+test=reset_min` seed 3 stops on the engine packer's page read-ahead assertion, which the pending list holds | H8 run |
-| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 24 of 30 (80%), control 20 of 20, on the RTL with the port slices; engine 26 of 30 and 18 of 20 on its unchanged RTL with the earlier testbench | MUTANT_RUN; engine's third whole run |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 26 of 30 (86.7%), control 20 of 20, on the RTL with the port slices; engine 26 of 30 and 18 of 20 on its unchanged RTL with the earlier testbench | `signoff run --only mutants` on 2ecc433's RTL and testbench; engine's third whole run |
 | Coverage, 90% of lines and branches | not measured on the current testbench, since one run fails; engine 98.8% and 97.9%, top 99.2% and 98.6% before the change | H8 run; engine's third whole run and H7 |
 | Engine cells, about 36,000 | 37,031 synthesized, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
 | Top cells, locked limit 56,000 (1.5 times allowed) | 77,141 synthesized, 247,979 routed | H8 |
