@@ -160,7 +160,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - B6
      - Risk. Both reset pins are asynchronous, and they now drive the D pins of the port handshake flops and, for ``lite_rst_n``, the enable of the lite clock gate. An assertion close to an edge can leave a handshake output metastable for a cycle, the lite gate's latch can pass a short pulse on ``clk_lite`` and ``csr_clk``, and the west and east ports can stop one edge apart. A low pulse shorter than the synchronizer catches can drop ``arvalid`` or ``tx_valid`` before its transfer with nothing behind the port in reset. The one-period bound on the pins removes none of these.
      - medium
-     - Open. Either the integration notes require both pins to fall in step with ``clk``, with a real input budget in place of the bound, or the clears and the lite gate's term come from one flop that samples each pin and the ports stop at edge 2. The interface must give the minimum low time at the pins in either case.
+     - Open. The sign-off run on H8 found the 65 direct clears unlisted, and they are now listed as crossings of scheme ``other`` with this risk as the reason. Neither remedy has been made: the integration notes do not yet require the pins to fall in step with ``clk``, and the clears do not come from a sampling flop.
      - clock-domain crossing check of the sign-off run, and ``+test=reset_min``
    * - B7
      - Risk. The merger now offers a word from every lane queue's head, through the queue's read mux and the zero mask, straight to the slice at the east edge, and ``tx_ready`` still selects the load of all 1,384 word flops. A1 records that a box for the lane output words at the east edge stretched the path from the lane queues by 140 ps, and the slice is that box.

@@ -296,3 +296,38 @@ the pending file alone, with hold met by 8.6 ps (``scan_in[80]`` now +11.0 ps, i
 setup at -49.8 ps (360 endpoints, 5.45 ns), and electrical PASS 19 of 19. The layout flow's own figures
 on H7b are setup -39.1 ps and hold +8.9 ps, with 181,490 cells. No other check has run on H7b.
 
+
+Run on H8
+---------
+
+``signoff run signoff/kv_array.toml --only`` with every check but ``mutants`` (which ran on its own, Port
+slices and run H8), ``-j 5``, on the checkout of bedecb7 with H8's layout, from 19:31. The checks that had
+ended by RUN_END:
+
+H8_TABLE
+
+Setup at the slow corner misses by 23.8 ps on 140 endpoints in ``func`` (0.56 ns in all), against 50.3 ps
+on 392 endpoints on H7: ``axi0_arready`` into the read request slice's output registers beside the pin,
+whose input budget leaves about 325 ps for the select of 62 flops, and ``tx_ready`` into the transmit
+slice's word. In ``shift`` one endpoint misses by 18.1 ps: the clock unit's ``phase_open[0]`` register
+into the phase 0 gate's enable, through the ``test_mode`` pin's new term ahead of the gate, with the
+register clocked at the tree's full latency and the gate near its root. Hold is met in every mode and
+corner, by 2.6 ps at worst (``func`` and ``capture`` at FF) and by 4.6 ps in ``shift`` at FF, where the
+scan ECO stage's 12 delay cells now stand on 12 engine scan inputs.
+
+The layout tool had timed the engines' scan-input hold in ``shift`` 239 ps short where sign-off found
+5.6 ps on H7. The port-budget helper of the constraints counts only edge-triggered registers in the
+layout tool, and at the top phases 1 to 3 clock only lockup latches, so it returned the bare phase clock
+with no reference pin, where sign-off takes a lockup latch as the reference. The scan ECO stage now loads
+the fast corner alone with the shift SDC, times each phase that has no edge-triggered register from the
+latch that sign-off's rule picks, and inserts a delay cell only where hold is under 10 ps. The engine's
+view needed no change: written from the shift SDC, its scan-input hold arcs were the same. The layout
+tool gives no clock-reconvergence credit on an input delay with a reference pin, so the stage reads a few
+inputs up to 24 ps worse than sign-off and repairs them anyway.
+
+The five AXI4-Lite address inputs that fail ``port_buffers`` drive a repair buffer on the placed top and
+their gates directly in the routed netlist, so a later repair took the buffer out. ``crossings`` found the
+reset pins' new direct clears of the port handshake registers unlisted. They are now listed as crossings
+of scheme ``other`` with review row B6's risk as the reason, and the check has not run again. The packer's
+page read-ahead assertion stops ``+test=reset_min`` with seed 3 in the bench, in coverage and in the
+gate-level runs, which simulate the engines as their RTL.

@@ -39,7 +39,7 @@ the engine views and GDS of 63f8372, synthesis to GDS by `make array_gds`. Its f
 `shift` by slack. [Top sign-off runs](runs/top_signoff.rst) records the whole runs, and
 [Spine clock tree](runs/top_clock_spine.rst) the trial of a clock tree designed from the floorplan,
 which is not the default. The test command now takes both levels through detailed routing and adds
-coverage; TEST_COMMAND_LINE
+coverage; it passed 15 of 15 in 60 minutes on a clean clone of 7229ef4 (CI_LATER).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -53,8 +53,8 @@ coverage; TEST_COMMAND_LINE
 | Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | engine's layout, H8 |
 | Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks, before the testbench change | engine's third whole run, checkout of 224ded6 |
 | Top sign-off, all three modes | WHOLE_RUN_LINE | H8 |
-| Top setup at the slow corner | SETUP_LINE | H8 |
-| Top hold at the fast corner | HOLD_LINE | H8 |
+| Top setup at the slow corner | -23.8 ps in `func` and `capture` (140 of 86,394 endpoints, 0.56 ns in all; -50.3 ps on 392 endpoints on H7), on `axi0_arready` and `tx_ready` into their slices; -18.1 ps in `shift` at one endpoint, the phase 0 gate's enable | H8 run |
+| Top hold at the fast corner | met in every mode, by 2.6 ps at worst (`func`, `capture`) and 4.6 ps in `shift`; the scan ECO stage repaired 12 engine scan inputs by slack | H8 run |
 | Functional IR drop, 1.6% a rail | IR_LINE | H8 |
 | Top router markers and DRC | 0 router markers; DRC_LINE | H8 |
 | Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H8's netlists |
