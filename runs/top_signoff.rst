@@ -302,9 +302,41 @@ Run on H8
 
 ``signoff run signoff/kv_array.toml --only`` with every check but ``mutants`` (which ran on its own, Port
 slices and run H8), ``-j 5``, on the checkout of bedecb7 with H8's layout, from 19:31. The checks that had
-ended by RUN_END:
+ended by 22:00:
 
-H8_TABLE
+==========  ===========  ================================================================================
+Check       Result       Figures
+==========  ===========  ================================================================================
+lock        PASS 2/2
+size        PASS 2/2     cells inside the engines not counted
+design      PASS 14/14
+structure   PASS 7/7     120 listed lockup latches, 4 listed unread inputs
+coverage    OPEN 1/2     ``test=reset_min,seed=3`` does not pass, so nothing was measured
+bench       FAIL 14/16   ``test=reset_min,seed=3`` stops on the packer's page read-ahead assertion at
+                         5,937 ns in ``u_engine_1``, and the pending row then named ``test=ranges``
+placement   PASS 4/4
+equiv       PASS 6/6     compared with ``scan_en`` and every scan flop's ``SE`` at 0
+rtl         PASS 6/6
+gatesim     FAIL 22/24   ``synth`` and ``final`` of ``test=reset_min,seed=3``, the same assertion from
+                         every start, since the engines are simulated as their RTL
+grid        PASS 7/7
+macros      PASS 7/7
+electrical  FAIL 18/19   ``port_buffers``: five AXI4-Lite address inputs meet logic with no buffer
+parasitics  PASS 3/3
+slack       FAIL 51/54   setup -23.8 ps in ``func`` and ``capture`` at SS (140 and 141 endpoints),
+                         -18.1 ps in ``shift`` at SS (one endpoint); hold met, +2.6 ps at worst
+corners     PASS 14/14
+power       PASS 3/3     each engine counted with the 56.32 mW of its own run
+crossings   FAIL 8/9     65 direct clears of port registers by the reset pins, unlisted
+drc         ERROR 2/3    stopped after 290 of 515 windows, to free the run's slots
+==========  ===========  ================================================================================
+
+``rebuilt``, ``frozen`` and ``antenna`` had nothing to judge. ``ir``, ``routing``, ``lvs``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record`` had not ended at 22:00, when
+the run's drop analysis had still not started, and their results are not recorded here. Since the run,
+the pending list names the bench and gate-level items of ``test=reset_min,seed=3`` and the new slack and
+electrical items, and ``signoff run --only crossings`` on the same layout, with the new crossing entries,
+passed 11 of 11.
 
 Setup at the slow corner misses by 23.8 ps on 140 endpoints in ``func`` (0.56 ns in all), against 50.3 ps
 on 392 endpoints on H7: ``axi0_arready`` into the read request slice's output registers beside the pin,

@@ -39,24 +39,24 @@ the engine views and GDS of 63f8372, synthesis to GDS by `make array_gds`. Its f
 `shift` by slack. [Top sign-off runs](runs/top_signoff.rst) records the whole runs, and
 [Spine clock tree](runs/top_clock_spine.rst) the trial of a clock tree designed from the floorplan,
 which is not the default. The test command now takes both levels through detailed routing and adds
-coverage; it passed 15 of 15 in 60 minutes on a clean clone of 7229ef4 (CI_LATER).
+coverage; it passed 15 of 15 in 60 minutes on a clean clone of 7229ef4. Its function checks and the top's early sign-off were run again on the testbench, pending list and sign-off configuration of the final commit (mutants 26 of 30, bench and coverage open on the listed run, early sign-off passes); the flow's scripts have not changed since 7229ef4.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 93.82% (97.16% before the port change) | bench `+test=workload` on the RTL of bedecb7 |
 | Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
-| Bench, twelve runs | 14 of 16 items pass: `+test=reset_min` seed 3 stops on the engine packer's page read-ahead assertion, which the pending list holds | H8 run |
+| Bench, twelve runs | 14 of 15 items pass: `+test=reset_min` seed 3 stops on the engine packer's page read-ahead assertion, which the pending list holds | `--only` function checks on the final commit's testbench |
 | Mutants, at least 85% over all modules and 70% of the control-logic draw | top 26 of 30 (86.7%), control 20 of 20, on the RTL with the port slices; engine 26 of 30 and 18 of 20 on its unchanged RTL with the earlier testbench | `signoff run --only mutants` on 2ecc433's RTL and testbench; engine's third whole run |
 | Coverage, 90% of lines and branches | not measured on the current testbench, since one run fails; engine 98.8% and 97.9%, top 99.2% and 98.6% before the change | H8 run; engine's third whole run and H7 |
 | Engine cells, about 36,000 | 37,031 synthesized, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
 | Top cells, locked limit 56,000 (1.5 times allowed) | 77,141 synthesized, 247,979 routed | H8 |
 | Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | engine's layout, H8 |
 | Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks, before the testbench change | engine's third whole run, checkout of 224ded6 |
-| Top sign-off, all three modes | WHOLE_RUN_LINE | H8 |
+| Top sign-off, all three modes | a run of every check but mutants, from 19:31: 12 pass (lock, size, design, structure, placement, equiv, rtl, grid, macros, parasitics, corners, power); bench, coverage and gatesim open or failing only on the listed run; slack and electrical fail on the items in the pending list; crossings failed on the reset pins' new clears, which are now listed (a `--only crossings` run then passed 11 of 11); DRC was stopped after 290 of 515 windows to free the run; ir, routing, lvs, clocks, sdc, constrained and exceptions had not ended when this was written | [runs/top_signoff.rst](runs/top_signoff.rst), H8 |
 | Top setup at the slow corner | -23.8 ps in `func` and `capture` (140 of 86,394 endpoints, 0.56 ns in all; -50.3 ps on 392 endpoints on H7), on `axi0_arready` and `tx_ready` into their slices; -18.1 ps in `shift` at one endpoint, the phase 0 gate's enable | H8 run |
 | Top hold at the fast corner | met in every mode, by 2.6 ps at worst (`func`, `capture`) and 4.6 ps in `shift`; the scan ECO stage repaired 12 engine scan inputs by slack | H8 run |
-| Functional IR drop, 1.6% a rail | IR_LINE | H8 |
-| Top router markers and DRC | 0 router markers; DRC_LINE | H8 |
+| Functional IR drop, 1.6% a rail | not yet measured by the sign-off command on H8; the own analysis reads 1.77% (VDD) and 1.87% (VSS) with the M7 band on a rebuild of the same floorplan, against 3.55% and 2.96% for H7's grid (sign-off 3.58% and 3.00% on H7) | [runs/top_port_slices.rst](runs/top_port_slices.rst) |
+| Top router markers and DRC | 0 router markers; the sign-off DRC of H8 was stopped after 290 of 515 windows; on H7 it found only rule M4.W.3 on the SRAMs' supply pins inside the engines (a `tool:` row, `make check_drc_sram` stands in) | H8; H7 |
 | Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H8's netlists |
 | Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H8 |
 | Flat timing across both levels | setup -16.6 ps in `func` (the reset pin to the far engine) and -20.7 ps in `shift` and `capture` (the phase 0 gate's enable); hold -4.0 ps at the read request slices beside their pins | `make checks`, H8 |
