@@ -31,29 +31,35 @@ Placement trials
 
 Each row is a placement of the whole top (floorplan, global placement, repair and scan stitching) from
 the RTL named, with the engine views of 63f8372. Slack is the worst setup slack at the slow corner with
-placement wires. The top's scan flops decide the chain length, which is at most 1,000 by the
+placement wires, and overflow the tracks over capacity in the placement's route estimate. The top's scan flops decide the chain length, which is at most 1,000 by the
 requirements, since every engine chain holds 747 or 748 flops.
 
-==========================================================  ==========  ===========  ==========  ===========
-Placement                                                   Setup WNS   Setup TNS    Top flops   Chain max
-==========================================================  ==========  ===========  ==========  ===========
-H7, no slices                                               -15.5 ps    -655 ps      35,725      971
-slices unplaced, busy bit for every ID                      -112.0 ps   -22,144 ps   not kept    not kept
-slices' registers in boxes, page-list busy bits only        -85.8 ps    -2,196 ps    not kept    not kept
-same, merger in a 72 um box at the east edge                -409.0 ps   -218,635 ps  40,212      1,000
-merger output register kept, transmit word masked by valid  -12.6 ps    -41.2 ps     41,605      1,009
-no merger register, merger in a 130 um box                  -1,600.6 ps -1,142 ns    40,212      1,000
-no merger register, slices' registers in boxes              -88.5 ps    -1,222 ps    40,212      1,000
-slices' registers and their own gates in boxes (H8)         -6.1 ps     -6.1 ps      40,212      1,000
-==========================================================  ==========  ===========  ==========  ===========
+====================================================  ===========  ===========  =========  =========  =========
+Placement                                             Setup WNS    Setup TNS    Overflow   Top flops  Chain max
+====================================================  ===========  ===========  =========  =========  =========
+H7, no slices                                         -15.5 ps     -655 ps      140        35,725     971
+slices unplaced, busy bit for every ID                -112.0 ps    -22,144 ps   not kept   not kept   not kept
+slices' registers in boxes, page-list busy bits only  -85.8 ps     -2,196 ps    not kept   not kept   not kept
+same, merger in a 72 um box at the east edge          -409.0 ps    -218,635 ps  1,349,654  40,212     1,000
+merger output register kept, word masked by valid     -12.6 ps     -41.2 ps     34,266     41,605     1,009
+no merger register, merger in a 130 um box            -1,600.6 ps  -1,142 ns    not kept   40,212     1,000
+no merger register, slices' registers in boxes        -88.5 ps     -1,222 ps    not kept   40,212     1,000
+slices' registers and own gates in boxes, 40 um east  -6.1 ps      -6.1 ps      20,158     40,212     1,000
+same, transmit box 25 um                              -43.5 ps     not read     16,430     40,212     1,000
+same, transmit box 80 um                              -267.1 ps    -80,088 ps   13,037     40,212     1,000
+same, transmit box 120 um                             -544.5 ps    -188,026 ps  38,028     40,212     1,000
+west slices in boxes, transmit slice free (H8)        -19.1 ps     -27.7 ps     195        40,212     1,000
+====================================================  ===========  ===========  =========  =========  =========
 
 Unplaced, the slices stood beside the arbiters, 250 um from their pins, and ``axi0_araddr`` missed by
 83 ps. A busy bit for each of a port's 64 IDs, looked up by the head request's ID, took the arbiter's
 pick 82 ps past the period, while the engines' return trackers already reuse a data ID only after its
 last beat. Boxes for the merger overflowed the router's estimate. Synthesis renames a slice's gates, so a
 box that held only its registers left its select 84 ps short. A register at the merger's output met
-timing but brought every chain to 1,009 flops. The last row keeps each slice's registers, and the gates
-that drive only them two levels back, in a box beside their pins.
+timing but brought every chain to 1,009 flops. Keeping each slice's registers, and the gates
+that drive only them two levels back, in a box beside their pins met timing, but at the east edge the
+transmit slice's own wires took the horizontal tracks that the 1,392 pin wires leave, at every box width
+tried. H8 keeps the west slices in their boxes and leaves the transmit slice free.
 
 Run H8
 ------
