@@ -21,6 +21,7 @@ module kv_port_slice #(
   logic             accept;
   logic             load;
   logic             clk_out;
+  logic [WIDTH-1:0] next_data;
 
   assign in_ready = ~skid_valid;
   assign accept = in_valid & ~skid_valid;
@@ -63,13 +64,12 @@ module kv_port_slice #(
     .gated_clk   (clk_out)
   );
 
+  // the ready input reaches only the load enable, never the data select
+  assign next_data = rst ? '0 : (skid_valid ? skid : in_data);
+
   always_ff @(posedge clk_out) begin
-    if (rst) begin
-      out_data <= '0;
-    end else if (load && skid_valid) begin
-      out_data <= skid;
-    end else if (load) begin
-      out_data <= in_data;
+    if (load || rst) begin
+      out_data <= next_data;
     end
   end
 

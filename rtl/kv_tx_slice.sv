@@ -33,6 +33,7 @@ module kv_tx_slice #(
   logic                  taken;
   logic [WORD_WIDTH-1:0] word_in;
   logic [WORD_WIDTH-1:0] word;
+  logic [WORD_WIDTH-1:0] word_next;
   logic                  clk_word;
 
   assign in_ready = ~skid_valid;
@@ -93,11 +94,12 @@ module kv_tx_slice #(
     .gated_clk   (clk_word)
   );
 
+  // tx_ready reaches only the load enable, never the data select
+  assign word_next = skid_valid ? skid : word_in;
+
   always_ff @(posedge clk_word) begin
-    if (load && skid_valid) begin
-      word <= skid;
-    end else if (load) begin
-      word <= word_in;
+    if (load) begin
+      word <= word_next;
     end
   end
 
