@@ -6,6 +6,7 @@ file mkdir $final $reports
 
 # the router's own markers are in its report of the route stage
 check_placement
+hold_port_buffers
 
 # the database and DEF go out before extraction, which drops the router's patches
 write_db $final/kv_array.odb

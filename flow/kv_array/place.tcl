@@ -24,6 +24,7 @@ set_max_transition 100 [all_outputs]
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
+hold_port_buffers 1
 save_stage 3_2_repair
 
 detailed_placement
