@@ -51,7 +51,7 @@ array_clock: $(ARRAY_DIR)/4_cts.odb
 
 # ARRAY_CLOCK = clock_spine takes the trunk along the spine with its taps in place of the builder's own tree
 ARRAY_CLOCK ?= clock
-ARRAY_CLOCK_FILES := flow/kv_array/$(ARRAY_CLOCK).tcl $(if $(filter clock_spine,$(ARRAY_CLOCK)),flow/kv_array/clock_trunk.tcl)
+ARRAY_CLOCK_FILES := flow/kv_array/$(ARRAY_CLOCK).tcl flow/kv_array/clock_adjust.tcl $(if $(filter clock_spine,$(ARRAY_CLOCK)),flow/kv_array/clock_trunk.tcl)
 
 $(ARRAY_DIR)/stamps/clock: $(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) $(ARRAY_CLOCK_FILES) FORCE
 	$(call write_stamp,$(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) $(ARRAY_CLOCK_FILES))

@@ -18,6 +18,8 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+source flow/kv_array/clock_adjust.tcl
+estimate_parasitics -placement
 repair_timing -setup
 # about 25,000 shift paths between store registers need a hold buffer, past the default limit of buffers
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
