@@ -51,10 +51,20 @@ array_clock: $(ARRAY_DIR)/4_cts.odb
 
 # ARRAY_CLOCK = clock_spine takes the trunk along the spine with its taps in place of the builder's own tree
 ARRAY_CLOCK ?= clock
-ARRAY_CLOCK_FILES := flow/kv_array/$(ARRAY_CLOCK).tcl flow/kv_array/clock_adjust.tcl $(if $(filter clock_spine,$(ARRAY_CLOCK)),flow/kv_array/clock_trunk.tcl)
+# ARRAY_SCAN_REORDER = 1 deals the top's scan segments out again by clock leaf after the tree
+ARRAY_SCAN_REORDER ?= 0
+export SCAN_REORDER := $(ARRAY_SCAN_REORDER)
+ARRAY_CLOCK_FILES := flow/kv_array/$(ARRAY_CLOCK).tcl flow/kv_array/clock_adjust.tcl flow/kv_array/scan_reorder.tcl $(if $(filter clock_spine,$(ARRAY_CLOCK)),flow/kv_array/clock_trunk.tcl)
 
-$(ARRAY_DIR)/stamps/clock: $(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) $(ARRAY_CLOCK_FILES) FORCE
-	$(call write_stamp,$(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) $(ARRAY_CLOCK_FILES))
+# the stage's settings, kept as a file so that a change of them redoes it
+$(ARRAY_DIR)/stamps/clock_settings: FORCE
+	@mkdir -p $(@D)
+	@echo "ARRAY_CLOCK=$(ARRAY_CLOCK) ARRAY_SCAN_REORDER=$(ARRAY_SCAN_REORDER)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ARRAY_DIR)/stamps/clock: $(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) $(ARRAY_CLOCK_FILES) \
+		$(ARRAY_DIR)/stamps/clock_settings FORCE
+	$(call write_stamp,$(ARRAY_DIR)/3_place.odb $(ARRAY_SDC) $(ARRAY_FLOW) $(ARRAY_CLOCK_FILES) $(ARRAY_DIR)/stamps/clock_settings)
 
 $(ARRAY_DIR)/4_cts.odb: $(ARRAY_DIR)/stamps/clock
 	$(call array_layout,$(ARRAY_CLOCK))
