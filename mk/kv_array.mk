@@ -26,8 +26,19 @@ $(ARRAY_DIR)/synth/kv_array.v: $(ARRAY_DIR)/stamps/synth
 # engines, pins, clock unit, supply grid with bumps, scan flops
 array_floorplan: $(ARRAY_DIR)/2_floorplan.odb
 
-$(ARRAY_DIR)/stamps/floorplan: $(ARRAY_DIR)/synth/kv_array.v $(ARRAY_SDC) $(ARRAY_VIEWS) $(ARRAY_FLOW) flow/kv_array/floorplan.tcl FORCE
-	$(call write_stamp,$(ARRAY_DIR)/synth/kv_array.v $(ARRAY_SDC) $(ARRAY_VIEWS) $(ARRAY_FLOW) flow/kv_array/floorplan.tcl)
+# ARRAY_GRID = pin_pitch takes the second supply grid tried for the functional drop
+ARRAY_GRID ?= plan
+export ARRAY_GRID
+
+$(ARRAY_DIR)/stamps/floorplan_settings: FORCE
+	@mkdir -p $(@D)
+	@echo "ARRAY_GRID=$(ARRAY_GRID)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ARRAY_DIR)/stamps/floorplan: $(ARRAY_DIR)/synth/kv_array.v $(ARRAY_SDC) $(ARRAY_VIEWS) $(ARRAY_FLOW) flow/kv_array/floorplan.tcl \
+		$(ARRAY_DIR)/stamps/floorplan_settings FORCE
+	$(call write_stamp,$(ARRAY_DIR)/synth/kv_array.v $(ARRAY_SDC) $(ARRAY_VIEWS) $(ARRAY_FLOW) flow/kv_array/floorplan.tcl \
+		$(ARRAY_DIR)/stamps/floorplan_settings)
 
 $(ARRAY_DIR)/2_floorplan.odb: $(ARRAY_DIR)/stamps/floorplan
 	$(call array_layout,floorplan)

@@ -128,7 +128,15 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # the M5 pairs keep 2 um from the west and east edges, since a pair over the M4 pin stubs left their vias no room
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+# ARRAY_GRID = pin_pitch is the second supply grid tried for the functional drop, not the default
+set pin_pitch_grid [expr {[info exists ::env(ARRAY_GRID)] && $::env(ARRAY_GRID) eq "pin_pitch"}]
+if {$pin_pitch_grid} {
+  # pairs halfway between spine rows of pairs, so that no spine row lies more than 5.4 um from M6
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+    -offset [expr {fmod($spine_bottom + 5.4 - 0.336, 10.8)}]
+} else {
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+}
 
 # M7 pairs at an eighteenth of the column pitch, so that every engine column meets the same pattern; over each
 # column's centre a band of pairs at the least spacing takes their place. The drop analysis feeds an engine's current
@@ -158,6 +166,14 @@ for {set x [expr {fmod([lindex $engine_centres 0] + $regular_pitch / 2, $regular
     lappend expected VSS [expr {$x - 0.496}] VDD [expr {$x + 0.496}]
   }
 }
+# a pair 1.5 um inside the west and east edges, where the strips beside the outer engines lay 11 um from M7
+if {$pin_pitch_grid} {
+  foreach x [list 1.5 [expr {$die_width - 1.5}]] {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch $die_width -offset [expr {$x - 0.496}] \
+      -number_of_straps 1 -starts_with GROUND
+    lappend expected VSS [expr {$x - 0.496}] VDD [expr {$x + 0.496}]
+  }
+}
 foreach centre $engine_centres {
   set band_start [expr {$centre - 0.616 * $band_pairs + 0.308}]
   add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 \
@@ -178,8 +194,33 @@ set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set strap_pitch 6.25
 set strap_x0 [expr {fmod($bump_x0 - $strap_pitch / 4, $strap_pitch)}]
 set strap_y0 [expr {fmod($bump_y0 - $strap_pitch / 4, $strap_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch $strap_pitch -offset $strap_y0 -starts_with POWER
+if {!$pin_pitch_grid} {
+  add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch $strap_pitch -offset $strap_y0 -starts_with POWER
+}
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch $strap_pitch -offset $strap_x0 -starts_with POWER
+if {$pin_pitch_grid} {
+  # M8 at the pitch of the engine's supply pin pairs, VDD and VSS alternating, each pair midway between a strap of
+  # either net; 1.7 um straps at the 1.0 um that the deck asks between long M8 wires
+  set pin_rows {}
+  foreach net_name {VDD VSS} {
+    set rows {}
+    foreach mpin [[$engine_master findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend rows [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        }
+      }
+    }
+    dict set pin_rows $net_name [lrange [lsort -real -decreasing $rows] 0 1]
+  }
+  lassign [dict get $pin_rows VDD] vdd_row next_row
+  set pair_pitch [expr {$vdd_row - $next_row}]
+  set vss_row [lindex [dict get $pin_rows VSS] 0]
+  set pair_middle [expr {($vdd_row + $vss_row) / 2}]
+  set vdd_side [expr {$vdd_row > $vss_row ? 1 : -1}]
+  set m8_offset [expr {fmod($pair_middle + $vdd_side * $pair_pitch / 4 + $pair_pitch, $pair_pitch)}]
+  add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch $pair_pitch -offset $m8_offset -starts_with POWER
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
