@@ -28,6 +28,7 @@ top        after the bus split                 synthesis    -216 ps     -20.0 ns
 top        after the bus split                 placement    0.0 ps      0            -0.4 ps     n/a               92,217, 18,714 um2        efac469
 top        after the bus split, global routes  global rt.   -301 ps     -67.6 ns     n/a         none, 13% > 100%  92,217                    efac469
 top        run H8, port slices                 placement    -19.1 ps    -27.7 ps     -2.0 ps     195 tracks        109,682, 21,748 um2       bedecb7
+top        run H9, slice selects, phase regs  placement    -121.1 ps   -131.9 ps    -0.8 ps     not read          111,164, 22,034 um2       49750b0
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 
 Routed runs
@@ -47,11 +48,14 @@ top        run H6, test-net ECO                sign-off     -63.3 ps    -6.4 ns 
 top        run H7, new upper grid and bumps    sign-off     -50.3 ps    -5.7 ns      -5.6 ps     0 markers         181,330, 9.4%             b99c001
 top        run H7b, scan-input delay cells     sign-off     -49.8 ps    -5.4 ns      +8.6 ps     not checked       181,490, 9.4%             b99c001
 top        run H8, port slices                 routed, ECO  -25.7 ps    -1.23 ns     +4.5 ps     552 tracks, 0     247,979, 10.5%            bedecb7
+top        run H9                              routed, ECO  +3.1 ps     0            +8.0 ps     0                 220,193, 8.6%             49750b0
+top        run H9                              sign-off     -9.8 ps     -0.76 ns     +7.8 ps     0, M4.W.3 only    220,193, 8.6%             49750b0
+top        run H10, second supply grid         routed, ECO  +3.8 ps     0            +8.7 ps     0                 204,485, 8.9%             49750b0
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 
 Run G's timing is read on global-route estimates, because the extractor refused its layout (Top clock
 tree and routing). Runs H2 and H5 are extracted, and their routed figures are after the ECO stage (Top
-routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). The engine's row is the sign-off command's, in ``func``.
+routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). The engine's row is the sign-off command's, in ``func``.
 
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave

@@ -42,7 +42,43 @@ the timer's derated measure: 5% of derate either way on about 800 ps of latency 
 150 ps of input wire to the clock unit, 200 ps of trunk to the ends). The remaining hold buffers sit on
 shift hops between registers of different gates in one tap, whose clock paths share nothing for the last
 110 to 120 ps. Reordering the scan segments after the tree, so that neighbours in a chain share a leaf,
-is the next step and was not tried, since the stitching runs at placement. Without the builder's useful
+is the second attempt, below. Without the builder's useful
 skew the ``axi*_arready`` paths lost 30 to 45 ps of setup. The figures come from the layout tool's timer
 and counts by script, and no sign-off check has run on either version. The power figures use the
 default activity, not the workload's.
+
+Scan reorder after the tree
+---------------------------
+
+The second attempt keeps the builder's tree and changes the scan order instead
+(``flow/kv_array/scan_reorder.tcl``, chosen by ``ARRAY_SCAN_REORDER = 1``). Between the clock stage's
+setup and hold repairs it traces each top segment from its ``scan_out`` gate, keeps each segment's first
+and last flop, deals the flops between them out again across the segments of the same row, grouped by
+the clock net at their clock pin, and walks each segment leaf by leaf. A hop between leaves is priced by
+its wire, the clock stages its two flops do not share and the later arrival of the capturing leaf, and
+the scan wire of a flop with under 50 ps of setup slack counts ten times. SI pins are stitched straight to
+the previous flop and the buffers of the old hops go. The stage stops if a segment's length or ends
+change or a flop is lost or doubled.
+
+Run from H8's placement (RTL of bedecb7) through global route, against H8's own logs:
+
+=============================================  ===================  ===================
+Figure                                         H8                   reordered
+=============================================  ===================  ===================
+hops within one clock leaf, of 40,052          7,456                35,975
+scan hop wire                                  152.9 mm             199.3 mm
+clock stage: setup WNS, TNS, slow              -41.5 ps, -17.9 ns   -41.0 ps, -19.0 ns
+clock stage: hold buffers                      64,607               12,947
+global route: hold buffers                     46,362               19,508
+global route: setup WNS, TNS, slow             -70.7 ps, -43.0 ns   -90.7 ps, -46.5 ns
+global route: hold WNS, fast                   -10.3 ps             -17.5 ps
+cells at global route                          248,247              181,178
+=============================================  ===================  ===================
+
+Chains stay at 998 to 1,000 flops with 120 lockup latches, the chain map traced from the reordered
+netlist equals the committed one, and ``make shift_sim`` and ``make capture_sim`` pass on it. The
+reorder cuts hold buffers by 70%, but the global route has 908 overflowing edges against 608, and setup
+there is 20 ps worse, on long wires (``far_hop`` to ``far_beat``, ``bus_beat`` to the engines' read data)
+that have 70 to 200 ps to spare on placement estimates. The cause (added scan wire or another repair path)
+was not separated. It was not taken through detailed routing, so the option stays off, and the top's
+register spread is unchanged by it. Run H9 met setup without it (Top sign-off runs).

@@ -363,3 +363,112 @@ reset pins' new direct clears of the port handshake registers unlisted. They are
 of scheme ``other`` with review row B6's risk as the reason, and the check has not run again. The packer's
 page read-ahead assertion stops ``+test=reset_min`` with seed 3 in the bench, in coverage and in the
 gate-level runs, which simulate the engines as their RTL.
+
+Run H9
+------
+
+H9 rebuilds the top from synthesis with three changes against H8, on the engine views and GDS of 63f8372:
+
+- The port slices' data select no longer depends on the ready input. The output register loads the skid
+  entry when it holds a word and the input word otherwise, and ``axi*_arready`` and ``tx_ready`` reach
+  only the load enable (49750b0). At placement the read request slices' paths leave the worst list, and
+  ``tx_ready`` into the transmit word reads -9.9 ps against -19.1 ps.
+- After the tree, the clock unit's ``phase_open`` registers take their clock from further up their own
+  branch, about 120 ps ahead of the other registers (``flow/kv_array/clock_adjust.tcl``). The phase gates
+  stand near the root, and these registers drive nothing but the gates' enables (b489fd4).
+- Every port buffer is held from placement on, and buffers that placement's repair took out are put back
+  first (15 ports on H9). The final stage stops if a port has lost its buffer (496770e).
+
+The flow ran by ``make array_gds`` on the checkout of b489fd4 at four threads, and a clean clone of
+be94028 repeated its placement exactly (111,164 cells, -121.1 ps).
+
+=====================================  ====================  ====================
+Layout tool figure                     H8                    H9
+=====================================  ====================  ====================
+synthesized cells                      77,141                78,508
+placed setup WNS, slow                 -19.1 ps              -121.1 ps
+setup WNS after the clock stage        not kept              -35.4 ps
+hold buffers, clock stage              64,607                61,602
+hold buffers, global route             46,362                25,351
+routed setup WNS, TNS, slow            -25.7 ps, -1.23 ns    +3.1 ps, 0
+routed hold WNS, fast                  +4.5 ps               +8.0 ps
+routed cells                           247,979               220,193
+router markers                         0                     0
+=====================================  ====================  ====================
+
+The placed miss of H9 is one return hop (``u_id_router_1.far_hop[352]``), whose inverter placement's
+repair left at INVx1 on 23 fF. The clock stage's repair closed it.
+
+Sign-off on H9 ran as ``signoff run --only`` on the checkout of b489fd4 in four parts: the function
+checks on the RTL (``lock``, ``design``, ``bench``, ``coverage``, then ``mutants`` alone), the layout and
+timing checks with ``-j 7`` from 23:36, ``drc`` alone with ``-j 5`` from 23:36 to 02:05, and ``ir`` and
+the remaining layout and timing checks in runs of their own once the first had stalled on its SDC audit.
+
+==========  ===========  ================================================================================
+Check       Result       Figures
+==========  ===========  ================================================================================
+design      PASS 14/14
+bench       OPEN 14/15   ``test=reset_min,seed=3``, the packer's page read-ahead assertion (listed);
+                         throughput 93.82% at a 90% hit rate
+coverage    OPEN 1/2     not measured, for the same run
+mutants     PASS 2/2     26 of 30 over all modules, 20 of 20 in control logic; the four survivors of H8
+size        PASS 2/2     78,508 cells, engines not counted
+structure   PASS 7/7     120 listed lockup latches, 4 listed unread inputs
+equiv       PASS 6/6
+placement   PASS 4/4
+grid        PASS 7/7
+rtl         PASS 6/6
+macros      PASS 7/7
+gatesim     OPEN 22/24   ``synth`` and ``final`` of ``test=reset_min,seed=3``, the same assertion
+crossings   PASS 11/11
+electrical  PASS 19/20   every port has its buffer; the one miss is the pending row for the old
+                         port-buffer item, now removed
+parasitics  PASS 3/3
+power       PASS 3/3
+corners     PASS 14/14
+slack       FAIL 52/55   setup -9.8 ps in ``func`` and ``capture`` at SS (277 endpoints, 0.76 ns in all);
+                         ``shift`` met by 118.0 ps; hold met in every mode by 7.8 ps; the third miss
+                         was the pending row for the old ``shift`` item, now removed
+drc         OPEN 3/4     rule M4.W.3 alone, 2,818 markers on the SRAMs' supply pins inside the engine
+                         copies (the listed ``tool:`` row); 768,249 markers of 14 rules that stock
+                         blocks also break are not judged
+==========  ===========  ================================================================================
+
+The setup miss has moved from the ready inputs to the AXI4 read data inputs. The return routers' edge
+registers stand behind their own gate and, at the fast corner, are clocked about 80 ps after the register
+that the inputs' budget counts from, so repair gave these inputs up to nine hold buffers. Those cost
+about twice as much at the slow corner, and the layout tool, which reads the same paths at +3.1 ps, does
+not see the miss. Repair on the routed top with a 20 ps setup margin (an ECO trial from H9's routed
+database) left the tool's own figure at +1.5 ps and was not kept. Balancing the gated branch at the fast
+corner, or a hold budget on these inputs, is the next step.
+
+The project's own checks on H9 (``make checks`` parts, routed and extracted): flat setup -7.2 ps in
+``func`` and ``capture`` on the same inputs, where the reference register among both levels stands 10 ps
+later than the top's own; flat hold met in every mode (+9.1 ps at FF); port-register spread 108.1 ps at the
+slow corner against 120 (122.7 ps on H8); shift drop 0.58%; SLVT 8.6% of the top's cells; every DRC marker
+of rule M4.W.3 on an SRAM supply pin (``make check_drc_sram``).
+
+Run H10, second supply grid
+---------------------------
+
+H10 is H9 with the second grid tried for the functional drop (``ARRAY_GRID = pin_pitch``). The spine's M6
+pairs stand halfway between its rows of pairs instead of at its lower edge, the M8 straps (1.7 um every
+2.7 um, at the deck's 1.0 um spacing for long wires) follow the pitch of the engines' supply pin pairs,
+so that every pin pair meets the same straps, and an M7 pair stands 1.5 um inside each side edge. The
+own analysis that chose it reads 1.40% on both rails, against 1.61% and 1.62% for H9's grid, but its
+engine feed differs from the sign-off command's. It agrees within 0.08 mV on every standard-cell node of
+the engine's own run, and it does not reproduce the SRAMs' nodes.
+
+The layout tool routed H10 with setup +3.8 ps at the slow corner, hold +8.7 ps at the fast one, 204,485
+cells and no router marker. ``signoff run --only ir`` on it (65 minutes with ``-j 3``) reads:
+
+==========  ==============================  ==============================
+Rail        Worst drop, limit 1.6%          Location
+==========  ==============================  ==============================
+VDD         1.87% (13.1 mV)                 ``u_engine_3`` (716.9, 61.3 um)
+VSS         1.76% (12.3 mV)                 ``u_engine_4`` (105.2, 241.0 um)
+==========  ==============================  ==============================
+
+Both lie at the nodes where the analysis feeds an engine copy's current into its M6 pins, as on H7, so the
+grid above the pins gained little there, and the own analysis underrates those nodes. No other check of
+the sign-off command ran on H10, and its DRC in particular was not run, so the grid is not the default.
