@@ -439,14 +439,17 @@ registers stand behind their own gate and, at the fast corner, are clocked about
 that the inputs' budget counts from, so repair gave these inputs up to nine hold buffers. Those cost
 about twice as much at the slow corner, and the layout tool, which reads the same paths at +3.1 ps, does
 not see the miss. Repair on the routed top with a 20 ps setup margin (an ECO trial from H9's routed
-database) left the tool's own figure at +1.5 ps and was not kept. Balancing the gated branch at the fast
+database) left the tool's own figure at +1.5 ps, and a second trial that took one hold buffer off each of
+434 such paths where fast-corner hold could spare it read -11.1 ps after rerouting. Neither was kept. Balancing the gated branch at the fast
 corner, or a hold budget on these inputs, is the next step.
 
 The project's own checks on H9 (``make checks`` parts, routed and extracted): flat setup -7.2 ps in
 ``func`` and ``capture`` on the same inputs, where the reference register among both levels stands 10 ps
 later than the top's own; flat hold met in every mode (+9.1 ps at FF); port-register spread 108.1 ps at the
 slow corner against 120 (122.7 ps on H8); shift drop 0.58%; SLVT 8.6% of the top's cells; every DRC marker
-of rule M4.W.3 on an SRAM supply pin (``make check_drc_sram``).
+of rule M4.W.3 on an SRAM supply pin (``make check_drc_sram``). The chain map traced from H9's netlists
+(160 chains of 998 to 1,000 flops) replaces H8's, and ``make shift_sim`` and ``make capture_sim`` pass on
+the routed netlists of both levels.
 
 Run H10, second supply grid
 ---------------------------

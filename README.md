@@ -19,9 +19,9 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**. The engine's third whole sign-off run ended SIGNOFF PASS on its
 layout of 63f8372 ([runs/engine_route.rst](runs/engine_route.rst)); its RTL and layout have not changed
 since, but the shared testbench has, and on the current testbench the engine's bench and coverage checks
-are open on the same listed miss as the top's. The top has whole sign-off runs on H6 and H7 and a run
-of every check but mutants on H8, with the open items listed below and in
-[signoff/pending](signoff/pending).
+are open on the same listed miss as the top's. The top has whole sign-off runs on H6 and H7, and every
+check but `rebuilt`, `frozen`, `levels`, `faults` and `record` has run on H9 in `--only` runs, with the
+open items listed below and in [signoff/pending](signoff/pending).
 
 The RTL was frozen at b99c001 and changed after it for three reasons: the top's setup misses on the
 `axi*_arready` paths in the whole run on H7 (review item A1), the interface's rule of one read per ID,
@@ -31,38 +31,41 @@ reviewed against the requirements before it landed (rows B1 to B10 of the review
 port, the completion port and the transmit port now end in a two-entry register slice, the read arbiters
 hold each engine's page-list reads to one in flight, and every port stops at the first edge at which its
 reset pin is sampled low, from any start state ([runs/top_port_slices.rst](runs/top_port_slices.rst)).
-The engine's RTL is unchanged.
+Since 49750b0 a slice's ready input reaches only its output register's load enable. The engine's RTL is
+unchanged.
 
-The top's figures come from run H8 unless a row says otherwise: the RTL and layout scripts of bedecb7,
-the engine views and GDS of 63f8372, synthesis to GDS by `make array_gds`. Its floorplan has a band of
-16 M7 pairs over each engine column, and its scan ECO stage repairs the engine scan inputs' hold in
-`shift` by slack. [Top sign-off runs](runs/top_signoff.rst) records the whole runs, and
-[Spine clock tree](runs/top_clock_spine.rst) the trial of a clock tree designed from the floorplan,
-which is not the default. The test command now takes both levels through detailed routing and adds
-coverage; it passed 15 of 15 in 60 minutes on a clean clone of 7229ef4. Its function checks and the top's early sign-off were run again on the testbench, pending list and sign-off configuration of the final commit (mutants 26 of 30, bench and coverage open on the listed run, early sign-off passes); the flow's scripts have not changed since 7229ef4.
+The top's figures come from run H9 unless a row says otherwise: the RTL and layout scripts of b489fd4
+(the flow is the same at the final commit, whose options are off by default), the engine views and GDS
+of 63f8372, synthesis to GDS by `make array_gds` at four threads. A clean clone of be94028 repeated it
+through detailed routing in the test command (15 of 15, routed setup +3.1 ps). Against H8, H9 clocks
+the phase gates' enable registers early, holds every port buffer from placement on, and takes the
+slices' ready inputs out of their data selects ([Top sign-off runs](runs/top_signoff.rst), Run H9).
+Two trials are options of the flow and not the default: a second supply grid (`ARRAY_GRID = pin_pitch`,
+run H10) and a scan reorder after the tree (`ARRAY_SCAN_REORDER = 1`,
+[Spine clock tree](runs/top_clock_spine.rst)), beside the earlier spine tree (`ARRAY_CLOCK = clock_spine`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 93.82% (97.16% before the port change) | bench `+test=workload` on the RTL of bedecb7 |
+| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 93.82% | bench `+test=workload` on the RTL of 49750b0 |
 | Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
-| Bench, twelve runs | 14 of 15 items pass: `+test=reset_min` seed 3 stops on the engine packer's page read-ahead assertion, which the pending list holds | `--only` function checks on the final commit's testbench |
-| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 26 of 30 (86.7%), control 20 of 20, on the RTL with the port slices; engine 26 of 30 and 18 of 20 on its unchanged RTL with the earlier testbench | `signoff run --only mutants` on 2ecc433's RTL and testbench; engine's third whole run |
-| Coverage, 90% of lines and branches | not measured on the current testbench, since one run fails; engine 98.8% and 97.9%, top 99.2% and 98.6% before the change | H8 run; engine's third whole run and H7 |
+| Bench, fifteen runs | 14 of 15 pass: `+test=reset_min` seed 3 stops on the engine packer's page read-ahead assertion (listed). The packer waits correctly for the late page, and the plan asks that the engine add no bubble of its own, so the assertion stays | `--only` function checks on 49750b0 |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 26 of 30 (86.7%), control 20 of 20; engine 26 of 30 and 18 of 20 on its unchanged RTL with the earlier testbench | `--only mutants` on 49750b0; engine's third whole run |
+| Coverage, 90% of lines and branches | not measured on the current testbench, since one run fails; engine 98.8% and 97.9%, top 99.2% and 98.6% before the change | H9; engine's third whole run and H7 |
 | Engine cells, about 36,000 | 37,031 synthesized, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 77,141 synthesized, 247,979 routed | H8 |
-| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | engine's layout, H8 |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 78,508 synthesized, 220,193 routed (247,979 on H8) | H9 |
+| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | engine's layout, H9 |
 | Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks, before the testbench change | engine's third whole run, checkout of 224ded6 |
-| Top sign-off, all three modes | a run of every check but mutants, from 19:31: 12 pass (lock, size, design, structure, placement, equiv, rtl, grid, macros, parasitics, corners, power); bench, coverage and gatesim open or failing only on the listed run; slack and electrical fail on the items in the pending list; crossings failed on the reset pins' new clears, which are now listed (a `--only crossings` run then passed 11 of 11); DRC was stopped after 290 of 515 windows to free the run; ir, routing, lvs, clocks, sdc, constrained and exceptions had not ended when this was written | [runs/top_signoff.rst](runs/top_signoff.rst), H8 |
-| Top setup at the slow corner | -23.8 ps in `func` and `capture` (140 of 86,394 endpoints, 0.56 ns in all; -50.3 ps on 392 endpoints on H7), on `axi0_arready` and `tx_ready` into their slices; -18.1 ps in `shift` at one endpoint, the phase 0 gate's enable | H8 run |
-| Top hold at the fast corner | met in every mode, by 2.6 ps at worst (`func`, `capture`) and 4.6 ps in `shift`; the scan ECO stage repaired 12 engine scan inputs by slack | H8 run |
-| Functional IR drop, 1.6% a rail | not yet measured by the sign-off command on H8; the own analysis reads 1.77% (VDD) and 1.87% (VSS) with the M7 band on a rebuild of the same floorplan, against 3.55% and 2.96% for H7's grid (sign-off 3.58% and 3.00% on H7) | [runs/top_port_slices.rst](runs/top_port_slices.rst) |
-| Top router markers and DRC | 0 router markers; the sign-off DRC of H8 was stopped after 290 of 515 windows; on H7 it found only rule M4.W.3 on the SRAMs' supply pins inside the engines (a `tool:` row, `make check_drc_sram` stands in) | H8; H7 |
-| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H8's netlists |
-| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H8 |
-| Flat timing across both levels | setup -16.6 ps in `func` (the reset pin to the far engine) and -20.7 ps in `shift` and `capture` (the phase 0 gate's enable); hold -4.0 ps at the read request slices beside their pins | `make checks`, H8 |
-| Port-register skew, at most 120 ps | 122.7 ps at the slow corner (88.5 ps on H7) | same |
-| Shift drop, 3.0% in all | 0.59% at the worst engine | same |
-| SLVT at most 28% of cells | engine 0.9%, top 10.5% | same |
+| Top sign-off, all three modes | pass: size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, power, corners, electrical (every port buffered), design, mutants. Open on listed items: bench, coverage, gatesim (the page read-ahead assertion), drc (rule M4.W.3 alone, the `tool:` row). Fail: slack (setup, below) and ir (below) | `--only` runs on H9, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top setup at the slow corner | -9.8 ps in `func` and `capture` (277 of 86,394 endpoints, 0.76 ns in all; -23.8 ps on H8), on AXI4 read data inputs into the return routers' edge registers through hold buffers; `shift` met by 118 ps (-18.1 ps on H8) | H9 |
+| Top hold at the fast corner | met in every mode, by 7.8 ps at worst | H9 |
+| Functional IR drop, 1.6% a rail | H10's second grid: 1.87% (VDD) and 1.76% (VSS) at the engines' feed nodes; H9's grid: see the pending list | `--only ir` on H10 and H9 |
+| Top router markers and DRC | 0 router markers; DRC on 515 windows finds only rule M4.W.3 (2,818 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in) | H9 |
+| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H9's netlists |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H9 |
+| Flat timing across both levels | setup -7.2 ps in `func` and `capture` on the same read data inputs; `shift` met; hold met in every mode (+9.1 ps) | `make checks`, H9 |
+| Port-register skew, at most 120 ps | 108.1 ps at the slow corner (122.7 ps on H8) | same |
+| Shift drop, 3.0% in all | 0.58% at the worst engine | same |
+| SLVT at most 28% of cells | engine 0.9%, top 8.6% | same |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
@@ -73,12 +76,17 @@ Known weaknesses that no check lists yet:
   east pins overflowed the placement's route estimate by 13,000 to 38,000 tracks, since the slice's own
   wires take the horizontal tracks that the 1,392 pin wires leave. `tx_ready` still reaches only the
   slice, but its outputs leave a register that stands away from the pins.
-- The routed top holds 124,239 hold buffers, 58% more than H7 for 12% more registers, and the cause has
-  not been traced. The spine clock tree cut hold buffers by 16% on H7's placement but cost setup, so the
-  builder's tree stays the default, and the top's registers stand about 80 ps apart at global route
-  against the plan's aim of 50 ps.
-- The M7 band brings the functional drop to about 1.8% by the own analysis, but 1.6% needs a denser M8
-  and M9 mesh or another bump pattern, since the far rail's drop lies in M8 and M9.
+- The routed top holds 100,939 hold buffers (124,239 on H8). Most sit on shift hops (Q to SI, timed in
+  every mode since the scan flop's library checks SI without a condition) between flops whose clock paths
+  share nothing for the last 110 to 120 ps. The scan reorder option cuts them by 70% on H8's tree but cost
+  20 ps of setup at global route, and the spine tree cut 16% but cost setup too, so the builder's tree
+  stays the default, and the top's registers stand about 80 ps apart against the plan's aim of 50 ps.
+- The functional drop misses 1.6% at the nodes where the analysis feeds each engine copy's current into
+  its M6 pins. Two grids above the pins (the M7 band, then H10's grid) left it near 1.8%. The share in
+  the engine's own M6 pins and in M8 and M9 spreading to the farther bump remains, and a wider M8 and M9
+  mesh or a bump pattern with both rails nearer each engine centre is the next attempt.
+- The AXI4 read data inputs need hold buffers because the return routers' edge registers are clocked
+  late against the budget's reference register at the fast corner, which costs the setup miss above.
 - The routed top's equivalence with its RTL gets no answer from the prover, so the test command proves
   the synthesized netlist alone.
 - The reset pins are asynchronous and now clear the port handshake registers directly, so an assertion
