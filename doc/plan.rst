@@ -416,8 +416,9 @@ the pins, and a skid register. Its ready toward the arbiter or merger is the inv
 that signal is a register. A word offered while the skid register is free is loaded into it, and into
 the output register as well when the output is free or is being taken. The skid entry becomes valid
 only when the output stalls, and it moves to the output register at the next edge with the port ready.
-The port's ready input therefore reaches only the slice's valid flops and the load select of the output
-register, and one word a cycle passes while ready stays high. The gates of both registers follow the
+The port's ready input therefore reaches only the slice's valid flops and the load enable of the output
+register. The choice between the skid entry and the offered word depends on the skid valid alone, and one
+word a cycle passes while ready stays high. The gates of both registers follow the
 offered word and the slice's own state. A ready input never drives a gate's enable, because a gate's
 clock pin sees the edge up to 170 ps before the registers behind it, which took such a path from
 ``tx_ready`` 400 ps past the period after the clock tree.
@@ -700,6 +701,11 @@ through the phase gates. The port registers at both edges are balanced with each
 sign-off window, so an early branch toward the west edge would break that balance. Port budgets count
 from the mean clock arrival at the port registers. The insertion delay of that point is stated for the
 chip's clock tree in the integration notes.
+
+The phase gates stand near the root, several hundred picoseconds ahead of the registers, and their
+enables come from the clock unit's ``phase_open`` registers. These registers drive nothing else, so they
+take their clock from further up their own branch, about 120 ps ahead of the others, and the path into a
+gate's enable has most of a cycle.
 
 Budgets
 -------
