@@ -429,6 +429,8 @@ corners     PASS 14/14
 slack       FAIL 52/55   setup -9.8 ps in ``func`` and ``capture`` at SS (277 endpoints, 0.76 ns in all);
                          ``shift`` met by 118.0 ps; hold met in every mode by 7.8 ps; the third miss
                          was the pending row for the old ``shift`` item, now removed
+ir          FAIL 0/2     VDD 1.78% (12.5 mV) at ``u_engine_3``, VSS 1.88% (13.2 mV) at ``u_engine_4``,
+                         both at an engine copy's feed nodes (``--only ir``, 53 minutes with ``-j 3``)
 drc         OPEN 3/4     rule M4.W.3 alone, 2,818 markers on the SRAMs' supply pins inside the engine
                          copies (the listed ``tool:`` row); 768,249 markers of 14 rules that stock
                          blocks also break are not judged
@@ -472,6 +474,11 @@ VDD         1.87% (13.1 mV)                 ``u_engine_3`` (716.9, 61.3 um)
 VSS         1.76% (12.3 mV)                 ``u_engine_4`` (105.2, 241.0 um)
 ==========  ==============================  ==============================
 
-Both lie at the nodes where the analysis feeds an engine copy's current into its M6 pins, as on H7, so the
-grid above the pins gained little there, and the own analysis underrates those nodes. No other check of
+Both lie at the nodes where the analysis feeds an engine copy's current into its M6 pins, as on H7 and
+H9. Against H9's grid (1.78% and 1.88% at the same nodes) it moves 0.09% onto VDD and takes 0.12% off
+VSS, so the worse rail gains 0.01%, and its own analysis underrates those nodes. The earlier own analysis
+of the M7 band, calibrated on H7, had read 1.77% and 1.87% for H9's grid. The engine's own run reads
+0.50% (VDD) and 0.62% (VSS), so the two levels' worst drops add to 2.28% and 2.50% on H9 and to 2.37%
+and 2.38% on H10, against the plan's 2.4% at the workload's power. M8 and M9 straps are at the rules'
+widest and the bumps' pitch is fixed, so the share above the engines' pins has little room left. No other check of
 the sign-off command ran on H10, and its DRC in particular was not run, so the grid is not the default.

@@ -55,10 +55,10 @@ run H10) and a scan reorder after the tree (`ARRAY_SCAN_REORDER = 1`,
 | Top cells, locked limit 56,000 (1.5 times allowed) | 78,508 synthesized, 220,193 routed (247,979 on H8) | H9 |
 | Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | engine's layout, H9 |
 | Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks, before the testbench change | engine's third whole run, checkout of 224ded6 |
-| Top sign-off, all three modes | pass: size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, power, corners, electrical (every port buffered), design, mutants. Open on listed items: bench, coverage, gatesim (the page read-ahead assertion), drc (rule M4.W.3 alone, the `tool:` row). Fail: slack (setup, below) and ir (below) | `--only` runs on H9, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top sign-off, all three modes | pass: size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, power, corners, electrical (every port buffered), design, mutants. Open on listed items: bench, coverage, gatesim (the page read-ahead assertion), drc (rule M4.W.3 alone, the `tool:` row). Fail: slack (setup, below) and ir (below). Not ended when recorded: routing, lvs, clocks, sdc, constrained, exceptions, goals | `--only` runs on H9, [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top setup at the slow corner | -9.8 ps in `func` and `capture` (277 of 86,394 endpoints, 0.76 ns in all; -23.8 ps on H8), on AXI4 read data inputs into the return routers' edge registers through hold buffers; `shift` met by 118 ps (-18.1 ps on H8) | H9 |
 | Top hold at the fast corner | met in every mode, by 7.8 ps at worst | H9 |
-| Functional IR drop, 1.6% a rail | H10's second grid: 1.87% (VDD) and 1.76% (VSS) at the engines' feed nodes; H9's grid: see the pending list | `--only ir` on H10 and H9 |
+| Functional IR drop, 1.6% a rail | 1.78% (VDD) and 1.88% (VSS) at the engines' feed nodes; 1.87% and 1.76% with the second grid (H10). With the engine's own 0.50% and 0.62% the levels add to 2.28% and 2.50% (H9) and 2.37% and 2.38% (H10) against the plan's 2.4% | `--only ir` on H9 and H10 |
 | Top router markers and DRC | 0 router markers; DRC on 515 windows finds only rule M4.W.3 (2,818 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in) | H9 |
 | Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H9's netlists |
 | Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H9 |
