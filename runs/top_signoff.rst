@@ -403,6 +403,10 @@ Sign-off on H9 ran as ``signoff run --only`` on the checkout of b489fd4 in four 
 checks on the RTL (``lock``, ``design``, ``bench``, ``coverage``, then ``mutants`` alone), the layout and
 timing checks with ``-j 7`` from 23:36, ``drc`` alone with ``-j 5`` from 23:36 to 02:05, and ``ir`` and
 the remaining layout and timing checks in runs of their own once the first had stalled on its SDC audit.
+``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``goals`` had not ended at 04:05, when
+this record was written: the SDC audits in ``func`` and ``shift`` at SS had run 80 minutes in the first
+run without ending, and ran again in the last. They are unjudged on H9, and ``rebuilt``, ``frozen``,
+``levels``, ``faults`` and ``record`` were not started.
 
 ==========  ===========  ================================================================================
 Check       Result       Figures
@@ -431,6 +435,8 @@ slack       FAIL 52/55   setup -9.8 ps in ``func`` and ``capture`` at SS (277 en
                          was the pending row for the old ``shift`` item, now removed
 ir          FAIL 0/2     VDD 1.78% (12.5 mV) at ``u_engine_3``, VSS 1.88% (13.2 mV) at ``u_engine_4``,
                          both at an engine copy's feed nodes (``--only ir``, 53 minutes with ``-j 3``)
+lvs         PASS 7/7     metal and vias of the GDS traced to the cells' pins (the kit has no LVS deck),
+                         the engines traced to their pins
 drc         OPEN 3/4     rule M4.W.3 alone, 2,818 markers on the SRAMs' supply pins inside the engine
                          copies (the listed ``tool:`` row); 768,249 markers of 14 rules that stock
                          blocks also break are not judged

@@ -19,9 +19,9 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 The design is **not signed off**. The engine's third whole sign-off run ended SIGNOFF PASS on its
 layout of 63f8372 ([runs/engine_route.rst](runs/engine_route.rst)); its RTL and layout have not changed
 since, but the shared testbench has, and on the current testbench the engine's bench and coverage checks
-are open on the same listed miss as the top's. The top has whole sign-off runs on H6 and H7, and every
-check but `rebuilt`, `frozen`, `levels`, `faults` and `record` has run on H9 in `--only` runs, with the
-open items listed below and in [signoff/pending](signoff/pending).
+are open on the same listed miss as the top's. The top has whole sign-off runs on H6 and H7, and most checks
+have run on H9 in `--only` runs (`routing`, `clocks`, `sdc`, `constrained`, `exceptions` and `goals` had not
+ended when this was written), with the open items listed below and in [signoff/pending](signoff/pending).
 
 The RTL was frozen at b99c001 and changed after it for three reasons: the top's setup misses on the
 `axi*_arready` paths in the whole run on H7 (review item A1), the interface's rule of one read per ID,
@@ -55,7 +55,7 @@ run H10) and a scan reorder after the tree (`ARRAY_SCAN_REORDER = 1`,
 | Top cells, locked limit 56,000 (1.5 times allowed) | 78,508 synthesized, 220,193 routed (247,979 on H8) | H9 |
 | Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | engine's layout, H9 |
 | Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks, before the testbench change | engine's third whole run, checkout of 224ded6 |
-| Top sign-off, all three modes | pass: size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, power, corners, electrical (every port buffered), design, mutants. Open on listed items: bench, coverage, gatesim (the page read-ahead assertion), drc (rule M4.W.3 alone, the `tool:` row). Fail: slack (setup, below) and ir (below). Not ended when recorded: routing, lvs, clocks, sdc, constrained, exceptions, goals | `--only` runs on H9, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top sign-off, all three modes | pass: size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, power, corners, electrical (every port buffered), lvs, design, mutants. Open on listed items: bench, coverage, gatesim (the page read-ahead assertion), drc (rule M4.W.3 alone, the `tool:` row). Fail: slack (setup, below) and ir (below). Not ended when recorded: routing, lvs, clocks, sdc, constrained, exceptions, goals | `--only` runs on H9, [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top setup at the slow corner | -9.8 ps in `func` and `capture` (277 of 86,394 endpoints, 0.76 ns in all; -23.8 ps on H8), on AXI4 read data inputs into the return routers' edge registers through hold buffers; `shift` met by 118 ps (-18.1 ps on H8) | H9 |
 | Top hold at the fast corner | met in every mode, by 7.8 ps at worst | H9 |
 | Functional IR drop, 1.6% a rail | 1.78% (VDD) and 1.88% (VSS) at the engines' feed nodes; 1.87% and 1.76% with the second grid (H10). With the engine's own 0.50% and 0.62% the levels add to 2.28% and 2.50% (H9) and 2.37% and 2.38% (H10) against the plan's 2.4% | `--only ir` on H9 and H10 |
