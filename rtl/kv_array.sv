@@ -173,8 +173,6 @@ module kv_array (
   logic [5:0]     request_id [2];
   logic [47:0]    request_addr [2];
   logic [7:0]     request_len [2];
-  logic [1:0]     burst_done;
-  logic [5:0]     burst_done_id [2];
 
   logic                 word_valid;
   logic                 word_ready;
@@ -330,8 +328,6 @@ module kv_array (
     .engine_ar_addr   (hop_ar_addr[191:0]),
     .engine_ar_len    (hop_ar_len[31:0]),
     .engine_ar_credit (unit_ar_credit[3:0]),
-    .burst_done       (burst_done[0]),
-    .burst_done_id    (burst_done_id[0]),
     .request_valid    (request_valid[0]),
     .request_ready    (request_ready[0]),
     .request_id       (request_id[0]),
@@ -351,8 +347,6 @@ module kv_array (
     .engine_ar_addr   (hop_ar_addr[383:192]),
     .engine_ar_len    (hop_ar_len[63:32]),
     .engine_ar_credit (unit_ar_credit[7:4]),
-    .burst_done       (burst_done[1]),
-    .burst_done_id    (burst_done_id[1]),
     .request_valid    (request_valid[1]),
     .request_ready    (request_ready[1]),
     .request_id       (request_id[1]),
@@ -416,9 +410,7 @@ module kv_array (
     .far_r_data      (row0_far_data),
     .far_r_resp      (row0_far_resp),
     .far_r_last      (row0_far_last),
-    .engine_r_credit (hop_r_credit[3:0]),
-    .burst_done      (burst_done[0]),
-    .burst_done_id   (burst_done_id[0])
+    .engine_r_credit (hop_r_credit[3:0])
   );
 
   kv_id_router #(
@@ -446,9 +438,7 @@ module kv_array (
     .far_r_data      (row1_far_data),
     .far_r_resp      (row1_far_resp),
     .far_r_last      (row1_far_last),
-    .engine_r_credit (hop_r_credit[7:4]),
-    .burst_done      (burst_done[1]),
-    .burst_done_id   (burst_done_id[1])
+    .engine_r_credit (hop_r_credit[7:4])
   );
 
   // transmit

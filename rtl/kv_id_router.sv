@@ -25,10 +25,7 @@ module kv_id_router #(
   output logic [511:0]       far_r_data,
   output logic [1:0]         far_r_resp,
   output logic               far_r_last,
-  input  logic [ENGINES-1:0] engine_r_credit,
-
-  output logic               burst_done,
-  output logic [5:0]         burst_done_id
+  input  logic [ENGINES-1:0] engine_r_credit
 );
 
   localparam int ENGINE_BITS = $clog2(ENGINES);
@@ -113,10 +110,6 @@ module kv_id_router #(
   end
 
   assign edge_engine = edge_beat[520 -: ENGINE_BITS];
-
-  // last beats, for the read arbiter's id check
-  assign burst_done = edge_valid & edge_beat[0];
-  assign burst_done_id = edge_beat[520:515];
 
   // page-list and walk beats (ids 14 and 15) take no engine fifo entry
   assign edge_control = (edge_beat[518:516] == 3'b111);

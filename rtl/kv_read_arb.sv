@@ -13,9 +13,6 @@ module kv_read_arb #(
   input  logic [8*ENGINES-1:0]  engine_ar_len,
   output logic [ENGINES-1:0]    engine_ar_credit,
 
-  input  logic                  burst_done,
-  input  logic [5:0]            burst_done_id,
-
   output logic                  request_valid,
   input  logic                  request_ready,
   output logic [5:0]            request_id,
@@ -64,9 +61,6 @@ module kv_read_arb #(
   logic [ENGINES-1:0]      request;
   logic [RECORD_WIDTH-1:0] candidate [ENGINES];
 
-  logic [ENGINES-1:0]      list_busy;
-  logic [ENGINES-1:0]      list_issued;
-  logic [ENGINES-1:0]      list_returned;
   logic [RECORD_WIDTH-1:0] record;
   logic                    clk_out;
 
@@ -119,10 +113,9 @@ module kv_read_arb #(
     end
   end
 
-  // one page-list read per engine
-  // The return tracker reuses a data id only after its last beat, but the page-list fetch keeps up to two
-  // lines in flight on id 14. Its reads move to a list of their own, which sends its head only while the
-  // engine has no page-list read open, so that data requests do not wait behind them.
+  // page-list lists
+  // A page-list request leaves the queue, with its credit, for the engine's list, whose head goes ahead of
+  // the data request at the queue head. In the queue a line would wait behind the data requests before it.
   for (genvar e = 0; e < ENGINES; e++) begin : g_list
     for (genvar s = 0; s < LIST_DEPTH; s++) begin : g_slot
       assign list_load[e*LIST_DEPTH+s] = move[e] & (list_write[e] == LIST_BITS'(s));
@@ -149,29 +142,20 @@ module kv_read_arb #(
       head_list[e] = queue_ready[e] & (queue_head[e][59:56] == LIST_ID);
       head_free[e] = queue_ready[e] & ~head_list[e];
       move[e] = head_list[e] & (list_count[e] != (LIST_BITS+1)'(LIST_DEPTH));
-      list_ready[e] = (list_count[e] != '0) & ~list_busy[e];
+      list_ready[e] = list_count[e] != '0;
       request[e] = list_ready[e] | head_free[e];
       candidate[e] = list_ready[e] ? {LIST_ID, list[e][list_read[e]], 6'd0, 8'd0} : queue_head[e];
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      list_issued[e] = issue[e] & list_ready[e];
-      list_returned[e] = burst_done & (burst_done_id == {ENGINE_BITS'(e), LIST_ID});
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_busy <= '0;
       for (int e = 0; e < ENGINES; e++) begin
         list_write[e] <= '0;
         list_read[e] <= '0;
         list_count[e] <= '0;
       end
     end else begin
-      list_busy <= (list_busy & ~list_returned) | list_issued;
       for (int e = 0; e < ENGINES; e++) begin
         if (move[e]) begin
           list_write[e] <= list_write[e] + 1'b1;
