@@ -113,9 +113,12 @@ Every read is an INCR burst of 64-byte beats. Size, burst type, cache and protec
 leave the array. The integration notes give their values. Engine IDs 0 to 13 carry data, 14 page-list
 lines and 15 page-table lines.
 
-Each of a port's 64 IDs carries at most one read at a time. The array issues the next read on an ID
-only after the ``rlast`` beat of the previous one was accepted. This holds for page-list and page-table
-lines as well as data. The fabric may therefore return reads in any order across IDs.
+Each of a port's 64 IDs carries at most one read at a time, except an engine's page-list ID (``arid``
+bits 3:0 = 14). Page-list lines are single-beat reads, and an engine can have up to two of them in
+flight on that ID for each context, ten at five contexts. The fabric must return the reads of one ID in
+the order it accepted them, as AXI4 requires. On every other ID, page-table lines included, the array
+issues the next read only after the ``rlast`` beat of the previous one was accepted. Reads on different
+IDs may return in any order.
 
 Transmit stream
 ~~~~~~~~~~~~~~~
@@ -234,9 +237,9 @@ entry                                          reads is free.
                                                bursts leave after the sweep.
 ``INVALIDATE`` during a sweep                  No second sweep. The running sweep leaves the cache
                                                empty, and ``STATUS`` bit 0 stays 1 until it ends.
-Beats on one ID                                The fabric returns the beats of a burst in order. The
-                                               array issues a new read on an ID only after the last
-                                               beat of the previous one was accepted, on every ID.
+Beats on one ID                                The fabric returns the beats of a burst in order.
+                                               Reads on one ID follow the rule of the AXI4 read
+                                               ports above.
 Beats on different IDs                         Any interleaving and any order across IDs is accepted.
 Completions of one engine                      In the order of their descriptors' last beats on its
                                                lane. Each follows the acceptance of its last beat.
