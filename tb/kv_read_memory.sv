@@ -23,6 +23,10 @@ module kv_read_memory #(
   import kv_model_pkg::*;
   import kv_bench_pkg::*;
 
+  // page-list reads may overlap on their id, two a context at five contexts
+  localparam logic [3:0] PAGE_LIST_ID = 4'd14;
+  localparam int PAGE_LIST_OPEN = 10;
+
   typedef struct {
     logic [5:0]  id;
     logic [47:0] addr;
@@ -82,7 +86,8 @@ module kv_read_memory #(
   endfunction
 
   // Serve the read that became ready first, oldest accepted on a tie. Ready
-  // cycles never fall within one ID, so this keeps each ID in order.
+  // cycles never fall within one ID, so this keeps each ID in order, also
+  // where several page-list reads of an engine become ready in one cycle.
   function automatic int pick_read();
     int best;
     best = -1;
@@ -105,6 +110,7 @@ module kv_read_memory #(
 
   always @(negedge clk) begin
     int index;
+    int open_count;
     read_t request;
     now++;
 
@@ -185,11 +191,21 @@ module kv_read_memory #(
       // A read whose last beat is taken at the same edge as the request
       // still counts as open, because arvalid rose before that beat was taken.
       if (arvalid && arready) begin
-        if (open_reads.exists(arid) && open_reads[arid] > 0) begin
+        open_count = open_reads.exists(arid) ? open_reads[arid] : 0;
+        if (arid[3:0] == PAGE_LIST_ID) begin
+          if (arlen != 8'd0) begin
+            fail($sformatf("port %0d: page-list read at %h (engine %0d) with arlen %0d, page-list reads are single beats",
+                           PORT, araddr, 4 * PORT + int'(arid[5:4]), arlen));
+          end
+          if (open_count >= PAGE_LIST_OPEN) begin
+            fail($sformatf("port %0d: page-list read at %h (engine %0d) issued while %0d page-list reads of that engine have not returned, at most %0d may be open",
+                           PORT, araddr, 4 * PORT + int'(arid[5:4]), open_count, PAGE_LIST_OPEN));
+          end
+        end else if (open_count > 0) begin
           fail($sformatf("port %0d: read at %h on id %0d (engine %0d) issued while %0d earlier read(s) on that id have not returned their last beat",
-                         PORT, araddr, arid, 4 * PORT + int'(arid[5:4]), open_reads[arid]));
+                         PORT, araddr, arid, 4 * PORT + int'(arid[5:4]), open_count));
         end
-        open_reads[arid] = open_reads.exists(arid) ? open_reads[arid] + 1 : 1;
+        open_reads[arid] = open_count + 1;
         request.id = arid;
         request.addr = araddr;
         request.length = int'(arlen);
