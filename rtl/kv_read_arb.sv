@@ -113,9 +113,7 @@ module kv_read_arb #(
     end
   end
 
-  // page-list lists
-  // A page-list request leaves the queue, with its credit, for the engine's list, whose head goes ahead of
-  // the data request at the queue head. In the queue a line would wait behind the data requests before it.
+  // page-list lists, served ahead of the queue heads
   for (genvar e = 0; e < ENGINES; e++) begin : g_list
     for (genvar s = 0; s < LIST_DEPTH; s++) begin : g_slot
       assign list_load[e*LIST_DEPTH+s] = move[e] & (list_write[e] == LIST_BITS'(s));
