@@ -346,8 +346,8 @@ Descriptor dispatch     ``kv_dispatch``      accepts a descriptor when an engine
                                              merges completions
 Read arbiter            ``kv_read_arb``      one a port, a queue of ``AR_DEPTH`` requests an
                                              engine, a list of page-list reads an engine,
-                                             one read per ID, round robin over its row, skid
-                                             register and request register
+                                             round robin over its row, skid register and
+                                             request register
 Port slice              ``kv_port_slice``    two-entry slice at the read request pins of each
                                              port (``u_ar_slice0``, ``u_ar_slice1``) and at the
                                              completion pins (``u_cpl_slice``)
@@ -379,25 +379,21 @@ queue counts, credits and round-robin pointer therefore do not depend on the sli
 
 An engine reuses a data ID only after its return tracker has taken the last beat, and the walker
 serves one miss at a time on ID 15, so these IDs carry one read at a time by construction. The
-arbiter holds a busy bit for each engine's page-list ID alone, set when a page-list request is sent
-and cleared when the ID router's edge register holds that burst's ``rlast`` beat. The hold stands in
-the top because the top sees every request and every last beat of its port, and the engine's layout
-is signed off. A busy bit for each of the 64 IDs of a port was tried first, and its look-up by the head
-request's ID took the pick path 80 ps past the period at placement.
+page-list fetch keeps up to two lines a context in flight on ID 14, which all contexts of an engine
+share, ten lines at five contexts. The interface allows more than one open read on this ID alone, and
+the fabric returns its lines in the order it accepted them.
 
-The page-list fetch, however, keeps up to two lines a context in flight on ID 14, which all contexts of
-an engine share, ten lines at five contexts. A page-list request therefore leaves the engine's queue,
-with its AR credit, for a list of ``LIST_DEPTH`` line addresses of its own (eight). The list's head
-takes part in the round robin only while no page-list read of that engine is open, and goes ahead of
-the engine's data request when both can go. Data requests pass the waiting lines, and only a page-list
-request that finds the list full waits at the queue head. Eight entries hold every line but the open
-one and the one at the queue head. Fewer are not enough, because the read issue unit serves page-list
-requests ahead of data, so both AR credits can end up behind waiting lines. A list of four left
-engines of the misses run without a data read for the whole of a walk.
+A page-list request that reaches the head of the engine's queue moves at once, with its AR credit, to a
+list of ``LIST_DEPTH`` line addresses of its own (eight). The list's head takes part in the round robin
+whenever the list holds a line, and goes ahead of the data request at the queue head when both can go.
+Only a page-list request that finds the list full waits at the queue head. The depth of eight was set
+for an earlier hold, described below, and is kept (Design review, B10).
 
-A page-list line now waits for the previous line of its engine, a full read latency, so read-ahead of
-receiver pages depends on the read latency more than before. In the testbench's workload run the
-throughput falls from 97.2% to 92.6% with the check.
+That hold sent the list's head only while no page-list read of its engine was open, so that every ID
+carried one read at a time. Each line of an engine then waited a full read latency for the one before
+it, and the packer's page read-ahead assertion fired in ``+test=reset_min`` (seed 3) of the testbench
+(Design review, B11). Without the hold, the testbench's workload run (seed 1) gives 97.47% of full
+rate at a 90% hit rate, against 93.82% with it.
 
 The transmit merger offers a word made of the head of every lane queue that holds a beat, with zeros
 in the other lanes, and pops every such lane when the transmit slice takes the word. A lane's credit
@@ -439,12 +435,12 @@ Slice                Flops                Latency
 ``u_tx_slice``       2,794                none, it replaces the merger's output word (1,401 flops)
 ===================  ===================  =========================================================
 
-With the eight page-list busy bits and the eight page-list lists (346 flops each) the top holds 40,212
-scan flops, which the 160 chains take as top segments of 251 or 252 flops beside the engines' 747 or
-748, so a chain holds at most 1,000 flops. A register at the merger's output ahead of the transmit
-slice was tried, since the lane queues' select reaches the slice's east-edge registers through 180 um of
-wire (86 ps short at placement), but its 1,401 flops took the chains to 1,009. The descriptor port has
-no slice: ``desc_ready`` leaves a register and ``desc_valid`` reaches one clock gate's enable and three
+With the eight page-list lists (346 flops each) the top held 40,212 scan flops in run H8, eight of
+them page-list busy bits that have since been removed. The 160 chains take them as top segments of 251
+or 252 flops beside the engines' 747 or 748, so a chain holds at most 1,000 flops. A register at the
+merger's output ahead of the transmit slice was tried, since the lane queues' select reaches the
+slice's east-edge registers through 180 um of wire (86 ps short at placement), but its 1,401 flops
+took the chains to 1,009. The descriptor port has no slice: ``desc_ready`` leaves a register and ``desc_valid`` reaches one clock gate's enable and three
 flops. ``cpl_ready`` had reached the completion output register, queue counts and pointers of dispatch,
 about 60 flops, which missed by 59 ps at placement once the read slices stood at the west pins, so the
 completion port has a slice too. ``CPL_COUNT`` counts a completion when the slice takes it.
@@ -539,7 +535,8 @@ Chains hold at most 1,000 flops and are balanced within 5%. The plan's estimate 
 14,943 registers (First synthesis and engine sizing), so 13 chains would hold 1,150 flops each. The
 engine has 20 chains, stitched at placement to 747 or 748 flops each (Engine placement and clock
 tree). The top had 34,695 registers in its synthesis (Runs), and the port slices and the read
-arbiters' page-list hold give 40,212 in all (Port slices), 251 or 252 for each of the 160 top segments.
+arbiters' page-list lists gave 40,212 in all at run H8, eight fewer without the busy bits (Port
+slices), 251 or 252 for each of the 160 top segments.
 A top chain then holds at most 1,000 flops, the limit itself. The top's segments are not stitched yet. The chain and phase
 map produced with the final netlist gives every chain's length and phase.
 
