@@ -187,7 +187,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Fault. With one page-list read open per engine (B8), each page-list line of an engine waited a full read latency for the one before it, and the contexts of an engine took turns on that one read. In ``+test=reset_min`` (seed 3) the packer's page read-ahead assertion fired: a page crossing inside a descriptor found no next page, and the engine held a complete beat, which the requirement that the engine add no bubble forbids.
      - high
      - Resolved. The interface now lets an engine keep up to two page-list lines a context in flight on its page-list ID, which the fabric returns in the order it accepted them. The arbiter's page-list lists stay, and the head of each goes out whenever the list holds a line. The eight busy bits are removed, with the ID router's last-beat outputs that cleared them, so the pick loses the busy term. On the RTL with the hold, the testbench built with Verilator, as sign-off runs it, fired the assertion in ``+test=reset_min`` at seed 1 (5,855 ns, ``u_engine_2``) and seed 3 (5,937 ns, ``u_engine_1``), and the simulator passed both seeds. Without the hold, every run listed passes in both, and up to nine page-list reads of one engine are open at once in ``+test=reset_min`` (seed 3) and ``+test=workload``. ``+test=workload`` (seed 1) gives 97.47% of full rate at a 90% hit rate and 96.41% in the full-rate window, against 93.82% and 94.02% with the hold.
-     - ``+test=reset_min`` seeds 1 to 8, ``+test=pages`` seeds 1 to 6 and 29, ``+test=backpressure`` seeds 1 and 2, ``+test=engines`` seeds 1 and 2, and every other test at seed 1, with the read memory's check of at most ten open page-list reads an engine and one open read on every other ID. The pick's timing is not run for this change.
+     - ``+test=reset_min`` seeds 1 to 8, ``+test=pages`` seeds 1 to 6 and 29, ``+test=backpressure`` seeds 1 and 2, ``+test=engines`` seeds 1 and 2, and every other test at seed 1, with the read memory's check of at most ten open page-list reads an engine and one open read on every other ID, and the twelve runs of the sign-off ``bench`` check, which all pass. The pick's timing is not run for this change.
 
 The model-checking cases (TR1, PT1 to PT5) are listed with their rules in the specification's model
 results.
