@@ -124,7 +124,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$band_top + 0.5 - $margin}]
+# the top's drop analysis feeds the engine's current in at the middle of each M6 supply pin, so the pins stand
+# every 2.7 um rather than 5.4 and 0.416 um wide, which halves the current of each feed point and the pin's
+# resistance up to the top's vias
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 2.7 -offset [expr {$band_top + 0.5 - $margin}]
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.352 -pitch 20.0 -offset 0.5 -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
