@@ -13,6 +13,16 @@ four_state:
 	  else echo "FAIL: four-state $$run"; grep -m 5 'FAIL\|rror' $(SIM_DIR)/$$run.log; status=1; fi; \
 	done; exit $$status
 
+# the testbench's host memory on a forcing case of its own: one open read an ID, up to ten on a page-list ID,
+# each ID in order, and the failures that the rules must raise
+.PHONY: memory_case
+memory_case:
+	@mkdir -p $(SIM_DIR)
+	@status=0; $(SIMULATE) sim model/kv_model_pkg.sv tb/kv_bench_pkg.sv tb/kv_read_memory.sv tests/cases/read_memory_id_rule_tb.sv \
+	  --top read_memory_id_rule_tb > $(SIM_DIR)/memory_case.log 2>&1 || status=1; \
+	if [ $$status -eq 0 ] && grep -qx 'CASE PASS' $(SIM_DIR)/memory_case.log; then echo "pass: host memory read rules"; \
+	else echo "FAIL: host memory read rules ($(SIM_DIR)/memory_case.log)"; exit 1; fi
+
 # shift simulation of the netlists (SCAN_TOP_NETLIST, SCAN_ENGINE_NETLIST) with the kit's cell models:
 # every chain flushed with the clock unit's own phases and checked against the chain and phase map
 SHIFT_DIR ?= build/shift_sim
