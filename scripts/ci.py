@@ -93,6 +93,7 @@ def main():
     steps = [
         ("array function", f"signoff run signoff/kv_array.toml --only {function_checks} -j {args.jobs} --out {out}/array_function"),
         ("engine function", f"signoff run signoff/kv_engine.toml --only lock,design,bench,coverage -j {args.jobs} --out {out}/engine_function"),
+        ("host memory case", "make memory_case"),
         ("engine flow", "make engine_place engine_views engine_images"),
         ("engine floorplan check", "make engine_check"),
         ("engine early sign-off", f"signoff run signoff/kv_engine.toml --early build/kv_engine/3_place.def -j {args.jobs} --out {out}/engine_early"),
