@@ -512,7 +512,8 @@ foreach {name slice ports} {ar_slice_0 u_ar_slice0 axi0_ar* ar_slice_1 u_ar_slic
 }
 
 # Each return router's edge register takes the read data beside its pins; left free, the placer spread it along
-# the row, up to 270 um from the pins. Its box stops at the address slice's box, which shares the edge.
+# the row, up to 270 um from the pins. Its box stops at the address slice's box, which shares the edge. The valid
+# flop stays free, since it drives the slots' gate enables along the row.
 foreach {row outer} [list 0 [expr {$spine_bottom + 1}] 1 [expr {$spine_top - 1}]] {
   lassign [pin_span [list axi${row}_r*]] low high
   lassign [pin_span [list axi${row}_ar*]] slice_low slice_high
@@ -523,7 +524,7 @@ foreach {row outer} [list 0 [expr {$spine_bottom + 1}] 1 [expr {$spine_top - 1}]
     set low [expr {max($low, $slice_high)}]
     set high [expr {min($high, $outer)}]
   }
-  keep_cells_in edge_$row [insts_of "u_id_router_$row.edge_* u_id_router_$row.u_gate_edge.*"] 1 $low 24 $high
+  keep_cells_in edge_$row [insts_of "u_id_router_$row.edge_beat* u_id_router_$row.u_gate_edge.*"] 1 $low 24 $high
 }
 
 save_stage 2_floorplan
