@@ -641,7 +641,8 @@ Outline                            2:1, 193.968 x 96.93 um, 60% starting utiliza
 SRAMs                              six in one row along the outer long edge (south in R0)
 Pins                               every signal and scan pin on the spine-facing long edge (north in
                                    R0), on M5
-Routing                            M1 to M6, supply pins on the M6 straps
+Routing                            M1 to M6, supply pins on the M6 straps (0.416 um every 2.7 um
+                                   over the logic, one pair of each net per M5 strap pitch)
 Reserved band                      a third of the M6 tracks, one band about 32 um high over the SRAM
                                    row, free of engine wires and straps, shown free in the abstract
 Supply beside the band             an M6 strap pair along the outer edge beyond the band, and M5 over
@@ -664,8 +665,11 @@ the lower row and ``u_engine_4`` to ``u_engine_7`` the upper row, west to east. 
 descriptor, completion, AXI4-Lite, clock, reset and test pins are on the west edge, the transmit stream
 on the east edge. The clock unit sits at the centre of the spine. The read request slices
 ``u_ar_slice0`` and ``u_ar_slice1`` and the completion slice ``u_cpl_slice`` are placed beside their
-pins on the west edge, so that a ready input and the outputs see only a short wire. The transmit slice
-is placed freely (Port slices). Repeaters and hop registers stand in the channels and the spine,
+pins on the west edge, so that a ready input and the outputs see only a short wire. Each return
+router's edge register is placed beside its row's read data pins in a box 23 um deep, so that the read
+data inputs reach it through an input buffer and the hold padding alone. The edge valid flop is left
+free, because it drives the slots' gate enables along the row. The transmit slice is placed freely
+(Port slices). Repeaters and hop registers stand in the channels and the spine,
 never over an engine. The top routes signals to M7 and supply to M9.
 
 Every port pin stands in the spine's stretch of its edge, on every second M4 and M6 track and clear of
