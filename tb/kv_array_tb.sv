@@ -1067,6 +1067,7 @@ module kv_array_tb;
   // random traffic under backpressure on every port
   task automatic test_backpressure();
     logic [15:0] pool [4];
+    int zero_field;
     start(48'h1200_0000_0000 + 48'(64 * $urandom_range(5000)), 7'($urandom_range(64, 1)));
     wait_ready();
     foreach (pool[i]) begin
@@ -1081,6 +1082,16 @@ module kv_array_tb;
       send(make_descriptor(pool[$urandom_range(3)], $urandom_range(127), $urandom_range(2, 1), $urandom_range(63),
                            $urandom_range(2, 1), $urandom_range(4095), $urandom_range(2, 1), $urandom_range(7),
                            $urandom_range(7)));
+    end
+
+    // Empty descriptors alternate with transfers after the first forty.
+    // They reach engines whose packer queues already hold beats waiting for
+    // the sink, and their marks are stored between beats at either parity.
+    for (int n = 0; n < 24; n++) begin
+      zero_field = n % 2 == 0 ? 3 : $urandom_range(2);
+      send(make_descriptor(pool[$urandom_range(3)], $urandom_range(127), zero_field == 0 ? 0 : $urandom_range(2, 1),
+                           $urandom_range(63), zero_field == 1 ? 0 : $urandom_range(2, 1), $urandom_range(4095),
+                           zero_field == 2 ? 0 : $urandom_range(2, 1), $urandom_range(7), $urandom_range(7)));
     end
 
     // long stalls of the transmit and completion sinks
