@@ -28,7 +28,8 @@ top        after the bus split                 synthesis    -216 ps     -20.0 ns
 top        after the bus split                 placement    0.0 ps      0            -0.4 ps     n/a               92,217, 18,714 um2        efac469
 top        after the bus split, global routes  global rt.   -301 ps     -67.6 ns     n/a         none, 13% > 100%  92,217                    efac469
 top        run H8, port slices                 placement    -19.1 ps    -27.7 ps     -2.0 ps     195 tracks        109,682, 21,748 um2       bedecb7
-top        run H9, slice selects, phase regs  placement    -121.1 ps   -131.9 ps    -0.8 ps     not read          111,164, 22,034 um2       49750b0
+top        run H9, slice selects, phase regs   placement    -121.1 ps   -131.9 ps    -0.8 ps     not read          111,164, 22,034 um2       49750b0
+top        run H12, edge box, engine pins      placement    0.0 ps      0            -1.5 ps     not read          112,527, 21,645 um2       83a2196
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 
 Routed runs
@@ -51,11 +52,14 @@ top        run H8, port slices                 routed, ECO  -25.7 ps    -1.23 ns
 top        run H9                              routed, ECO  +3.1 ps     0            +8.0 ps     0                 220,193, 8.6%             49750b0
 top        run H9                              sign-off     -9.8 ps     -0.76 ns     +7.8 ps     0, M4.W.3 only    220,193, 8.6%             49750b0
 top        run H10, second supply grid         routed, ECO  +3.8 ps     0            +8.7 ps     0                 204,485, 8.9%             49750b0
+engine     run H12, M6 pins every 2.7 um       sign-off     +44.7 ps    0            +9.3 ps     0, not ended      53,962, 0.8%              83a2196
+top        run H12                             routed, ECO  +3.9 ps     0            +8.1 ps     0                 218,093, 10.1%            83a2196
+top        run H12                             sign-off     +12.1 ps    0            -1.0 ps     0, M4.W.3 only    218,093, 10.1%            83a2196
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 
 Run G's timing is read on global-route estimates, because the extractor refused its layout (Top clock
 tree and routing). Runs H2 and H5 are extracted, and their routed figures are after the ECO stage (Top
-routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). The engine's row is the sign-off command's, in ``func``.
+routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). H12's rows are the same kinds, on the RTL of the page-list change (review row B11); the engine's row is its whole run, which the machine's memory stopped before its DRC ended. The engine's row is the sign-off command's, in ``func``.
 
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave

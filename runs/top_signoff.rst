@@ -488,3 +488,120 @@ of the M7 band, calibrated on H7, had read 1.77% and 1.87% for H9's grid. The en
 and 2.38% on H10, against the plan's 2.4% at the workload's power. M8 and M9 straps are at the rules'
 widest and the bumps' pitch is fixed, so the share above the engines' pins has little room left. No other check of
 the sign-off command ran on H10, and its DRC in particular was not run, so the grid is not the default.
+
+Run H12
+-------
+
+H12 rebuilds both levels from synthesis with three changes against H9:
+
+- The read arbiters no longer hold an engine's page-list reads to one in flight. The interface now lets an
+  engine's page-list ID carry up to two single-beat reads a context, returned in order, and every other
+  ID keeps one read at a time (review row B11). The packer's page read-ahead assertion no longer fires in
+  ``+test=reset_min`` seed 3, and ``+test=workload`` gives 97.47% at a 90% hit rate (93.82% before).
+- Each return router's edge register is kept in a box beside its read data pins. Placed freely on H9, it
+  spread up to 270 um along the row, 65 um from its pin at the median, and router 0's inputs reached it
+  through four repeaters. Its valid flop stays free, since from the box its paths into the slots' gate
+  enables missed by 99 ps after the clock stage in a first try.
+- The engine's M6 supply pins stand every 2.7 um at 0.416 um, instead of every 5.4 um at 0.288 um. This
+  is the third attempt at the top's functional drop, since the analysis feeds each engine copy's current in
+  at the middle of every pin.
+
+The flow ran by ``make array_gds`` at four threads on the checkout of the edge-box commit. The layout
+tool's figures:
+
+=====================================  ====================  ====================
+Layout tool figure                     H9                    H12
+=====================================  ====================  ====================
+synthesized top cells                  78,508                78,587
+placed setup WNS, slow                 -121.1 ps             0.0 ps
+setup WNS after the clock stage        -35.4 ps              -1.0 ps
+routed setup WNS, TNS, slow            +3.1 ps, 0            +3.9 ps, 0
+routed hold WNS, fast                  +8.0 ps               +8.1 ps
+routed top cells                       220,193               218,093
+hold buffers in the routed top         100,939               100,880
+router markers                         0                     0
+engine setup, hold after routing       +23.9 ps, +10.0 ps    +41.8 ps, +10.0 ps
+routed engine cells                    54,365                53,962
+=====================================  ====================  ====================
+
+Sign-off ran as ``signoff run --only`` in groups on the checkout of the plan commit that follows it, with
+the engine's whole run beside them. The engine's whole run was stopped by the machine's memory limit after
+its ``ir`` check, with every check that had ended passing, and is not complete on H12.
+
+==========  ===========  ================================================================================
+Check       Result       Figures
+==========  ===========  ================================================================================
+design      PASS 14/14
+bench       PASS 15/15   throughput 97.47% at a 90% hit rate (``--only`` function checks)
+coverage    PASS 3/3
+size        PASS 2/2
+structure   PASS 7/7
+equiv       PASS 6/6
+placement   PASS 4/4
+grid        PASS 7/7
+rtl         PASS 6/6
+macros      PASS 7/7
+crossings   PASS 11/11
+parasitics  PASS 3/3
+corners     PASS 14/14
+electrical  PASS 19/19
+slack       OPEN 52/56   setup met in every mode (+12.1 ps in ``func`` and ``capture`` at SS, ``shift``
+                         +112.0 ps); hold -1.0 ps at FF in ``func`` on 12 read data inputs and -0.03 ps
+                         on one in ``capture`` (listed); the other two misses were the old setup rows
+gatesim     PASS 24/24   synthesized and routed netlists, on the testbench before the backpressure change
+lvs         PASS 7/7     metal and vias traced to the cells' pins, the engines to their pins
+drc         OPEN 3/4     rule M4.W.3 alone, 3,442 markers, every one on an SRAM supply pin inside the
+                         engine copies (``make check_drc_sram``), the listed ``tool:`` row, tried again
+                         with sign-off 1.6d; 8,538 s with ``-j 5``
+mutants     OPEN 1/2     25 of 30 over all modules (26 needed, listed), control logic passes; the new
+                         survivor is mutant 7, the packer's empty flag read from a stored entry
+ir          not judged   the top's analysis takes each engine copy's power from the engine's whole run on
+                         the same GDS, which the machine's memory stopped; a run that began anyway fed the
+                         engines no power and was stopped
+==========  ===========  ================================================================================
+
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing`` and ``power`` were started on H12 but
+had not ended when this record was written: the SDC audit of ``func`` at SS had run over 60 minutes, and
+the runs were stopped or restarted to free memory. ``rebuilt``, ``frozen``, ``levels``, ``goals``, ``faults`` and ``record`` were not
+started.
+
+The third attempt at the drop therefore has no top-level figure yet. The engine's own run on H12 reads
+0.43% (VDD) and 0.67% (VSS), against 0.50% and 0.62% with the earlier pins.
+
+Setup is met at sign-off for the first time. The worst setup path is a read data input into its edge
+register, now an input buffer and its hold padding, with 12.1 ps to spare. The padding now fits closely:
+twelve of these inputs miss hold at the fast corner by up to 1.0 ps, where the layout tool reads them at
++8.1 ps and stopped padding. Their setup has 75 to 94 ps to spare, so one more hold buffer on each in an
+ECO on the routed top closes them.
+
+The mutant check catches 25 of 30 mutants over all modules on H12's RTL, where 26 are needed, and passes
+on control logic. The new survivor is mutant 7, the packer's empty flag read from a stored queue entry
+(``kv_out_packer.sv`` line 136). A run with seed 2 caught it on H9, and with the page-list reads
+overlapping no run reaches it. ``+test=backpressure`` now sends 24 more descriptors after its first 40,
+every second one empty, so that empty markers queue behind held beats. Under a copy of the packer with
+that index's bit 0 held at 0, every seed from 1 to 6 fails in both simulators, but the sign-off command's
+mutant of the line still passes every run, so the miss is listed.
+
+The layout tool's extraction takes no cut resistance from the technology, and setting the cuts' resistance
+on the database did not change its parasitics (the SPEF stayed byte-identical). On the same routed top the
+sign-off extraction reads 8 to 12% more capacitance on a net (``clknet_0_clk`` 19.3 fF against 17.9 fF),
+and the top's clock latency about 30 ps longer at the slow corner, so the flow reads port paths a few
+picoseconds apart from sign-off in either direction.
+
+Trial H11a, not kept, clocked the edge registers' gates about 45 ps earlier from further up their branch,
+on H9's placement. Sign-off read setup -15.8 ps on 806 endpoints: router 0's inputs, which reached
+registers far from their pins, lost what the earlier clock took, and the edge registers' clocks stood
+within 10 ps of the port registers' mean before it, so the lead bought no hold padding.
+
+The project's own checks on H12: flat setup -22.2 ps in ``func`` and ``capture`` on transmit outputs from
+the lane valid flops through the AND that zeroes an idle lane (the top alone reads them met), flat hold
+-6.6 ps on ``axi0_arready`` into the read request slice and -2.8 ps on the read data inputs, port-register
+spread 94.1 ps at the slow corner (limit 120), SLVT 10.1% of the top's cells and 0.8% of the engine's.
+The chain map traced from H12's netlists holds 160 chains of 998 to 1,000 flops, and ``make shift_sim``
+and ``make capture_sim`` pass on the routed netlists of both levels.
+
+The engine's whole run on H12's engine ended these checks before it was stopped: lock, design, bench
+(15/15), coverage, size, structure, equiv, rtl, placement, grid, macros, routing, crossings, lvs,
+parasitics, corners, electrical, power and ir all pass; slack passes with setup +44.7 ps and hold
++9.3 ps; ir reads 0.43% (VDD) and 0.67% (VSS) against the engine's 0.8% (0.50% and 0.62% with the
+earlier pins). drc, gatesim, mutants and levels had not ended.

@@ -16,56 +16,55 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The engine's third whole sign-off run ended SIGNOFF PASS on its
-layout of 63f8372 ([runs/engine_route.rst](runs/engine_route.rst)); its RTL and layout have not changed
-since, but the shared testbench has, and on the current testbench the engine's bench and coverage checks
-are open on the same listed miss as the top's. The top has whole sign-off runs on H6 and H7, and most checks
-have run on H9 in `--only` runs (`routing`, `clocks`, `sdc`, `constrained`, `exceptions` and `goals` had not
-ended when this was written), with the open items listed below and in [signoff/pending](signoff/pending).
+The design is **not signed off**. Run H12 rebuilds both levels: the engine with wider and twice as many
+M6 supply pins, the top with the page-list reads allowed to overlap on their ID and the return routers'
+edge registers placed beside their pins. On H12 the top meets setup at sign-off in every mode, the bench
+and coverage pass at both levels, and the page read-ahead miss is gone. What stays open is listed below
+and in [signoff/pending](signoff/pending): hold at the fast corner misses by 1.0 ps on twelve read data
+inputs, the functional drop, the `tool:` row for the SRAMs' M4 pins in the top's DRC, and the flat
+timing rows of the project's own check. The top's `--only` runs on H12 and the engine's whole run were
+run beside each other, and the machine's memory stopped the engine's whole run after its `ir` check and
+the top's SDC audits before they ended ([Top sign-off runs](runs/top_signoff.rst), Run H12).
 
-The RTL was frozen at b99c001 and changed after it for three reasons: the top's setup misses on the
+The RTL was frozen at b99c001 and changed after it for four reasons: the top's setup misses on the
 `axi*_arready` paths in the whole run on H7 (review item A1), the interface's rule of one read per ID,
-which the engines' page-list fetch broke, and ports that showed their start values for the first edges
-after power-up. The testbench was changed first and failed on the RTL of b99c001, and the change was
-reviewed against the requirements before it landed (rows B1 to B10 of the review table). Each AXI4 read
-port, the completion port and the transmit port now end in a two-entry register slice, the read arbiters
-hold each engine's page-list reads to one in flight, and every port stops at the first edge at which its
-reset pin is sampled low, from any start state ([runs/top_port_slices.rst](runs/top_port_slices.rst)).
-Since 49750b0 a slice's ready input reaches only its output register's load enable. The engine's RTL is
-unchanged.
+which the engines' page-list fetch broke, ports that showed their start values for the first edges
+after power-up, and the page-list lines of one engine that waited a read latency each behind that rule
+(review row B11). Each AXI4 read port, the completion port and the transmit port end in a two-entry
+register slice, and every port stops at the first edge at which its reset pin is sampled low, from any
+start state ([runs/top_port_slices.rst](runs/top_port_slices.rst)). A slice's ready input reaches only its
+output register's load enable. An engine's page-list ID may now carry up to two single-beat reads a
+context, returned in order, and every other ID one read at a time ([doc/interface.rst](doc/interface.rst)).
+The engine's RTL is unchanged.
 
-The top's figures come from run H9 unless a row says otherwise: the RTL and layout scripts of b489fd4
-(the flow is the same at the final commit, whose options are off by default), the engine views and GDS
-of 63f8372, synthesis to GDS by `make array_gds` at four threads. A clean clone of be94028 repeated it
-through detailed routing in the test command (15 of 15, routed setup +3.1 ps). Against H8, H9 clocks
-the phase gates' enable registers early, holds every port buffer from placement on, and takes the
-slices' ready inputs out of their data selects ([Top sign-off runs](runs/top_signoff.rst), Run H9).
-Two trials are options of the flow and not the default: a second supply grid (`ARRAY_GRID = pin_pitch`,
-run H10) and a scan reorder after the tree (`ARRAY_SCAN_REORDER = 1`,
-[Spine clock tree](runs/top_clock_spine.rst)), beside the earlier spine tree (`ARRAY_CLOCK = clock_spine`).
+The figures come from run H12 unless a row says otherwise: synthesis to GDS of both levels by
+`make array_gds` at four threads on the checkout of the edge-box commit. Two trials remain options of the
+flow and are not the default: a second supply grid (`ARRAY_GRID = pin_pitch`, run H10) and a scan reorder
+after the tree (`ARRAY_SCAN_REORDER = 1`, [Spine clock tree](runs/top_clock_spine.rst)), beside the earlier
+spine tree (`ARRAY_CLOCK = clock_spine`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 93.82% | bench `+test=workload` on the RTL of 49750b0 |
+| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.47% (93.82% with one page-list read in flight) | bench `+test=workload`, H12's RTL |
 | Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
-| Bench, fifteen runs | 14 of 15 pass: `+test=reset_min` seed 3 stops on the engine packer's page read-ahead assertion (listed). The packer waits correctly for the late page, and the plan asks that the engine add no bubble of its own, so the assertion stays | `--only` function checks on 49750b0 |
-| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 26 of 30 (86.7%), control 20 of 20; engine 26 of 30 and 18 of 20 on its unchanged RTL with the earlier testbench | `--only mutants` on 49750b0; engine's third whole run |
-| Coverage, 90% of lines and branches | not measured on the current testbench, since one run fails; engine 98.8% and 97.9%, top 99.2% and 98.6% before the change | H9; engine's third whole run and H7 |
-| Engine cells, about 36,000 | 37,031 synthesized, 54,365 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), [runs/engine_route.rst](runs/engine_route.rst) |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 78,508 synthesized, 220,193 routed (247,979 on H8) | H9 |
-| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | engine's layout, H9 |
-| Engine whole sign-off, all three modes | SIGNOFF PASS, 27 checks, before the testbench change | engine's third whole run, checkout of 224ded6 |
-| Top sign-off, all three modes | pass: size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, power, corners, electrical (every port buffered), lvs, design, mutants. Open on listed items: bench, coverage, gatesim (the page read-ahead assertion), drc (rule M4.W.3 alone, the `tool:` row). Fail: slack (setup, below) and ir (below). Not ended when recorded: routing, lvs, clocks, sdc, constrained, exceptions, goals | `--only` runs on H9, [runs/top_signoff.rst](runs/top_signoff.rst) |
-| Top setup at the slow corner | -9.8 ps in `func` and `capture` (277 of 86,394 endpoints, 0.76 ns in all; -23.8 ps on H8), on AXI4 read data inputs into the return routers' edge registers through hold buffers; `shift` met by 118 ps (-18.1 ps on H8) | H9 |
-| Top hold at the fast corner | met in every mode, by 7.8 ps at worst | H9 |
-| Functional IR drop, 1.6% a rail | 1.78% (VDD) and 1.88% (VSS) at the engines' feed nodes; 1.87% and 1.76% with the second grid (H10). With the engine's own 0.50% and 0.62% the levels add to 2.28% and 2.50% (H9) and 2.37% and 2.38% (H10) against the plan's 2.4% | `--only ir` on H9 and H10 |
-| Top router markers and DRC | 0 router markers; DRC on 515 windows finds only rule M4.W.3 (2,818 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in) | H9 |
-| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H9's netlists |
-| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H9 |
-| Flat timing across both levels | setup -7.2 ps in `func` and `capture` on the same read data inputs; `shift` met; hold met in every mode (+9.1 ps) | `make checks`, H9 |
-| Port-register skew, at most 120 ps | 108.1 ps at the slow corner (122.7 ps on H8) | same |
-| Shift drop, 3.0% in all | 0.58% at the worst engine | same |
-| SLVT at most 28% of cells | engine 0.9%, top 8.6% | same |
+| Bench, fifteen runs | 15 of 15 pass at both levels | `--only` function checks, H12 |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 25 of 30 (83.3%, listed): the packer's empty-flag mutant, caught on H9 by one run by chance, survives the new backpressure test; the engine's not run on H12 (26 of 30 and 18 of 20 on its earlier run) | `--only mutants` on H12's RTL and testbench |
+| Coverage, 90% of lines and branches | passes at both levels | `--only` function checks, H12 |
+| Engine cells, about 36,000 | 37,031 synthesized, 53,962 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), H12 |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 78,587 synthesized, 218,093 routed | H12 |
+| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | H12 |
+| Engine sign-off, all three modes | every check that ended passes (slack +44.7 ps setup, +9.3 ps hold; ir 0.43% and 0.67%); drc, gatesim, mutants and levels did not end | engine's whole run on H12, stopped by the machine's memory |
+| Top sign-off, all three modes | pass: design, bench, coverage, gatesim, size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, corners, electrical (every port buffered), lvs. Open on listed items: slack (hold, below), mutants (25 of 30), drc (rule M4.W.3 alone, the `tool:` row). Not judged: ir (below). Not ended: clocks, sdc, constrained, exceptions, routing, power. Not started: rebuilt, frozen, levels, goals, faults, record | `--only` runs on H12, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top setup at the slow corner | met: +12.1 ps in `func` and `capture`, +112.0 ps in `shift` (-9.8 ps on H9) | H12 |
+| Top hold at the fast corner | -1.0 ps in `func` on 12 read data inputs, -0.03 ps on one in `capture`; `shift` met by 6.0 ps (listed) | H12 |
+| Functional IR drop, 1.6% a rail | 1.78% (VDD) and 1.88% (VSS) at the engines' feed nodes on H9; not measured on H12, whose engine pins are the third attempt, because the top's analysis takes each engine copy's power from the engine's whole run, which the machine's memory stopped. The engine's own drop on H12 is 0.43% and 0.67% | `--only ir` on H9; engine's run on H12 |
+| Top router markers and DRC | 0 router markers; DRC on 515 windows finds only rule M4.W.3 (3,442 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row, tried again with sign-off 1.6d) | H12 |
+| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H12's netlists |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H12 |
+| Flat timing across both levels | setup -22.2 ps in `func` and `capture` on transmit outputs, hold -6.6 ps on `axi0_arready` and -2.8 ps on read data inputs (listed); `shift` setup met | `make checks`, H12 |
+| Port-register skew, at most 120 ps | 94.1 ps at the slow corner | same |
+| Shift drop, 3.0% in all | 0.58% at the worst engine, not run on H12 | H9 |
+| SLVT at most 28% of cells | engine 0.8%, top 10.1% | H12 |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
@@ -76,17 +75,18 @@ Known weaknesses that no check lists yet:
   east pins overflowed the placement's route estimate by 13,000 to 38,000 tracks, since the slice's own
   wires take the horizontal tracks that the 1,392 pin wires leave. `tx_ready` still reaches only the
   slice, but its outputs leave a register that stands away from the pins.
-- The routed top holds 100,939 hold buffers (124,239 on H8). Most sit on shift hops (Q to SI, timed in
+- The routed top holds 100,880 hold buffers (124,239 on H8). Most sit on shift hops (Q to SI, timed in
   every mode since the scan flop's library checks SI without a condition) between flops whose clock paths
   share nothing for the last 110 to 120 ps. The scan reorder option cuts them by 70% on H8's tree but cost
   20 ps of setup at global route, and the spine tree cut 16% but cost setup too, so the builder's tree
   stays the default, and the top's registers stand about 80 ps apart against the plan's aim of 50 ps.
 - The functional drop misses 1.6% at the nodes where the analysis feeds each engine copy's current into
-  its M6 pins. Two grids above the pins (the M7 band, then H10's grid) left it near 1.8%. The share in
-  the engine's own M6 pins and in M8 and M9 spreading to the farther bump remains, and a wider M8 and M9
-  mesh or a bump pattern with both rails nearer each engine centre is the next attempt.
-- The AXI4 read data inputs need hold buffers because the return routers' edge registers are clocked
-  late against the budget's reference register at the fast corner, which costs the setup miss above.
+  its M6 pins (H9). Two grids above the pins left it near 1.8%, and the third attempt, the engine's M6
+  pins every 2.7 um at 0.416 um, is built in H12 but its top-level figure has not been measured.
+- The layout tool's extraction reads 8 to 12% less capacitance than the sign-off command's on the same
+  routed top and the top's clock latency about 30 ps shorter at the slow corner, so the flow's repair
+  works on figures a few picoseconds apart from sign-off. The read data inputs' hold padding stopped at
+  +8.1 ps in the flow and misses by 1.0 ps at sign-off.
 - The routed top's equivalence with its RTL gets no answer from the prover, so the test command proves
   the synthesized netlist alone.
 - The reset pins are asynchronous and now clear the port handshake registers directly, so an assertion
