@@ -129,9 +129,21 @@ $(ARRAY_DIR)/stamps/eco_scan: $(ARRAY_DIR)/5_route_test.odb $(ARRAY_SDC) $(ARRAY
 $(ARRAY_DIR)/5_route_scan.odb: $(ARRAY_DIR)/stamps/eco_scan
 	$(call array_layout,eco_scan)
 
+# hold from the input ports with each corner in a session of its own, as sign-off times them
+.PHONY: array_eco_ports
+array_eco_ports: $(ARRAY_DIR)/5_route_ports.odb
+
+$(ARRAY_DIR)/stamps/eco_ports: $(ARRAY_DIR)/5_route_scan.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/eco_ports.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/5_route_scan.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/eco_ports.tcl)
+
+$(ARRAY_DIR)/5_route_ports.odb: $(ARRAY_DIR)/stamps/eco_ports
+	ECO_CORNER=slow $(call array_layout,eco_ports)
+	mv $(ARRAY_DIR)/logs/eco_ports.log $(ARRAY_DIR)/logs/eco_ports_slow.log
+	ECO_CORNER=fast $(call array_layout,eco_ports)
+
 # final database, netlist, parasitics and the merged GDS
 .PHONY: array_final array_gds
-ARRAY_FINAL_STAGE ?= 5_route_scan
+ARRAY_FINAL_STAGE ?= 5_route_ports
 array_final: $(ARRAY_DIR)/final/kv_array.odb
 
 $(ARRAY_DIR)/stamps/final: $(ARRAY_DIR)/$(ARRAY_FINAL_STAGE).odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/final.tcl FORCE

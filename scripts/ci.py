@@ -87,7 +87,7 @@ def main():
     args = parser.parse_args()
     out = Path("build/ci")
     # the detailed route of the top's last ECO stage is the one its final database keeps
-    final_stage = "5_route_scan"
+    final_stage = "5_route_ports"
     function_checks = "lock,design,bench,coverage" if args.skip_mutants else "lock,design,bench,coverage,mutants"
 
     steps = [

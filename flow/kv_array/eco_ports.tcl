@@ -1,0 +1,142 @@
+# Hold from the input ports, timed as sign-off times it.
+# Each port's budget counts from the register at the mean clock arrival, and which register that is depends on the
+# corner: with both corners loaded the earlier stages pick it from their mixed arrivals and read the read data hold
+# paths 9 ps better than sign-off, which times each corner in a session of its own on the extracted wires. This stage
+# runs twice on the last routed stage, each time with one corner loaded and the parasitics read before the SDC:
+#   ECO_CORNER=slow writes the setup slack of every register that an input port reaches;
+#   ECO_CORNER=fast puts one delay cell before each of those registers whose hold slack is under the margin and
+#   whose setup slack leaves room for the cell, routes the touched nets and saves the stage.
+set design kv_array
+set result_dir $::env(RESULT_DIR)
+set sdc_file constraints/kv_array/func.sdc
+set corner $::env(ECO_CORNER)
+set stage 5_route_scan
+
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+
+set_thread_count $::env(PNR_THREADS)
+read_kit [list $corner]
+set engine_views $::env(ENGINE_VIEWS)
+read_lef $engine_views/kv_engine.lef
+read_liberty -corner $corner $engine_views/kv_engine_[dict get {slow ss fast ff} $corner].lib
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+read_db $result_dir/$stage.odb
+set ::clock_tree_built 1
+read_spef $result_dir/$stage.spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_kit_dont_use
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set reports $result_dir/reports/5_route_ports
+file mkdir $reports
+
+# the data and control inputs; clocks, scan inputs and the pins that the mode holds constant have no such paths
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk csr_clk test_mode scan_en} || [string match scan_in* $name]} {
+    continue
+  }
+  lappend inputs $port
+}
+set endpoints [get_fanout -from $inputs -endpoints_only]
+if {[llength $endpoints] < 1000} {
+  error "the input ports reach [llength $endpoints] endpoints, expected the read data registers at least"
+}
+
+proc slack_of {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e30
+  }
+  return $slack
+}
+
+if {$corner eq "slow"} {
+  set table [open $reports/setup_slow.tsv w]
+  puts $table "pin\tsetup_ps"
+  foreach pin $endpoints {
+    puts $table [format "%s\t%.2f" [get_full_name $pin] [slack_of $pin max]]
+  }
+  close $table
+  puts "eco: setup slack of [llength $endpoints] endpoints written"
+  exit 0
+}
+
+# The delay cell adds about 9 ps at the fast corner and 2.2 times that at the slow one.
+set hold_margin 5
+set setup_room 35
+set delay_cell BUFx2_ASAP7_75t_L
+set setup [dict create]
+set table [open $reports/setup_slow.tsv]
+gets $table
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] pin slack
+  dict set setup $pin $slack
+}
+close $table
+
+set short {}
+set no_room {}
+foreach pin $endpoints {
+  set name [get_full_name $pin]
+  set hold [slack_of $pin min]
+  if {$hold >= $hold_margin} {
+    continue
+  }
+  if {![dict exists $setup $name]} {
+    error "$name has no setup slack from the slow session"
+  }
+  if {[dict get $setup $name] < $setup_room} {
+    lappend no_room [list $name $hold [dict get $setup $name]]
+  } else {
+    lappend short [list $pin $hold [dict get $setup $name]]
+  }
+}
+puts "eco: [llength $short] endpoints under $hold_margin ps hold get a delay cell, [llength $no_room] have no setup room"
+
+set before [worst_slack -min]
+remove_fillers
+global_route -start_incremental
+set table [open $reports/ports_hold.tsv w]
+puts $table "pin\thold_before_ps\tsetup_slow_ps\tdelay_cell"
+foreach entry $short {
+  lassign $entry pin hold slack
+  set name [get_full_name $pin]
+  regsub -all {[^A-Za-z0-9_]} $name _ tag
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name port_hold_$tag -net_name port_hold_$tag
+  puts $table [format "%s\t%.2f\t%.2f\t1" $name $hold $slack]
+}
+foreach entry $no_room {
+  puts $table [format "%s\t%.2f\t%.2f\t0" {*}$entry]
+}
+close $table
+detailed_placement
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set_thread_count $::env(PNR_THREADS)
+filler_placement {FILLER* DECAP*}
+global_connect
+check_placement
+save_stage 5_route_ports
+
+# the result on fresh parasitics, in this fast session
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $result_dir/5_route_ports.spef
+read_spef $result_dir/5_route_ports.spef
+set worst 1e30
+foreach entry $short {
+  set worst [expr {min($worst, [slack_of [lindex $entry 0] min])}]
+}
+set summary [open $reports/summary.txt w]
+puts $summary [format "port hold, fast, its own session: %.1f ps before, %.1f ps after" $before [worst_slack -min]]
+puts $summary [format "delay cells %d; worst hold at those endpoints after %.1f ps; %d short endpoints without setup room" \
+  [llength $short] $worst [llength $no_room]]
+close $summary
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.txt
