@@ -206,6 +206,7 @@ module kv_array_tb;
   int     seed;
   real    period_ns;
   int     tx_ready_pct;
+  int     tx_ready_period;
   int     cpl_ready_pct;
   int     desc_valid_pct;
 
@@ -389,7 +390,11 @@ module kv_array_tb;
     scan_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
 
     // transmit
+    // a fixed period still takes its draw, so that the rest of the run keeps its random sequence
     tx_ready = $urandom_range(99) < tx_ready_pct;
+    if (tx_ready_period > 0) begin
+      tx_ready = cycle % tx_ready_period == 0;
+    end
     if (checks_on && core_defined && tx_valid != (tx_lane_valid != 8'd0)) begin
       fail($sformatf("tx_valid %0d with lane valids %b", tx_valid, tx_lane_valid));
     end
@@ -2084,10 +2089,14 @@ module kv_array_tb;
 
   // Each engine takes a tile ending in a partial beat, a mark, a tile of
   // whole beats, a mark and a tile. The lanes are held until every packer
-  // queue and both staging halves are full and then run at 40%, so each mark
-  // is written while the beat ahead of it still waits in the queue, and the
-  // beat behind it is queued before the mark leaves. The two marks of an
-  // engine land on entries of opposite parity, whatever the queue's position.
+  // queue and both staging halves are full and then take one word in three,
+  // so each mark is written while the beat ahead of it still waits in the
+  // queue, and the beat behind it is queued before the mark leaves. Credits
+  // then come back slower than the queue drains, so every beat, the one
+  // ahead of each mark included, waits at the head of the queue for one. At
+  // a random 40% that beat often found a credit and never waited there. The
+  // two marks of an engine land on entries of opposite parity, whatever the
+  // queue's position.
   localparam int BACKLOG_ROUNDS = 5;
 
   task automatic test_marks_in_backlog(logic [15:0] key);
@@ -2108,8 +2117,9 @@ module kv_array_tb;
       end
     end
     wait_cycles(1000);
-    tx_ready_pct = 40;
+    tx_ready_period = 3;
     wait_idle("engines marks in a backlog", 12000);
+    tx_ready_period = 0;
     tx_ready_pct = 100;
 
     // the pattern holds only if the dispatch gave every engine one descriptor of each round
