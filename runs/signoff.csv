@@ -17,20 +17,20 @@ kv_array,setup_slack_ns,-0.050316
 kv_array,synth_cells,65756
 kv_array,timed_endpoints,237188
 kv_array,wire_length_um,3.34625e+06
-kv_engine,bench_full_rate_from_ns,1942.5
-kv_engine,bench_full_rate_pct,97.43
-kv_engine,bench_full_rate_to_ns,3422.5
+kv_engine,bench_full_rate_from_ns,1950.6
+kv_engine,bench_full_rate_pct,96.41
+kv_engine,bench_full_rate_to_ns,3430.6
 kv_engine,bench_hit_rate_pct,90
-kv_engine,bench_throughput_pct,97.16
-kv_engine,cell_area_um2,9132.49
+kv_engine,bench_throughput_pct,97.47
+kv_engine,cell_area_um2,9086.33
 kv_engine,core_area_um2,18177.6
 kv_engine,die_area_um2,18801.3
 kv_engine,excepted_endpoints,0
 kv_engine,exceptions,6
-kv_engine,hold_slack_ns,0.00941
+kv_engine,hold_slack_ns,0.00929
 kv_engine,period_ns,0.7407
-kv_engine,power_mw,56.3162
-kv_engine,setup_slack_ns,0.035319
+kv_engine,power_mw,56.1086
+kv_engine,setup_slack_ns,0.04469
 kv_engine,synth_cells,37025
 kv_engine,timed_endpoints,92073
-kv_engine,wire_length_um,341962
+kv_engine,wire_length_um,340045
