@@ -605,3 +605,126 @@ The engine's whole run on H12's engine ended these checks before it was stopped:
 parasitics, corners, electrical, power and ir all pass; slack passes with setup +44.7 ps and hold
 +9.3 ps; ir reads 0.43% (VDD) and 0.67% (VSS) against the engine's 0.8% (0.50% and 0.62% with the
 earlier pins). drc, gatesim, mutants and levels had not ended.
+
+Run H13
+-------
+
+H13 is H12 with one more stage on the routed top, ``flow/kv_array/eco_ports.tcl``, after the scan-input
+ECO. The earlier stages time with both corners loaded and read the SDC before the parasitics, so the port
+budgets count from a register picked on mixed arrivals. They read the read data hold paths about 9 ps
+better than sign-off, which times each corner in a session of its own with the extracted wires read
+first. The new stage does the same. A session with the slow corner alone writes the setup slack of every
+register that an input port reaches, and a session with the fast corner alone puts one delay cell
+(``BUFx2``) before each of those registers whose hold slack is under 5 ps and whose setup slack is at
+least 35 ps, then routes the touched nets. In these sessions the flow reads the read data paths within
+3 ps of sign-off (2.0 ps against -1.0 ps on ``u_id_router_0.edge_beat[510]``) and their setup within
+0.5 ps (11.6 ps against 12.1 ps).
+
+=====================================  ====================  ====================
+Layout tool figure                     H12                   H13
+=====================================  ====================  ====================
+delay cells from the port stage        none                  56 (50 edge registers, 6 request slice)
+short endpoints left for want of room  none                  2 (request slice, 27 to 28 ps setup)
+port hold, fast corner alone           2.0 ps                3.6 ps
+routed setup WNS, slow                 +3.9 ps               +3.6 ps
+routed hold WNS, fast (both loaded)    +8.1 ps               +8.3 ps
+routed top cells                       218,093               218,149
+router markers                         0                     0
+=====================================  ====================  ====================
+
+Sign-off ran as ``signoff run --only`` groups on the checkout of the ECO commit and of the test change
+that follows it. The engine's whole run on H12's engine, which H13 keeps, was run again and was stopped
+by the machine's memory after its ``ir`` check a second time and passed whole on its third try.
+
+==========  ===========  ================================================================================
+Check       Result       Figures
+==========  ===========  ================================================================================
+design      PASS 14/14
+bench       PASS 15/15   throughput 97.47% at a 90% hit rate, with the test change
+coverage    PASS 3/3
+mutants     FAIL 2/3     26 of 30 over all modules with the test change (25 before it) and control logic
+                         pass; the failed item is the pending row of H12, which listed nothing that
+                         fails and has gone
+size        PASS 2/2
+structure   PASS 7/7
+equiv       PASS 6/6
+placement   PASS 4/4
+grid        PASS 7/7
+rtl         PASS 6/6
+macros      PASS 7/7
+crossings   PASS 11/11
+parasitics  PASS 3/3
+corners     PASS 14/14
+lvs         PASS 7/7     metal and vias traced to the cells' pins, the engines to their pins
+gatesim     PASS 24/24   synthesized and routed netlists, with the test change
+electrical  PASS 19/19
+slack       FAIL 54/56   every timing item passes; the two failed items are the hold rows of H12, which
+                         listed nothing that fails and have gone. Setup +12.1 ps in ``func`` and +11.2 ps in
+                         ``capture`` at SS, +112.0 ps in ``shift``; hold +2.6 ps in ``func`` and
+                         ``capture`` at FF, +5.9 ps in ``shift``
+drc         OPEN 3/4     rule M4.W.3 alone, 3,442 markers as on H12, all on SRAM supply pins inside the
+                         engine copies (``make check_drc_sram`` passes), the listed ``tool:`` row;
+                         9,764 s with ``-j 4``
+ir          OPEN 0/2     VDD 1.82%, VSS 1.91% at the die's west edge (below); the engine copies' feed
+                         nodes read 1.47% and 1.53%
+levels      PASS 1/1     reads the engine's whole run below, which passes on the same GDS and RTL
+==========  ===========  ================================================================================
+
+The ``clocks`` check's SDC audit of ``func`` at SS ran for 2 h 15 min and was stopped to free memory for
+the drop analysis, and a second start of ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not
+ended when this record was written, so those four are not judged on the routed top. ``routing``, which
+checks the routed layout tile by tile, and ``power`` had not ended either. The CI's early runs pass ``sdc``, ``constrained`` and ``exceptions`` on the placed top. ``goals`` and
+``record`` need the figures of a whole run and were not judged, and ``frozen``, ``rebuilt`` and ``faults``
+have nothing listed.
+
+**Drop.** The top's analysis fed the engine copies the engine's power from its own run on the same GDS
+(56.1 mW a copy), so this is the first top-level figure for the third attempt. At the engine copies'
+feed nodes, where H7 and H9 missed, the drop is now 1.47% (VDD, ``u_engine_3``) and 1.53% (VSS,
+``u_engine_4``), against 1.78% and 1.88% on H9. The misses have moved to the die's west edge. The 60 VDD
+and 33 VSS nodes over 1.6% all lie within 2.4 um of that edge on the spine rows at y = 112 to 113 um,
+west of the first M5 strap pair at x = 2.7 um. There the return routers' edge registers have stood in a
+box beside their pins since H12, and the clock leaf buffer of router 0's edge gate
+(``clkbuf_leaf_5__042936_``) and the input buffers draw through the M1 and M2 rails alone. A placement
+blockage over that strip, or an M5 strap pair inside it, needs a new placement and was not run.
+
+========  ==============================  ==============================  ==============================
+Rail      Worst on H13                    Engine feed nodes, H13          Engine feed nodes, H9
+========  ==============================  ==============================  ==============================
+VDD       1.82% at (0.5, 113.1 um)        1.47% at ``u_engine_3``         1.78% at ``u_engine_3``
+VSS       1.91% at (0.5, 112.9 um)        1.53% at ``u_engine_4``         1.88% at ``u_engine_4``
+========  ==============================  ==============================  ==============================
+
+The drop maps are ``runs/top_drop_VDD_H13.png`` and ``runs/top_drop_VSS_H13.png``, drawn by
+``scripts/drop_map.py`` from the analysis' node voltages. The shift drop, the project's own check, reads
+0.58% (VDD) and 0.55% (VSS) over the top and 0.37% and 0.41% in all, against 3.0%.
+
+The project's own checks on H13: flat hold at the fast corner is -1.2 ps on one request slice register
+(``axi0_arready`` into ``out_data[23]``, which the port stage left alone for want of setup room), and at
+the slow corner -6.8 ps on the same slice, which the top alone reads met at both corners. Flat shift hold
+at the fast corner is now met (+0.2 ps), so its row has gone, and flat setup stays -22.7 ps on the
+transmit outputs. Port-register spread is 94.1 ps, and SLVT is 10.1% of the top's cells. The chain map
+traced from H13's netlists equals H12's, and ``make shift_sim`` and ``make capture_sim`` pass on the
+routed netlists. A clean clone of the ECO and test commits passed the test command 16 of 16 in 72 minutes
+and rebuilt H13's final DEF byte for byte.
+
+The engine's whole run, ``signoff run signoff/kv_engine.toml -j 4 --record`` on the checkout of the test
+change and on H12's engine, which H13 keeps with the same GDS, ended **SIGNOFF PASS** after 86 minutes,
+with 28 checks passing in all three modes and none listed: slack +44.7 ps setup and +9.3 ps hold, drop
+0.43% (VDD) and 0.67% (VSS) against 0.8%, power 56.1 mW, mutants 26 of 30 and 18 of 20 in control logic,
+gatesim 24 of 24, DRC on 40 of 200 windows, and the SDC audits. The run wrote the engine's figures to
+``runs/signoff.csv``. Two earlier tries of the same run were stopped by the machine's memory after their
+``ir`` check. With that run in place, the top's ``levels`` check passes on H13.
+
+Lines from the sign-off logs of H13::
+
+    PASS  slack        54 of 54 items passed, 2132 s                     (engine)
+    SIGNOFF PASS kv_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  slack        54 of 56 items passed, 4199 s                     (top, before the rows went)
+            fail pending/hold/func/FF: nothing fails under the pending row kv_array:slack:hold/func/FF: remove the row
+    OPEN  ir           0 of 2 items passed, 3539 s
+            fail drop/VDD: 1.8189 % (at most 1.6), 12.7 mV at clkbuf_leaf_5__042936_ (0.54, 113.13)
+            fail drop/VSS: 1.911 % (at most 1.6), 13.4 mV at clkbuf_leaf_5__042936_ (0.54, 112.86)
+    OPEN  drc          3 of 4 items passed, 9764 s
+    PASS  lvs          7 of 7 items passed, 5463 s
+    PASS  gatesim      24 of 24 items passed, 1912 s
+    PASS  levels       1 of 1 items passed, 45 s

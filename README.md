@@ -16,15 +16,17 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. Run H12 rebuilds both levels: the engine with wider and twice as many
-M6 supply pins, the top with the page-list reads allowed to overlap on their ID and the return routers'
-edge registers placed beside their pins. On H12 the top meets setup at sign-off in every mode, the bench
-and coverage pass at both levels, and the page read-ahead miss is gone. What stays open is listed below
-and in [signoff/pending](signoff/pending): hold at the fast corner misses by 1.0 ps on twelve read data
-inputs, the functional drop, the `tool:` row for the SRAMs' M4 pins in the top's DRC, and the flat
-timing rows of the project's own check. The top's `--only` runs on H12 and the engine's whole run were
-run beside each other, and the machine's memory stopped the engine's whole run after its `ir` check and
-the top's SDC audits before they ended ([Top sign-off runs](runs/top_signoff.rst), Run H12).
+The engine is signed off: its whole run on H12's engine, which H13 keeps, gives **SIGNOFF PASS** in all
+three modes. The top is **not signed off**. Run H13 is H12 (both levels rebuilt from synthesis, with the
+engine's wider and twice as many M6 supply pins, the page-list reads allowed to overlap on their ID and
+the return routers' edge registers placed beside their pins) with one more ECO stage on the routed top,
+which pads hold from the input ports as the sign-off command times it. On H13 the top meets setup and
+hold at sign-off in every mode, and bench, coverage, mutants, gatesim, lvs and levels pass. What stays
+open is listed below and in [signoff/pending](signoff/pending): the functional drop, which now misses only
+in a strip along the die's west edge, the `tool:` row for the SRAMs' M4 pins in the top's DRC, and the
+flat timing rows of the project's own check. The top's SDC audits did not end on the routed top, and
+`goals` and `record` need a whole run, which was not made ([Top sign-off runs](runs/top_signoff.rst),
+Run H13).
 
 The RTL was frozen at b99c001 and changed after it for four reasons: the top's setup misses on the
 `axi*_arready` paths in the whole run on H7 (review item A1), the interface's rule of one read per ID,
@@ -37,8 +39,9 @@ output register's load enable. An engine's page-list ID may now carry up to two 
 context, returned in order, and every other ID one read at a time ([doc/interface.rst](doc/interface.rst)).
 The engine's RTL is unchanged.
 
-The figures come from run H12 unless a row says otherwise: synthesis to GDS of both levels by
-`make array_gds` at four threads on the checkout of the edge-box commit. Two trials remain options of the
+The figures come from run H13 unless a row says otherwise: synthesis to GDS of both levels by
+`make array_gds` at four threads on the checkout of the port ECO commit (6f928f9), which a clean clone
+repeats byte for byte. Two trials remain options of the
 flow and are not the default: a second supply grid (`ARRAY_GRID = pin_pitch`, run H10) and a scan reorder
 after the tree (`ARRAY_SCAN_REORDER = 1`, [Spine clock tree](runs/top_clock_spine.rst)), beside the earlier
 spine tree (`ARRAY_CLOCK = clock_spine`).
@@ -47,24 +50,24 @@ spine tree (`ARRAY_CLOCK = clock_spine`).
 |---|---|---|
 | Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.47% (93.82% with one page-list read in flight) | bench `+test=workload`, H12's RTL |
 | Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
-| Bench, fifteen runs | 15 of 15 pass at both levels | `--only` function checks, H12 |
-| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 25 of 30 (83.3%, listed): the packer's empty-flag mutant, caught on H9 by one run by chance, survives the new backpressure test; the engine's not run on H12 (26 of 30 and 18 of 20 on its earlier run) | `--only mutants` on H12's RTL and testbench |
-| Coverage, 90% of lines and branches | passes at both levels | `--only` function checks, H12 |
+| Bench, fifteen runs | 15 of 15 pass at both levels | `--only` function checks, H13 |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 26 of 30 and control logic passes, with `+test=engines` holding the lanes to one word in three so that engine 7's packer holds a beat beside an empty marker; the engine 26 of 30 and 18 of 20 | `--only mutants` on H13's testbench |
+| Coverage, 90% of lines and branches | passes at both levels | `--only` function checks and the test command, H13's testbench |
 | Engine cells, about 36,000 | 37,031 synthesized, 53,962 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), H12 |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 78,587 synthesized, 218,093 routed | H12 |
-| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | H12 |
-| Engine sign-off, all three modes | every check that ended passes (slack +44.7 ps setup, +9.3 ps hold; ir 0.43% and 0.67%); drc, gatesim, mutants and levels did not end | engine's whole run on H12, stopped by the machine's memory |
-| Top sign-off, all three modes | pass: design, bench, coverage, gatesim, size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, corners, electrical (every port buffered), lvs. Open on listed items: slack (hold, below), mutants (25 of 30), drc (rule M4.W.3 alone, the `tool:` row). Not judged: ir (below). Not ended: clocks, sdc, constrained, exceptions, routing, power. Not started: rebuilt, frozen, levels, goals, faults, record | `--only` runs on H12, [runs/top_signoff.rst](runs/top_signoff.rst) |
-| Top setup at the slow corner | met: +12.1 ps in `func` and `capture`, +112.0 ps in `shift` (-9.8 ps on H9) | H12 |
-| Top hold at the fast corner | -1.0 ps in `func` on 12 read data inputs, -0.03 ps on one in `capture`; `shift` met by 6.0 ps (listed) | H12 |
-| Functional IR drop, 1.6% a rail | 1.78% (VDD) and 1.88% (VSS) at the engines' feed nodes on H9; not measured on H12, whose engine pins are the third attempt, because the top's analysis takes each engine copy's power from the engine's whole run, which the machine's memory stopped. The engine's own drop on H12 is 0.43% and 0.67% | `--only ir` on H9; engine's run on H12 |
-| Top router markers and DRC | 0 router markers; DRC on 515 windows finds only rule M4.W.3 (3,442 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row, tried again with sign-off 1.6d) | H12 |
-| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H12's netlists |
-| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H12 |
-| Flat timing across both levels | setup -22.2 ps in `func` and `capture` on transmit outputs, hold -6.6 ps on `axi0_arready` and -2.8 ps on read data inputs (listed); `shift` setup met | `make checks`, H12 |
-| Port-register skew, at most 120 ps | 94.1 ps at the slow corner | same |
-| Shift drop, 3.0% in all | 0.58% at the worst engine, not run on H12 | H9 |
-| SLVT at most 28% of cells | engine 0.8%, top 10.1% | H12 |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 78,587 synthesized, 218,149 routed | H13 |
+| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | H13 |
+| Engine sign-off, all three modes | **SIGNOFF PASS**, 28 checks in all three modes with none listed: slack +44.7 ps setup, +9.3 ps hold; drop 0.43% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24 | engine's whole run on H12's engine, which H13 keeps |
+| Top sign-off, all three modes | pass: design, bench, coverage, gatesim, size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, corners, electrical (every port buffered), lvs, levels. Every item of slack (setup and hold) and mutants (26 of 30) passes, and those two checks failed only on H12's pending rows, which listed nothing that fails and have gone. Open on listed items: ir (below), drc (rule M4.W.3 alone, the `tool:` row). Not ended: clocks, sdc, constrained, exceptions (their early runs on the placed top pass), routing, power. Not judged: goals, record (they need a whole run) | `--only` runs on H13, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top setup at the slow corner | met: +12.1 ps in `func`, +11.2 ps in `capture`, +112.0 ps in `shift` | H13 |
+| Top hold at the fast corner | met: +2.6 ps in `func` and `capture`, +5.9 ps in `shift` (-1.0 ps on H12, before the port ECO stage) | H13 |
+| Functional IR drop, 1.6% a rail | 1.82% (VDD) and 1.91% (VSS), both within 2.4 um of the die's west edge beside the edge registers' clock leaf; the engine copies' feed nodes, the misses of H7 and H9, now read 1.47% and 1.53% (listed) | `--only ir` on H13, with the engine's power from its own run on the same GDS |
+| Top router markers and DRC | 0 router markers; DRC on 515 windows finds only rule M4.W.3 (3,442 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row) | H13 |
+| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H12's netlists and equal for H13's |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H13 |
+| Flat timing across both levels | setup -22.7 ps in `func` and `capture` on transmit outputs, hold -6.8 ps (slow corner) and -1.2 ps (fast) on `axi0_arready` into the request slice (listed); `shift` setup and fast hold met | `make checks`, H13 |
+| Port-register skew, at most 120 ps | 94.1 ps at the slow corner | H13 |
+| Shift drop, 3.0% in all | 0.41% at the worst engine (0.58% over the top) | H13 |
+| SLVT at most 28% of cells | engine 0.8%, top 10.1% | H13 |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
@@ -75,18 +78,24 @@ Known weaknesses that no check lists yet:
   east pins overflowed the placement's route estimate by 13,000 to 38,000 tracks, since the slice's own
   wires take the horizontal tracks that the 1,392 pin wires leave. `tx_ready` still reaches only the
   slice, but its outputs leave a register that stands away from the pins.
-- The routed top holds 100,880 hold buffers (124,239 on H8). Most sit on shift hops (Q to SI, timed in
+- The routed top holds 100,880 hold buffers on H12 (124,239 on H8), and H13 adds 56 at the ports. Most sit on shift hops (Q to SI, timed in
   every mode since the scan flop's library checks SI without a condition) between flops whose clock paths
   share nothing for the last 110 to 120 ps. The scan reorder option cuts them by 70% on H8's tree but cost
   20 ps of setup at global route, and the spine tree cut 16% but cost setup too, so the builder's tree
   stays the default, and the top's registers stand about 80 ps apart against the plan's aim of 50 ps.
-- The functional drop misses 1.6% at the nodes where the analysis feeds each engine copy's current into
-  its M6 pins (H9). Two grids above the pins left it near 1.8%, and the third attempt, the engine's M6
-  pins every 2.7 um at 0.416 um, is built in H12 but its top-level figure has not been measured.
+- The functional drop misses 1.6% only within 2.4 um of the die's west edge, west of the first M5 strap
+  pair, where the edge registers' clock leaf and input buffers draw through the cell rails alone (H13). A
+  placement blockage or a strap pair in that strip needs a new placement.
 - The layout tool's extraction reads 8 to 12% less capacitance than the sign-off command's on the same
   routed top and the top's clock latency about 30 ps shorter at the slow corner, so the flow's repair
-  works on figures a few picoseconds apart from sign-off. The read data inputs' hold padding stopped at
-  +8.1 ps in the flow and misses by 1.0 ps at sign-off.
+  works on figures a few picoseconds apart from sign-off. The port ECO stage times each corner alone, as
+  sign-off does, and still reads the read data hold paths about 3 ps better than sign-off, so its 5 ps
+  margin leaves sign-off's hold at +2.6 ps.
+- Engine 7's packer mutant (an empty flag read from the wrong stored entry) is caught by one run,
+  `+test=engines` seed 2, where each engine holds one beat beside an empty marker; the backpressure run
+  reaches that case only by chance. Of the top's four surviving mutants, one changes write data bits
+  that no engine register reads, and the port-clear mutant shows only for a reset pulse shorter than the
+  interface's 16-cycle minimum.
 - The routed top's equivalence with its RTL gets no answer from the prover, so the test command proves
   the synthesized netlist alone.
 - The reset pins are asynchronous and now clear the port handshake registers directly, so an assertion
