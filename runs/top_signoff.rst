@@ -668,12 +668,13 @@ drc         OPEN 3/4     rule M4.W.3 alone, 3,442 markers as on H12, all on SRAM
 ir          OPEN 0/2     VDD 1.82%, VSS 1.91% at the die's west edge (below); the engine copies' feed
                          nodes read 1.47% and 1.53%
 levels      PASS 1/1     reads the engine's whole run below, which passes on the same GDS and RTL
+power       PASS 3/3     594.7 mW in the workload's full-rate window, each engine copy at 56.1 mW
 ==========  ===========  ================================================================================
 
 The ``clocks`` check's SDC audit of ``func`` at SS ran for 2 h 15 min and was stopped to free memory for
 the drop analysis, and a second start of ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not
 ended when this record was written, so those four are not judged on the routed top. ``routing``, which
-checks the routed layout tile by tile, and ``power`` had not ended either. The CI's early runs pass ``sdc``, ``constrained`` and ``exceptions`` on the placed top. ``goals`` and
+checks the routed layout tile by tile, had not ended either. The CI's early runs pass ``sdc``, ``constrained`` and ``exceptions`` on the placed top. ``goals`` and
 ``record`` need the figures of a whole run and were not judged, and ``frozen``, ``rebuilt`` and ``faults``
 have nothing listed.
 

@@ -57,7 +57,7 @@ spine tree (`ARRAY_CLOCK = clock_spine`).
 | Top cells, locked limit 56,000 (1.5 times allowed) | 78,587 synthesized, 218,149 routed | H13 |
 | Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | H13 |
 | Engine sign-off, all three modes | **SIGNOFF PASS**, 28 checks in all three modes with none listed: slack +44.7 ps setup, +9.3 ps hold; drop 0.43% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24 | engine's whole run on H12's engine, which H13 keeps |
-| Top sign-off, all three modes | pass: design, bench, coverage, gatesim, size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, corners, electrical (every port buffered), lvs, levels. Every item of slack (setup and hold) and mutants (26 of 30) passes, and those two checks failed only on H12's pending rows, which listed nothing that fails and have gone. Open on listed items: ir (below), drc (rule M4.W.3 alone, the `tool:` row). Not ended: clocks, sdc, constrained, exceptions (their early runs on the placed top pass), routing, power. Not judged: goals, record (they need a whole run) | `--only` runs on H13, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top sign-off, all three modes | pass: design, bench, coverage, gatesim, size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, corners, electrical (every port buffered), lvs, levels, power (594.7 mW in the workload's full-rate window, each engine copy at its own run's 56.1 mW). Every item of slack (setup and hold) and mutants (26 of 30) passes, and those two checks failed only on H12's pending rows, which listed nothing that fails and have gone. Open on listed items: ir (below), drc (rule M4.W.3 alone, the `tool:` row). Not ended: clocks, sdc, constrained, exceptions (their early runs on the placed top pass), routing. Not judged: goals, record (they need a whole run) | `--only` runs on H13, [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top setup at the slow corner | met: +12.1 ps in `func`, +11.2 ps in `capture`, +112.0 ps in `shift` | H13 |
 | Top hold at the fast corner | met: +2.6 ps in `func` and `capture`, +5.9 ps in `shift` (-1.0 ps on H12, before the port ECO stage) | H13 |
 | Functional IR drop, 1.6% a rail | 1.82% (VDD) and 1.91% (VSS), both within 2.4 um of the die's west edge beside the edge registers' clock leaf; the engine copies' feed nodes, the misses of H7 and H9, now read 1.47% and 1.53% (listed) | `--only ir` on H13, with the engine's power from its own run on the same GDS |
