@@ -46,8 +46,10 @@ $(ARRAY_DIR)/2_floorplan.odb: $(ARRAY_DIR)/stamps/floorplan
 # placement, repair and a first global route for congestion
 array_place: $(ARRAY_DIR)/3_place.odb
 
-$(ARRAY_DIR)/stamps/place: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/place.tcl flow/kv_array/scan.tcl FORCE
-	$(call write_stamp,$(ARRAY_DIR)/2_floorplan.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/place.tcl flow/kv_array/scan.tcl)
+$(ARRAY_DIR)/stamps/place: $(ARRAY_DIR)/2_floorplan.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/place.tcl flow/kv_array/scan.tcl \
+		flow/kv_array/west_strip.tcl FORCE
+	$(call write_stamp,$(ARRAY_DIR)/2_floorplan.odb $(ARRAY_SDC) $(ARRAY_FLOW) flow/kv_array/place.tcl flow/kv_array/scan.tcl \
+		flow/kv_array/west_strip.tcl)
 
 $(ARRAY_DIR)/3_place.odb: $(ARRAY_DIR)/stamps/place
 	$(call array_layout,place)

@@ -30,6 +30,7 @@ save_stage 3_2_repair
 detailed_placement
 improve_placement
 check_placement
+source flow/kv_array/west_strip.tcl
 save_stage 3_place
 
 # timing at the slow corner, worst paths, area and a first global route

@@ -8,6 +8,10 @@ file mkdir $report_dir
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 set_thread_count $::env(PNR_THREADS)
+# the placement stage's blockage has kept the cells out of the spine's west strip; the fillers close its rows
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement {FILLER* DECAP*}
 global_connect
 check_placement
