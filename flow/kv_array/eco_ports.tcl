@@ -3,9 +3,13 @@
 # corner: with both corners loaded the earlier stages pick it from their mixed arrivals and read the read data hold
 # paths 9 ps better than sign-off, which times each corner in a session of its own on the extracted wires. This stage
 # runs twice on the last routed stage, each time with one corner loaded and the parasitics read before the SDC:
-#   ECO_CORNER=slow writes the setup slack of every register that an input port reaches;
+#   ECO_CORNER=slow writes the setup slack of every register that an input port reaches, and the slow delay of each
+#   hold buffer on the single-load chain into those registers whose setup slack is under the target;
 #   ECO_CORNER=fast puts one delay cell before each of those registers whose hold slack is under the margin and
-#   whose setup slack leaves room for the cell, routes the touched nets and saves the stage.
+#   whose setup slack leaves room for the cell, takes out hold buffers where setup is short and the fast hold slack
+#   leaves room, routes the touched nets and saves the stage.
+# On H14 the earlier stages' hold repair, which times both corners at once, left chains of up to seven BUFx4 on the
+# read data inputs, and sign-off read setup at -18.4 ps on 929 of them while their fast hold had 45 ps to spare.
 set design kv_array
 set result_dir $::env(RESULT_DIR)
 set sdc_file constraints/kv_array/func.sdc
@@ -57,13 +61,58 @@ proc slack_of {pin side} {
   return $slack
 }
 
+# the hold buffers with a single load on the worst setup path into a register's pin, from the path's start
+proc hold_buffers_on_path {pin} {
+  with_output_to_variable text {report_checks -to $pin -path_delay max -format full -digits 2}
+  set block [ord::get_db_block]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s+\S+\s+\S+\s+[v^]\s+(\S+)/Y \(BUF[^)]*\)$} $line -> name] && [string match hold* $name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: buffer $name on the path into [get_full_name $pin] is not in the database"
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0 && [lsearch -exact $found $inst] < 0} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# a buffer's delay from its input to its output, the larger of the two edges at the given side
+proc buffer_delay {inst side} {
+  set name [$inst getName]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set out [get_property [get_pins $name/Y] arrival_${side}_$edge]
+    set in [get_property [get_pins $name/A] arrival_${side}_$edge]
+    set delay [expr {max($delay, $out - $in)}]
+  }
+  return $delay
+}
+
+# setup target after a trim, and the fast hold slack that a trim must leave
+set setup_target 8
+set trim_hold_floor 8
+
 if {$corner eq "slow"} {
   set table [open $reports/setup_slow.tsv w]
+  set chains [open $reports/trim_slow.tsv w]
   puts $table "pin\tsetup_ps"
+  puts $chains "pin\tbuffer\tslow_delay_ps"
   foreach pin $endpoints {
-    puts $table [format "%s\t%.2f" [get_full_name $pin] [slack_of $pin max]]
+    set slack [slack_of $pin max]
+    puts $table [format "%s\t%.2f" [get_full_name $pin] $slack]
+    if {$slack < $setup_target} {
+      foreach inst [hold_buffers_on_path $pin] {
+        puts $chains [format "%s\t%s\t%.2f" [get_full_name $pin] [$inst getName] [buffer_delay $inst max]]
+      }
+    }
   }
   close $table
+  close $chains
   puts "eco: setup slack of [llength $endpoints] endpoints written"
   exit 0
 }
@@ -100,9 +149,97 @@ foreach pin $endpoints {
 }
 puts "eco: [llength $short] endpoints under $hold_margin ps hold get a delay cell, [llength $no_room] have no setup room"
 
+# hold buffers to take out: at each register whose setup is under the target, along its worst path, until the
+# slow delays taken out bring setup to the target, while every register behind each buffer keeps its fast hold
+# slack, less what the buffers taken out ahead of it cost, above the floor
+set trim_delay [dict create]
+set table [open $reports/trim_slow.tsv]
+gets $table
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] pin buffer delay
+  dict lappend trim_delay $pin $buffer $delay
+}
+close $table
+set trims {}
+set trimmed [dict create]
+set consumed [dict create]
+set trim_rows {}
+set short_setup 0
+foreach pin $endpoints {
+  set name [get_full_name $pin]
+  set slack [dict get $setup $name]
+  if {$slack >= $setup_target} {
+    continue
+  }
+  incr short_setup
+  set taken 0
+  if {[dict exists $trim_delay $name]} {
+    foreach {buffer delay} [dict get $trim_delay $name] {
+      if {$slack >= $setup_target} {
+        break
+      }
+      if {[dict exists $trimmed $buffer]} {
+        set slack [expr {$slack + $delay}]
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $buffer]
+      set cost [buffer_delay $inst min]
+      set behind [get_fanout -from [get_pins $buffer/Y] -endpoints_only]
+      set room 1
+      foreach end $behind {
+        set end_name [get_full_name $end]
+        set used [expr {[dict exists $consumed $end_name] ? [dict get $consumed $end_name] : 0.0}]
+        if {[slack_of $end min] - $used - $cost < $trim_hold_floor} {
+          set room 0
+          break
+        }
+      }
+      if {!$room} {
+        continue
+      }
+      foreach end $behind {
+        set end_name [get_full_name $end]
+        set used [expr {[dict exists $consumed $end_name] ? [dict get $consumed $end_name] : 0.0}]
+        dict set consumed $end_name [expr {$used + $cost}]
+      }
+      dict set trimmed $buffer 1
+      lappend trims $inst
+      set slack [expr {$slack + $delay}]
+      incr taken
+    }
+  }
+  lappend trim_rows [format "%s\t%.2f\t%.2f\t%d\t%.2f" $name [dict get $setup $name] [slack_of $pin min] $taken $slack]
+}
+puts "eco: $short_setup endpoints under $setup_target ps setup, [llength $trims] hold buffers to take out"
+set table [open $reports/ports_trim.tsv w]
+puts $table "pin\tsetup_slow_ps\thold_before_ps\tbuffers_taken\tsetup_estimate_ps"
+puts $table [join $trim_rows \n]
+close $table
+
 set before [worst_slack -min]
 remove_fillers
 global_route -start_incremental
+# a buffer goes by moving its loads onto its input net; that net's wires are taken away, so that it is routed anew
+set block [ord::get_db_block]
+foreach inst $trims {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
 set table [open $reports/ports_hold.tsv w]
 puts $table "pin\thold_before_ps\tsetup_slow_ps\tdelay_cell"
 foreach entry $short {
@@ -138,5 +275,7 @@ set summary [open $reports/summary.txt w]
 puts $summary [format "port hold, fast, its own session: %.1f ps before, %.1f ps after" $before [worst_slack -min]]
 puts $summary [format "delay cells %d; worst hold at those endpoints after %.1f ps; %d short endpoints without setup room" \
   [llength $short] $worst [llength $no_room]]
+puts $summary [format "hold buffers taken out %d, at %d endpoints under %d ps setup in the slow session" \
+  [llength $trims] $short_setup $setup_target]
 close $summary
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.txt
