@@ -142,6 +142,8 @@ $(ARRAY_DIR)/5_route_ports.odb: $(ARRAY_DIR)/stamps/eco_ports
 	ECO_CORNER=slow $(call array_layout,eco_ports)
 	mv $(ARRAY_DIR)/logs/eco_ports.log $(ARRAY_DIR)/logs/eco_ports_slow.log
 	ECO_CORNER=fast $(call array_layout,eco_ports)
+	mv $(ARRAY_DIR)/logs/eco_ports.log $(ARRAY_DIR)/logs/eco_ports_fast.log
+	ECO_CORNER=slow ECO_STEP=swap $(call array_layout,eco_ports)
 
 # final database, netlist, parasitics and the merged GDS
 .PHONY: array_final array_gds

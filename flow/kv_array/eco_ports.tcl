@@ -7,14 +7,18 @@
 #   hold buffer on the single-load chain into those registers whose setup slack is under the target;
 #   ECO_CORNER=fast puts one delay cell before each of those registers whose hold slack is under the margin and
 #   whose setup slack leaves room for the cell, takes out hold buffers where setup is short and the fast hold slack
-#   leaves room, routes the touched nets and saves the stage.
+#   leaves room, routes the touched nets and saves the stage, with the fast hold slack of every such register;
+#   ECO_CORNER=slow ECO_STEP=swap then reads the saved stage and, where a register's setup is still short, swaps
+#   cells on its worst path from LVT to their SLVT twins, which have the same layout, while the fast hold of every
+#   register behind each cell keeps room for an estimate of what the swap costs it, and saves the stage again.
 # On H14 the earlier stages' hold repair, which times both corners at once, left chains of up to seven BUFx4 on the
 # read data inputs, and sign-off read setup at -18.4 ps on 929 of them while their fast hold had 45 ps to spare.
 set design kv_array
 set result_dir $::env(RESULT_DIR)
 set sdc_file constraints/kv_array/func.sdc
 set corner $::env(ECO_CORNER)
-set stage 5_route_scan
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set stage [expr {$step eq "swap" ? "5_route_ports" : "5_route_scan"}]
 
 foreach file [glob flow/lib/*.tcl] {
   source $file
@@ -96,6 +100,223 @@ proc buffer_delay {inst side} {
 # setup target after a trim, and the fast hold slack that a trim must leave
 set setup_target 8
 set trim_hold_floor 8
+
+if {$step eq "swap"} {
+  # the swap's cost to hold at the fast corner, as a share of the cell's slow delay: SLVT takes about a quarter off a
+  # cell's delay, and the fast corner's delays are under half the slow ones, about 0.12 in all, and 0.15 keeps margin
+  set swap_cost_share 0.15
+  set swap_target 3
+  set hold_fast [dict create]
+  set table [open $reports/hold_fast.tsv]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] pin slack
+    dict set hold_fast $pin $slack
+  }
+  close $table
+  set consumed [dict create]
+  set swaps {}
+  set rows {}
+  set block [ord::get_db_block]
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    set before [slack_of $pin max]
+    if {$before >= $swap_target} {
+      continue
+    }
+    set tried [dict create]
+    while {[slack_of $pin max] < $swap_target} {
+      with_output_to_variable text {report_checks -to $pin -path_delay max -format full -digits 2}
+      set chosen ""
+      set best 0.0
+      set last_time ""
+      foreach line [split $text \n] {
+        if {![regexp {^\s+(\S+)\s+(\S+)\s+[v^]\s+(\S+)/(\S+) \((\S+)\)$} $line -> delay time inst_name pin_name master]} {
+          continue
+        }
+        if {![regexp {^(.*)_75t_L$} $master -> base] || [string match *DFF* $master] || [string match SDF* $master]
+            || [string match ICG* $master] || [dict exists $tried $inst_name]} {
+          continue
+        }
+        set twin [[ord::get_db] findMaster ${base}_75t_SL]
+        if {$twin eq "NULL" || $delay <= $best} {
+          continue
+        }
+        set chosen $inst_name
+        set chosen_master $twin
+        set best $delay
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      dict set tried $chosen 1
+      set inst [$block findInst [string map {\\ {}} $chosen]]
+      set cost [expr {$swap_cost_share * $best}]
+      set room 1
+      if {[catch {get_fanout -from [get_pins -of_objects [get_cells $chosen] -filter "direction == output"] \
+            -endpoints_only} behind]} {
+        continue
+      }
+      foreach end $behind {
+        set end_name [get_full_name $end]
+        if {![dict exists $hold_fast $end_name]} {
+          continue
+        }
+        set used [expr {[dict exists $consumed $end_name] ? [dict get $consumed $end_name] : 0.0}]
+        if {[dict get $hold_fast $end_name] - $used - $cost < $trim_hold_floor} {
+          set room 0
+          break
+        }
+      }
+      if {!$room} {
+        continue
+      }
+      foreach end $behind {
+        set end_name [get_full_name $end]
+        set used [expr {[dict exists $consumed $end_name] ? [dict get $consumed $end_name] : 0.0}]
+        dict set consumed $end_name [expr {$used + $cost}]
+      }
+      $inst swapMaster $chosen_master
+      lappend swaps [list $chosen [$chosen_master getName]]
+    }
+    lappend rows [format "%s\t%.2f\t%.2f" $name $before [slack_of $pin max]]
+  }
+
+  # where a path has no LVT cell left to swap, the cells that drive at most 32 registers, each with 12 ps of fast
+  # hold slack or more (a size step takes a few ps off a cell's slow delay, under half that at the fast corner),
+  # take the next larger size of their kind if that gains, nearest the register first; the rows are then legalized
+  # and the touched nets routed
+  set size_hold_floor 12
+  set sizes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(.*)x([0-9]+)f?_ASAP7_75t_(L|SL)$} [$master getName] -> kind size vt]} {
+        dict lappend sizes $kind/$vt [list $size [$master getName]]
+      }
+    }
+  }
+  set sized {}
+  set sized_rows {}
+  remove_fillers
+  global_route -start_incremental
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    if {[slack_of $pin max] >= $swap_target} {
+      continue
+    }
+    set before [slack_of $pin max]
+    set tried [dict create]
+    for {set round 0} {$round < 8 && [slack_of $pin max] < $swap_target} {incr round} {
+      with_output_to_variable text {report_checks -to $pin -path_delay max -format full -digits 2}
+      set cells {}
+      foreach line [split $text \n] {
+        if {[regexp {^\s+\S+\s+\S+\s+[v^]\s+(\S+)/(\S+) \((\S+)\)$} $line -> inst_name pin_name master]
+            && ![string match *DFF* $master] && ![string match SDF* $master] && ![string match ICG* $master]} {
+          set cells [linsert $cells 0 [list $inst_name $master]]
+        }
+      }
+      set changed 0
+      foreach cell $cells {
+        lassign $cell inst_name master
+        if {[dict exists $tried $inst_name] || ![regexp {^(.*)x([0-9]+)f?_ASAP7_75t_(L|SL)$} $master -> kind size vt]} {
+          continue
+        }
+        dict set tried $inst_name 1
+        if {[catch {get_fanout -from [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] \
+              -endpoints_only} behind] || [llength $behind] > 32} {
+          continue
+        }
+        set room 1
+        foreach end $behind {
+          set end_name [get_full_name $end]
+          if {[dict exists $hold_fast $end_name] && [dict get $hold_fast $end_name] < $size_hold_floor} {
+            set room 0
+          }
+        }
+        if {!$room} {
+          continue
+        }
+        set larger ""
+        foreach entry [lsort -integer -index 0 [dict get $sizes $kind/$vt]] {
+          if {[lindex $entry 0] > $size} {
+            set larger [lindex $entry 1]
+            break
+          }
+        }
+        if {$larger eq ""} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+        set old_slack [slack_of $pin max]
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        if {[slack_of $pin max] <= $old_slack + 0.1} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          continue
+        }
+        lappend sized [list $inst_name $larger]
+        set changed 1
+        break
+      }
+      if {!$changed} {
+        break
+      }
+    }
+    lappend sized_rows [format "%s\t%.2f\t%.2f" $name $before [slack_of $pin max]]
+  }
+  detailed_placement
+  foreach entry $sized {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} [lindex $entry 0]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  if {[llength $sized] > 0} {
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $reports/swap_route_drc.rpt -verbose 1
+    set_thread_count $::env(PNR_THREADS)
+  } else {
+    set report [open $reports/swap_route_drc.rpt w]
+    close $report
+  }
+  filler_placement {FILLER* DECAP*}
+  global_connect
+  check_placement
+  set table [open $reports/ports_size.tsv w]
+  puts $table "pin\tsetup_before_ps\tsetup_after_ps"
+  puts $table [join $sized_rows \n]
+  puts $table "cell\tmaster"
+  foreach entry $sized {
+    puts $table [join $entry \t]
+  }
+  close $table
+  puts "eco: [llength $sized_rows] endpoints still short after the swaps, [llength $sized] cells sized up"
+
+  set table [open $reports/ports_swap.tsv w]
+  puts $table "pin\tsetup_before_ps\tsetup_after_ps"
+  puts $table [join $rows \n]
+  close $table
+  set table [open $reports/swapped_cells.tsv w]
+  puts $table "cell\tmaster"
+  foreach swap $swaps {
+    puts $table [join $swap \t]
+  }
+  close $table
+  puts "eco: [llength $rows] endpoints under $swap_target ps setup, [llength $swaps] cells swapped to SLVT"
+  save_stage 5_route_ports
+  set summary [open $reports/swap_summary.txt w]
+  puts $summary [format "cells swapped to SLVT %d, cells sized up %d, at %d endpoints under %d ps setup; worst setup of the input ports' registers before routing %.1f ps" \
+    [llength $swaps] [llength $sized] [llength $rows] $swap_target [tcl::mathfunc::min {*}[lmap pin $endpoints {slack_of $pin max}]]]
+  close $summary
+  if {[llength $sized] > 0} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $result_dir/5_route_ports.spef
+  }
+  exit 0
+}
 
 if {$corner eq "slow"} {
   set table [open $reports/setup_slow.tsv w]
@@ -267,6 +488,12 @@ save_stage 5_route_ports
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $result_dir/5_route_ports.spef
 read_spef $result_dir/5_route_ports.spef
+set table [open $reports/hold_fast.tsv w]
+puts $table "pin\thold_fast_ps"
+foreach pin $endpoints {
+  puts $table [format "%s\t%.2f" [get_full_name $pin] [slack_of $pin min]]
+}
+close $table
 set worst 1e30
 foreach entry $short {
   set worst [expr {min($worst, [slack_of [lindex $entry 0] min])}]
