@@ -692,7 +692,11 @@ Power grid
 
 Bumps stand on a 50 um grid over the whole outline, VDD and VSS alternating, 96 sites (16 columns of 6). Each
 feeds the M9 straps under it. The top's grid is M7, M8 and M9, joined to the engines' M6 straps and to
-the spine's M5 and M6.
+the spine's M5 and M6. The spine's M5 pairs stand every 5.4 um, and every 2.7 um in its west strip, up to
+33 um from the west edge, where the read ports' slices and the return routers' edge registers draw about
+three times the spine's mean power. No cell stands in the spine west of the first M5 pair (2.6 um from
+the edge), where the rails alone would feed it. Both are drawn once the cells are placed, so that the
+placement ahead of them is unchanged (run H14, Top sign-off runs).
 
 Clock insertion
 ~~~~~~~~~~~~~~~

@@ -58,11 +58,16 @@ top        run H12                             sign-off     +12.1 ps    0       
 engine     run H12's engine, whole run again   sign-off     +44.7 ps    0            +9.3 ps     0, PASS           53,962, 0.8%              83a2196
 top        run H13, port ECO stage             routed, ECO  +3.6 ps     0            +8.3 ps     0                 218,149, 10.1%            83a2196
 top        run H13                             sign-off     +12.1 ps    0            +2.6 ps     0, M4.W.3 only    218,149, 10.1%            83a2196
+top        run H14a, west strip stage          routed, ECO  -1.6 ps     -2.2 ps      +8.0 ps     0                 192,918, 9.4%             83a2196
+top        run H14a                            sign-off     -18.4 ps    -6.55 ns     +7.3 ps     0, M4.W.3 only    192,918, 9.4%             83a2196
+top        run H14b, port hold buffers out     sign-off     -6.2 ps     -8.4 ps      +7.3 ps     0, not run        not recorded              83a2196
+top        run H14, port cells swapped         routed, ECO  +16.7 ps    0            -0.3 ps     0                 191,850, 9.2%             83a2196
+top        run H14                             sign-off     -0.24 ps    -0.24 ps     +7.3 ps     0, not run        191,850, 9.2%             83a2196
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 
 Run G's timing is read on global-route estimates, because the extractor refused its layout (Top clock
 tree and routing). Runs H2 and H5 are extracted, and their routed figures are after the ECO stage (Top
-routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). H12's rows are the same kinds, on the RTL of the page-list change (review row B11); the engine's row is its whole run, which the machine's memory stopped before its DRC ended. The second engine row of H12's engine is its whole run on the checkout of the test change, which passed. H13's rows are the same kinds again, on H12's RTL and engine with the port ECO stage; its routed hold is read with both corners loaded, and its sign-off hold is the worst of every mode at FF. The engine's row is the sign-off command's, in ``func``.
+routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). H12's rows are the same kinds, on the RTL of the page-list change (review row B11); the engine's row is its whole run, which the machine's memory stopped before its DRC ended. The second engine row of H12's engine is its whole run on the checkout of the test change, which passed. H13's rows are the same kinds again, on H12's RTL and engine with the port ECO stage; its routed hold is read with both corners loaded, and its sign-off hold is the worst of every mode at FF. H14's rows are the same kinds on H13's RTL and engine, with the west strip stage (H14a), the port stage's hold buffer trim (H14b) and its SLVT swaps and size step (H14); H14a's DRC is the only DRC of the three, and the routed rows' hold is again read with both corners loaded. The engine's row is the sign-off command's, in ``func``.
 
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave

@@ -16,17 +16,18 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The engine is signed off: its whole run on H12's engine, which H13 keeps, gives **SIGNOFF PASS** in all
-three modes. The top is **not signed off**. Run H13 is H12 (both levels rebuilt from synthesis, with the
-engine's wider and twice as many M6 supply pins, the page-list reads allowed to overlap on their ID and
-the return routers' edge registers placed beside their pins) with one more ECO stage on the routed top,
-which pads hold from the input ports as the sign-off command times it. On H13 the top meets setup and
-hold at sign-off in every mode, and bench, coverage, mutants, gatesim, lvs and levels pass. What stays
-open is listed below and in [signoff/pending](signoff/pending): the functional drop, which now misses only
-in a strip along the die's west edge, the `tool:` row for the SRAMs' M4 pins in the top's DRC, and the
-flat timing rows of the project's own check. The top's SDC audits did not end on the routed top, and
-`goals` and `record` need a whole run, which was not made ([Top sign-off runs](runs/top_signoff.rst),
-Run H13).
+The engine is signed off: its whole run on H12's engine, which H14 keeps, gives **SIGNOFF PASS** in all
+three modes. The top is **not signed off**. Run H14 is H13 (H12's RTL and engine, with the port hold
+ECO stage) with two changes at the layout stages: M5 pairs at half pitch and no cells at the edge in
+the spine's west strip, drawn once the cells are placed, where H13's functional drop missed; and a
+port ECO stage that also takes out hold buffers where setup is short and then swaps and sizes cells on
+the paths still short, one corner a session as the sign-off command times them. On H14 the functional
+drop meets 1.6% on both rails, hold is met in every mode, and ir, power, electrical, lvs and gatesim
+pass. What stays open is listed below and in [signoff/pending](signoff/pending): setup in `func` and
+`capture`, 0.24 ps short at one transmit slice register, the `tool:` row for the SRAMs' M4 pins in the
+top's DRC, the flat setup rows of the project's own check, and the layout tool's own final hold figure.
+The top's SDC audits and several layout checks were not run on H14, and `goals` and `record` need a
+whole run, which was not made ([Top sign-off runs](runs/top_signoff.rst), Run H14).
 
 The RTL was frozen at b99c001 and changed after it for four reasons: the top's setup misses on the
 `axi*_arready` paths in the whole run on H7 (review item A1), the interface's rule of one read per ID,
@@ -39,9 +40,10 @@ output register's load enable. An engine's page-list ID may now carry up to two 
 context, returned in order, and every other ID one read at a time ([doc/interface.rst](doc/interface.rst)).
 The engine's RTL is unchanged.
 
-The figures come from run H13 unless a row says otherwise: synthesis to GDS of both levels by
-`make array_gds` at four threads on the checkout of the port ECO commit (6f928f9), which a clean clone
-repeats byte for byte. Two trials remain options of the
+The figures come from run H14 unless a row says otherwise: synthesis to GDS of both levels by
+`make array_gds` at four threads on the checkout of the port stage's third session (59a60b9), which a
+separate checkout repeated to the same final DEF. H14a and H14b are the same flow before the port
+stage's changes ([runs/runs.rst](runs/runs.rst)). Two trials remain options of the
 flow and are not the default: a second supply grid (`ARRAY_GRID = pin_pitch`, run H10) and a scan reorder
 after the tree (`ARRAY_SCAN_REORDER = 1`, [Spine clock tree](runs/top_clock_spine.rst)), beside the earlier
 spine tree (`ARRAY_CLOCK = clock_spine`).
@@ -54,20 +56,20 @@ spine tree (`ARRAY_CLOCK = clock_spine`).
 | Mutants, at least 85% over all modules and 70% of the control-logic draw | top 26 of 30 and control logic passes, with `+test=engines` holding the lanes to one word in three so that engine 7's packer holds a beat beside an empty marker; the engine 26 of 30 and 18 of 20 | `--only mutants` on H13's testbench |
 | Coverage, 90% of lines and branches | passes at both levels | `--only` function checks and the test command, H13's testbench |
 | Engine cells, about 36,000 | 37,031 synthesized, 53,962 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), H12 |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 78,587 synthesized, 218,149 routed | H13 |
-| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | H13 |
-| Engine sign-off, all three modes | **SIGNOFF PASS**, 28 checks in all three modes with none listed: slack +44.7 ps setup, +9.3 ps hold; drop 0.43% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24 | engine's whole run on H12's engine, which H13 keeps |
-| Top sign-off, all three modes | pass: design, bench, coverage, gatesim, size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, corners, electrical (every port buffered), lvs, levels, power (594.7 mW in the workload's full-rate window, each engine copy at its own run's 56.1 mW). Every item of slack (setup and hold) and mutants (26 of 30) passes, and those two checks failed only on H12's pending rows, which listed nothing that fails and have gone. Open on listed items: ir (below), drc (rule M4.W.3 alone, the `tool:` row). Not ended: clocks, sdc, constrained, exceptions (their early runs on the placed top pass), routing. Not judged: goals, record (they need a whole run) | `--only` runs on H13, [runs/top_signoff.rst](runs/top_signoff.rst) |
-| Top setup at the slow corner | met: +12.1 ps in `func`, +11.2 ps in `capture`, +112.0 ps in `shift` | H13 |
-| Top hold at the fast corner | met: +2.6 ps in `func` and `capture`, +5.9 ps in `shift` (-1.0 ps on H12, before the port ECO stage) | H13 |
-| Functional IR drop, 1.6% a rail | 1.82% (VDD) and 1.91% (VSS), both within 2.4 um of the die's west edge beside the edge registers' clock leaf; the engine copies' feed nodes, the misses of H7 and H9, now read 1.47% and 1.53% (listed) | `--only ir` on H13, with the engine's power from its own run on the same GDS |
-| Top router markers and DRC | 0 router markers; DRC on 515 windows finds only rule M4.W.3 (3,442 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row) | H13 |
-| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H12's netlists and equal for H13's |
-| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H13 |
-| Flat timing across both levels | setup -22.7 ps in `func` and `capture` on transmit outputs, hold -6.8 ps (slow corner) and -1.2 ps (fast) on `axi0_arready` into the request slice (listed); `shift` setup and fast hold met | `make checks`, H13 |
-| Port-register skew, at most 120 ps | 94.1 ps at the slow corner | H13 |
-| Shift drop, 3.0% in all | 0.41% at the worst engine (0.58% over the top) | H13 |
-| SLVT at most 28% of cells | engine 0.8%, top 10.1% | H13 |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 78,587 synthesized, 191,850 routed | H14 |
+| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | H14 |
+| Engine sign-off, all three modes | **SIGNOFF PASS**, 28 checks in all three modes with none listed: slack +44.7 ps setup, +9.3 ps hold; drop 0.43% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24 | engine's whole run on H12's engine, which H13 and H14 keep |
+| Top sign-off, all three modes | pass on H14: ir, power (590.9 mW in the workload's full-rate window, each engine copy at its own run's 56.1 mW), electrical (every port buffered), lvs, gatesim. Open on listed items: slack (setup below), drc (rule M4.W.3 alone, the `tool:` row, run on H14a). Not run on H14: clocks, sdc, constrained, exceptions (their early runs on H14's placed top pass), routing, size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, corners, levels, which passed on H13. The function checks (design, bench, coverage, mutants) are H13's, on the same RTL and testbench. Not judged: goals, record (they need a whole run) | `--only` runs on H14, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top setup at the slow corner | -0.24 ps in `func` and `capture` at one register, `tx_ready` into `u_tx_slice.word[12]`, 1 of 86,378 endpoints (listed); +108.0 ps in `shift`. H13 met +12.1 ps | H14 |
+| Top hold at the fast corner | met: +7.3 ps in every mode | H14 |
+| Functional IR drop, 1.6% a rail | met: 1.46% (VDD) at `u_engine_3` and 1.53% (VSS) at `u_engine_4`; the west strip, 1.82% and 1.91% on H13, reads 1.00% and 1.14% at most | `--only ir` on H14, with the engine's power from its own run on the same GDS |
+| Top router markers and DRC | 0 router markers; DRC on 515 windows of H14a finds only rule M4.W.3 (4,387 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row); not run on H14's final GDS | H14a, H14 |
+| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H12's netlists and equal for H14's |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H14 |
+| Flat timing across both levels | setup -3.4 ps in `func` and `capture` on `tx_ready` into the transmit slice and on three read data registers (listed; -22.7 ps on H13); hold met in every mode (+9.8 ps slow, +8.0 ps fast) | `make checks`, H14 |
+| Port-register skew, at most 120 ps | 74.0 ps at the slow corner | H14 |
+| Shift drop, 3.0% in all | 0.41% at the worst engine (0.53% over the top) | H14 |
+| SLVT at most 28% of cells | engine 0.8%, top 9.2% | H14 |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
@@ -78,14 +80,17 @@ Known weaknesses that no check lists yet:
   east pins overflowed the placement's route estimate by 13,000 to 38,000 tracks, since the slice's own
   wires take the horizontal tracks that the 1,392 pin wires leave. `tx_ready` still reaches only the
   slice, but its outputs leave a register that stands away from the pins.
-- The routed top holds 100,880 hold buffers on H12 (124,239 on H8), and H13 adds 56 at the ports. Most sit on shift hops (Q to SI, timed in
+- The routed top holds 100,880 hold buffers on H12 (124,239 on H8), and H13 adds 56 at the ports; H14's tree took fewer, and its port stage takes out 1,068. Most sit on shift hops (Q to SI, timed in
   every mode since the scan flop's library checks SI without a condition) between flops whose clock paths
   share nothing for the last 110 to 120 ps. The scan reorder option cuts them by 70% on H8's tree but cost
   20 ps of setup at global route, and the spine tree cut 16% but cost setup too, so the builder's tree
   stays the default, and the top's registers stand about 80 ps apart against the plan's aim of 50 ps.
-- The functional drop misses 1.6% only within 2.4 um of the die's west edge, west of the first M5 strap
-  pair, where the edge registers' clock leaf and input buffers draw through the cell rails alone (H13). A
-  placement blockage or a strap pair in that strip needs a new placement.
+- The west strip's extra M5 pairs are copies of the grid's own pairs, drawn by the placement stage
+  after the grid generator has run, so the grid generator's own checks never saw them; sign-off's grid,
+  lvs and ir checks pass on H14, and its DRC ran only on H14a.
+- The port ECO stage's third session estimates what an SLVT swap costs fast hold from the slow delay
+  (15% of it), and sizes a gate before its wires are routed again; its +0.9 ps at the worst register
+  came out at -0.24 ps at sign-off.
 - The layout tool's extraction reads 8 to 12% less capacitance than the sign-off command's on the same
   routed top and the top's clock latency about 30 ps shorter at the slow corner, so the flow's repair
   works on figures a few picoseconds apart from sign-off. The port ECO stage times each corner alone, as
@@ -144,7 +149,7 @@ The build folder `build/` is created by make; it may be a link to a cache folder
 | `make ci` | the test command: lock, design, bench and coverage of the sign-off command at both levels and the top's mutants, both levels through detailed routing with their router markers and routed slack held to the pending list, the floorplan and scan checks, early sign-off, and equivalence of the engine's synthesized, placed and routed netlists and of the top's synthesized netlist; it closes with a line `N passed, N failed` |
 | `make engine_views`, `make engine_gds` | the engine to its routed database, its LEF and Liberty views at SS, TT and FF, and its GDS |
 | `make array_place` | top synthesis (engines as black boxes), floorplan, placement and scan stitching |
-| `make array_clock`, `make array_global_route`, `make array_route`, `make array_final`, `make array_gds` | the top's clock tree (`ARRAY_CLOCK=clock_spine` for the tree along the spine), global route with repair, detailed route, final database and merged GDS; the final stage follows the ECO stages `array_eco_route`, `array_eco_test` and `array_eco_scan` |
+| `make array_clock`, `make array_global_route`, `make array_route`, `make array_final`, `make array_gds` | the top's clock tree (`ARRAY_CLOCK=clock_spine` for the tree along the spine), global route with repair, detailed route, final database and merged GDS; the final stage follows the ECO stages `array_eco_route`, `array_eco_test`, `array_eco_scan` and `array_eco_ports` |
 | `make views` | the hand-off views of both levels |
 | `make signoff` | both levels to GDS, the sign-off command on the engine and then the top, and the own checks |
 | `make checks` | the own checks: flat timing, port-register skew, shift and functional IR, SLVT share, and the DRC markers inside the engines' SRAMs, which stand in for the sign-off command there |
