@@ -42,7 +42,7 @@ The engine's RTL is unchanged.
 
 The figures come from run H14 unless a row says otherwise: synthesis to GDS of both levels by
 `make array_gds` at four threads on the checkout of the port stage's third session (59a60b9), which a
-separate checkout repeated to the same final DEF. H14a and H14b are the same flow before the port
+clean clone repeats byte for byte (its test command passed 16 of 16 in 80 minutes). H14a and H14b are the same flow before the port
 stage's changes ([runs/runs.rst](runs/runs.rst)). Two trials remain options of the
 flow and are not the default: a second supply grid (`ARRAY_GRID = pin_pitch`, run H10) and a scan reorder
 after the tree (`ARRAY_SCAN_REORDER = 1`, [Spine clock tree](runs/top_clock_spine.rst)), beside the earlier
