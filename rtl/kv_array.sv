@@ -230,7 +230,8 @@ module kv_array (
 
   // registers
   kv_csr #(
-    .ENGINES (ENGINES)
+    .ENGINES    (ENGINES),
+    .HOP_STAGES (HOP_STAGES)
   ) u_csr (
     .clk_lite     (clk_lite),
     .lite_rst     (lite_rst),

@@ -1,5 +1,6 @@
 module kv_csr #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 8,
+  parameter int HOP_STAGES = 1
 ) (
   input  logic                  clk_lite,
   input  logic                  lite_rst,
@@ -106,7 +107,7 @@ module kv_csr #(
   logic [ENGINE_BITS-1:0] core_engine;
   logic                   response_held;
   logic [31:0]            response_data;
-  logic [ENGINES-1:0]     invalidate_pending;
+  logic [2:0]             invalidate_pending;
 
   // address decode
   assign aw_local = aw_addr[15:6] == '0;
@@ -281,7 +282,7 @@ module kv_csr #(
   // the counters and status come from the core domain on synchronous paths
   always_comb begin
     status = '0;
-    status[0] = (|invalidate_pending) | (|engine_sweep);
+    status[0] = (invalidate_pending != 3'd0) | (|engine_sweep);
     status[15:8] = engine_busy;
     status[16] = core_rst;
   end
@@ -312,7 +313,7 @@ module kv_csr #(
       reg_valid <= '0;
       response_held <= 1'b0;
       invalidate <= 1'b0;
-      invalidate_pending <= '0;
+      invalidate_pending <= 3'd0;
     end else begin
       reg_valid <= '0;
       if (core_take) begin
@@ -329,11 +330,13 @@ module kv_csr #(
         response_held <= 1'b0;
       end
 
+      // pending until engine_sweep shows each engine's state from the pulse's arrival on: the hop down,
+      // the engine's edge register, its sweep flag and the hop up
       invalidate <= invalidate_request & lite_tick;
       if (invalidate_request && lite_tick) begin
-        invalidate_pending <= '1;
-      end else begin
-        invalidate_pending <= invalidate_pending & ~engine_sweep;
+        invalidate_pending <= 3'(2 * HOP_STAGES + 2);
+      end else if (invalidate_pending != 3'd0) begin
+        invalidate_pending <= invalidate_pending - 3'd1;
       end
     end
   end
