@@ -21,6 +21,7 @@ module kv_clock_unit (
   localparam logic [3:0] SETTLE_END = 4'd7;
   localparam logic [3:0] CAPTURE_END = 4'd1;
 
+  logic       scan_en_sync;
   logic [2:0] state;
   logic [2:0] state_next;
   logic [3:0] count;
@@ -32,6 +33,14 @@ module kv_clock_unit (
   logic [3:0] phase_enable;
   logic       lite_enable;
 
+  // every sequencer register acts on one synchronized copy of the pin, since their clocks stand apart
+  kv_sync u_scan_en_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (scan_en),
+    .sync_out (scan_en_sync)
+  );
+
   // sequencer
   always_comb begin
     state_next = state;
@@ -39,7 +48,7 @@ module kv_clock_unit (
     case (state)
       HOLD: begin
         count_next = '0;
-        if (scan_en) begin
+        if (scan_en_sync) begin
           state_next = SETTLE_SHIFT;
         end
       end
@@ -52,7 +61,7 @@ module kv_clock_unit (
       SHIFT: begin
         if (count == PERIOD_END) begin
           count_next = '0;
-          if (!scan_en) begin
+          if (!scan_en_sync) begin
             state_next = SETTLE_CAPTURE;
           end
         end
