@@ -224,8 +224,8 @@ module kv_out_packer #(
     assign page_beats = 13'd32 << page_code[c];
     assign page_pop[c] = ~start & page_valid[c] & (crossing | ~current_valid[c]);
 
-    // the next page is already read ahead at every crossing inside a descriptor
-    assert property (@(posedge clk) disable iff (rst) (crossing & ~head_last) |-> page_valid[c]);
+    // a beat leaves only within its context's current page; a late next page holds the beat back
+    assert property (@(posedge clk) disable iff (rst) sent |-> current_valid[c] & (beats_left[c] != 13'd0));
 
     always_ff @(posedge clk) begin
       if (rst) begin
