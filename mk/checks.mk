@@ -23,8 +23,9 @@ OWN_CHECKS := python3 scripts/own_checks.py
 # stops the session, which fails the check
 
 .PHONY: checks check_flat_timing check_port_skew check_shift_ir check_func_ir check_slvt check_drc_sram checks_estimated
+.PHONY: check_scan_en check_scan_en_case
 
-checks: check_flat_timing check_port_skew check_shift_ir check_func_ir check_slvt check_drc_sram
+checks: check_flat_timing check_port_skew check_shift_ir check_func_ir check_slvt check_drc_sram check_scan_en
 
 # flat timing across both levels, one session for each mode and corner (make -j3 runs three at once, 3 GB each)
 FLAT_SESSIONS := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
@@ -114,3 +115,23 @@ checks_estimated: $(ESTIMATE_DIR)/kv_engine.v $(ESTIMATE_DIR)/kv_array.v
 		ENGINE_DB=$(ESTIMATE_ENGINE_DIR)/$(ESTIMATE_ENGINE_STAGE).odb ARRAY_DB=$(ESTIMATE_ARRAY_DIR)/$(ESTIMATE_ARRAY_STAGE).odb \
 		IR_ENGINE_PARASITICS=estimate IR_ARRAY_PARASITICS=estimate \
 		CHECK_DATA="engine $(ESTIMATE_ENGINE_DIR)/$(ESTIMATE_ENGINE_STAGE) and top $(ESTIMATE_ARRAY_DIR)/$(ESTIMATE_ARRAY_STAGE), not routed, parasitics estimated from placement"
+
+# scan_en reaches the sequencer through the clock unit's synchronizer alone, so no two of its registers can take
+# different values of the pin; the case file gives the check a netlist that it must refuse
+SCAN_EN_NETLIST ?= $(ARRAY_NETLIST)
+SCAN_EN_ENGINE_VIEWS ?= $(ENGINE_VIEWS)
+scan_en_check = SCAN_EN_NETLIST=$(1) SCAN_EN_ENGINE_VIEWS=$(SCAN_EN_ENGINE_VIEWS) SCAN_EN_OUT=$(2) \
+	$(RUN_LAYOUT) scripts/scan_en_fanout.tcl > $(2)/session.log 2>&1
+
+check_scan_en:
+	@mkdir -p $(CHECKS_DIR)/scan_en
+	@$(call scan_en_check,$(SCAN_EN_NETLIST),$(CHECKS_DIR)/scan_en) || { tail -20 $(CHECKS_DIR)/scan_en/session.log; exit 1; }
+	@grep '^scan_en reaches one register' $(CHECKS_DIR)/scan_en/session.log
+
+check_scan_en_case:
+	@mkdir -p $(CHECKS_DIR)/scan_en_case
+	@if $(call scan_en_check,tests/cases/scan_en_two_registers.v,$(CHECKS_DIR)/scan_en_case); then \
+	  echo "FAIL: the scan_en check passed a netlist whose sequencer register takes the pin"; exit 1; fi
+	@grep -q 'scan_en reaches more than' $(CHECKS_DIR)/scan_en_case/session.log \
+	  || { echo "FAIL: the scan_en check stopped for another reason"; tail -5 $(CHECKS_DIR)/scan_en_case/session.log; exit 1; }
+	@echo "pass: the scan_en check refuses tests/cases/scan_en_two_registers.v"

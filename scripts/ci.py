@@ -108,6 +108,8 @@ def main():
         ("array route", "make array_final"),
         ("array route check", (check_route, "kv_array", f"build/kv_array/reports/{final_stage}/route_drc.rpt",
                                "build/kv_array/reports/final/summary.txt")),
+        ("array scan_en structure", f"make check_scan_en SCAN_EN_NETLIST=build/kv_array/final/kv_array.v CHECKS_DIR={out}/checks"),
+        ("scan_en check case", f"make check_scan_en_case CHECKS_DIR={out}/checks"),
         # the final netlist's proof gets no answer within its budget, which signoff/pending lists
         ("array equivalence", "make build/kv_array/eqcheck/synth.pass"),
     ]
