@@ -69,7 +69,11 @@
       "+test=resets",
       "+test=reset_min +seed=3",
       "+test=scan",
-      "+test=engines +seed=2"
+      "+test=engines +seed=2",
+      "+test=heads_change",
+      "+test=base_change",
+      "+test=sweep_status",
+      "+test=page_wait +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -299,10 +299,18 @@ module kv_array_tb;
     lite_low_edges = lite_rst_n ? 0 : lite_low_edges + 1;
   end
 
-  // scan enable as the design holds it
-  logic scan_en_held;
+  // scan enable as the design holds it, and the edges that first sample each change of it
+  logic   scan_en_held;
+  longint scan_rise_edge;
+  longint scan_fall_edge;
 
   always @(posedge clk) begin
+    if (scan_en && !scan_en_held) begin
+      scan_rise_edge = cycle;
+    end
+    if (!scan_en && scan_en_held) begin
+      scan_fall_edge = cycle;
+    end
     scan_en_held <= scan_en;
   end
 
@@ -1852,8 +1860,70 @@ module kv_array_tb;
     wait_idle("reset_min recovery");
   endtask
 
+  // The first phase 0 pulse of a pass comes at the 11th edge after the one that first samples scan_en
+  // high. A pass ends with the period at whose count 11 scan_en is sampled low, and a fall first sampled
+  // at count 12 or 13 shifts one more period. Capture pulses follow 8 settle cycles after the last one.
+  localparam int SHIFT_START = 11;
+  localparam int SHIFT_PERIOD = 14;
+  localparam int LAST_SAMPLE = 11;
+
+  // scan_en falls so that it is first sampled low at the given count; returns the shift periods
+  // that follow the period of the fall
+  task automatic end_pass(int fall_count, output int periods);
+    longint edges_from;
+    longint reference;
+    longint offsets [$];
+    int count;
+    int first;
+
+    edges_from = csr_edge_count;
+    while (csr_edge_count == edges_from) begin
+      @(negedge clk);
+    end
+    reference = csr_edges[csr_edges.size() - 1];
+    wait_cycles(fall_count - 1);
+    scan_en = 1'b0;
+    edges_from = csr_edge_count;
+    wait_cycles(3 * SHIFT_PERIOD + 20);
+    if (scan_fall_edge - reference != fall_count) begin
+      fail($sformatf("scan: scan_en first sampled low at count %0d, the bench meant count %0d", scan_fall_edge -
+                     reference, fall_count));
+    end
+    count = int'(csr_edge_count - edges_from);
+    first = csr_edges.size() - count;
+    for (int i = 0; i < count; i++) begin
+      offsets.push_back(csr_edges[first + i] - reference);
+    end
+    periods = 0;
+    while (periods < offsets.size() && offsets[periods] == SHIFT_PERIOD * (periods + 1)) begin
+      periods++;
+    end
+    $display("scan: scan_en sampled low at count %0d, pulses on csr_clk at %p cycles after the period's first", fall_count,
+             offsets);
+    if (offsets.size() != periods + 1 || offsets[periods] < SHIFT_PERIOD * (periods + 1) + 8 ||
+        offsets[periods] > SHIFT_PERIOD * (periods + 1) + 8 + 2) begin
+      fail($sformatf("scan: after scan_en sampled low at count %0d, pulses at %p, expected %0d shift pulses and one capture pulse",
+                     fall_count, offsets, periods));
+    end
+  endtask
+
+  // scan_en rises and the pass starts
+  task automatic start_pass();
+    longint edges_from;
+    int count;
+    scan_en = 1'b1;
+    edges_from = csr_edge_count;
+    wait_cycles(SHIFT_START + 4);
+    count = int'(csr_edge_count - edges_from);
+    if (count != 1 || csr_edges[csr_edges.size() - 1] - scan_rise_edge != SHIFT_START) begin
+      fail($sformatf("scan: first pulse of the pass %0d cycles after the edge that sampled scan_en high, expected %0d",
+                     count == 0 ? -1 : csr_edges[csr_edges.size() - count] - scan_rise_edge, SHIFT_START));
+    end
+  endtask
+
   // shift, capture and back to functional mode
   task automatic test_scan();
+    int periods [14];
     longint edges_from;
     longint fall_cycle;
     longint rise_cycle;
@@ -1927,8 +1997,9 @@ module kv_array_tb;
     if (restart.size() < 3) begin
       fail($sformatf("restart: %0d pulses", restart.size()));
     end else begin
-      if (restart[0] < 8 || restart[0] > 11) begin
-        fail($sformatf("restart: first pulse %0d cycles after scan_en rose", restart[0]));
+      if (restart[0] - (scan_rise_edge - rise_cycle) != SHIFT_START) begin
+        fail($sformatf("restart: first pulse %0d cycles after the edge that sampled scan_en high, expected %0d",
+                       restart[0] - (scan_rise_edge - rise_cycle), SHIFT_START));
       end
       for (int i = 1; i < restart.size(); i++) begin
         if (restart[i] - restart[i - 1] != 14) begin
@@ -1937,8 +2008,24 @@ module kv_array_tb;
       end
     end
 
-    // back to functional mode
+    // the count at which scan_en is sampled low decides the pass's last period
     scan_en = 1'b0;
+    wait_cycles(40);
+    for (int fall_count = 8; fall_count < SHIFT_PERIOD; fall_count++) begin
+      start_pass();
+      end_pass(fall_count, periods[fall_count]);
+      if (periods[fall_count] != (fall_count > LAST_SAMPLE ? 1 : 0)) begin
+        fail($sformatf("scan: scan_en first sampled low at count %0d gave %0d more shift periods, expected %0d",
+                       fall_count, periods[fall_count], fall_count > LAST_SAMPLE ? 1 : 0));
+      end
+      wait_cycles(20);
+    end
+    if (periods[12] != periods[10] + 1) begin
+      fail($sformatf("scan: a fall sampled at count 12 shifted %0d periods more than one sampled at count 10, expected one",
+                     periods[12] - periods[10]));
+    end
+
+    // back to functional mode
     wait_cycles(30);
     test_mode = 1'b0;
     memory_enable = 1'b1;
@@ -2321,6 +2408,370 @@ module kv_array_tb;
     $display("engines: ways, staging order and waits, arbiter order, empty marks and context order checked on every engine");
   endtask
 
+  // NUM_HEADS written, or returned to 1 by a lite reset, after the fifth burst of a tile has been
+  // taken. Each burst reads head + token * NUM_HEADS with either value, and the lines at the new
+  // value's addresses hold the model's data, so the beats stay checkable whichever value a burst took.
+  localparam int CHANGE_HEAD = 16;
+  localparam int CHANGE_TOKEN = 4;
+  localparam logic [6:0] CHANGE_HEADS_FROM = 7'd40;
+  localparam logic [6:0] CHANGE_HEADS_TO = 7'd3;
+
+  task automatic heads_change_case(int round, bit lite);
+    logic [127:0] data;
+    transfer_model probe;
+    logic [47:0] frame_base;
+    logic [47:0] burst_from [TOKENS];
+    logic [47:0] burst_to [TOKENS];
+    logic [1:0]  resp;
+    bit          done;
+    bit          changed;
+    int          heads_to;
+    int          moved;
+    string       what;
+
+    heads_to = lite ? 1 : int'(CHANGE_HEADS_TO);
+    what = lite ? "lite reset" : "NUM_HEADS write";
+    configure(48'h4E00_0000_0000 + 48'(64 * $urandom_range(5000)), CHANGE_HEADS_FROM);
+    data = make_descriptor(16'h5400 + 16'(round), 11, 1, CHANGE_HEAD, 1, 200 + round, 1, 7, 0);
+    probe = new(data, pt_base_reg, num_heads_reg);
+    frame_base = {probe.tile_frame[0], 12'd0};
+    burst_alias.delete();
+    for (int token = 0; token < TOKENS; token++) begin
+      burst_from[token] = probe.burst_address(0, token);
+      burst_to[token] = frame_base + 48'((token * heads_to + CHANGE_HEAD) * VECTOR_BYTES);
+      if (burst_to[token] != burst_from[token]) begin
+        burst_alias[burst_to[token]] = burst_from[token];
+        for (int word = 0; word < VECTOR_BYTES / 8; word++) begin
+          write_word(burst_to[token] + 48'(8 * word), read_word(burst_from[token] + 48'(8 * word)));
+        end
+      end
+    end
+
+    // change after the burst of token 4 was taken
+    data_read_trace.delete();
+    trace_data_reads = 1'b1;
+    send(data);
+    while (data_read_trace.size() <= CHANGE_TOKEN) begin
+      @(negedge clk);
+    end
+    if (lite) begin
+      pulse_resets(1'b0, 1'b1, RESET_MIN);
+    end else begin
+      csr_write(REG_NUM_HEADS, 32'(CHANGE_HEADS_TO), 4'hf, resp, done, 1'b1);
+      num_heads_reg = CHANGE_HEADS_TO;
+      if (!done || resp != RESP_OKAY) begin
+        fail($sformatf("heads change: NUM_HEADS write done %0d resp %0d", done, resp));
+      end
+    end
+    wait_idle("heads change");
+    trace_data_reads = 1'b0;
+
+    // every burst at one of the two values, and after a lite reset never back to the old one
+    if (data_read_trace.size() != TOKENS) begin
+      fail($sformatf("heads change by %s: %0d data reads for a tile of %0d bursts", what, data_read_trace.size(),
+                     TOKENS));
+    end
+    changed = 1'b0;
+    moved = 0;
+    foreach (data_read_trace[token]) begin
+      if (token >= TOKENS) begin
+        break;
+      end
+      if (data_read_trace[token] == burst_to[token] && burst_to[token] != burst_from[token]) begin
+        changed = 1'b1;
+        moved++;
+      end else if (data_read_trace[token] != burst_from[token]) begin
+        fail($sformatf("heads change by %s: burst of token %0d read at %h, expected %h (NUM_HEADS %0d) or %h (NUM_HEADS %0d)",
+                       what, token, data_read_trace[token], burst_from[token], CHANGE_HEADS_FROM, burst_to[token],
+                       heads_to));
+      end else if (lite && changed && token > 0) begin
+        fail($sformatf("heads change by lite reset: burst of token %0d read at %h with NUM_HEADS %0d after an earlier burst took 1",
+                       token, data_read_trace[token], CHANGE_HEADS_FROM));
+      end
+    end
+    $display("heads change by %s: %0d of %0d bursts took NUM_HEADS %0d", what, moved, TOKENS, heads_to);
+    if (moved == 0) begin
+      fail($sformatf("heads change by %s: no burst took the new value, so the change missed the tile", what));
+    end
+    burst_alias.delete();
+  endtask
+
+  task automatic test_heads_change();
+    start('0, CHANGE_HEADS_FROM);
+    wait_ready();
+    arready_pct = 15;
+    latency_min = 30;
+    latency_max = 30;
+    for (int round = 0; round < 4; round++) begin
+      heads_change_case(round, round % 2 == 1);
+    end
+  endtask
+
+  // PT_BASE changed while walks form their line addresses. Every key has a present entry in two tables
+  // with different frames, and a walk on the second table's line moves its descriptor to that frame. A
+  // line formed from parts of both bases lies in neither table and fails the walk check.
+  localparam logic [47:0] BASE_FIRST = 48'h5F_0000_0040;
+  localparam logic [47:0] BASE_SECOND = 48'h5F_FFFF_FFC0;
+  localparam logic [47:0] BASE_BEFORE_RESET = 48'h1B_F48C_4C80;
+  localparam int BASE_KEYS = 96;
+  localparam int BASE_ROUNDS = 24;
+
+  bit base_toggling;
+  bit base_toggle_busy;
+  longint base_writes;
+
+  function automatic logic [127:0] two_table_descriptor(logic [15:0] seq);
+    logic [127:0] data;
+    logic [63:0] entry;
+    logic [63:0] first;
+    data = make_descriptor(seq, 13, 1, $urandom_range(63), 1, 300, 1, $urandom_range(2), $urandom_range(7));
+    first = read_word(entry_address(pt_base_reg, page_table_key(seq, 13, 300)));
+    do begin
+      entry = random64();
+    end while (entry[35:0] == first[35:0]);
+    entry[63] = 1'b1;
+    write_word(entry_address(second_table_base, page_table_key(seq, 13, 300)), entry);
+    return data;
+  endfunction
+
+  task automatic toggle_base();
+    bit second;
+    second = 1'b0;
+    base_toggle_busy = 1'b1;
+    while (base_toggling) begin
+      second = !second;
+      write_register(REG_PT_BASE_LO, second ? BASE_SECOND[31:0] : BASE_FIRST[31:0]);
+      base_writes++;
+      wait_cycles($urandom_range(5));
+    end
+    base_toggle_busy = 1'b0;
+  endtask
+
+  task automatic test_base_change();
+    longint walks_from;
+    longint second_from;
+    longint accepted;
+
+    start(BASE_FIRST, 7'd1);
+    wait_ready();
+    latency_min = 8;
+    latency_max = 40;
+    second_table_base = BASE_SECOND;
+    second_table_on = 1'b1;
+
+    // writes of PT_BASE_LO back to back while every engine walks fresh keys
+    walks_from = walk_reads;
+    second_from = second_table_walks;
+    for (int n = 0; n < BASE_KEYS; n++) begin
+      send(two_table_descriptor(16'h5600 + 16'(n)));
+    end
+    base_toggling = 1'b1;
+    fork
+      toggle_base();
+    join_none
+    wait_idle("base change");
+    base_toggling = 1'b0;
+    wait (!base_toggle_busy);
+    $display("base change: %0d walks, %0d on the second table, %0d PT_BASE_LO writes", walk_reads - walks_from,
+             second_table_walks - second_from, base_writes);
+    if (second_table_walks == second_from || second_table_walks - second_from == walk_reads - walks_from) begin
+      fail("base change: the walks did not read both tables, so no write fell among them");
+    end
+
+    // a lite reset among the walks returns PT_BASE to 0
+    walks_from = walk_reads;
+    second_from = second_table_walks;
+    second_table_base = '0;
+    for (int round = 0; round < BASE_ROUNDS; round++) begin
+      configure(BASE_BEFORE_RESET, 7'd1);
+      accepted = descriptors_accepted;
+      for (int n = 0; n < 16; n++) begin
+        send(two_table_descriptor(16'h5700 + 16'(16 * round + n)));
+      end
+      while (descriptors_accepted == accepted) begin
+        @(negedge clk);
+      end
+      wait_cycles($urandom_range(60));
+      pulse_resets(1'b0, 1'b1, RESET_MIN);
+      write_register(REG_CTRL, 32'd1);
+      wait_idle("base change lite reset");
+    end
+    $display("base change by lite reset: %0d walks, %0d at PT_BASE 0", walk_reads - walks_from,
+             second_table_walks - second_from);
+    if (second_table_walks == second_from || second_table_walks - second_from == walk_reads - walks_from) begin
+      fail("base change by lite reset: the walks did not read both tables");
+    end
+    second_table_on = 1'b0;
+  endtask
+
+  // A second INVALIDATE taken about one sweep after the first, answered at once. The STATUS read whose
+  // address is taken at the first csr_clk edge after the response, and every read after it, shows bit 0
+  // at 1 until the sweep ends and at 0 from then on.
+  localparam int SWEEP_SECOND_FROM = 244;
+  localparam int SWEEP_SECOND_TO = 272;
+  localparam int SWEEP_READS = 200;
+
+  // AW and W together, driven for the csr_clk edge after the first one at or past edge_from
+  task automatic write_at_edge(logic [15:0] addr, logic [31:0] data, longint edge_from, output longint taken,
+                               output longint response);
+    taken = -1;
+    response = -1;
+    csr_write_active = 1'b1;
+    do begin
+      @(posedge csr_clk);
+    end while (cycle < edge_from);
+    @(negedge csr_clk);
+    csr_awvalid = 1'b1;
+    csr_awaddr = addr;
+    csr_wvalid = 1'b1;
+    csr_wdata = data;
+    csr_wstrb = 4'hf;
+    csr_bready = 1'b1;
+    while (taken < 0) begin
+      if (csr_awready && csr_wready) begin
+        @(posedge csr_clk);
+        taken = cycle;
+      end else if (csr_awready || csr_wready) begin
+        fail($sformatf("write at %h: address and data ready in different cycles", addr));
+        @(posedge csr_clk);
+      end else begin
+        @(posedge csr_clk);
+      end
+      @(negedge csr_clk);
+    end
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    while (response < 0) begin
+      if (csr_bvalid) begin
+        @(posedge csr_clk);
+        response = cycle;
+        if (csr_bresp != RESP_OKAY) begin
+          fail($sformatf("write at %h answered %0d", addr, csr_bresp));
+        end
+      end else begin
+        @(posedge csr_clk);
+      end
+      @(negedge csr_clk);
+      if (cycle - taken > 100) begin
+        fail($sformatf("no write response at %h", addr));
+        break;
+      end
+    end
+    csr_bready = 1'b0;
+    csr_write_active = 1'b0;
+    register_checks++;
+  endtask
+
+  // one read, its address driven at the current falling edge of csr_clk
+  task automatic read_now(logic [15:0] addr, output logic [31:0] data, output longint taken);
+    int waited;
+    taken = -1;
+    data = 'x;
+    csr_read_active = 1'b1;
+    csr_arvalid = 1'b1;
+    csr_araddr = addr;
+    csr_rready = 1'b1;
+    waited = 0;
+    while (taken < 0 && waited < 100) begin
+      if (csr_arready) begin
+        @(posedge csr_clk);
+        taken = cycle;
+      end else begin
+        @(posedge csr_clk);
+      end
+      @(negedge csr_clk);
+      waited++;
+    end
+    csr_arvalid = 1'b0;
+    while (!csr_rvalid && waited < 100) begin
+      @(negedge csr_clk);
+      waited++;
+    end
+    if (waited >= 100) begin
+      fail($sformatf("no read response at %h", addr));
+    end
+    data = csr_rdata;
+    @(negedge csr_clk);
+    csr_rready = 1'b0;
+    csr_read_active = 1'b0;
+    register_checks++;
+  endtask
+
+  task automatic test_sweep_status();
+    longint first_taken;
+    longint second_taken;
+    longint response;
+    longint address_taken;
+    longint fall;
+    logic [31:0] value;
+    int ones;
+    bit low_seen;
+
+    start('0, 7'd1);
+    wait_ready();
+    for (int delay = SWEEP_SECOND_FROM; delay <= SWEEP_SECOND_TO; delay += 2) begin
+      wait_cycles(400);
+      write_at_edge(REG_INVALIDATE, 32'd1, 0, first_taken, response);
+      write_at_edge(REG_INVALIDATE, 32'd1, first_taken + delay - 2, second_taken, response);
+      ones = 0;
+      low_seen = 1'b0;
+      fall = -1;
+
+      // reads back to back from the first edge after the response
+      for (int n = 0; n < SWEEP_READS; n++) begin
+        read_now(REG_STATUS, value, address_taken);
+        if (n == 0 && address_taken != response + 2) begin
+          fail($sformatf("sweep status: first STATUS read taken %0d cycles after the write response", address_taken -
+                         response));
+        end
+        if (value[0]) begin
+          ones++;
+          if (low_seen) begin
+            fail($sformatf("sweep status, second INVALIDATE %0d cycles after the first: STATUS bit 0 read 1 at cycle %0d after it had read 0 at cycle %0d",
+                           second_taken - first_taken, address_taken, fall));
+          end
+        end else if (!low_seen) begin
+          low_seen = 1'b1;
+          fall = address_taken;
+          if (n == 0) begin
+            fail($sformatf("sweep status, second INVALIDATE %0d cycles after the first: STATUS bit 0 read 0 in the first read after the write response",
+                           second_taken - first_taken));
+          end
+        end
+        if (low_seen && address_taken - fall > 40) begin
+          break;
+        end
+      end
+      $display("sweep status: second INVALIDATE %0d cycles after the first, bit 0 read 1 in %0d reads, 0 from %0d cycles after the response",
+               second_taken - first_taken, ones, fall - response);
+      if (!low_seen) begin
+        fail($sformatf("sweep status: STATUS bit 0 still 1 %0d reads after the second INVALIDATE", SWEEP_READS));
+      end
+    end
+  endtask
+
+  // Receiver pages of 512 B to 2 KB with data answered in 1 to 8 cycles and page-list lines in 600 to
+  // 1,500, so beats wait at page crossings for the next page's address.
+  task automatic test_page_wait();
+    logic [127:0] data;
+    transfer_model probe;
+    start(48'h6A00_0000_0000 + 48'(64 * $urandom_range(5000)), 7'($urandom_range(64, 1)));
+    wait_ready();
+    latency_min = 1;
+    latency_max = 8;
+    for (int n = 0; n < 24; n++) begin
+      data = make_descriptor(16'h5800 + 16'(n % 4), $urandom_range(3), 1, $urandom_range(63), $urandom_range(2, 1),
+                             $urandom_range(15), 2, $urandom_range(2), $urandom_range(7));
+      probe = new(data, pt_base_reg, num_heads_reg);
+      for (longint line = 0; line < probe.page_lines; line++) begin
+        slow_reads[probe.page_line_address(line)] = $urandom_range(1500, 600);
+      end
+      send(data);
+    end
+    wait_idle("page wait");
+    slow_reads.delete();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2375,6 +2826,10 @@ module kv_array_tb;
       "reset_min":    test_reset_min();
       "scan":         test_scan();
       "engines":      test_engines();
+      "heads_change": test_heads_change();
+      "base_change":  test_base_change();
+      "sweep_status": test_sweep_status();
+      "page_wait":    test_page_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

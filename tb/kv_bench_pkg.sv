@@ -66,6 +66,12 @@ package kv_bench_pkg;
   longint line_rank [logic [47:0]];
   longint rank_next [8];
 
+  // data reads that another value of NUM_HEADS may place elsewhere, counted against the address the model
+  // expects, and the order of every data read while the trace is on
+  logic [47:0] burst_alias [logic [47:0]];
+  bit          trace_data_reads;
+  logic [47:0] data_read_trace [$];
+
   function automatic void fail(string what);
     errors++;
     if (errors <= 40) begin
@@ -111,6 +117,13 @@ package kv_bench_pkg;
   int               serial_counter;
   descriptor_record checked_record;
   longint           checked_beat;
+
+  // A second page table that a walk may read while PT_BASE changes. A walk on its line moves the
+  // descriptor to that table's frames.
+  bit               second_table_on;
+  logic [47:0]      second_table_base;
+  descriptor_record second_table_owner [logic [47:0]];
+  longint           second_table_walks;
 
   function automatic string describe(descriptor_record record);
     return $sformatf("descriptor %0d (tag %0d seq %h tiles %0d beats %0d engine %0d)", record.number,
@@ -163,7 +176,48 @@ package kv_bench_pkg;
     foreach (walk_seen[line]) begin
       walk_lines[line]++;
     end
+    if (second_table_on) begin
+      for (longint tile = 0; tile < record.model.tiles; tile++) begin
+        second_table_owner[second_table_line(record, tile)] = record;
+      end
+    end
     return record;
+  endfunction
+
+  function automatic logic [47:0] second_table_line(descriptor_record record, longint tile);
+    int layer;
+    int head;
+    int block;
+    logic [47:0] entry_addr;
+    record.model.tile_position(tile, layer, head, block);
+    entry_addr = entry_address(second_table_base, page_table_key(record.model.desc.seq, layer, block));
+    return {entry_addr[47:6], 6'd0};
+  endfunction
+
+  // the walk read the second table, so the tiles take its frames and their bursts move with them
+  function automatic void use_second_table(descriptor_record record);
+    logic [47:0] burst;
+    for (longint tile = 0; tile < record.model.tiles; tile++) begin
+      if (!record.model.tile_fault[tile]) begin
+        for (int token = 0; token < TOKENS; token++) begin
+          burst = record.model.burst_address(tile, token);
+          if (burst_budget.exists(burst) && burst_budget[burst] > 0) begin
+            burst_budget[burst]--;
+            if (burst_budget[burst] == 0) begin
+              burst_budget.delete(burst);
+            end
+          end
+        end
+      end
+    end
+    record.model = new(record.data, second_table_base, 7'(record.model.num_heads));
+    for (longint tile = 0; tile < record.model.tiles; tile++) begin
+      if (!record.model.tile_fault[tile]) begin
+        for (int token = 0; token < TOKENS; token++) begin
+          burst_budget[record.model.burst_address(tile, token)]++;
+        end
+      end
+    end
   endfunction
 
   function automatic void release_descriptor(descriptor_record record);
@@ -205,6 +259,7 @@ package kv_bench_pkg;
     end
     burst_budget.delete();
     walk_lines.delete();
+    second_table_owner.delete();
     tag_counter = 0;
     core_epoch++;
   endfunction
@@ -321,6 +376,7 @@ package kv_bench_pkg;
     int engine_id;
     descriptor_record record;
     longint line;
+    logic [47:0] burst;
     if (!checks_on) begin
       return;
     end
@@ -336,7 +392,10 @@ package kv_bench_pkg;
       if (len != 8'd0) begin
         fail($sformatf("engine %0d page-table read with arlen %0d", engine, len));
       end
-      if (!walk_lines.exists(addr)) begin
+      if (second_table_on && second_table_owner.exists(addr) && !walk_lines.exists(addr)) begin
+        second_table_walks++;
+        use_second_table(second_table_owner[addr]);
+      end else if (!walk_lines.exists(addr)) begin
         fail($sformatf("engine %0d page-table read at %h, which no outstanding descriptor needs", engine, addr));
       end
     end else if (engine_id == 14) begin
@@ -370,13 +429,17 @@ package kv_bench_pkg;
       if (len != 8'd3) begin
         fail($sformatf("engine %0d data read at %h with arlen %0d", engine, addr, len));
       end
-      if (!burst_budget.exists(addr) || burst_budget[addr] == 0) begin
+      if (trace_data_reads) begin
+        data_read_trace.push_back(addr);
+      end
+      burst = burst_alias.exists(addr) ? burst_alias[addr] : addr;
+      if (!burst_budget.exists(burst) || burst_budget[burst] == 0) begin
         fail($sformatf("engine %0d data read at %h (id %0d), which no outstanding descriptor still needs",
                        engine, addr, engine_id));
       end else begin
-        burst_budget[addr]--;
-        if (burst_budget[addr] == 0) begin
-          burst_budget.delete(addr);
+        burst_budget[burst]--;
+        if (burst_budget[burst] == 0) begin
+          burst_budget.delete(burst);
         end
       end
     end

@@ -6,8 +6,9 @@ module kv_scan_tb;
   localparam int CHAINS = 160;
   localparam int SHIFT_PERIOD = 14;
   localparam int PHASE_STEP = 3;
-  // the first shift pulse ends count 0, after the edge that takes scan_en and 8 settle cycles
-  localparam int FIRST_PULSE = 9;
+  // the first shift pulse ends count 0, after the edge that takes scan_en, its two synchronizer stages
+  // and 8 settle cycles
+  localparam int FIRST_PULSE = 11;
   localparam int STROBE = 7;
   localparam int MAX_PERIODS = 2048;
 
@@ -276,6 +277,7 @@ module kv_scan_tb;
           if (pass == 0 && period + 1 == longest) begin
             chains_full = $realtime;
           end
+          // sampled low at count 8, before count 11, so the pass ends with this period
           if (period + 1 == periods) begin
             scan_en = 1'b0;
           end
