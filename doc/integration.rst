@@ -1,10 +1,10 @@
 KV-cache transfer engine array: integration notes
 =================================================
 
-``kv_array`` is a hard macro of 822.096 um by 274.86 um in its current floorplan with its signal pins on the west and east edges
-and its supply on a 50 um bump grid. These notes give what the chip around it must provide. Ports and
-registers are specified in the interface specification, and the clocking and resets in the
-specification.
+``kv_array`` is a hard macro of 822.096 um by 301.86 um in its current floorplan with its signal pins on
+the west and east edges and its supply on a 50 um bump grid. These notes give what the chip around it
+must provide. Ports and registers are specified in the interface specification, and the clocking and
+resets in the specification.
 
 Clock and the budget reference
 ------------------------------
@@ -69,7 +69,8 @@ run on. Descriptors already accepted complete, but their walks and bursts issued
 use ``PT_BASE`` 0 and ``NUM_HEADS`` 1. The chip must therefore apply the lite reset alone only while
 ``STATUS`` bits 15:8 are 0, or discard the transfers in flight, whose data may then come from the
 wrong host addresses without an error in their completions. Afterwards software programs the
-configuration again and sets ``CTRL.ENABLE``.
+configuration again, invalidates the page-table caches as the interface specification requires after a
+lite reset with transfers in flight (Collisions and order), and sets ``CTRL.ENABLE``.
 
 Test protocol
 -------------
@@ -80,19 +81,27 @@ slower.
 
 1. Set ``test_mode`` to 1 with ``scan_en`` at 0. Every phase gate closes. The resets now come straight
    from the pins, and both must be high.
-2. Set ``scan_en`` to 1. After 8 settle cycles shifting starts at count 0 of a 14-cycle period. Phase
-   ``k`` pulses in cycle ``3k`` of each period, and every chain moves one bit a period.
+2. Set ``scan_en`` to 1. The clock unit takes ``scan_en`` through a two-flop synchronizer and then
+   waits 8 settle cycles, so the first phase 0 pulse comes at the 11th ``clk`` edge after the edge that
+   first samples ``scan_en`` high. That pulse ends count 0 of a 14-cycle period. Cycle ``n`` below is
+   the edge that ends count ``n``. Phase ``k`` pulses in cycle ``3k`` of each period, and every chain
+   moves one bit a period.
 3. Drive ``scan_in`` for the chains of phase ``k`` in the cycle after phase ``k``'s pulse (cycle
    ``3k + 1``), so the bit arrives within the 40% budget before the next pulse of that phase. Chain
    ``c`` starts in engine ``c / 20``, and the chain and phase map gives each engine's phase.
-4. Sample every ``scan_out`` between cycles 6 and 13 after the phase 0 pulse. Every chain ends on a
-   phase 0 flop, and chains invert.
-5. Shift as many periods as the longest chain holds flops. The chain and phase map gives the lengths
-   (about 965 flops a chain, estimated from the synthesized register counts).
-6. Set ``scan_en`` to 0. The current period is finished, the gates stay closed for 8 cycles, every
-   phase gate then passes exactly two ``clk`` pulses, and the gates close again.
-7. Set ``scan_en`` to 1 to unload the result while loading the next pattern. Shifting restarts at
-   count 0 after 8 settle cycles.
+4. Sample every ``scan_out`` between cycles 9 and 13 after the phase 0 pulse. The shift constraints
+   (40% of the shift period as output delay) guarantee it from 6,222 ps, 8.4 cycles, after the phase 0
+   edge. Every chain ends on a phase 0 flop, and the chain and phase map gives whether it inverts.
+5. Shift as many periods as the longest chain holds flops. The chain and phase map gives the lengths,
+   998 to 1,000 flops.
+6. End the pass in its last period. ``scan_out`` is 0 while the ``scan_en`` pin is low, so sample it in
+   cycle 9 or 10 and then set ``scan_en`` to 0 before the edge of cycle 11. The pass ends with the
+   period at whose cycle 11 edge ``scan_en`` is sampled low. A fall first sampled in cycle 12 or 13
+   shifts one more whole period. The gates then stay closed for 8 cycles, every phase gate passes
+   exactly two ``clk`` pulses, at the 9th and 10th edges after its cycle 13, and the gates close again.
+7. Set ``scan_en`` to 1 after the capture pulses to unload the result while loading the next pattern.
+   Shifting restarts at count 0 as in step 2, with the first phase 0 pulse at the 11th edge after the
+   edge that first samples ``scan_en`` high.
 8. To leave test, set ``scan_en`` to 0, then ``test_mode`` to 0, and apply both resets for at least
    16 cycles before functional use.
 
