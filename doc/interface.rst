@@ -53,9 +53,10 @@ Port              Dir    Width   Function
 ================  =====  ======  =========================================================================
 
 ``desc_ready`` is low in the cycle after every acceptance, so at most one descriptor is accepted every
-two cycles. It is registered, and computed from the top's count of descriptor credits, so it may stay
-low for a few cycles after a context frees while the credit crosses the spine. The top picks the
-engine round robin among engines that hold a credit.
+two cycles. It is registered and computed from the top's count of descriptor credits. After a context
+frees, its credit raises ``desc_ready``, while ``CTRL.ENABLE`` is 1, no later than one cycle after the
+context's completion first shows on ``cpl_valid``. The top picks the engine among those that hold a
+credit, in increasing engine index from the engine picked last (engine 0 after a core reset).
 
 ==========  ==================  =================================================================
 Bits        Field               Meaning
@@ -87,6 +88,9 @@ Bits        Field       Meaning
 28          page fault  some tile of the descriptor faulted
 31:29       zero
 ==========  ==========  =================================================================================
+
+Tags repeat every 256 acceptances, so software that keeps a descriptor open across 256 others matches
+its completion by engine, tag and ``seq``, in the engine's completion order.
 
 AXI4 read ports
 ~~~~~~~~~~~~~~~
@@ -157,7 +161,8 @@ Ports                                                       Dir    Function
 ``csr_rready``                                              in
 ==========================================================  =====  ========================================
 
-One write and one read may be outstanding at once. AW and W may arrive in either order.
+One write and one read may be outstanding at once. AW and W may arrive in either order. A further
+write or read is taken only after the previous one's response.
 
 Registers
 ---------
@@ -181,6 +186,10 @@ Address    Name            Access  Function
                                    forwarded on the engine's register bus
 =========  ==============  ======  ====================================================================
 
+Bits outside the fields read 0 and ignore writes. A read of ``DESC_COUNT`` or ``CPL_COUNT`` returns the
+count of the cycle before the ``csr_clk`` edge that raises ``csr_rvalid``, and each count follows its
+event by one cycle.
+
 Engine registers, at ``0x1000 + 0x100 * e + r``:
 
 ======  ===============  ======  ========================================================================
@@ -196,14 +205,17 @@ Engine registers, at ``0x1000 + 0x100 * e + r``:
 0x1C    ``CONTEXTS``     ro      the engine's ``CONTEXTS``
 ======  ===============  ======  ========================================================================
 
-Counters are 32 bits and wrap. A write with any data and at least one strobe clears the counter. An
-event that meets the clear is counted after it, so the counter reads 1. Writes to ``STATUS`` and
+Counters are 32 bits and wrap. A write with any data and at least one strobe clears the counter. The
+clear takes effect in the engine before the write's response. An event is counted two cycles after the
+engine makes it, so a completion is counted in ``DESC_DONE`` at least two cycles before it shows on
+``cpl_valid``, and a beat in ``BEATS_SENT`` at least one cycle before it shows on ``tx_valid``. An event
+that meets the clear is counted after it, so the counter reads 1. Writes to ``STATUS`` and
 ``CONTEXTS`` are ignored, and offsets above 0x1C read 0.
 
-``STATUS`` bits 15:8 are counted by the top from the cycle a descriptor leaves dispatch for the engine
-until its completion reaches the top, so a bit may still be 1 for a few cycles after the engine's own
-``STATUS`` shows its contexts free. ``STATUS`` bit 0 is also 1 during the sweep that follows every core
-reset.
+Bit ``8 + e`` of the top's ``STATUS`` is 1 in every read whose address is taken after the acceptance of
+a descriptor that engine ``e`` runs. It falls after the descriptor's last beat has been accepted, no
+later than its ``cpl_valid``, unless the engine holds another descriptor. ``STATUS`` bit 0 is also 1
+during the sweep that follows every core reset.
 
 Register access rules:
 
@@ -211,10 +223,14 @@ Register access rules:
   answered OKAY, except in an engine window while the core domain is in reset, where it ends with
   SLVERR.
 * Unmapped addresses read 0 and ignore writes, with OKAY.
-* An access to an engine window while the core domain is in reset, or whose engine is reset during
-  the access, ends with SLVERR and read data 0.
+* An engine-window access whose address is taken while ``rst_n`` is low ends with SLVERR and read
+  data 0, except that one taken in the last four cycles of the reset may be served. One whose address
+  is taken after ``rst_n`` is sampled high is served normally.
+* An engine-window access whose response is not given by edge 2 of ``rst_n`` (edge 3 when the pin
+  falls close to an edge) ends with SLVERR and read data 0.
 * ``STATUS`` bit 0 reads 1 in every read whose address is taken after the ``INVALIDATE`` write's
-  response, and falls when every engine has seen the pulse and finished its sweep.
+  response, and falls when every engine has seen the pulse and finished its sweep. A ``STATUS`` read
+  taken in the same cycle as the ``INVALIDATE`` write may read bit 0 as 0.
 
 Collisions and order
 --------------------
@@ -243,6 +259,7 @@ Beats on one ID                                The fabric returns the beats of a
 Beats on different IDs                         Any interleaving and any order across IDs is accepted.
 Completions of one engine                      In the order of their descriptors' last beats on its
                                                lane. Each follows the acceptance of its last beat.
+                                               An empty descriptor's completion is free in order.
 Completions across engines                     Order free.
 Transmit lanes                                 A lane carries its engine's beats in stream order. A
                                                word carries any set of lanes, and the order between
@@ -252,7 +269,16 @@ Write of ``CTRL.ENABLE`` = 0 during traffic    Descriptors already accepted run 
                                                ``csr_bvalid`` of that write.
 Write of ``PT_BASE`` or ``NUM_HEADS`` during   Each walk or burst uses either the old or the new
 a transfer                                     value, in no defined order. Software changes them only
-                                               while ``STATUS`` bits 15:8 are 0.
+                                               while ``STATUS`` bits 15:8 are 0. The caches are not
+                                               keyed by ``PT_BASE``, so after changing ``PT_BASE``,
+                                               or after a lite reset while ``STATUS`` bits 15:8 were
+                                               not 0, software writes ``INVALIDATE`` and waits for
+                                               ``STATUS`` bit 0 to fall before setting
+                                               ``CTRL.ENABLE``. Without it, keys cached from the old
+                                               table keep its frames, and after a lite reset with
+                                               transfers in flight the walks made with ``PT_BASE`` 0
+                                               leave their entries in the cache for later
+                                               descriptors.
 Counter clear and event in one cycle           The counter reads 1 afterwards.
 AXI4-Lite read and write in the same cycle     The write takes effect first, so the read returns the
                                                new value.
@@ -264,7 +290,8 @@ Register access during a core reset            Local registers are served. Engin
 Lite reset during a transfer                   The transfer runs to completion, but walks and bursts
                                                issued after the lite reset use ``PT_BASE`` 0 and
                                                ``NUM_HEADS`` 1, and no descriptor is accepted until
-                                               ``CTRL.ENABLE`` is written 1 again.
+                                               ``CTRL.ENABLE`` is written 1 again. The caches are then
+                                               invalidated as for a change of ``PT_BASE``.
 =============================================  =======================================================
 
 Resets at the ports
@@ -299,19 +326,21 @@ Outputs                                     From edge 1 of ``lite_rst_n``
 ``csr_bvalid``, ``csr_rvalid``              0
 ``csr_bresp``, ``csr_rresp``                0 (OKAY)
 ``csr_rdata``                               0
-``csr_clk``                                 a pulse at every ``clk`` edge until the synchronizer releases,
-                                            then at every second edge
+``desc_ready``                              0 from edge 5, until ``CTRL.ENABLE`` is written 1
+``csr_clk``                                 a pulse at every ``clk`` edge until the second edge after
+                                            ``lite_rst_n`` is sampled high, or the third when the pin rises
+                                            close to an edge, then at every second edge
 ==========================================  ===============================================================
 
 The outputs shown as 0 stay 0 until the second edge after their pin is sampled high, or the third
-when the pin rises close to an edge, and the data outputs stay 0 until the first transfer after
+when the pin rises close to an edge, and the data outputs stay 0 until their valid first rises after
 release.
 
 ``scan_out`` does not depend on either reset. It is 0 while the ``scan_en`` pin is low. After release
 ``desc_ready`` stays 0 until the 256-cycle page-table sweep has ended and ``CTRL.ENABLE`` is 1. A lite
-reset also returns the registers to their reset values, so ``desc_ready`` falls with ``CTRL.ENABLE``,
-and core traffic already accepted goes on with the effect on walks and bursts given in the table of
-collisions. The first access after a reset ends is served normally.
+reset also returns the registers to their reset values, and core traffic already accepted goes on with
+the effect on walks and bursts given in the table of collisions. The first access after a reset ends is
+served normally.
 
 In ``shift`` and ``capture`` both resets come from the pins without their synchronizers, so the
 registers behind the ports take their reset values at the first phase 0 edge with the pin low.
