@@ -62,28 +62,29 @@ Every head vector is read as one INCR burst of four 64-byte beats (``araddr = sr
 ``NUM_HEADS`` is a register (1 to 64, 0 meaning 64).
 
 The page table is a flat array of 64-bit entries in host memory. The logical key is
-``K = {seq[15:0], layer[6:0], block[11:0]}`` (35 bits), and its entry is at ``PT_BASE + 8K``.
-``PT_BASE`` is 64-byte aligned. Bit 63 of an entry is the present bit and bits 35:0 hold the frame.
-The other bits are ignored. A walk reads the 64-byte line that holds the entry (``araddr`` is the
-entry's address with bits 5:0 cleared, ``arlen = 0``) and takes the entry at byte ``8 * K[2:0]``.
-An entry that is not present, or a line returned with ``rresp`` other than OKAY, is a page fault.
+``K = {seq[15:0], layer[6:0], block[11:0]}`` (35 bits), and its entry is at ``PT_BASE + 8K`` (mod 2^48).
+``PT_BASE`` is 64-byte aligned. Bit 63 of an entry is the present bit and bits 35:0 hold the frame. The
+other bits are ignored. A walk reads the 64-byte line that holds the entry (``araddr`` is the entry's
+address with bits 5:0 cleared, ``arlen = 0``) and takes the entry at byte ``8 * K[2:0]``. An entry that
+is not present, or a line returned with ``rresp`` other than OKAY, is a page fault.
 
 Receiver stream and page placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tiles of a descriptor form one byte stream of ``T * 4096`` bytes. Stream byte ``s`` is placed at
 position ``p = s + 2 * dst_offset``, where ``dst_offset`` (0 to 7) is the element offset of the first
-element in its first 16-byte beat. The descriptor yields ``NB = (T * 4096 + 2 * dst_offset + 15) / 16``
-output beats, which is ``256 T``, plus one when ``dst_offset`` is not zero. Beat ``k`` carries positions
-``16k`` to ``16k + 15``. Positions before ``2 * dst_offset`` and after the end of the stream are zero.
+element in its first 16-byte beat. For ``T > 0`` the descriptor yields
+``NB = (T * 4096 + 2 * dst_offset + 15) / 16`` output beats, which is ``256 T``, plus one when
+``dst_offset`` is not zero. Beat ``k`` carries positions ``16k`` to ``16k + 15``. Positions before
+``2 * dst_offset`` and after the end of the stream are zero.
 
 The receiver's pages are ``P = 512 << rx_page_code`` bytes (512 B to 64 KB). Entry ``i`` of the page
 list is the 64-bit little-endian word at ``page_list_addr + 8i``, of which bits 47:4 are used. Beat
 ``k`` goes to page ``16k / P`` at offset ``16k mod P``, and its 44-bit transmit address is bits 47:4
 of ``page_list[16k / P] + (16k mod P)``. Only beat ``NB - 1`` has the last flag. The descriptor needs
-``NP = ceil((T * 4096 + 2 * dst_offset) / P)`` pages. The engine reads the list in 64-byte lines of
-eight entries (``arlen = 0``), line ``m`` at ``page_list_addr + 64m``, each line exactly once, in
-order, and only lines ``m < ceil(NP / 8)``.
+``NP = ceil((T * 4096 + 2 * dst_offset) / P)`` pages for ``T > 0``. The engine reads the list in 64-byte
+lines of eight entries (``arlen = 0``), line ``m`` at ``page_list_addr + 64m`` (mod 2^48), each line
+exactly once, in order, and only lines ``m < ceil(NP / 8)``.
 
 A tile whose translation faults is not read. Its 256 beats carry zeros and keep their place in the
 stream. A data beat returned with ``rresp`` other than OKAY is used as returned, and so is a page-list
@@ -132,6 +133,60 @@ Completion, registers   ``kv_completion``,     completion records in lane order,
 Every engine input is registered at the engine's edge in the first cycle, and every engine output
 comes from a register. Flow control between top and engine is by credit pulses, so no combinational
 path crosses the boundary.
+
+Engine ports
+~~~~~~~~~~~~
+
+====================  =====  ======  ==================================================================
+Port                  Dir    Width   Function
+====================  =====  ======  ==================================================================
+``clk``               in     1       the engine's phase clock
+``rst_n``             in     1       core reset from the top's hop, the pin itself in ``test_mode``
+``desc_valid``        in     1       descriptor
+``desc_data``         in     128     descriptor in the format of the descriptor port
+``desc_tag``          in     8       the descriptor's tag
+``desc_credit``       out    1       descriptor credit
+``cpl_valid``         out    1       completion
+``cpl_data``          out    32      completion in the format of the completion port, engine field 0
+``cpl_credit``        in     1       completion credit
+``ar_valid``          out    1       read request
+``ar_id``             out    4       engine ID, 0 to 13 for data, 14 page list, 15 walk
+``ar_addr``           out    48      byte address
+``ar_len``            out    8       3 for data, 0 for page-table and page-list lines
+``ar_credit``         in     1       read request credit
+``r_valid``           in     1       returned beat
+``r_id``              in     4       engine ID of the beat
+``r_data``            in     512     data
+``r_resp``            in     2       response
+``r_last``            in     1       last beat of the burst
+``r_credit``          out    1       return credit
+``tx_valid``          out    1       output beat
+``tx_data``           out    128     data
+``tx_addr``           out    44      destination address bits 47:4
+``tx_last``           out    1       the descriptor's last beat
+``tx_credit``         in     1       transmit credit
+``tx_done``           in     1       a last beat of the engine's lane was accepted at the pins
+``reg_valid``         in     1       register access
+``reg_write``         in     1       1 for a write
+``reg_addr``          in     8       register offset ``r``
+``reg_wdata``         in     32      write data
+``reg_rvalid``        out    1       answer to the access
+``reg_rdata``         out    32      read data, 0 for a write
+``reg_pt_base``       in     42      ``PT_BASE`` bits 47:6
+``reg_num_heads``     in     7       ``NUM_HEADS``
+``reg_invalidate``    in     1       invalidate
+``reg_busy``          out    1       sweep running
+``test_mode``         in     1       the clock unit's registered ``test_mode``
+``scan_en``           in     1       the clock unit's internal scan enable
+``scan_in``           in     20      chain inputs
+``scan_out``          out    20      chain outputs
+====================  =====  ======  ==================================================================
+
+Every credit, descriptor, beat, completion, ``tx_done`` and register access is a one-cycle pulse. The
+engine starts with ``AR_DEPTH``, ``TX_DEPTH`` and ``CPL_DEPTH`` credits, returns one descriptor credit a
+context after its sweep and one for every context that frees later. It returns one ``r_credit`` for
+every beat, a data beat's when the beat leaves the return FIFO and a walk or page-list beat's at once,
+and answers every register access, a write too, with one ``reg_rvalid`` pulse.
 
 Contexts
 ~~~~~~~~
@@ -200,7 +255,8 @@ The walker serves one miss at a time, taking queued contexts round robin. For ea
 4. Otherwise fills the entry and delivers the frame. The victim is way 0 if it was invalid at the
    replay, else way 1 if invalid, else the engine's victim bit, which toggles on every fill of a full
    set. The valid bits from the replay are still correct at the fill, because outside the sweep only
-   the walker writes the cache.
+   the walker writes the cache. The victim bit is 0 after a core reset, and a sweep leaves it
+   unchanged.
 
 Invalidate sweep
 ~~~~~~~~~~~~~~~~
@@ -319,11 +375,14 @@ reading staging.
 The packer attaches each beat's 44-bit address from the context's current page and the last flag,
 and sends one beat a cycle with a transmit credit (``TX_DEPTH`` credits to start). A page address is
 taken from the context's ring of sixteen as soon as the context has none and at each page crossing,
-so a crossing adds no bubble when the next address is already in the ring. An assertion in
-``kv_out_packer`` checks that it is, at every crossing inside a descriptor. The page-list fetch
-requests a line for a context when the addresses in its ring and in its lines in flight leave at
-least eight slots free, so each context has at most two lines in flight. Contexts are served lowest
-first, one request at a time.
+so a crossing adds no bubble when the next address is already in the ring. Otherwise the packer holds
+the beat until the context's next page address arrives. A page-list line that returns later than the
+data therefore delays the stream but is legal, since reads on different IDs may return in any order
+and no latency is given for page-list lines. An assertion in ``kv_out_packer`` checks that a beat
+leaves only within its context's current page, with the page valid and beats left in it. The
+page-list fetch requests a line for a context when the addresses in its ring and in its lines in
+flight leave at least eight slots free, so each context has at most two lines in flight. Contexts are
+served lowest first, one request at a time.
 
 Completion order
 ~~~~~~~~~~~~~~~~
@@ -387,13 +446,8 @@ A page-list request that reaches the head of the engine's queue moves at once, w
 list of ``LIST_DEPTH`` line addresses of its own (eight). The list's head takes part in the round robin
 whenever the list holds a line, and goes ahead of the data request at the queue head when both can go.
 Only a page-list request that finds the list full waits at the queue head. The depth of eight was set
-for an earlier hold, described below, and is kept (Design review, B10).
-
-That hold sent the list's head only while no page-list read of its engine was open, so that every ID
-carried one read at a time. Each line of an engine then waited a full read latency for the one before
-it, and the packer's page read-ahead assertion fired in ``+test=reset_min`` (seed 3) of the testbench
-(Design review, B11). Without the hold, the testbench's workload run (seed 1) gives 97.47% of full
-rate at a 90% hit rate, against 93.82% with it.
+for an earlier hold that let each engine keep one page-list read open at a time, and is kept (Design
+review, B10 and B11).
 
 The transmit merger offers a word made of the head of every lane queue that holds a beat, with zeros
 in the other lanes, and pops every such lane when the transmit slice takes the word. A lane's credit
@@ -443,7 +497,9 @@ slice's east-edge registers through 180 um of wire (86 ps short at placement), b
 took the chains to 1,009. The descriptor port has no slice: ``desc_ready`` leaves a register and ``desc_valid`` reaches one clock gate's enable and three
 flops. ``cpl_ready`` had reached the completion output register, queue counts and pointers of dispatch,
 about 60 flops, which missed by 59 ps at placement once the read slices stood at the west pins, so the
-completion port has a slice too. ``CPL_COUNT`` counts a completion when the slice takes it.
+completion port has a slice too. ``CPL_COUNT`` counts a completion when the slice takes it. With
+``cpl_ready`` low the top holds 19 completions (two an engine, one in dispatch and two in the slice)
+and the engines' 40 contexts hold theirs, so up to 59 descriptors are open at the pins.
 
 Every signal between the top and an engine passes one hop register beside the engine's column, so
 the top's half of each boundary path is a short wire. The wide downward signals (descriptor data,
@@ -481,26 +537,30 @@ Capture sequencer
 ~~~~~~~~~~~~~~~~~
 
 ``test_mode`` is registered in the clock unit, and the internal scan enable that reaches every flop
-follows the sequencer, not the pin. With ``test_mode`` high the sequencer runs:
+follows the sequencer, not the pin. ``scan_en`` reaches the sequencer through a two-flop ``kv_sync``,
+so every sequencer register acts on one value of it, although their clocks stand apart. With
+``test_mode`` high the sequencer runs:
 
-1. Hold: every phase gate closed until ``scan_en`` rises.
-2. Settle: 8 cycles with the gates closed and the scan enable asserted.
-3. Shift: 14-cycle periods, phase ``k`` passing the edge that ends count ``3k``. When ``scan_en`` has
-   fallen, the current period is finished.
+1. Hold: every phase gate closed until the synchronized ``scan_en`` is 1.
+2. Settle: 8 cycles with the gates closed and the scan enable asserted. The first phase 0 pulse
+   therefore comes at the 11th ``clk`` edge after the edge that first samples ``scan_en`` high.
+3. Shift: 14-cycle periods, phase ``k`` passing the edge that ends count ``3k``. A pass ends with the
+   period in which the edge that ends count 11 samples ``scan_en`` low. A fall first sampled at the end
+   of count 12 or 13 shifts one more whole period.
 4. Settle: 8 cycles with the gates closed and the scan enable deasserted.
 5. Capture: every phase gate open for exactly two cycles, so every flop takes exactly two at-speed
    edges.
-6. Back to hold, closed until ``scan_en`` rises again, and shifting restarts at count 0 after the
-   settle cycles.
+6. Back to hold. Shifting restarts at count 0 as in steps 1 and 2.
 
-The registers of the clock unit are the only ones out of scan, because the shift clocks come from
-them: the registered ``test_mode``, the sequencer's state and counter, the phase enables, the internal
-scan enable and the divider. They have no reset. With ``test_mode`` low they are forced to the
-functional values (phase gates open, scan enable low) at every edge, and the divider is held open by
-the lite reset. Because they start in any state and take two edges to settle, the ``test_mode`` pin
-also opens the phase gates and blocks the internal scan enable directly, and the ``lite_rst_n`` pin
-opens the lite gate directly. ``test_mode`` is constant within a mode, so its paths are not timed,
-and the path from ``lite_rst_n`` is timed within one cycle like every path from a reset pin.
+The registers of the clock unit are the only ones out of scan, because the shift clocks come from them:
+the registered ``test_mode``, the ``scan_en`` synchronizer, the sequencer's state and counter, the phase
+enables, the internal scan enable and the divider. They have no reset. With ``test_mode`` low they are
+forced to the functional values (phase gates open, scan enable low) at every edge, and the divider is
+held open by the lite reset. Because they start in any state and take two edges to settle, the
+``test_mode`` pin also opens the phase gates and blocks the internal scan enable directly, and the
+``lite_rst_n`` pin opens the lite gate directly. ``test_mode`` is constant within a mode, so its paths
+are not timed, and the path from ``lite_rst_n`` is timed within one cycle like every path from a reset
+pin.
 
 Scan architecture
 ~~~~~~~~~~~~~~~~~
@@ -519,7 +579,7 @@ A chain never passes from an earlier phase to a later one, because the later flo
 that the earlier one had just taken in the same period. From phase ``k`` to phase 0 the data has
 ``14 - 3k`` core cycles of setup and ``3k`` cycles of hold margin. ``scan_in[c]`` is timed against
 engine ``e``'s phase and every ``scan_out`` against phase 0. ``scan_out`` is low while the ``scan_en``
-pin is low. ASAP7's scan flop has only an inverted output, so chains invert.
+pin is low. ASAP7's scan flop has only an inverted output, so a chain of odd length inverts.
 
 =====  ==================  ==================================================
 Phase  Logic               Chains (``scan_in`` index)
@@ -530,15 +590,16 @@ Phase  Logic               Chains (``scan_in`` index)
 3      engines 3, 5        60-79, 100-119
 =====  ==================  ==================================================
 
-Chains hold at most 1,000 flops and are balanced within 5%. The plan's estimate of 100,000 flops gave
-13 chains an engine (104 in all), which the measured counts rule out. At five contexts the engine has
+Chains hold at most 1,000 flops and are balanced within 5%. The plan's estimate of 100,000 flops gave 13
+chains an engine (104 in all), which the measured counts rule out. At five contexts the engine has
 14,943 registers (First synthesis and engine sizing), so 13 chains would hold 1,150 flops each. The
-engine has 20 chains, stitched at placement to 747 or 748 flops each (Engine placement and clock
-tree). The top had 34,695 registers in its synthesis (Runs), and the port slices and the read
-arbiters' page-list lists gave 40,212 in all at run H8, eight fewer without the busy bits (Port
-slices), 251 or 252 for each of the 160 top segments.
-A top chain then holds at most 1,000 flops, the limit itself. The top's segments are not stitched yet. The chain and phase
-map produced with the final netlist gives every chain's length and phase.
+engine has 20 chains, stitched at placement to 747 or 748 flops each (Engine placement and clock tree).
+The top had 34,695 registers in its synthesis (Runs), and the port slices and the read arbiters'
+page-list lists gave 40,212 in all at run H8, eight fewer without the busy bits (Port slices), 251 or
+252 for each of the 160 top segments. The top's segments are stitched at placement, and the 160 chains
+hold 998 to 1,000 flops. The chain and phase map gives every chain's length, phase and inversion, and
+the shift simulation (``make shift_sim``) flushes every whole chain on the routed netlists of both
+levels.
 
 Resets
 ------
@@ -610,10 +671,11 @@ The deepest register therefore sees its reset no later than 6 cycles after the p
 hold every register of both domains in reset for at least 10 edges. A credit pulse or a register-bus
 pulse in a hop at the moment the reset starts is cleared with the hop's valid bit, and both sides of
 every credit loop restart from their initial counts. On release the top leaves reset two cycles before
-the engines, and a request sent to an engine in the first cycle after release crosses the same hop and
-edge register as the reset, so it reaches an engine that is already out of reset. The page-table sweep
-does not have to fit into the reset, because it starts after release and holds the descriptor credits
-at zero until it ends.
+the engines. An engine takes its inputs from the second edge at which its ``rst_n`` is sampled high, and
+the top sends nothing earlier, since a request sent in the top's first cycle after release crosses the
+same hop as the reset and reaches the engine's edge registers at that edge. A request sampled at the
+first such edge would be dropped. The page-table sweep does not have to fit into the reset, because it
+starts after release and holds the descriptor credits at zero until it ends.
 
 The first reset after power-up takes the same number of edges, because with ``test_mode`` low the phase
 gates are open from the first edge of ``clk`` whatever state the clock unit's registers start in.
@@ -690,13 +752,13 @@ that share fell to 7.5% at placement, so the floorplan uses 108 um, against the 
 Power grid
 ~~~~~~~~~~
 
-Bumps stand on a 50 um grid over the whole outline, VDD and VSS alternating, 96 sites (16 columns of 6). Each
-feeds the M9 straps under it. The top's grid is M7, M8 and M9, joined to the engines' M6 straps and to
-the spine's M5 and M6. The spine's M5 pairs stand every 5.4 um, and every 2.7 um in its west strip, up to
-33 um from the west edge, where the read ports' slices and the return routers' edge registers draw about
-three times the spine's mean power. No cell stands in the spine west of the first M5 pair (2.6 um from
-the edge), where the rails alone would feed it. Both are drawn once the cells are placed, so that the
-placement ahead of them is unchanged (run H14, Top sign-off runs).
+Bumps stand on a 50 um grid over the whole outline, VDD and VSS alternating, 102 sites (17 columns of
+6), 51 of each net. Each feeds the M9 straps under it. The top's grid is M7, M8 and M9, joined to the
+engines' M6 straps and to the spine's M5 and M6. The spine's M5 pairs stand every 5.4 um, and every
+2.7 um in its west strip, up to 33 um from the west edge, where the read ports' slices and the return
+routers' edge registers draw about three times the spine's mean power. No cell stands in the spine west
+of the first M5 pair (2.6 um from the edge), where the rails alone would feed it. Both are drawn once
+the cells are placed, so that the placement ahead of them is unchanged (run H14, Top sign-off runs).
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -735,13 +797,13 @@ Engine boundary         50% each side      348 ps each side          370.4 - 22
 ======================  =================  ========================  ==============================
 
 The skew between port registers is at most 120 ps across both levels. The plan drove the row's return
-bus from one bus register at the west end, about 800 um of repeated M6 to the farthest engine, which
-it put at about 250 ps within the top's 348 ps. On global routes that bus read 242 ps short (Top
-placement), so the bus is now split at mid-row and each bus register drives about 400 um. The path
-from the router's slot select to the far bus register at mid-row then reads -301 ps on global routes
-(Runs). The far beats therefore take a hop register beside the store, one cycle more for columns 2 and
-3, and the bench's throughput at a 90% hit rate stays at 96.4%. Whether the return path closes is
-decided on the routed top (Runs).
+bus from one bus register at the west end, about 800 um of repeated M6 to the farthest engine, which it
+put at about 250 ps within the top's 348 ps. On global routes that bus read 242 ps short (Top
+placement), so the bus is now split at mid-row and each bus register drives about 400 um. The path from
+the router's slot select to the far bus register at mid-row then reads -301 ps on global routes (Runs).
+The far beats therefore take a hop register beside the store, one cycle more for columns 2 and 3, which
+the workload figures in Return FIFO and router buffer include. Whether the return path closes is decided
+on the routed top (Runs).
 
 The lookup cycle L2 starts with the SRAM's clock-to-output of 218 ps in its typical view, 240 ps with
 the 10% derate. That leaves 740.7 - 22 - 240 = 478 ps, and about 400 ps after the cell derate and
@@ -812,7 +874,7 @@ Total at workload power            2.4%       15.1 mV
 Total at 1.25 times that power     3.0%       18.9 mV
 =================================  =========  ==========
 
-At 0.5 W the array draws about 0.8 A, about 16.5 mA for each of the 48 VDD bumps. Shift is held to the
+At 0.5 W the array draws about 0.8 A, about 15.7 mA for each of the 51 VDD bumps. Shift is held to the
 same shares at 1.25 times the shift simulation's activity, with the SRAMs idle at 0.1 mW. Phase 0 shifts
 the top and two engines, 65,611 scan flops against 29,886 for any other phase (2.2 times), so the shift
 analysis must cover its pulse and the phase 0 engines and the spine.
@@ -863,12 +925,16 @@ gives 98.0% on whole bursts. The model returns ready bursts in the order they be
 random order it gives 87% for the 12-beat buffer (Return path and page read-ahead under load), which
 is why the testbench's host memory serves ready reads in the order they became ready.
 
-The workload run of the testbench measures the real design. At the current RTL it gives 97.31% of
-full rate at 100% hits and 96.44% at a 90% hit rate (seed 1, Runs). In the full-rate window read port
-0 is busy 98.2% of the cycles and port 1 97.2%, with ``rready`` held low 1.9% and 2.8% of the cycles.
-The requirements ask each engine for one beat a cycle on hits. The array stays below that because
-the port and staging both run at exactly full-rate demand and every page-list read takes a port
-cycle from data.
+The workload run of the testbench (``+test=workload``) measures the real design. With every port ready
+and ``NUM_HEADS`` at 16, it sends descriptors of one layer, one to three heads and two blocks, with any
+``dst_offset`` and receiver pages of 1, 2 or 4 KB, and the fabric returns each read 64 to 160 cycles
+after accepting it, whole bursts in the order they became ready. Its 90% hit rate comes from one
+descriptor in every ten tiles on a fresh key, whose first tile walks while its other tiles hit. Over
+2,000 cycles after every lane has sent 1,024 beats, the RTL of run H12 gives 97.47% of full rate at a
+90% hit rate and 96.41% in the full-rate window, where every translation hits (seed 1, Top sign-off
+runs). The requirements ask each engine for one beat a cycle on hits. The array stays below that because
+the port and staging both run at exactly full-rate demand and every page-list read takes a port cycle
+from data.
 
 Model results
 -------------
