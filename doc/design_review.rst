@@ -22,7 +22,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Two 4 KB blocks, each drained only when full, idle the output for the read latency in every block, so at most 82% of full rate at 112 cycles.
      - high
      - Reads in receiver order into an in-order reorder buffer of 128 slots over all four SRAMs. The drain reads only in even cycles and the tracker writes in any other cycle.
-     - ``+test=workload`` full-rate window (97.31% at the current RTL, seed 1), and ``scripts/return_queue_model.py``
+     - ``+test=workload`` full-rate window (figure in the specification, Return FIFO and router buffer), and ``scripts/return_queue_model.py``
    * - DR2
      - Port and staging both run at exactly full rate. Two bursts for one engine back to back fill a four-beat FIFO and stall the whole row.
      - high
@@ -36,8 +36,8 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - DR4
      - A page-list beat of eight addresses fits only an empty buffer of eight, so the drain waits a read latency every 512 beats at 1 KB pages.
      - medium
-     - Sixteen addresses a context, refilled when eight are free.
-     - assertion in ``kv_out_packer`` that the next page is held at every crossing inside a descriptor, active in every bench run, ``+test=pages`` (512-byte pages, idle cycles judged on a lone engine only), and ``+test=ranges`` (every page size)
+     - Sixteen addresses a context, refilled when eight are free, so a crossing adds no bubble when the next address is in the ring. A page-list line that returns after the crossing only delays the beat, which the packer holds until the address arrives (specification, Drain, rotators and packer).
+     - assertion in ``kv_out_packer`` that a beat leaves only within its context's current page, active in every bench run, ``+test=pages`` (512-byte pages, idle cycles judged on a lone engine only), and ``+test=ranges`` (every page size)
    * - DR5
      - The phase 0 gate closed with engines 0 and 6 idle and stopped the top and ``clk_lite``.
      - high
@@ -47,12 +47,12 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - A chain from a top segment on phase 0 into an engine on a later phase makes two flops take the same bit.
      - high
      - Chain order ``scan_in``, engine chain, lockup latch, top segment on phase 0, ``scan_out``.
-     - shift simulation through every chain on the final netlist (own script), and shift-mode setup and hold at both corners (sign-off), neither run yet
+     - shift simulation through every chain on the routed netlists of both levels (``make shift_sim``), and shift-mode setup and hold at both corners (sign-off, run H14)
    * - DR7
      - The top's edge and hop registers push 96 chains to about 1,030 flops.
      - medium
      - Chains set from the first scan netlist, 20 an engine and 160 in all, at most 1,000 flops, balanced within 5%.
-     - floorplan and scan check in CI (engine chains of 747 and 748 flops). The top's segments are not stitched, so whole chains (about 965 flops estimated) are not checked yet.
+     - floorplan and scan check in CI (engine chains of 747 and 748 flops), the chain and phase map (160 chains of 998 to 1,000 flops), and the shift simulation, which flushes every whole chain on the routed netlists of both levels (``make shift_sim``)
    * - DR8
      - An outside divide-by-two master one cycle out of phase leaves 0.7 ps, and a core pulse can fall between lite edges.
      - medium
@@ -77,7 +77,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Head-of-line blocking on the read return. A beat for an engine whose four-beat FIFO is full holds ``rready`` low for the whole row.
      - high
      - The router parks every beat in a buffer of 12 beats shared by the row and sends each engine's beats from its own slot queue, so a beat for a full engine no longer stops the others. Walk and page-list beats go first without a credit. The queue model gives 69% port use on whole bursts with the engine FIFO of 8 alone and 97% with the shared buffer.
-     - ``+test=workload``: 96.44% of full rate at a 90% hit rate and 97.31% at 100% hits (seed 1), and ``scripts/return_queue_model.py``
+     - ``+test=workload`` (figures in the specification, Return FIFO and router buffer), and ``scripts/return_queue_model.py``
    * - R2
      - Switching between shift and capture had no defined pulse count.
      - medium
@@ -126,7 +126,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - A6
      - Bump count and current per bump were those of the plan's first outline.
      - low
-     - Corrected to 96 bumps and about 16.5 mA for each VDD bump. The sign-off drop analysis is fed at the 96 bump points.
+     - Corrected to 102 bumps, 51 of each net, and about 15.7 mA for each VDD bump. The sign-off drop analysis is fed at the 102 bump points.
      - sign-off ``ir`` of the routed top
    * - A7
      - The interface still allowed a ready input to gate a clock-gate enable, and the plan did not state where the port pins stand.
@@ -137,7 +137,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Fault. The plan counts the top's registers as 34,695 from its synthesis and puts a top chain at about 993 flops. The hop register and the taller spine had already brought the top to 35,725 scan flops (Top scan chains), so with the 4,541 flops of this change the top holds about 40,266, which is 251 or 252 a segment, and a chain of 747 or 748 engine flops then holds 998 to 1,000.
      - high
      - Resolved. The page-list hold keeps busy bits for the page-list ID alone (B8), and the completion slice adds 66 flops, so the top holds 40,212 scan flops in top segments of 251 or 252, and a chain holds at most 1,000 flops, the limit itself (run H8). A register at the merger's output ahead of the transmit slice, tried for B7, took the chains to 1,009 and was left out. The plan's figure is corrected.
-     - chain and phase map of the next scan netlist, and the floorplan and scan check in CI once the top's segments are stitched
+     - the chain and phase map and the shift simulation, as for DR7
    * - B2
      - Risk. ``rst_n`` now reaches the D pins of about 1,400 flops of ``u_tx_slice`` at the east edge (its valid flops, lane valids and whole output word), within the one-period bound that the constraints set on both reset pins. ``lite_rst_n`` likewise reaches the lite gate's enable in the clock unit at the centre of the spine. The pins stand on the west edge, 822 um from the transmit pins, and the flat timing of the routed top already finds ``rst_n`` 137 ps late at ``u_engine_3``, which is nearer (Own layout checks).
      - high
@@ -174,9 +174,9 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
      - Resolved. The busy look-up by the head's ID took the pick path 80 ps past the period at placement, so the hold now keeps a busy bit for each engine's page-list ID alone. Data and page-table IDs carry one read at a time by the engines' own rules, which the testbench's check on every ID confirms in every run.
      - synthesis and placement timing of the top, not run for this change
    * - B9
-     - Note. ``+test=workload`` on this change gives 92.58% of full rate at a 90% hit rate, against the 80% required, and 94.38% in the full-rate window, against 97.31% in DR1. Page-list lines of one engine now wait a read latency each. All 12 bench runs pass.
+     - Note. ``+test=workload`` on this change gives 92.58% of full rate at a 90% hit rate, against the 80% required, and 94.38% in the full-rate window, against 97.31% before the change (Runs). Page-list lines of one engine now wait a read latency each. All 12 bench runs pass.
      - low
-     - The figures move with the later revisions: ``+test=workload`` gives 93.46% of full rate and 94.51% in the full-rate window on the RTL that lands, and the README takes them.
+     - The figures move with the later revisions: ``+test=workload`` gives 93.46% of full rate and 94.51% in the full-rate window on the RTL that lands, and the change of B11 later replaced them.
      - ``+test=workload`` (seed 1), with the bench runs of this change
    * - B10
      - Note. ``LIST_DEPTH`` is fixed at eight, which holds the ten lines of five contexts less the open line and the queue head, and so is right at the context count built. It does not follow the engine's context count, so at the planned four contexts the top would still hold 2,688 list flops where six entries a list would do.
@@ -186,7 +186,7 @@ runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
    * - B11
      - Fault. With one page-list read open per engine (B8), each page-list line of an engine waited a full read latency for the one before it, and the contexts of an engine took turns on that one read. In ``+test=reset_min`` (seed 3) the packer's page read-ahead assertion fired: a page crossing inside a descriptor found no next page, and the engine held a complete beat, which the requirement that the engine add no bubble forbids.
      - high
-     - Resolved. The interface now lets an engine keep up to two page-list lines a context in flight on its page-list ID, which the fabric returns in the order it accepted them. The arbiter's page-list lists stay, and the head of each goes out whenever the list holds a line. The eight busy bits are removed, with the ID router's last-beat outputs that cleared them, so the pick loses the busy term. On the RTL with the hold, the testbench built with Verilator, as sign-off runs it, fired the assertion in ``+test=reset_min`` at seed 1 (5,855 ns, ``u_engine_2``) and seed 3 (5,937 ns, ``u_engine_1``), and the simulator passed both seeds. Without the hold, every run listed passes in both, and up to nine page-list reads of one engine are open at once in ``+test=reset_min`` (seed 3) and ``+test=workload``. ``+test=workload`` (seed 1) gives 97.47% of full rate at a 90% hit rate and 96.41% in the full-rate window, against 93.82% and 94.02% with the hold.
+     - Resolved. The interface now lets an engine keep up to two page-list lines a context in flight on its page-list ID, which the fabric returns in the order it accepted them. The arbiter's page-list lists stay, and the head of each goes out whenever the list holds a line. The eight busy bits are removed, with the ID router's last-beat outputs that cleared them, so the pick loses the busy term. On the RTL with the hold, the testbench built with Verilator, as sign-off runs it, fired the assertion in ``+test=reset_min`` at seed 1 (5,855 ns, ``u_engine_2``) and seed 3 (5,937 ns, ``u_engine_1``), and the simulator passed both seeds. Without the hold, every run listed passes in both, and up to nine page-list reads of one engine are open at once in ``+test=reset_min`` (seed 3) and ``+test=workload``. With the hold, ``+test=workload`` (seed 1) gave 93.82% of full rate at a 90% hit rate and 94.02% in the full-rate window, against the figures without it in the specification (Return FIFO and router buffer).
      - ``+test=reset_min`` seeds 1 to 8, ``+test=pages`` seeds 1 to 6 and 29, ``+test=backpressure`` seeds 1 and 2, ``+test=engines`` seeds 1 and 2, and every other test at seed 1, with the read memory's check of at most ten open page-list reads an engine and one open read on every other ID, and the twelve runs of the sign-off ``bench`` check, which all pass. The pick's timing is not run for this change.
 
 The model-checking cases (TR1, PT1 to PT5) are listed with their rules in the specification's model
