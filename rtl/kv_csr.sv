@@ -58,6 +58,8 @@ module kv_csr #(
   localparam logic [1:0] WAIT = 2'd2;
 
   localparam int ENGINE_BITS = $clog2(ENGINES);
+  localparam int PENDING_CYCLES = 2 * HOP_STAGES + 2;
+  localparam int PENDING_BITS = $clog2(PENDING_CYCLES + 1);
 
   logic        aw_full;
   logic [15:2] aw_addr;
@@ -107,7 +109,7 @@ module kv_csr #(
   logic [ENGINE_BITS-1:0] core_engine;
   logic                   response_held;
   logic [31:0]            response_data;
-  logic [2:0]             invalidate_pending;
+  logic [PENDING_BITS-1:0] invalidate_pending;
 
   // address decode
   assign aw_local = aw_addr[15:6] == '0;
@@ -282,7 +284,7 @@ module kv_csr #(
   // the counters and status come from the core domain on synchronous paths
   always_comb begin
     status = '0;
-    status[0] = (invalidate_pending != 3'd0) | (|engine_sweep);
+    status[0] = (invalidate_pending != '0) | (|engine_sweep);
     status[15:8] = engine_busy;
     status[16] = core_rst;
   end
@@ -313,7 +315,7 @@ module kv_csr #(
       reg_valid <= '0;
       response_held <= 1'b0;
       invalidate <= 1'b0;
-      invalidate_pending <= 3'd0;
+      invalidate_pending <= '0;
     end else begin
       reg_valid <= '0;
       if (core_take) begin
@@ -334,9 +336,9 @@ module kv_csr #(
       // the engine's edge register, its sweep flag and the hop up
       invalidate <= invalidate_request & lite_tick;
       if (invalidate_request && lite_tick) begin
-        invalidate_pending <= 3'(2 * HOP_STAGES + 2);
-      end else if (invalidate_pending != 3'd0) begin
-        invalidate_pending <= invalidate_pending - 3'd1;
+        invalidate_pending <= PENDING_BITS'(PENDING_CYCLES);
+      end else if (invalidate_pending != '0) begin
+        invalidate_pending <= invalidate_pending - 1'b1;
       end
     end
   end
