@@ -290,8 +290,9 @@ Register access during a core reset            Local registers are served. Engin
 Lite reset during a transfer                   The transfer runs to completion, but walks and bursts
                                                issued after the lite reset use ``PT_BASE`` 0 and
                                                ``NUM_HEADS`` 1, and no descriptor is accepted until
-                                               ``CTRL.ENABLE`` is written 1 again. The caches are then
-                                               invalidated as for a change of ``PT_BASE``.
+                                               ``CTRL.ENABLE`` is written 1 again. Software then
+                                               invalidates the caches as after a change of
+                                               ``PT_BASE``.
 =============================================  =======================================================
 
 Resets at the ports
