@@ -5,7 +5,8 @@ link_design $design
 read_sdc $sdc_file
 set_kit_dont_use
 
-# outline: 2:1 at 60% of the synthesized cells and the SRAMs
+# outline as frozen with the RTL: 2:1 at 60% of the cells and SRAMs synthesized then (18,801 um2). Later RTL
+# repairs fill the same outline, so that the top's floorplan, pins and grid stay as they are
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -19,18 +20,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.60
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
 set margin 1.08
-# a die of width w and height w/2 around a core with this margin holds the core area
-set die_width [expr {3 * $margin + sqrt($margin * $margin + 2 * $core_area)}]
-set core_width [expr {$site_width * round(($die_width - 2 * $margin) / $site_width)}]
-set core_height [expr {$row_height * round(($die_width / 2 - 2 * $margin) / $row_height)}]
+set core_width 191.808
+set core_height 94.77
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts "outline: cells $cell_area um2, SRAMs $macro_area um2, die $die_width x $die_height um"
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > 0.615} {
+  error "the synthesized cells fill [format %.1f [expr {100 * $utilization}]]% of the frozen core, over 61.5%"
+}
+puts "outline: cells $cell_area um2, SRAMs $macro_area um2, die $die_width x $die_height um, [format %.1f [expr {100 * $utilization}]]% filled"
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
