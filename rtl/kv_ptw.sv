@@ -58,8 +58,6 @@ module kv_ptw #(
   logic [CONTEXT_BITS-1:0] pointer;
   logic [CONTEXT_BITS-1:0] walk_context;
   logic [34:0]             walk_key;
-  logic [16:0]             line_low;
-  logic [25:0]             base_high;
   logic [41:0]             line;
   logic [1:0]              ways_valid;
   logic                    entry_present;
@@ -136,8 +134,6 @@ module kv_ptw #(
       state <= IDLE;
       walk_context <= '0;
       walk_key <= 35'd0;
-      line_low <= 17'd0;
-      base_high <= 26'd0;
       line <= 42'd0;
       ways_valid <= 2'b00;
       entry_present <= 1'b0;
@@ -161,15 +157,13 @@ module kv_ptw #(
           end
         end
         REPLAY: begin
-          // line address in two halves from one sample of PT_BASE, the upper one while the replay is read
-          line_low <= {1'b0, pt_base[15:0]} + {1'b0, walk_key[18:3]};
-          base_high <= pt_base[41:16];
+          // the line address from one sample of PT_BASE
+          line <= pt_base + {10'd0, walk_key[34:3]};
           if (replay_ready) begin
             state <= REPLAY_WAIT;
           end
         end
         REPLAY_WAIT: begin
-          line <= {base_high + {10'd0, walk_key[34:19]} + {25'd0, line_low[16]}, line_low[15:0]};
           if (result_valid && result_replay) begin
             ways_valid <= result_ways_valid;
             if (stale) begin

@@ -47,9 +47,7 @@ module kv_read_issue #(
   logic [7:0]              low_sum;
   logic [5:0]              current_head;
   logic [3:0]              token;
-  logic [3:0]              token_next;
   logic [10:0]             offset;
-  logic [10:0]             offset_next;
 
   logic                    waiting_valid;
   logic [CONTEXT_BITS-1:0] waiting_context;
@@ -102,8 +100,7 @@ module kv_read_issue #(
   assign finish = advance && (token == 4'd15);
 
   // each burst's head index from one value of NUM_HEADS, never a sum across a change of it
-  assign token_next = token + 4'd1;
-  assign offset_next = {5'd0, current_head} + {7'd0, token_next} * {4'd0, heads};
+  assign offset = {5'd0, current_head} + {7'd0, token} * {4'd0, heads};
 
   // tile jobs: the one being gathered and one behind it
   always_ff @(posedge clk) begin
@@ -115,7 +112,6 @@ module kv_read_issue #(
       current_frame_next <= 29'd0;
       current_head <= 6'd0;
       token <= 4'd0;
-      offset <= 11'd0;
       waiting_valid <= 1'b0;
       waiting_context <= '0;
       waiting_half <= 1'b0;
@@ -123,8 +119,7 @@ module kv_read_issue #(
       waiting_head <= 6'd0;
     end else begin
       if (advance) begin
-        token <= token_next;
-        offset <= offset_next;
+        token <= token + 4'd1;
       end
       if (!current_valid || finish) begin
         if (waiting_valid) begin
@@ -135,7 +130,6 @@ module kv_read_issue #(
           current_frame_next <= waiting_frame[35:7] + 29'd1;
           current_head <= waiting_head;
           token <= 4'd0;
-          offset <= {5'd0, waiting_head};
           waiting_valid <= job_valid;
         end else begin
           current_valid <= job_valid;
@@ -145,7 +139,6 @@ module kv_read_issue #(
           current_frame_next <= job_frame[35:7] + 29'd1;
           current_head <= job_head;
           token <= 4'd0;
-          offset <= {5'd0, job_head};
         end
       end else if (job_valid) begin
         waiting_valid <= 1'b1;
