@@ -64,8 +64,9 @@ array_clock: $(ARRAY_DIR)/4_cts.odb
 
 # ARRAY_CLOCK = clock_spine takes the trunk along the spine with its taps in place of the builder's own tree
 ARRAY_CLOCK ?= clock
-# ARRAY_SCAN_REORDER = 1 deals the top's scan segments out again by clock leaf after the tree
-ARRAY_SCAN_REORDER ?= 0
+# the top's scan segments are dealt out again by clock leaf after the tree; ARRAY_SCAN_REORDER = 0 keeps the
+# placement's stitching
+ARRAY_SCAN_REORDER ?= 1
 export SCAN_REORDER := $(ARRAY_SCAN_REORDER)
 ARRAY_CLOCK_FILES := flow/kv_array/$(ARRAY_CLOCK).tcl flow/kv_array/clock_adjust.tcl flow/kv_array/scan_reorder.tcl $(if $(filter clock_spine,$(ARRAY_CLOCK)),flow/kv_array/clock_trunk.tcl)
 

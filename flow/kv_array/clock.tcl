@@ -22,8 +22,8 @@ source flow/kv_array/clock_adjust.tcl
 estimate_parasitics -placement
 repair_timing -setup
 
-# With SCAN_REORDER set, the top's scan segments are dealt out again by clock leaf, so that a hop's two flops
-# share their clock path; on H8's tree hold repair then took 12,947 buffers instead of 64,607
+# the top's scan segments are dealt out again by clock leaf, so that a hop's two flops share their clock path
+# and need no hold buffer
 if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
   source flow/kv_array/scan_reorder.tcl
   estimate_parasitics -placement
