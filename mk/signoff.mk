@@ -1,10 +1,7 @@
 # both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks
 SIGNOFF_JOBS ?= 4
 
-.PHONY: views signoff signoff_engine signoff_array
-
-# hand-off views: engine GDS, abstract, Liberty at three corners, netlist and SPEF; top GDS, netlist and SPEF
-views: engine_views engine_gds array_gds
+.PHONY: signoff signoff_engine signoff_array
 
 signoff_engine: engine_views engine_gds
 	signoff run signoff/kv_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/kv_engine
