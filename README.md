@@ -150,7 +150,7 @@ The build folder `build/` is created by make; it may be a link to a cache folder
 | `make engine_views`, `make engine_gds` | the engine to its routed database, its LEF and Liberty views at SS, TT and FF, and its GDS |
 | `make array_place` | top synthesis (engines as black boxes), floorplan, placement and scan stitching |
 | `make array_clock`, `make array_global_route`, `make array_route`, `make array_final`, `make array_gds` | the top's clock tree (`ARRAY_CLOCK=clock_spine` for the tree along the spine), global route with repair, detailed route, final database and merged GDS; the final stage follows the ECO stages `array_eco_route`, `array_eco_test`, `array_eco_scan` and `array_eco_ports` |
-| `make views` | the hand-off views of both levels |
+| `make views` | the hand-off views of both levels in `build/handoff`, listed with their sizes in its `manifest.tsv`; `HANDOFF_ENGINE_DIR` and `HANDOFF_ARRAY_DIR` name another build's layouts, which are then read in place and never rebuilt |
 | `make signoff` | both levels to GDS, the sign-off command on the engine and then the top, and the own checks |
 | `make checks` | the own checks: flat timing, port-register skew, shift and functional IR, SLVT share, and the DRC markers inside the engines' SRAMs, which stand in for the sign-off command there |
 | `make shift_sim`, `make capture_sim`, `make scan_map` | the shift flush and the load, capture and unload simulations, and the chain and phase map |
