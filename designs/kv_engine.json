@@ -62,18 +62,14 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=misses",
-      "+test=errors",
+      "+test=errors,base_change",
       "+test=ranges",
-      "+test=registers",
-      "+test=pages +seed=3",
-      "+test=resets",
+      "+test=registers,sweep_status",
+      "+test=pages,page_wait +seed=3",
+      "+test=resets,heads_change",
       "+test=reset_min +seed=3",
       "+test=scan",
-      "+test=engines +seed=2",
-      "+test=heads_change",
-      "+test=base_change",
-      "+test=sweep_status",
-      "+test=page_wait +seed=2"
+      "+test=engines +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

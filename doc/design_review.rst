@@ -7,7 +7,8 @@ the later changes (the far hop register, the 108 um spine, ready inputs as load 
 the spine's stretch of each edge). B1 to B10 are those of a review of the port slices, the one read per
 ID at each read port and the ports' stop at the first edge of a reset, and B11 is a fault of that
 change which the bench runs showed later. Bench runs are
-runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``).
+runs of the top-level testbench ``kv_array_tb`` (``+test=NAME``, or several names separated by commas,
+which run in turn).
 
 .. list-table::
    :header-rows: 1

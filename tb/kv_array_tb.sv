@@ -2772,6 +2772,73 @@ module kv_array_tb;
     slow_reads.delete();
   endtask
 
+  // knobs back to their values at the start of a test
+  task automatic restore_knobs();
+    tx_ready_pct = 100;
+    tx_ready_period = 0;
+    cpl_ready_pct = 100;
+    desc_valid_pct = 100;
+    memory_enable = 1'b1;
+    idle_check_on = 1'b1;
+    checks_on = 1'b1;
+    gap_strict = 1'b0;
+    tile_watch = 1'b0;
+    latency_min = 64;
+    latency_max = 160;
+    long_latency_pct = 0;
+    long_latency = 300;
+    rvalid_gap_pct = 0;
+    arready_pct = 100;
+    arready_period = 0;
+    slow_reads.delete();
+    beat_gaps.delete();
+    rotation_check = 1'b0;
+    track_lines = 1'b0;
+    line_taken.delete();
+    burst_alias.delete();
+    trace_data_reads = 1'b0;
+    second_table_on = 1'b0;
+  endtask
+
+  // A run names one test, or several separated by commas and run in turn. A later test starts with the
+  // knobs restored and the run's seed applied again to this thread, and its own start resets the design.
+  string tests [$];
+
+  function automatic void split_tests(string names, ref string list [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    if (tests.size() > 1) begin
+      $display("test %s", name);
+    end
+    case (name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "misses":       test_misses();
+      "errors":       test_errors();
+      "ranges":       test_ranges();
+      "registers":    test_registers();
+      "pages":        test_pages();
+      "resets":       test_resets();
+      "reset_min":    test_reset_min();
+      "scan":         test_scan();
+      "engines":      test_engines();
+      "heads_change": test_heads_change();
+      "base_change":  test_base_change();
+      "sweep_status": test_sweep_status();
+      "page_wait":    test_page_wait();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2783,11 +2850,7 @@ module kv_array_tb;
       period_ns = 0.7407;
     end
     void'($urandom(seed));
-    tx_ready_pct = 100;
-    cpl_ready_pct = 100;
-    desc_valid_pct = 100;
-    memory_enable = 1'b1;
-    idle_check_on = 1'b1;
+    restore_knobs();
     desc_valid = 1'b0;
     desc_data = '0;
     cpl_ready = 1'b0;
@@ -2814,24 +2877,14 @@ module kv_array_tb;
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
     wait_cycles(RESET_EXIT + 2);
-    case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "misses":       test_misses();
-      "errors":       test_errors();
-      "ranges":       test_ranges();
-      "registers":    test_registers();
-      "pages":        test_pages();
-      "resets":       test_resets();
-      "reset_min":    test_reset_min();
-      "scan":         test_scan();
-      "engines":      test_engines();
-      "heads_change": test_heads_change();
-      "base_change":  test_base_change();
-      "sweep_status": test_sweep_status();
-      "page_wait":    test_page_wait();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name, tests);
+    foreach (tests[n]) begin
+      if (n > 0) begin
+        restore_knobs();
+        void'($urandom(seed));
+      end
+      run_test(tests[n]);
+    end
     finish_run();
   end
 
