@@ -7,8 +7,9 @@
 #   hold buffer on the single-load chain into those registers whose setup slack is under the target;
 #   ECO_CORNER=fast puts one delay cell before each of those registers whose hold slack is under the margin and
 #   whose setup slack leaves room for the cell, takes out hold buffers where setup is short and the fast hold slack
-#   leaves room, routes the touched nets and saves the stage, with the fast hold slack of every such register;
-#   ECO_CORNER=slow ECO_STEP=swap then reads the saved stage and, where a register's setup is still short, swaps
+#   leaves room, routes the touched nets and saves the stage, with the fast hold slack of every register input and
+#   output port;
+#   ECO_CORNER=slow ECO_STEP=swap then reads the saved stage and, where the setup of any register is still short, swaps
 #   cells on its worst path from LVT to their SLVT twins, which have the same layout, while the fast hold of every
 #   register behind each cell keeps room for an estimate of what the swap costs it, and saves the stage again.
 # On H14 the earlier stages' hold repair, which times both corners at once, left chains of up to seven BUFx4 on the
@@ -114,11 +115,24 @@ if {$step eq "swap"} {
     dict set hold_fast $pin $slack
   }
   close $table
+  # this is the last repair on the routed top, so registers inside it whose setup is short take the same steps
+  set short_endpoints $endpoints
+  set port_names [dict create]
+  foreach pin $endpoints {
+    dict set port_names [get_full_name $pin] 1
+  }
+  foreach pin [all_registers -data_pins] {
+    if {[slack_of $pin max] < $swap_target && ![dict exists $port_names [get_full_name $pin]]} {
+      lappend short_endpoints $pin
+    }
+  }
+  puts "eco: [expr {[llength $short_endpoints] - [llength $endpoints]}] endpoints inside the top under $swap_target ps setup"
+
   set consumed [dict create]
   set swaps {}
   set rows {}
   set block [ord::get_db_block]
-  foreach pin $endpoints {
+  foreach pin $short_endpoints {
     set name [get_full_name $pin]
     set before [slack_of $pin max]
     if {$before >= $swap_target} {
@@ -160,7 +174,8 @@ if {$step eq "swap"} {
       foreach end $behind {
         set end_name [get_full_name $end]
         if {![dict exists $hold_fast $end_name]} {
-          continue
+          set room 0
+          break
         }
         set used [expr {[dict exists $consumed $end_name] ? [dict get $consumed $end_name] : 0.0}]
         if {[dict get $hold_fast $end_name] - $used - $cost < $trim_hold_floor} {
@@ -199,7 +214,7 @@ if {$step eq "swap"} {
   set sized_rows {}
   remove_fillers
   global_route -start_incremental
-  foreach pin $endpoints {
+  foreach pin $short_endpoints {
     set name [get_full_name $pin]
     if {[slack_of $pin max] >= $swap_target} {
       continue
@@ -229,7 +244,7 @@ if {$step eq "swap"} {
         set room 1
         foreach end $behind {
           set end_name [get_full_name $end]
-          if {[dict exists $hold_fast $end_name] && [dict get $hold_fast $end_name] < $size_hold_floor} {
+          if {![dict exists $hold_fast $end_name] || [dict get $hold_fast $end_name] < $size_hold_floor} {
             set room 0
           }
         }
@@ -490,7 +505,7 @@ write_spef $result_dir/5_route_ports.spef
 read_spef $result_dir/5_route_ports.spef
 set table [open $reports/hold_fast.tsv w]
 puts $table "pin\thold_fast_ps"
-foreach pin $endpoints {
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
   puts $table [format "%s\t%.2f" [get_full_name $pin] [slack_of $pin min]]
 }
 close $table
