@@ -53,7 +53,7 @@ which run in turn).
      - The top's edge and hop registers push 96 chains to about 1,030 flops.
      - medium
      - Chains set from the first scan netlist, 20 an engine and 160 in all, at most 1,000 flops, balanced within 5%.
-     - floorplan and scan check in CI (engine chains of 747 and 748 flops), the chain and phase map (160 chains of 998 to 1,000 flops), and the shift simulation, which flushes every whole chain on the routed netlists of both levels (``make shift_sim``)
+     - floorplan and scan check in CI (engine chains of 746 and 747 flops), the chain and phase map (160 chains of 997 to 999 flops), and the shift simulation, which flushes every whole chain on the routed netlists of both levels (``make shift_sim``)
    * - DR8
      - An outside divide-by-two master one cycle out of phase leaves 0.7 ps, and a core pulse can fall between lite edges.
      - medium

@@ -93,7 +93,7 @@ slower.
    (40% of the shift period as output delay) guarantee it from 6,222 ps, 8.4 cycles, after the phase 0
    edge. Every chain ends on a phase 0 flop, and the chain and phase map gives whether it inverts.
 5. Shift as many periods as the longest chain holds flops. The chain and phase map gives the lengths,
-   998 to 1,000 flops.
+   997 to 999 flops.
 6. End the pass in its last period. ``scan_out`` is 0 while the ``scan_en`` pin is low, so sample it in
    cycle 9 or 10 and then set ``scan_en`` to 0 before the edge of cycle 11. The pass ends with the
    period at whose cycle 11 edge ``scan_en`` is sampled low. A fall first sampled in cycle 12 or 13

@@ -489,9 +489,9 @@ Slice                Flops                Latency
 ``u_tx_slice``       2,794                none, it replaces the merger's output word (1,401 flops)
 ===================  ===================  =========================================================
 
-With the eight page-list lists (346 flops each) the top held 40,212 scan flops in run H8, eight of
-them page-list busy bits that have since been removed. The 160 chains take them as top segments of 251
-or 252 flops beside the engines' 747 or 748, so a chain holds at most 1,000 flops. A register at the
+With the eight page-list lists (346 flops each) the top holds 40,199 scan flops in run H15. The 160
+chains take them as top segments of 251 or 252 flops beside the engines' 746 or 747, so a chain holds at
+most 999 flops. A register at the
 merger's output ahead of the transmit slice was tried, since the lane queues' select reaches the
 slice's east-edge registers through 180 um of wire (86 ps short at placement), but its 1,401 flops
 took the chains to 1,009. The descriptor port has no slice: ``desc_ready`` leaves a register and ``desc_valid`` reaches one clock gate's enable and three
@@ -593,11 +593,11 @@ Phase  Logic               Chains (``scan_in`` index)
 Chains hold at most 1,000 flops and are balanced within 5%. The plan's estimate of 100,000 flops gave 13
 chains an engine (104 in all), which the measured counts rule out. At five contexts the engine has
 14,943 registers (First synthesis and engine sizing), so 13 chains would hold 1,150 flops each. The
-engine has 20 chains, stitched at placement to 747 or 748 flops each (Engine placement and clock tree).
-The top had 34,695 registers in its synthesis (Runs), and the port slices and the read arbiters'
-page-list lists gave 40,212 in all at run H8, eight fewer without the busy bits (Port slices), 251 or
-252 for each of the 160 top segments. The top's segments are stitched at placement, and the 160 chains
-hold 998 to 1,000 flops. The chain and phase map gives every chain's length, phase and inversion, and
+engine has 20 chains, stitched at placement to 746 or 747 flops each in run H15. The top had 34,695
+registers in its first synthesis (Runs), and the port slices and the read arbiters' page-list lists
+bring it to 40,199 scan flops in run H15 (Port slices), 251 or 252 for each of the 160 top segments.
+The top's segments are stitched at placement and dealt out again by clock leaf after the clock tree, and
+the 160 chains hold 997 to 999 flops. The chain and phase map gives every chain's length, phase and inversion, and
 the shift simulation (``make shift_sim``) flushes every whole chain on the routed netlists of both
 levels.
 
@@ -694,7 +694,8 @@ page-table cache and four for staging), which at 60% starting utilization gave a
 The measured engine at five contexts has 37,031 cells and 14,943 registers after synthesis. Its cells
 take 6,702 um2 and its SRAMs 4,213 um2, so at 60% it needs 18,191 um2 of core. As a 2:1 rectangle
 with a 1.08 um margin, snapped to the rows and sites, the die is 193.968 um by 96.93 um (Engine
-placement and clock tree).
+placement and clock tree). The outline is frozen with the RTL, so later RTL repairs fill the same core
+(60.1% at run H15), and the top's floorplan, pins and grid stay as they are.
 
 =================================  ===================================================================
 Item                               Placement
