@@ -14,12 +14,22 @@ at both edges and to every engine, through the clock unit at the centre of the s
 registers at the west and east edges are balanced with each other within the sign-off window.
 
 Every port budget (370 ps for the AXI4 read ports, 330 ps for descriptor and completion, 300 ps for the
-transmit stream) counts from the mean clock arrival at the port registers. The chip's clock tree must
-therefore deliver ``clk`` to the array's pin earlier than to the chip's own registers on these paths by
-the array's insertion delay, from the ``clk`` pin to that mean arrival. The value is read from the
-array's final clock tree and is given with the hand-off timing views. It has not been measured yet,
-because the top's clock tree is not built. An early branch of the chip's tree toward the west edge
-alone would not help, because the array's port registers on both edges are balanced with each other.
+transmit stream) counts from the mean clock arrival at the top's registers (every register on ``clk``,
+with the engines and the clock gates left out), which sign-off takes as its reference. The chip's clock
+tree must therefore deliver ``clk`` to the array's pin earlier than to the chip's own registers on these
+paths by the array's insertion delay, from the ``clk`` pin to that mean arrival. On the routed top of run
+H15, with the sign-off command's extracted parasitics, it is as follows. Every register of the top is
+clocked by phase 0, so the figure is the same in every mode.
+
+=======  ===============================
+Corner   Insertion delay, every mode
+=======  ===============================
+SS       734.1 ps
+FF       436.2 ps
+=======  ===============================
+
+An early branch of the chip's tree toward the west edge alone would not help, because the array's port
+registers on both edges are balanced with each other.
 
 The AXI4-Lite master must run on ``csr_clk``, the array's ``clk_lite`` forwarded out of the west edge
 without a register in its path. Its budget of 740 ps counts from the edge at the ``csr_clk`` pin. A

@@ -767,8 +767,8 @@ Clock insertion
 ``clk`` is balanced from the west-edge pin to every register of the top and every engine's clock pin,
 through the phase gates. The port registers at both edges are balanced with each other within the
 sign-off window, so an early branch toward the west edge would break that balance. Port budgets count
-from the mean clock arrival at the port registers. The insertion delay of that point is stated for the
-chip's clock tree in the integration notes.
+from the mean clock arrival at the top's registers. The insertion delay of that point, 734.1 ps at SS and
+436.2 ps at FF on run H15, is stated for the chip's clock tree in the integration notes.
 
 The phase gates stand near the root, several hundred picoseconds ahead of the registers, and their
 enables come from the clock unit's ``phase_open`` registers. These registers drive nothing else, so they

@@ -135,3 +135,17 @@ check_scan_en_case:
 	@grep -q 'scan_en reaches more than' $(CHECKS_DIR)/scan_en_case/session.log \
 	  || { echo "FAIL: the scan_en check stopped for another reason"; tail -5 $(CHECKS_DIR)/scan_en_case/session.log; exit 1; }
 	@echo "pass: the scan_en check refuses tests/cases/scan_en_two_registers.v"
+
+# the top's insertion delay for the integration notes: the mean clock arrival at its registers, from which the
+# port budgets count, in each mode and corner, on the final database with the sign-off command's parasitics
+INSERTION_SPEF_DIR ?= $(SIGNOFF_ARRAY_DIR)/parasitics
+.PHONY: clock_insertion
+clock_insertion:
+	@mkdir -p $(CHECKS_DIR)/insertion
+	@for mode in func shift capture; do for corner in slow fast; do \
+	  INSERTION_MODE=$$mode INSERTION_CORNER=$$corner INSERTION_DB=$(ARRAY_DB) \
+	  INSERTION_SPEF=$(INSERTION_SPEF_DIR)/$$([ $$corner = slow ] && echo SS || echo FF).spef \
+	  $(RUN_LAYOUT) scripts/clock_insertion.tcl > $(CHECKS_DIR)/insertion/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/insertion/$${mode}_$$corner.log; exit 1; }; \
+	  grep '^insertion' $(CHECKS_DIR)/insertion/$${mode}_$$corner.log || exit 1; \
+	done; done
