@@ -2026,13 +2026,14 @@ module kv_array_tb;
     end
 
     // back to functional mode
-    // The host memory and the idle check stay off until both resets have been applied. The passes leave every flop
-    // of the netlist in an arbitrary state, and the engines run on it from the fall of test_mode until the reset.
+    // The host memory stays off until both resets have been applied. The passes leave every flop of the netlist in
+    // an arbitrary state, and the engines run on it from the fall of test_mode until the reset. The idle check
+    // judges only the reset itself, so it is on for it.
     wait_cycles(30);
     test_mode = 1'b0;
+    idle_check_on = 1'b1;
     pulse_resets(1'b1, 1'b1, 24);
     memory_enable = 1'b1;
-    idle_check_on = 1'b1;
     checks_on = 1'b1;
     wait_cycles(8);
     configure('0, 7'd1);
