@@ -63,11 +63,19 @@ top        run H14a                            sign-off     -18.4 ps    -6.55 ns
 top        run H14b, port hold buffers out     sign-off     -6.2 ps     -8.4 ps      +7.3 ps     0, not run        not recorded              83a2196
 top        run H14, port cells swapped         routed, ECO  +16.7 ps    0            -0.3 ps     0                 191,850, 9.2%             83a2196
 top        run H14                             sign-off     -0.24 ps    -0.24 ps     +7.3 ps     0, not run        191,850, 9.2%             83a2196
+top        run H15a, outline grown             routed       refused     n/a          n/a         130 markers       not read                  7b2f966
+top        run H15b, frozen outline            routed, ECO  -31.4 ps    -1.28 ns     -10.0 ps    0                 247,420, 16.9%            5150a6c
+top        trial E1, scan segments by leaf     routed, ECO  -13.2 ps    -0.14 ns     +8.8 ps     0                 149,528, 18.4%            5150a6c
+engine     run H15                             routed       +35.5 ps    0            +10.0 ps    0                 53,665, 1.3%              cfa2e1d
+engine     run H15                             sign-off     +39.3 ps    0            +9.1 ps     0, PASS           53,665, 1.3%              cfa2e1d
+top        run H15c, port-only cell swaps      routed, ECO  -38.4 ps    -0.16 ns     +2.0 ps     0                 140,853, 19.7%            cfa2e1d
+top        run H15                             routed, ECO  -26.3 ps    -82.4 ps     +2.0 ps     0                 140,853, 19.7%            cfa2e1d
+top        run H15                             sign-off     -36.5 ps    -0.26 ns     +8.7 ps     0, not ended      140,853, 19.7%            cfa2e1d
 =========  ==================================  ===========  ==========  ===========  ==========  ================  ========================  ===================
 
 Run G's timing is read on global-route estimates, because the extractor refused its layout (Top clock
 tree and routing). Runs H2 and H5 are extracted, and their routed figures are after the ECO stage (Top
-routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). H12's rows are the same kinds, on the RTL of the page-list change (review row B11); the engine's row is its whole run, which the machine's memory stopped before its DRC ended. The second engine row of H12's engine is its whole run on the checkout of the test change, which passed. H13's rows are the same kinds again, on H12's RTL and engine with the port ECO stage; its routed hold is read with both corners loaded, and its sign-off hold is the worst of every mode at FF. H14's rows are the same kinds on H13's RTL and engine, with the west strip stage (H14a), the port stage's hold buffer trim (H14b) and its SLVT swaps and size step (H14); H14a's DRC is the only DRC of the three, and the routed rows' hold is again read with both corners loaded. The engine's row is the sign-off command's, in ``func``.
+routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). H12's rows are the same kinds, on the RTL of the page-list change (review row B11); the engine's row is its whole run, which the machine's memory stopped before its DRC ended. The second engine row of H12's engine is its whole run on the checkout of the test change, which passed. H13's rows are the same kinds again, on H12's RTL and engine with the port ECO stage; its routed hold is read with both corners loaded, and its sign-off hold is the worst of every mode at FF. H14's rows are the same kinds on H13's RTL and engine, with the west strip stage (H14a), the port stage's hold buffer trim (H14b) and its SLVT swaps and size step (H14); H14a's DRC is the only DRC of the three, and the routed rows' hold is again read with both corners loaded. The engine's row is the sign-off command's, in ``func``. H15's rows are on the repaired RTL: H15a is the engine outline sized anew by synthesis, whose router markers stopped the extraction; H15b is the frozen outline with the RTL's first repair of the walker and read issue (32 more flops an engine); trial E1 is H15b with the scan segments dealt out by clock leaf after the tree; H15c and H15 carry the walker and read issue of cfa2e1d, with the segments dealt by leaf, before and after the port ECO stage took every register short of setup. H15's sign-off row is the top's whole run, its setup at SS in ``func`` and its hold at FF.
 
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave

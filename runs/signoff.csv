@@ -22,15 +22,15 @@ kv_engine,bench_full_rate_pct,96.41
 kv_engine,bench_full_rate_to_ns,3430.6
 kv_engine,bench_hit_rate_pct,90
 kv_engine,bench_throughput_pct,97.47
-kv_engine,cell_area_um2,9086.33
+kv_engine,cell_area_um2,9066.65
 kv_engine,core_area_um2,18177.6
 kv_engine,die_area_um2,18801.3
 kv_engine,excepted_endpoints,0
 kv_engine,exceptions,6
-kv_engine,hold_slack_ns,0.00929
+kv_engine,hold_slack_ns,0.00913
 kv_engine,period_ns,0.7407
-kv_engine,power_mw,56.1086
-kv_engine,setup_slack_ns,0.04469
-kv_engine,synth_cells,37025
-kv_engine,timed_endpoints,92073
-kv_engine,wire_length_um,340045
+kv_engine,power_mw,55.8693
+kv_engine,setup_slack_ns,0.039288
+kv_engine,synth_cells,37029
+kv_engine,timed_endpoints,91941
+kv_engine,wire_length_um,343470

@@ -16,60 +16,72 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The engine is signed off: its whole run on H12's engine, which H14 keeps, gives **SIGNOFF PASS** in all
-three modes. The top is **not signed off**. Run H14 is H13 (H12's RTL and engine, with the port hold
-ECO stage) with two changes at the layout stages: M5 pairs at half pitch and no cells at the edge in
-the spine's west strip, drawn once the cells are placed, where H13's functional drop missed; and a
-port ECO stage that also takes out hold buffers where setup is short and then swaps and sizes cells on
-the paths still short, one corner a session as the sign-off command times them. On H14 the functional
-drop meets 1.6% on both rails, hold is met in every mode, and ir, power, electrical, lvs and gatesim
-pass. What stays open is listed below and in [signoff/pending](signoff/pending): setup in `func` and
-`capture`, 0.24 ps short at one transmit slice register, the `tool:` row for the SRAMs' M4 pins in the
-top's DRC, the flat setup rows of the project's own check, and the layout tool's own final hold figure.
-The top's SDC audits and several layout checks were not run on H14, and `goals` and `record` need a
-whole run, which was not made ([Top sign-off runs](runs/top_signoff.rst), Run H14).
+The engine is signed off: its whole run on run H15's engine gives **SIGNOFF PASS** in all three modes.
+The top is **not signed off**. Run H15 lays out both levels again on the RTL repaired after H14 (below),
+on the outline frozen with the RTL, with the top's scan segments dealt out by clock leaf after the
+clock tree and the port ECO stage's last session taking every register still short of setup. The
+repaired netlist placed and clocked differently from H14's on the same floorplan and flow, and the
+top's whole run on H15 misses setup by 36.5 ps in `func` and `capture` at 45 endpoints, the
+functional drop by 0.01% on VDD at a west-edge input buffer, and the slew limit at one pin of the
+scan enable net by 2.8 ps, and its DRC did not end. These misses, the `tool:` row for the SRAMs' M4
+pins in the top's DRC, the
+flat setup rows of the project's own check and the layout tool's own setup figures are listed in
+[signoff/pending](signoff/pending) with their causes ([Top sign-off runs](runs/top_signoff.rst), Run H15).
+H14, the last layout of the earlier RTL, missed setup by 0.24 ps at one register and met the drop.
 
-The RTL was frozen at b99c001 and changed after it for four reasons: the top's setup misses on the
+The RTL was frozen at b99c001 and changed after it for these reasons: the top's setup misses on the
 `axi*_arready` paths in the whole run on H7 (review item A1), the interface's rule of one read per ID,
 which the engines' page-list fetch broke, ports that showed their start values for the first edges
-after power-up, and the page-list lines of one engine that waited a read latency each behind that rule
-(review row B11). Each AXI4 read port, the completion port and the transmit port end in a two-entry
-register slice, and every port stops at the first edge at which its reset pin is sampled low, from any
-start state ([runs/top_port_slices.rst](runs/top_port_slices.rst)). A slice's ready input reaches only its
-output register's load enable. An engine's page-list ID may now carry up to two single-beat reads a
-context, returned in order, and every other ID one read at a time ([doc/interface.rst](doc/interface.rst)).
-The engine's RTL is unchanged.
+after power-up, the page-list lines of one engine that waited a read latency each behind that rule
+(review row B11), and, after H14, five faults against the interface and the requirements. Each AXI4
+read port, the completion port and the transmit port end in a two-entry register slice, and every port
+stops at the first edge at which its reset pin is sampled low, from any start state
+([runs/top_port_slices.rst](runs/top_port_slices.rst)). A slice's ready input reaches only its output
+register's load enable. An engine's page-list ID may carry up to two single-beat reads a context,
+returned in order, and every other ID one read at a time ([doc/interface.rst](doc/interface.rst)).
+Since H14 each data burst's head index and each walk's page-table line come from one value of
+`NUM_HEADS` and `PT_BASE`, `STATUS` bit 0 stays 1 until every engine's sweep flag shows the
+`INVALIDATE` pulse's arrival, the clock unit takes `scan_en` through a two-stage synchronizer so that
+every sequencer register acts on one value (`make check_scan_en` holds the routed netlist to it), and
+the packer's assertion states what it guarantees, that a beat leaves only within its context's current
+page. The bench runs `+test=resets,heads_change`, `+test=errors,base_change`,
+`+test=registers,sweep_status`, `+test=pages,page_wait` and the period rule in `+test=scan` each fail on
+the RTL before these repairs and pass after them.
 
-The figures come from run H14 unless a row says otherwise: synthesis to GDS of both levels by
-`make array_gds` at four threads on the checkout of the port stage's third session (59a60b9), which a
-clean clone repeats byte for byte (its test command passed 16 of 16 in 80 minutes). H14a and H14b are the same flow before the port
-stage's changes ([runs/runs.rst](runs/runs.rst)). Two trials remain options of the
-flow and are not the default: a second supply grid (`ARRAY_GRID = pin_pitch`, run H10) and a scan reorder
-after the tree (`ARRAY_SCAN_REORDER = 1`, [Spine clock tree](runs/top_clock_spine.rst)), beside the earlier
-spine tree (`ARRAY_CLOCK = clock_spine`).
+The figures come from run H15 unless a row says otherwise: synthesis to GDS of both levels by
+`make array_gds` at four threads on 09cb230, which a clean clone of 14acbdf repeats byte for byte at both
+levels (its test command passed 18 of 18 in 58 minutes), the engine's whole sign-off run on the
+checkout of 524ab77 (the inputs of 09cb230), the top's whole run started on 09cb230 and stopped before
+its DRC ended, and `--only` runs on 0e457cf for the rows that say so. H15a, H15b and the trials
+beside them are recorded in [runs/runs.rst](runs/runs.rst) and in Run H15 of the top's sign-off record.
+Two trials remain options of the flow and are not the default: a second supply grid
+(`ARRAY_GRID = pin_pitch`, run H10) and the spine tree (`ARRAY_CLOCK = clock_spine`);
+`ARRAY_SCAN_REORDER = 0` keeps the placement's scan stitching.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.47% (93.82% with one page-list read in flight) | bench `+test=workload`, H12's RTL |
+| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.47% (96.41% in the workload's full-rate window) | bench `+test=workload` in the sign-off runs on H15's RTL |
 | Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
-| Bench, fifteen runs | 15 of 15 pass at both levels | `--only` function checks, H13 |
-| Mutants, at least 85% over all modules and 70% of the control-logic draw | top 26 of 30 and control logic passes, with `+test=engines` holding the lanes to one word in three so that engine 7's packer holds a beat beside an empty marker; the engine 26 of 30 and 18 of 20 | `--only mutants` on H13's testbench |
-| Coverage, 90% of lines and branches | passes at both levels | `--only` function checks and the test command, H13's testbench |
-| Engine cells, about 36,000 | 37,031 synthesized, 53,962 routed | [runs/first_synthesis.rst](runs/first_synthesis.rst), H12 |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 78,587 synthesized, 191,850 routed | H14 |
-| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2 | H14 |
-| Engine sign-off, all three modes | **SIGNOFF PASS**, 28 checks in all three modes with none listed: slack +44.7 ps setup, +9.3 ps hold; drop 0.43% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24 | engine's whole run on H12's engine, which H13 and H14 keep |
-| Top sign-off, all three modes | pass on H14: ir, power (590.9 mW in the workload's full-rate window, each engine copy at its own run's 56.1 mW), electrical (every port buffered), lvs, gatesim. Open on listed items: slack (setup below), drc (rule M4.W.3 alone, the `tool:` row, run on H14a). Not run on H14: clocks, sdc, constrained, exceptions (their early runs on H14's placed top pass), routing, size, structure, equiv, rtl, placement, grid, macros, crossings, parasitics, corners, levels, which passed on H13. The function checks (design, bench, coverage, mutants) are H13's, on the same RTL and testbench. Not judged: goals, record (they need a whole run) | `--only` runs on H14, [runs/top_signoff.rst](runs/top_signoff.rst) |
-| Top setup at the slow corner | -0.24 ps in `func` and `capture` at one register, `tx_ready` into `u_tx_slice.word[12]`, 1 of 86,378 endpoints (listed); +108.0 ps in `shift`. H13 met +12.1 ps | H14 |
-| Top hold at the fast corner | met: +7.3 ps in every mode | H14 |
-| Functional IR drop, 1.6% a rail | met: 1.46% (VDD) at `u_engine_3` and 1.53% (VSS) at `u_engine_4`; the west strip, 1.82% and 1.91% on H13, reads 1.00% and 1.14% at most | `--only ir` on H14, with the engine's power from its own run on the same GDS |
-| Top router markers and DRC | 0 router markers; DRC on 515 windows of H14a finds only rule M4.W.3 (4,387 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row); not run on H14's final GDS | H14a, H14 |
-| Scan chains at most 1,000 flops, within 5% | 160 chains of 998 to 1,000, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H12's netlists and equal for H14's |
-| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H14 |
-| Flat timing across both levels | setup -3.4 ps in `func` and `capture` on `tx_ready` into the transmit slice and on three read data registers (listed; -22.7 ps on H13); hold met in every mode (+9.8 ps slow, +8.0 ps fast) | `make checks`, H14 |
-| Port-register skew, at most 120 ps | 74.0 ps at the slow corner | H14 |
-| Shift drop, 3.0% in all | 0.41% at the worst engine (0.53% over the top) | H14 |
-| SLVT at most 28% of cells | engine 0.8%, top 9.2% | H14 |
+| Bench, twelve runs | 12 of 12 pass at both levels | whole runs on H15 |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | engine 26 of 30 and 18 of 20; top 26 of 30 and 20 of 20 | the engine's whole run and its function checks again on 0e457cf; the top's in the test command's function run on 14acbdf |
+| Coverage, 90% of lines and branches | engine 98.8% of lines and 97.9% of branches; top 99.1% and 98.5% | same runs |
+| Engine cells, about 36,000 | 37,029 synthesized, 53,665 routed | H15 |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 78,452 synthesized, 140,853 routed | H15 |
+| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2, the outlines frozen with the RTL | H15 |
+| Engine sign-off, all three modes | **SIGNOFF PASS**, 28 checks in all three modes with none listed: slack +39.3 ps setup, +9.1 ps hold; drop 0.45% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24; DRC 0 markers | engine's whole run on H15 |
+| Top sign-off, all three modes | pass on H15: lock, size, design, structure, placement, crossings, equiv, grid, coverage, rtl, bench, macros, power, parasitics, corners, lvs, and gatesim 24 of 24 on the testbench of 0e457cf (23 of 24 in the whole run on the testbench before it, which enabled its host memory before the reset that ends the scan run). Open on listed items: slack (setup below), ir (VDD), electrical (one slew pin). Not ended: drc, stopped twice for the machine's time and memory, so the `tool:` row for rule M4.W.3 rests on H14a's DRC; routing, clocks, sdc, constrained, exceptions and levels were started again in a run of their own, which had not ended when these figures were written. Not judged: goals, record (they need a whole run that ends) | top's whole run on H15, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top setup at the slow corner | -36.5 ps in `func` and `capture` at 45 of 86,369 endpoints, 255 ps in all (listed): the read router's bus register `bus_beat[94]`, 21 slot clock gate enables, six read request slice registers and 15 transmit slice words; +132.3 ps in `shift`. H14 missed by 0.24 ps | H15 |
+| Top hold at the fast corner | met: +8.7 ps in every mode | H15 |
+| Functional IR drop, 1.6% a rail | VDD 1.61% at an input buffer on the west edge beside the spine's south corner (`input135`, listed), VSS 1.56%; H14 met 1.46% and 1.53% | whole run on H15, with the engine's power from its own run on the same GDS |
+| Top router markers and DRC | 0 router markers; the sign-off DRC did not end on H15. On H14a it found only rule M4.W.3 (4,387 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row) | H15, H14a |
+| Scan chains at most 1,000 flops, within 5% | 160 chains of 997 to 999, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H15's netlists |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H15 |
+| `scan_en` sampled by one register | the pin reaches only the first stage of the clock unit's synchronizer | `make check_scan_en` on H15's routed netlist |
+| Flat timing across both levels | setup -26.3 ps in `func` and `capture`, TNS -250 ps, on the paths that sign-off reads short (listed); hold met in every mode (+11.2 ps slow, +6.0 ps fast) | `make checks`, H15 |
+| Port-register skew, at most 120 ps | 96.9 ps at the slow corner | H15 |
+| Shift drop, 3.0% in all | 0.40% at the worst engine (0.55% over the top) | `make check_shift_ir`, H15 |
+| SLVT at most 28% of cells | engine 1.3%, top 19.7% | H15 |
+| Insertion delay to the port budgets' reference | 734.1 ps at SS and 436.2 ps at FF in every mode | `make clock_insertion`, H15 |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
@@ -80,17 +92,20 @@ Known weaknesses that no check lists yet:
   east pins overflowed the placement's route estimate by 13,000 to 38,000 tracks, since the slice's own
   wires take the horizontal tracks that the 1,392 pin wires leave. `tx_ready` still reaches only the
   slice, but its outputs leave a register that stands away from the pins.
-- The routed top holds 100,880 hold buffers on H12 (124,239 on H8), and H13 adds 56 at the ports; H14's tree took fewer, and its port stage takes out 1,068. Most sit on shift hops (Q to SI, timed in
-  every mode since the scan flop's library checks SI without a condition) between flops whose clock paths
-  share nothing for the last 110 to 120 ps. The scan reorder option cuts them by 70% on H8's tree but cost
-  20 ps of setup at global route, and the spine tree cut 16% but cost setup too, so the builder's tree
-  stays the default, and the top's registers stand about 80 ps apart against the plan's aim of 50 ps.
+- The top's registers stand about 97 ps apart at the slow corner on H15 (156 ps by the tree builder's own
+  count, derates included) against the plan's aim of 50 ps. Dealing the scan segments out by clock leaf
+  after the tree cut the hold buffers behind it from 60,528 to 12,107, but the clock gates of the read
+  routers' slots stand about 330 ps up the tree from the registers that drive their enables, and those
+  enables miss setup (listed).
+- The layout is sensitive to small netlist changes: the repaired RTL, on the same floorplan and flow,
+  placed and clocked differently from H14 and took setup from -0.24 ps to -36.5 ps at sign-off.
 - The west strip's extra M5 pairs are copies of the grid's own pairs, drawn by the placement stage
   after the grid generator has run, so the grid generator's own checks never saw them; sign-off's grid,
-  lvs and ir checks pass on H14, and its DRC ran only on H14a.
+  lvs checks pass on H15, and its ir check passes on VSS and misses VDD by 0.01% at an input buffer on
+  the west edge beside the spine's south corner.
 - The port ECO stage's third session estimates what an SLVT swap costs fast hold from the slow delay
-  (15% of it), and sizes a gate before its wires are routed again; its +0.9 ps at the worst register
-  came out at -0.24 ps at sign-off.
+  (15% of it), and sizes a gate before its wires are routed again; on H15 the layout tool read -26.3 ps
+  after it where sign-off reads -36.5 ps.
 - The layout tool's extraction reads 8 to 12% less capacitance than the sign-off command's on the same
   routed top and the top's clock latency about 30 ps shorter at the slow corner, so the flow's repair
   works on figures a few picoseconds apart from sign-off. The port ECO stage times each corner alone, as
@@ -114,8 +129,17 @@ Known weaknesses that no check lists yet:
 - The scan ECO stage carries its own copy of the sign-off command's rule for the reference latch of a
   phase with no edge-triggered register, and gives no clock-reconvergence credit, so it repairs a few
   inputs that sign-off finds met.
-- The routed netlist of the engine is not cycle-identical to its RTL in the bench (the workload's
-  full-rate window starts 1933.6 ns against 1942.5 ns); every run passes on both.
+- The routed netlist of the engine was not cycle-identical to its RTL in the bench on H12 (the workload's
+  full-rate window started 1933.6 ns against 1942.5 ns); every run passes on both, and H15's was not
+  compared.
+- `PT_BASE` is written in two registers, so walks between the two writes of a change of both halves use
+  a value of neither; the interface has software change it only while `STATUS` bits 15:8 are 0.
+- `STATUS` bit 0's pending count assumes that an engine's sweep flag follows the pulse by two cycles;
+  only the bench's `sweep_status` scenario, which sweeps the second `INVALIDATE` over 244 to 272
+  cycles, checks it.
+- The bench catches the packer's old page assertion only by the assertion itself, since that RTL held
+  the beat correctly; the one-context engine (`CONTEXTS = 1`) was run on the `heads_change` scenario
+  only in a copy of the bench, which cannot set it.
 - The testbench no longer judges `scan_out` in the cycle in which `scan_en` falls, since at gate level its
   check raced the bench's own drive of `scan_en` in that time step.
 - The SRAM's timing and power rest on its typical-only model.
@@ -146,13 +170,14 @@ The build folder `build/` is created by make; it may be a link to a cache folder
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and coverage of the sign-off command at both levels and the top's mutants, both levels through detailed routing with their router markers and routed slack held to the pending list, the floorplan and scan checks, early sign-off, and equivalence of the engine's synthesized, placed and routed netlists and of the top's synthesized netlist; it closes with a line `N passed, N failed` |
+| `make ci` | the test command: lock, design, bench and coverage of the sign-off command at both levels and the top's mutants, both levels through detailed routing with their router markers and routed slack held to the pending list, the floorplan and scan checks, the `scan_en` structure of the routed top and the check's refusal of a bad case, early sign-off, and equivalence of the engine's synthesized, placed and routed netlists and of the top's synthesized netlist; it closes with a line `N passed, N failed` |
 | `make engine_views`, `make engine_gds` | the engine to its routed database, its LEF and Liberty views at SS, TT and FF, and its GDS |
 | `make array_place` | top synthesis (engines as black boxes), floorplan, placement and scan stitching |
 | `make array_clock`, `make array_global_route`, `make array_route`, `make array_final`, `make array_gds` | the top's clock tree (`ARRAY_CLOCK=clock_spine` for the tree along the spine), global route with repair, detailed route, final database and merged GDS; the final stage follows the ECO stages `array_eco_route`, `array_eco_test`, `array_eco_scan` and `array_eco_ports` |
 | `make views` | the hand-off views of both levels in `build/handoff`, listed with their sizes in its `manifest.tsv`; `HANDOFF_ENGINE_DIR` and `HANDOFF_ARRAY_DIR` name another build's layouts, which are then read in place and never rebuilt |
 | `make signoff` | both levels to GDS, the sign-off command on the engine and then the top, and the own checks |
-| `make checks` | the own checks: flat timing, port-register skew, shift and functional IR, SLVT share, and the DRC markers inside the engines' SRAMs, which stand in for the sign-off command there |
+| `make checks` | the own checks: flat timing, port-register skew, shift and functional IR, SLVT share, the DRC markers inside the engines' SRAMs, which stand in for the sign-off command there, and `scan_en` reaching one register (`make check_scan_en`) |
+| `make clock_insertion` | the top's insertion delay from the `clk` pin to the mean clock arrival at its registers, in each mode and corner, with the sign-off command's parasitics |
 | `make shift_sim`, `make capture_sim`, `make scan_map` | the shift flush and the load, capture and unload simulations, and the chain and phase map |
 | `make engine_check`, `make array_check_floorplan` | the placed levels held to the floorplan and scan targets |
 | `make engine_eqcheck`, `make array_eqcheck` | equivalence of the engine's synthesized, placed and routed netlists, and of the top's synthesized and routed netlists, with the RTL |
