@@ -69,7 +69,7 @@ Two trials remain options of the flow and are not the default: a second supply g
 | Top cells, locked limit 56,000 (1.5 times allowed) | 78,452 synthesized, 140,853 routed | H15 |
 | Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2, the outlines frozen with the RTL | H15 |
 | Engine sign-off, all three modes | **SIGNOFF PASS**, 28 checks in all three modes with none listed: slack +39.3 ps setup, +9.1 ps hold; drop 0.45% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24; DRC 0 markers | engine's whole run on H15 |
-| Top sign-off, all three modes | pass on H15: lock, size, design, structure, placement, crossings, equiv, grid, coverage, rtl, bench, macros, power, parasitics, corners, lvs, and gatesim 24 of 24 on the testbench of 0e457cf (23 of 24 in the whole run on the testbench before it, which enabled its host memory before the reset that ends the scan run). Open on listed items: slack (setup below), ir (VDD), electrical (one slew pin). Not ended: drc, stopped twice for the machine's time and memory, so the `tool:` row for rule M4.W.3 rests on H14a's DRC; routing, clocks, sdc, constrained, exceptions and levels were started again in a run of their own, which had not ended when these figures were written. Not judged: goals, record (they need a whole run that ends) | top's whole run on H15, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top sign-off, all three modes | pass on H15: lock, size, design, structure, placement, crossings, equiv, grid, coverage, rtl, bench, macros, power, parasitics, corners, lvs, and gatesim 24 of 24 on the testbench of 0e457cf (23 of 24 in the whole run on the testbench before it, which enabled its host memory before the reset that ends the scan run). Open on listed items: slack (setup below), ir (VDD), electrical (one slew pin). Not ended: drc, stopped twice for the machine's time and memory, so the `tool:` row for rule M4.W.3 rests on H14a's DRC; clocks, sdc, constrained, exceptions and levels, started again in a run of their own with routing, which passes there, had not ended when these figures were written. Not judged: goals, record (they need a whole run that ends) | top's whole run on H15, [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top setup at the slow corner | -36.5 ps in `func` and `capture` at 45 of 86,369 endpoints, 255 ps in all (listed): the read router's bus register `bus_beat[94]`, 21 slot clock gate enables, six read request slice registers and 15 transmit slice words; +132.3 ps in `shift`. H14 missed by 0.24 ps | H15 |
 | Top hold at the fast corner | met: +8.7 ps in every mode | H15 |
 | Functional IR drop, 1.6% a rail | VDD 1.61% at an input buffer on the west edge beside the spine's south corner (`input135`, listed), VSS 1.56%; H14 met 1.46% and 1.53% | whole run on H15, with the engine's power from its own run on the same GDS |
