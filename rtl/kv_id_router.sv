@@ -34,6 +34,8 @@ module kv_id_router #(
   localparam int COUNT_BITS = $clog2(ROUTER_BUFFER + 2);
   localparam int BEAT_WIDTH = 521;
   localparam int STORE_WIDTH = 519;
+  // copies of the slot select, each driving the read mux of one share of the stored beat's bits
+  localparam int SELECT_COPIES = 4;
 
   logic                     edge_valid;
   logic [BEAT_WIDTH-1:0]    edge_beat;
@@ -85,7 +87,7 @@ module kv_id_router #(
 
   logic                     send_valid;
   logic [ENGINE_BITS-1:0]   send_engine;
-  logic [ROUTER_BUFFER-1:0] send_slot;
+  logic [ROUTER_BUFFER-1:0] send_slot [SELECT_COPIES];
   logic [STORE_WIDTH-1:0]   send_beat;
   logic [STORE_WIDTH-1:0]   bus_beat;
   logic                     clk_bus;
@@ -127,14 +129,16 @@ module kv_id_router #(
     end
   end
 
-  // shared storage, one gated bank a slot
+  // shared storage, one gated bank a slot. A slot's bank loads the edge register whenever the slot is the
+  // lowest free one: a free slot holds nothing until a beat is written into it, and the beat's own write
+  // happens on the same terms, so edge_valid stays off the path to the clock gate's enable
   for (genvar s = 0; s < ROUTER_BUFFER; s++) begin : g_slot
     logic                   clk_slot;
     logic [STORE_WIDTH-1:0] slot_beat;
 
     kv_clock_gate u_gate_slot (
       .clk         (clk),
-      .enable      (write_slot[s]),
+      .enable      (lowest_free[s]),
       .test_enable (scan_enable),
       .gated_clk   (clk_slot)
     );
@@ -290,7 +294,9 @@ module kv_id_router #(
       last_engine <= ENGINE_BITS'(ENGINES - 1);
       send_valid <= 1'b0;
       send_engine <= '0;
-      send_slot <= '0;
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        send_slot[c] <= '0;
+      end
       for (int e = 0; e < ENGINES; e++) begin
         credit[e] <= CREDIT_BITS'(RETURN_DEPTH);
         credit_ready[e] <= 1'b1;
@@ -306,7 +312,9 @@ module kv_id_router #(
       end
       send_valid <= pick;
       send_engine <= grant_index;
-      send_slot <= pick_slot;
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        send_slot[c] <= pick_slot;
+      end
       // sign and zero flags of both outcomes are ready before the grant settles
       for (int e = 0; e < ENGINES; e++) begin
         credit[e] <= grant[e] ? credit_take[e] : credit_keep[e];
@@ -316,11 +324,13 @@ module kv_id_router #(
     end
   end
 
-  // slot read into the bus registers
+  // slot read into the bus registers, each share of the bits from its own copy of the select
   always_comb begin
     send_beat = '0;
-    for (int s = 0; s < ROUTER_BUFFER; s++) begin
-      send_beat = send_beat | (send_slot[s] ? store[s] : '0);
+    for (int b = 0; b < STORE_WIDTH; b++) begin
+      for (int s = 0; s < ROUTER_BUFFER; s++) begin
+        send_beat[b] = send_beat[b] | (send_slot[b * SELECT_COPIES / STORE_WIDTH][s] & store[s][b]);
+      end
     end
   end
 
