@@ -300,6 +300,10 @@ bus register drives columns 0 and 1 of the row (``u_engine_0``, ``u_engine_1``, 
 ``u_engine_5``). A beat for columns 2 and 3 first takes a hop register beside the slot store and then
 the far bus register over those columns, so it reaches its engine one cycle later than a beat for the
 near columns. Each engine has its own valid register, set in the cycle its bus register is loaded.
+Each slot's bank of the store has its own clock gate, enabled whenever the slot is the lowest free one,
+whether or not a beat stands in the edge register: a free slot holds nothing until a beat is written into
+it, so the edge register's valid bit, at the west edge, stays off the path to the gates' enables. The slot
+select is registered in four copies, each driving the read mux of a quarter of the stored beat's bits.
 
 =====  ====================================================================================
 Cycle  Top, one read port
@@ -758,8 +762,11 @@ Bumps stand on a 50 um grid over the whole outline, VDD and VSS alternating, 102
 engines' M6 straps and to the spine's M5 and M6. The spine's M5 pairs stand every 5.4 um, and every
 2.7 um in its west strip, up to 33 um from the west edge, where the read ports' slices and the return
 routers' edge registers draw about three times the spine's mean power. No cell stands in the spine west
-of the first M5 pair (2.6 um from the edge), where the rails alone would feed it. Both are drawn once
-the cells are placed, so that the placement ahead of them is unchanged (run H14, Top sign-off runs).
+of the first M5 pair (2.6 um from the edge), where the rails alone would feed it. The edge column west of
+engines 0 and 4, which takes the west pins' overflow of input buffers and registers, gets a second M5 pair
+2.7 um east of its own over its full height, and its M6 stubs are drawn on to that pair. All three are
+drawn once the cells are placed, so that the placement ahead of them is unchanged (runs H14 and H16, Top
+sign-off runs).
 
 Clock insertion
 ~~~~~~~~~~~~~~~

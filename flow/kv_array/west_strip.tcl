@@ -62,6 +62,106 @@ foreach net_name {VSS VDD} {
 }
 puts "west_strip: M5 pairs added with their VSS strap at [join $added {, }] um"
 
+# The edge column west of engines 0 and 4 holds the west pins' overflow of input buffers, scan_out gates and
+# registers, and on H15 it had the worst drop of both rails (1.61% VDD, 1.56% VSS) where it meets the spine,
+# with one M5 pair and M6 stubs that reach only its M7 straps. Its pair is copied 2.7 um east over the column's
+# full height outside the spine, where the pairs above already stand, and each M6 stub is drawn on to the copy.
+set engine_west 1e9
+set spine_low 1e9
+set spine_high -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kv_engine"} {
+    set box [$inst getBBox]
+    set engine_west [expr {min($engine_west, [$box xMin])}]
+    if {[$box yMin] == 0} {
+      set spine_low [expr {min($spine_low, [$box yMax])}]
+    } else {
+      set spine_high [expr {max($spine_high, [$box yMin])}]
+    }
+  }
+}
+set spine_low [expr {min($spine_low, $spine_high)}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set low [expr {round(2.7 * $dbu) - $strap_half_width}]
+set high [expr {round(2.7 * $dbu) + $pair_span + $strap_half_width}]
+set stub_end [expr {$high + $half_pitch + round(0.1 * $dbu)}]
+foreach net_name {VSS VDD} {
+  set net [$block findNet $net_name]
+  set swires [$net getSWires]
+  # the copies over the spine, whose extent the column's copy must meet
+  set copy_low 1e12
+  set copy_high -1e12
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box xMin] >= $low + $half_pitch
+          && [$box xMax] <= $high + $half_pitch} {
+        set copy_low [expr {min($copy_low, [$box yMin])}]
+        set copy_high [expr {max($copy_high, [$box yMax])}]
+      }
+    }
+  }
+  if {$copy_low > $copy_high} {
+    error "west_strip: no $net_name copy over the spine at [expr {double($low + $half_pitch) / $dbu}] um"
+  }
+  set shapes {}
+  set stubs {}
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        if {$x >= $low && $x <= $high && ($y < $copy_low || $y > $copy_high)} {
+          lappend shapes $swire $box
+        }
+      } elseif {[$box getTechLayer] eq $m6 && [$box xMin] == 0 && [$box xMax] < $engine_west
+                 && ([$box yMax] < $spine_low || [$box yMin] > $spine_high)} {
+        lappend stubs $swire $box
+      } elseif {[$box xMin] >= $low && [$box xMax] <= $high && [$box getTechLayer] ne $m5
+                 && ([$box yMax] < $copy_low || [$box yMin] > $copy_high)} {
+        lappend shapes $swire $box
+      } elseif {[$box xMin] >= $low && [$box xMax] <= $high && [$box getTechLayer] eq $m5} {
+        lappend shapes $swire $box
+      }
+    }
+  }
+  set copied 0
+  foreach {swire box} $shapes {
+    if {[$box isVia]} {
+      lassign [$box getViaXY] x y
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        odb::dbSBox_create $swire [$box getTechVia] [expr {$x + $half_pitch}] $y STRIPE
+      } else {
+        odb::dbSBox_create $swire $via [expr {$x + $half_pitch}] $y STRIPE
+      }
+      incr copied
+    } elseif {[$box getTechLayer] eq $m5} {
+      # the strap below and above the spine's copy, overlapping it by a strap width
+      set overlap [expr {2 * $strap_half_width}]
+      if {[$box yMin] < $copy_low} {
+        odb::dbSBox_create $swire $m5 [expr {[$box xMin] + $half_pitch}] [$box yMin] \
+          [expr {[$box xMax] + $half_pitch}] [expr {min([$box yMax], $copy_low + $overlap)}] STRIPE
+        incr copied
+      }
+      if {[$box yMax] > $copy_high} {
+        odb::dbSBox_create $swire $m5 [expr {[$box xMin] + $half_pitch}] [expr {max([$box yMin], $copy_high - $overlap)}] \
+          [expr {[$box xMax] + $half_pitch}] [$box yMax] STRIPE
+        incr copied
+      }
+    } else {
+      odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $half_pitch}] [$box yMin] \
+        [expr {[$box xMax] + $half_pitch}] [$box yMax] STRIPE
+      incr copied
+    }
+  }
+  foreach {swire box} $stubs {
+    odb::dbSBox_create $swire $m6 [$box xMin] [$box yMin] $stub_end [$box yMax] STRIPE
+  }
+  if {$copied == 0 || [llength $stubs] == 0} {
+    error "west_strip: nothing to copy into the edge column for $net_name"
+  }
+  puts "west_strip: $copied $net_name shapes copied into the edge column, [expr {[llength $stubs] / 2}] M6 stubs drawn on"
+}
+
 # the placement blockage starts past the rows' end caps, which the placement check refuses under a blockage
 set spine_bottom 1e9
 set spine_top 1e9
