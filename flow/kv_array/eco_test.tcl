@@ -57,9 +57,12 @@ if {$gates != 160} {
   error "expected 160 scan_out gates, found $gates"
 }
 
-# repair only the nets that break a limit, so that routed nets elsewhere keep their wires and timing
+# repair only the nets that break a limit or come near it, so that routed nets elsewhere keep their wires and
+# timing. This extraction reads 8 to 12% less capacitance than sign-off's, and on H15 a scan enable net that it
+# read within the kit's 320 ps slew limit broke it at sign-off (322.8 ps), so a pin counts from 85% of the limit.
 proc repair_listed {report_file extra_nets} {
   set block [ord::get_db_block]
+  set_max_transition 272 [current_design]
   report_check_types -max_slew -max_capacitance -violators > $report_file
   set targets [dict create]
   foreach net $extra_nets {
@@ -93,6 +96,7 @@ proc repair_listed {report_file extra_nets} {
   }
   puts "eco: [dict size $targets] nets open to repair"
   repair_design -slew_margin 15 -cap_margin 10
+  set_max_transition 320 [current_design]
   foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
