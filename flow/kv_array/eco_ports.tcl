@@ -106,7 +106,8 @@ if {$step eq "swap"} {
   # the swap's cost to hold at the fast corner, as a share of the cell's slow delay: SLVT takes about a quarter off a
   # cell's delay, and the fast corner's delays are under half the slow ones, about 0.12 in all, and 0.15 keeps margin
   set swap_cost_share 0.15
-  set swap_target 3
+  # the target covers the gap to sign-off, which read H15's routed top about 10 ps worse than this extraction
+  set swap_target 12
   set hold_fast [dict create]
   set table [open $reports/hold_fast.tsv]
   gets $table
@@ -353,9 +354,12 @@ if {$corner eq "slow"} {
   exit 0
 }
 
-# The delay cell adds about 9 ps at the fast corner and 2.2 times that at the slow one.
+# The delay cell adds about 9 ps at the fast corner and 2.2 times that at the slow one. Sign-off read the read
+# request slice's inputs about 1.5 ps worse at the fast corner and 5 ps better at the slow one than this session,
+# and the registers that 35 ps of setup room had left without a cell missed hold there by up to 0.8 ps, so 25 ps
+# of room serves.
 set hold_margin 5
-set setup_room 35
+set setup_room 25
 set delay_cell BUFx2_ASAP7_75t_L
 set setup [dict create]
 set table [open $reports/setup_slow.tsv]
@@ -377,10 +381,10 @@ foreach pin $endpoints {
   if {![dict exists $setup $name]} {
     error "$name has no setup slack from the slow session"
   }
-  if {[dict get $setup $name] < $setup_room} {
-    lappend no_room [list $name $hold [dict get $setup $name]]
+  if {[dict get $setup $name] >= $setup_room} {
+    lappend short [list $pin $hold [dict get $setup $name] $delay_cell]
   } else {
-    lappend short [list $pin $hold [dict get $setup $name]]
+    lappend no_room [list $name $hold [dict get $setup $name]]
   }
 }
 puts "eco: [llength $short] endpoints under $hold_margin ps hold get a delay cell, [llength $no_room] have no setup room"
@@ -479,14 +483,14 @@ foreach inst $trims {
 set table [open $reports/ports_hold.tsv w]
 puts $table "pin\thold_before_ps\tsetup_slow_ps\tdelay_cell"
 foreach entry $short {
-  lassign $entry pin hold slack
+  lassign $entry pin hold slack cell
   set name [get_full_name $pin]
   regsub -all {[^A-Za-z0-9_]} $name _ tag
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name port_hold_$tag -net_name port_hold_$tag
-  puts $table [format "%s\t%.2f\t%.2f\t1" $name $hold $slack]
+  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name port_hold_$tag -net_name port_hold_$tag
+  puts $table [format "%s\t%.2f\t%.2f\t%s" $name $hold $slack $cell]
 }
 foreach entry $no_room {
-  puts $table [format "%s\t%.2f\t%.2f\t0" {*}$entry]
+  puts $table [format "%s\t%.2f\t%.2f\tnone" {*}$entry]
 }
 close $table
 detailed_placement
