@@ -97,7 +97,7 @@ which run in turn).
    * - R5
      - Clock insertion delay said to use up the AXI output budget.
      - none
-     - The finding is wrong. Port budgets count from the mean clock arrival at the top's registers, as sign-off applies them, and the insertion delay to that point (734.1 ps at SS, 436.2 ps at FF on run H15) is stated for the chip's clock in the integration notes. An early branch toward the west edge would break the balance of the port registers on both edges.
+     - The finding is wrong. Port budgets count from the mean clock arrival at the top's registers, as sign-off applies them, and the insertion delay to that point (725.3 ps at SS, 435.7 ps at FF on run H16) is stated for the chip's clock in the integration notes. An early branch toward the west edge would break the balance of the port registers on both edges.
      - port-register skew across both levels, 81.0 ps on the routed top at the slow corner (Own checks), and the sign-off port budgets of the routed top
    * - A1
      - ``tx_ready`` as a load select still reaches about 1,376 lane registers and the merger's pointers and credits across the die within the port budget, which by the plan's own figures misses by about 230 ps.

@@ -18,14 +18,14 @@ transmit stream) counts from the mean clock arrival at the top's registers (ever
 with the engines and the clock gates left out), which sign-off takes as its reference. The chip's clock
 tree must therefore deliver ``clk`` to the array's pin earlier than to the chip's own registers on these
 paths by the array's insertion delay, from the ``clk`` pin to that mean arrival. On the routed top of run
-H15, with the sign-off command's extracted parasitics, it is as follows. Every register of the top is
-clocked by phase 0, so the figure is the same in every mode.
+H16, with the sign-off command's extracted parasitics, it is as follows. Every register of the top is
+clocked by phase 0, so the figure is the same in every mode within 0.1 ps.
 
 =======  ===============================
 Corner   Insertion delay, every mode
 =======  ===============================
-SS       734.1 ps
-FF       436.2 ps
+SS       725.3 ps
+FF       435.7 ps
 =======  ===============================
 
 An early branch of the chip's tree toward the west edge alone would not help, because the array's port

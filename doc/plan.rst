@@ -493,7 +493,8 @@ Slice                Flops                Latency
 ``u_tx_slice``       2,794                none, it replaces the merger's output word (1,401 flops)
 ===================  ===================  =========================================================
 
-With the eight page-list lists (346 flops each) the top holds 40,199 scan flops in run H15. The 160
+With the eight page-list lists (346 flops each) and the read routers' four copies of the slot select
+(Return path), the top holds 40,271 scan flops in run H16. The 160
 chains take them as top segments of 251 or 252 flops beside the engines' 746 or 747, so a chain holds at
 most 999 flops. A register at the
 merger's output ahead of the transmit slice was tried, since the lane queues' select reaches the
@@ -599,7 +600,7 @@ chains an engine (104 in all), which the measured counts rule out. At five conte
 14,943 registers (First synthesis and engine sizing), so 13 chains would hold 1,150 flops each. The
 engine has 20 chains, stitched at placement to 746 or 747 flops each in run H15. The top had 34,695
 registers in its first synthesis (Runs), and the port slices and the read arbiters' page-list lists
-bring it to 40,199 scan flops in run H15 (Port slices), 251 or 252 for each of the 160 top segments.
+bring it to 40,271 scan flops in run H16 (Port slices), 251 or 252 for each of the 160 top segments.
 The top's segments are stitched at placement and dealt out again by clock leaf after the clock tree, and
 the 160 chains hold 997 to 999 flops. The chain and phase map gives every chain's length, phase and inversion, and
 the shift simulation (``make shift_sim``) flushes every whole chain on the routed netlists of both
@@ -774,8 +775,8 @@ Clock insertion
 ``clk`` is balanced from the west-edge pin to every register of the top and every engine's clock pin,
 through the phase gates. The port registers at both edges are balanced with each other within the
 sign-off window, so an early branch toward the west edge would break that balance. Port budgets count
-from the mean clock arrival at the top's registers. The insertion delay of that point, 734.1 ps at SS and
-436.2 ps at FF on run H15, is stated for the chip's clock tree in the integration notes.
+from the mean clock arrival at the top's registers. The insertion delay of that point, 725.3 ps at SS and
+435.7 ps at FF on run H16, is stated for the chip's clock tree in the integration notes.
 
 The phase gates stand near the root, several hundred picoseconds ahead of the registers, and their
 enables come from the clock unit's ``phase_open`` registers. These registers drive nothing else, so they

@@ -1,11 +1,11 @@
-Hand-off views of run H15
+Hand-off views of run H16
 =========================
 
 ``make views`` wrote the hand-off views of both levels into ``build/handoff`` from the final layouts of run
-H15, built from 09cb230, and the checkout of 0e457cf, whose constraints and flow libraries are those of
-that build. The functional drop reports are the sign-off command's ``ir`` check on the same layouts, in the
-engine's whole run and the top's whole run on H15, and the shift drop reports come from
-``make check_shift_ir``.
+H16, on the checkout of b281d1d with the pending list, records and documents of this run not yet committed;
+its constraints and flow libraries are those of the build. H16 carries H15's engine unchanged. The
+functional drop reports are the sign-off command's ``ir`` check on the same layouts, in the engine's whole
+run and the top's whole run on H16, and the shift drop reports come from ``make check_shift_ir``.
 
 Every Liberty view was written in a session of its own with one corner loaded, from the final database with
 its extracted SPEF read before the constraints. The constraints were read without a driving cell on the
@@ -21,16 +21,16 @@ Sizes are in bytes. Each Liberty file's name gives the level, the mode and the c
 =====================  ===============================================  ===============================
 View                   Files in ``build/handoff``                       Size
 =====================  ===============================================  ===============================
-GDS                    ``gds/kv_engine.gds``, ``gds/kv_array.gds``      79,170,422 and 399,357,034
+GDS                    ``gds/kv_engine.gds``, ``gds/kv_array.gds``      79,170,422 and 398,714,802
 LEF abstract           ``lef/kv_engine.lef``, ``lef/kv_array.lef``      312,769 and 521,482
 Liberty, engine        ``lib/kv_engine_MODE_CORNER.lib``, six files     2,863,482 to 2,896,867 each
-Liberty, top           ``lib/kv_array_MODE_CORNER.lib``, six files      7,555,749 to 8,355,743 each
-Constraints of a view  ``lib/LEVEL_MODE_CORNER.sdc``, twelve files      354,885 to 1,227,289 each
-Netlist                ``netlist/kv_engine.v``, ``netlist/kv_array.v``  8,512,747 and 17,913,402
-SPEF                   ``spef/kv_engine.spef``, ``spef/kv_array.spef``  64,320,771 and 480,873,378
+Liberty, top           ``lib/kv_array_MODE_CORNER.lib``, six files      7,426,976 to 8,370,332 each
+Constraints of a view  ``lib/LEVEL_MODE_CORNER.sdc``, twelve files      354,885 to 1,197,969 each
+Netlist                ``netlist/kv_engine.v``, ``netlist/kv_array.v``  8,512,747 and 17,912,630
+SPEF                   ``spef/kv_engine.spef``, ``spef/kv_array.spef``  64,320,771 and 482,729,096
 SDC by mode            ``sdc/LEVEL/MODE.sdc``, with the files that      401 to 2,626 each
                        they source
-Chain and phase map    ``scan_chains.csv``                              14,935
+Chain and phase map    ``scan_chains.csv``                              14,735
 IR in ``shift``        ``ir/shift/LEVEL/``: voltage maps, sources and   the summaries of
                        summary                                          ``make check_shift_ir``
 IR in ``func``         ``ir/func/LEVEL/``: the sign-off command's        30 files in all
@@ -57,6 +57,6 @@ The chain and phase map is traced again through the final netlists. It gives 160
 flops and 120 lockup latches, the same as the committed map.
 
 The shift drop, with every scan flop toggling once a shift period at 1.25 times, is worst at 0.21% (VDD)
-and 0.26% (VSS) inside an engine and 0.50% and 0.55% over the top. Added up from the bumps through an
-engine, it is 0.35% (VDD) at ``u_engine_3`` and 0.40% (VSS) at ``u_engine_4``. The functional drop is
-0.45% and 0.67% inside the engine and 1.61% (VDD, over the limit, listed) and 1.56% (VSS) at the top.
+and 0.26% (VSS) inside an engine and 0.45% and 0.50% over the top. Added up from the bumps through an
+engine, it is 0.35% (VDD) at ``u_engine_3`` and 0.40% (VSS) at ``u_engine_0``. The functional drop is
+0.45% and 0.67% inside the engine and 1.32% (VDD) and 1.34% (VSS) at the top.

@@ -16,18 +16,25 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The engine is signed off: its whole run on run H15's engine gives **SIGNOFF PASS** in all three modes.
-The top is **not signed off**. Run H15 lays out both levels again on the RTL repaired after H14 (below),
-on the outline frozen with the RTL, with the top's scan segments dealt out by clock leaf after the
-clock tree and the port ECO stage's last session taking every register still short of setup. The
-repaired netlist placed and clocked differently from H14's on the same floorplan and flow, and the
-top's whole run on H15 misses setup by 36.5 ps in `func` and `capture` at 45 endpoints, the
-functional drop by 0.01% on VDD at a west-edge input buffer, and the slew limit at one pin of the
-scan enable net by 2.8 ps, and its DRC did not end. These misses, the `tool:` row for the SRAMs' M4
-pins in the top's DRC, the
-flat setup rows of the project's own check and the layout tool's own setup figures are listed in
-[signoff/pending](signoff/pending) with their causes ([Top sign-off runs](runs/top_signoff.rst), Run H15).
-H14, the last layout of the earlier RTL, missed setup by 0.24 ps at one register and met the drop.
+Both levels meet their timing, drop and electrical limits in all three modes. The engine is signed off:
+its whole run on run H16 (H15's engine, unchanged) gives **SIGNOFF PASS**. The top is **not signed off**:
+its whole run on H16 passed 21 checks, slack, electrical and ir among them, and was then ended by the
+machine's memory; the checks that it had not ended were started again on the same layout in runs of their
+own,
+and routing, levels and goals pass, the DRC finds only the listed rule M4.W.3 on the SRAMs' supply pins,
+and clocks, sdc, constrained and exceptions, whose run times the three modes' SDC audits one after another,
+had not ended when these figures were written ([Top sign-off runs](runs/top_signoff.rst), Run H16). No
+whole run of the top has ended on H16, and `record` was not judged. H16 lays out the top again after
+H15 had lost setup (-36.5 ps), the functional drop (VDD 1.61%) and one slew pin to the RTL repairs, each at
+its cause: the read routers' slot banks are gated by the lowest free slot alone, so the edge register's
+valid bit no longer reaches the slot clock gates' enables from the west edge, and the slot select is
+registered in four copies, each driving a quarter of the read mux; the edge column west of engines 0 and
+4 gets a second M5 pair; the test ECO repairs every net within 85% of the slew limit, since the layout
+tool's extraction reads 8 to 12% less capacitance than sign-off's; and the port ECO stage's last session
+takes every register under 12 ps of setup, with hold cells wherever 25 ps of setup room allows them.
+The `tool:` row for the SRAMs' M4 pins in the top's DRC, the layout tool's own setup figure (its final
+report, with both corners in one session, reads the input ports' paths 30 to 40 ps worse than sign-off)
+and the routed top's equivalence proof are listed in [signoff/pending](signoff/pending) with their causes.
 
 The RTL was frozen at b99c001 and changed after it for these reasons: the top's setup misses on the
 `axi*_arready` paths in the whole run on H7 (review item A1), the interface's rule of one read per ID,
@@ -47,41 +54,43 @@ the packer's assertion states what it guarantees, that a beat leaves only within
 page. The bench runs `+test=resets,heads_change`, `+test=errors,base_change`,
 `+test=registers,sweep_status`, `+test=pages,page_wait` and the period rule in `+test=scan` each fail on
 the RTL before these repairs and pass after them.
+After H15 the read routers' slot banks take their clock whenever the slot is the lowest free one, and
+the slot select is registered in four copies (72 flops more), for the top's setup; no port or register of
+the interface changes, and the bench's twelve runs pass on it.
 
-The figures come from run H15 unless a row says otherwise: synthesis to GDS of both levels by
-`make array_gds` at four threads on 09cb230, which a clean clone of 14acbdf repeats byte for byte at both
-levels (its test command passed 18 of 18 in 58 minutes), the engine's whole sign-off run on the
-checkout of 524ab77 (the inputs of 09cb230), the top's whole run started on 09cb230 and stopped before
-its DRC ended, and `--only` runs on 0e457cf for the rows that say so. H15a, H15b and the trials
-beside them are recorded in [runs/runs.rst](runs/runs.rst) and in Run H15 of the top's sign-off record.
-Two trials remain options of the flow and are not the default: a second supply grid
+The figures come from run H16 unless a row says otherwise: synthesis to GDS of both levels by
+`make array_gds` at four threads on b281d1d (the engine's layout is H15's, which the flow rebuilds byte for
+byte), the engine's whole sign-off run started on the RTL of e079c23, the
+top's whole run on b281d1d with this run's pending list, and `--only` runs for the rows that say so.
+H16a and trial H16b are recorded in [runs/runs.rst](runs/runs.rst) and in Run H16 of the top's sign-off
+record. Two trials remain options of the flow and are not the default: a second supply grid
 (`ARRAY_GRID = pin_pitch`, run H10) and the spine tree (`ARRAY_CLOCK = clock_spine`);
 `ARRAY_SCAN_REORDER = 0` keeps the placement's scan stitching.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.47% (96.41% in the workload's full-rate window) | bench `+test=workload` in the sign-off runs on H15's RTL |
+| Throughput at a 90% hit rate, at least 80% of 128 B a cycle | 97.47% (96.41% in the workload's full-rate window) | bench `+test=workload` in the sign-off runs on H16's RTL |
 | Hit rate of that phase, at most 90% | 90% | same run, from the PTC_HITS and PTC_MISSES registers |
-| Bench, twelve runs | 12 of 12 pass at both levels | whole runs on H15 |
-| Mutants, at least 85% over all modules and 70% of the control-logic draw | engine 26 of 30 and 18 of 20; top 26 of 30 and 20 of 20 | the engine's whole run and its function checks again on 0e457cf; the top's in the test command's function run on 14acbdf |
+| Bench, twelve runs | 12 of 12 pass at both levels | whole runs on H16 |
+| Mutants, at least 85% over all modules and 70% of the control-logic draw | engine 26 of 30 and 18 of 20; top 26 of 30 and 20 of 20 | the engine's whole run on H16; the top's whole run on H16 |
 | Coverage, 90% of lines and branches | engine 98.8% of lines and 97.9% of branches; top 99.1% and 98.5% | same runs |
-| Engine cells, about 36,000 | 37,029 synthesized, 53,665 routed | H15 |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 78,452 synthesized, 140,853 routed | H15 |
-| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2, the outlines frozen with the RTL | H15 |
-| Engine sign-off, all three modes | **SIGNOFF PASS**, 28 checks in all three modes with none listed: slack +39.3 ps setup, +9.1 ps hold; drop 0.45% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24; DRC 0 markers | engine's whole run on H15 |
-| Top sign-off, all three modes | pass on H15: lock, size, design, structure, placement, crossings, equiv, grid, coverage, rtl, bench, macros, power, parasitics, corners, lvs, and gatesim 24 of 24 on the testbench of 0e457cf (23 of 24 in the whole run on the testbench before it, which enabled its host memory before the reset that ends the scan run). Open on listed items: slack (setup below), ir (VDD), electrical (one slew pin). Not ended: drc, stopped twice for the machine's time and memory, so the `tool:` row for rule M4.W.3 rests on H14a's DRC; clocks, sdc, constrained, exceptions and levels, started again in a run of their own with routing, which passes there, had not ended when these figures were written. Not judged: goals, record (they need a whole run that ends) | top's whole run on H15, [runs/top_signoff.rst](runs/top_signoff.rst) |
-| Top setup at the slow corner | -36.5 ps in `func` and `capture` at 45 of 86,369 endpoints, 255 ps in all (listed): the read router's bus register `bus_beat[94]`, 21 slot clock gate enables, six read request slice registers and 15 transmit slice words; +132.3 ps in `shift`. H14 missed by 0.24 ps | H15 |
-| Top hold at the fast corner | met: +8.7 ps in every mode | H15 |
-| Functional IR drop, 1.6% a rail | VDD 1.61% at an input buffer on the west edge beside the spine's south corner (`input135`, listed), VSS 1.56%; H14 met 1.46% and 1.53% | whole run on H15, with the engine's power from its own run on the same GDS |
-| Top router markers and DRC | 0 router markers; the sign-off DRC did not end on H15. On H14a it found only rule M4.W.3 (4,387 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row) | H15, H14a |
-| Scan chains at most 1,000 flops, within 5% | 160 chains of 997 to 999, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H15's netlists |
-| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H15 |
-| `scan_en` sampled by one register | the pin reaches only the first stage of the clock unit's synchronizer | `make check_scan_en` on H15's routed netlist |
-| Flat timing across both levels | setup -26.3 ps in `func` and `capture`, TNS -250 ps, on the paths that sign-off reads short (listed); hold met in every mode (+11.2 ps slow, +6.0 ps fast) | `make checks`, H15 |
-| Port-register skew, at most 120 ps | 96.9 ps at the slow corner | H15 |
-| Shift drop, 3.0% in all | 0.40% at the worst engine (0.55% over the top) | `make check_shift_ir`, H15 |
-| SLVT at most 28% of cells | engine 1.3%, top 19.7% | H15 |
-| Insertion delay to the port budgets' reference | 734.1 ps at SS and 436.2 ps at FF in every mode | `make clock_insertion`, H15 |
+| Engine cells, about 36,000 | 37,029 synthesized, 53,665 routed | H16 (H15's engine) |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 78,589 synthesized, 140,852 routed | H16 |
+| Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2, the outlines frozen with the RTL | H16 |
+| Engine sign-off, all three modes | **SIGNOFF PASS**, 29 checks in all three modes with none listed: slack +39.3 ps setup, +9.1 ps hold; drop 0.45% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24; DRC 0 markers | engine's whole run on H16 |
+| Top sign-off, all three modes | pass on H16: lock, size, structure, design, placement, equiv, coverage, grid, rtl, crossings, bench, macros, power, parasitics, electrical, corners, slack, lvs, gatesim 24 of 24, ir and mutants in the whole run, which the machine's memory then ended; routing, levels and goals in runs of their own. Open: drc, only the listed `tool:` row for rule M4.W.3, in a run of its own. Not ended: clocks, sdc, constrained and exceptions, whose run of their own times the three modes' SDC audits one after another. Not judged: record (it needs a whole run; the top's recorded figures were renewed from H16) | top's whole run on H16, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top setup at the slow corner | met: +11.5 ps in `func`, +12.9 ps in `capture`, +99.6 ps in `shift`, at a read request slice register behind `axi1_arready` (H15 missed by 36.5 ps, H14 by 0.24 ps) | H16 |
+| Top hold at the fast corner | met: +0.7 ps in `func` and `capture` at a read request slice register behind `axi1_arready`, +10.2 ps in `shift` (H15 +8.7 ps, H14 +7.3 ps; see the weaknesses below) | H16 |
+| Functional IR drop, 1.6% a rail | met: VDD 1.32% and VSS 1.34%, both in the spine; the west edge column 0.60% and 0.61% (H15: VDD 1.61%, listed; H14: 1.46% and 1.53%) | whole run on H16, with the engine's power from its own run on the same GDS |
+| Top router markers and DRC | 0 router markers; the sign-off DRC, in a run of its own on H16, finds only rule M4.W.3 (3,599 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row) | H16 |
+| Scan chains at most 1,000 flops, within 5% | 160 chains of 997 to 999, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H16's netlists |
+| Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H16 |
+| `scan_en` sampled by one register | the pin reaches only the first stage of the clock unit's synchronizer | `make check_scan_en` on H16's routed netlist |
+| Flat timing across both levels | met in every mode: setup +0.4 ps (slow) at a read request slice register behind `axi1_arready`, hold +1.2 ps (fast) at another (H15: setup -26.3 ps, listed; H14: -3.4 ps) | `make checks`, H16 |
+| Port-register skew, at most 120 ps | 96.8 ps at the slow corner | H16 |
+| Shift drop, 3.0% in all | 0.40% at the worst engine (0.50% over the top) | `make check_shift_ir`, H16 |
+| SLVT at most 28% of cells | engine 1.3%, top 14.7% | H16 |
+| Insertion delay to the port budgets' reference | 725.3 ps at SS (725.2 ps in `shift`) and 435.7 ps at FF | `make clock_insertion`, H16 |
 
 Open items and their figures are listed in [signoff/pending](signoff/pending). The table of runs is
 [runs/runs.rst](runs/runs.rst).
@@ -92,25 +101,32 @@ Known weaknesses that no check lists yet:
   east pins overflowed the placement's route estimate by 13,000 to 38,000 tracks, since the slice's own
   wires take the horizontal tracks that the 1,392 pin wires leave. `tx_ready` still reaches only the
   slice, but its outputs leave a register that stands away from the pins.
-- The top's registers stand about 97 ps apart at the slow corner on H15 (156 ps by the tree builder's own
-  count, derates included) against the plan's aim of 50 ps. Dealing the scan segments out by clock leaf
-  after the tree cut the hold buffers behind it from 60,528 to 12,107, but the clock gates of the read
-  routers' slots stand about 330 ps up the tree from the registers that drive their enables, and those
-  enables miss setup (listed).
+- The top's registers stand about 97 ps apart at the slow corner on H16 (96.8 ps by the own check)
+  against the plan's aim of 50 ps, and the clock gates stand well up the tree from their registers: the
+  read routers' slot gates about 250 ps. Their enables now come from the free-slot registers beside them
+  and meet setup (+14.4 ps at worst on H16), but any enable that comes from far away would miss again.
+- The read request slices' `arready` inputs leave a window of only some 25 to 30 ps between setup at SS
+  and hold at FF, since each output register's enable path is its own hold path. H16 leaves hold +0.7 ps
+  and setup +11.5 ps on them at sign-off (flat +1.2 ps and +0.4 ps), where H14 and H15 had +7.3 ps and
+  +8.7 ps of hold while missing setup; a second, smaller hold cell (trial H16b) gave +5.3 ps of hold but
+  -7.4 ps of flat setup. Any change of those paths can break either.
 - The layout is sensitive to small netlist changes: the repaired RTL, on the same floorplan and flow,
-  placed and clocked differently from H14 and took setup from -0.24 ps to -36.5 ps at sign-off.
-- The west strip's extra M5 pairs are copies of the grid's own pairs, drawn by the placement stage
-  after the grid generator has run, so the grid generator's own checks never saw them; sign-off's grid,
-  lvs checks pass on H15, and its ir check passes on VSS and misses VDD by 0.01% at an input buffer on
-  the west edge beside the spine's south corner.
+  placed and clocked differently from H14 and took setup from -0.24 ps to -36.5 ps at sign-off; H16
+  mends those paths at their causes, but placement and tree still vary by tens of picoseconds between
+  netlists.
+- A read router clocks the bank of its lowest free slot in every cycle, beat or no beat, so an idle router
+  still clocks 519 flops a cycle; the power check passes with it.
+- The west strip's extra M5 pairs, and the edge column's, are copies of the grid's own pairs, drawn by the
+  placement stage after the grid generator has run, so the grid generator's own checks never saw them;
+  sign-off's grid, lvs and ir checks pass on H16.
 - The port ECO stage's third session estimates what an SLVT swap costs fast hold from the slow delay
-  (15% of it), and sizes a gate before its wires are routed again; on H15 the layout tool read -26.3 ps
-  after it where sign-off reads -36.5 ps.
+  (15% of it), and sizes a gate before its wires are routed again.
 - The layout tool's extraction reads 8 to 12% less capacitance than the sign-off command's on the same
   routed top and the top's clock latency about 30 ps shorter at the slow corner, so the flow's repair
-  works on figures a few picoseconds apart from sign-off. The port ECO stage times each corner alone, as
-  sign-off does, and still reads the read data hold paths about 3 ps better than sign-off, so its 5 ps
-  margin leaves sign-off's hold at +2.6 ps.
+  works on figures a few picoseconds apart from sign-off, and its final report, with both corners loaded
+  in one session, reads the input ports' paths 30 to 40 ps worse than sign-off (-23.7 ps against
+  +11.5 ps on H16; listed). The port ECO stage times each corner alone, as sign-off does, and still reads
+  the read request slices' hold about 1.5 ps better than sign-off.
 - Engine 7's packer mutant (an empty flag read from the wrong stored entry) is caught by one run,
   `+test=engines` seed 2, where each engine holds one beat beside an empty marker; the backpressure run
   reaches that case only by chance. Of the top's four surviving mutants, one changes write data bits
@@ -130,8 +146,8 @@ Known weaknesses that no check lists yet:
   phase with no edge-triggered register, and gives no clock-reconvergence credit, so it repairs a few
   inputs that sign-off finds met.
 - The routed netlist of the engine was not cycle-identical to its RTL in the bench on H12 (the workload's
-  full-rate window started 1933.6 ns against 1942.5 ns); every run passes on both, and H15's was not
-  compared.
+  full-rate window started 1933.6 ns against 1942.5 ns); every run passes on both, and H15's and H16's
+  were not compared.
 - `PT_BASE` is written in two registers, so walks between the two writes of a change of both halves use
   a value of neither; the interface has software change it only while `STATUS` bits 15:8 are 0.
 - `STATUS` bit 0's pending count assumes that an engine's sweep flag follows the pulse by two cycles;
