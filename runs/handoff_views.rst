@@ -59,4 +59,5 @@ flops and 120 lockup latches, the same as the committed map.
 The shift drop, with every scan flop toggling once a shift period at 1.25 times, is worst at 0.21% (VDD)
 and 0.26% (VSS) inside an engine and 0.45% and 0.50% over the top. Added up from the bumps through an
 engine, it is 0.35% (VDD) at ``u_engine_3`` and 0.40% (VSS) at ``u_engine_0``. The functional drop is
-0.45% and 0.67% inside the engine and 1.32% (VDD) and 1.34% (VSS) at the top.
+0.45% and 0.67% inside the engine and, at the top, 1.46% (VDD) and 1.52% (VSS) at the engines' supply
+nodes (sign-off's figures) and 1.32% and 1.34% at the top's own cells.

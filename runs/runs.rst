@@ -82,7 +82,7 @@ top        run H16                             sign-off     +11.5 ps    0       
 
 Run G's timing is read on global-route estimates, because the extractor refused its layout (Top clock
 tree and routing). Runs H2 and H5 are extracted, and their routed figures are after the ECO stage (Top
-routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). H12's rows are the same kinds, on the RTL of the page-list change (review row B11); the engine's row is its whole run, which the machine's memory stopped before its DRC ended. The second engine row of H12's engine is its whole run on the checkout of the test change, which passed. H13's rows are the same kinds again, on H12's RTL and engine with the port ECO stage; its routed hold is read with both corners loaded, and its sign-off hold is the worst of every mode at FF. H14's rows are the same kinds on H13's RTL and engine, with the west strip stage (H14a), the port stage's hold buffer trim (H14b) and its SLVT swaps and size step (H14); H14a's DRC is the only DRC of the three, and the routed rows' hold is again read with both corners loaded. The engine's row is the sign-off command's, in ``func``. H15's rows are on the repaired RTL: H15a is the engine outline sized anew by synthesis, whose router markers stopped the extraction; H15b is the frozen outline with the RTL's first repair of the walker and read issue (32 more flops an engine); trial E1 is H15b with the scan segments dealt out by clock leaf after the tree; H15c and H15 carry the walker and read issue of cfa2e1d, with the segments dealt by leaf, before and after the port ECO stage took every register short of setup. H15's sign-off row is the top's whole run, its setup at SS in ``func`` and its hold at FF. H16's rows are on the RTL of e079c23, whose read routers gate each slot's bank by the lowest free slot alone and register the slot select in four copies, with the west edge column's second M5 pair, the test ECO's repair of slews within 85% of the limit and the port ECO stage's wider targets: H16a gave hold cells only where 35 ps of setup room allowed them, H16 where 25 ps did, and trial H16b added an SLVT cell for 15 to 25 ps of room and a 7 ps hold margin, which the flat check then read at -7.4 ps of setup, so it was not kept. Their routed rows read both corners in one session, which reads the input ports' paths 30 to 40 ps worse than sign-off (Top sign-off runs, Run H16); H16a's and H16b's sign-off rows are the command's slack check alone, and H16's is the slack check of the top's whole run, which the machine's memory ended before its DRC did, with the DRC of a run of its own.
+routing after the spread placement). The rows of H6 and H7 are the sign-off command's whole runs, in ``func`` for setup, and H7's hold is its miss in ``shift`` (Top sign-off runs). H7b's row is that command's timing and electrical checks alone. H8's routed row is the layout tool's final report on extracted wires (Port slices and run H8). H9's and H10's routed rows are the same report, and H9's sign-off row is the sign-off command's ``slack`` and ``drc`` checks (Top sign-off runs). H12's rows are the same kinds, on the RTL of the page-list change (review row B11); the engine's row is its whole run, which the machine's memory stopped before its DRC ended. The second engine row of H12's engine is its whole run on the checkout of the test change, which passed. H13's rows are the same kinds again, on H12's RTL and engine with the port ECO stage; its routed hold is read with both corners loaded, and its sign-off hold is the worst of every mode at FF. H14's rows are the same kinds on H13's RTL and engine, with the west strip stage (H14a), the port stage's hold buffer trim (H14b) and its SLVT swaps and size step (H14); H14a's DRC is the only DRC of the three, and the routed rows' hold is again read with both corners loaded. The engine's row is the sign-off command's, in ``func``. H15's rows are on the repaired RTL: H15a is the engine outline sized anew by synthesis, whose router markers stopped the extraction; H15b is the frozen outline with the RTL's first repair of the walker and read issue (32 more flops an engine); trial E1 is H15b with the scan segments dealt out by clock leaf after the tree; H15c and H15 carry the walker and read issue of cfa2e1d, with the segments dealt by leaf, before and after the port ECO stage took every register short of setup. H15's sign-off row is the top's whole run, its setup at SS in ``func`` and its hold at FF. H16's rows are on the RTL of e079c23, whose read routers gate each slot's bank by the lowest free slot alone and register the slot select in four copies, with the west edge column's second M5 pair, the test ECO's repair of slews within 85% of the limit and the port ECO stage's wider targets: H16a gave hold cells only where 35 ps of setup room allowed them, H16 where 25 ps did, and trial H16b added an SLVT cell for 15 to 25 ps of room and a 7 ps hold margin, which the flat check then read at -7.4 ps of setup, so it was not kept. Their routed rows read both corners in one session, which reads the input ports' paths 30 to 40 ps worse than sign-off (Top sign-off runs, Run H16); H16a's and H16b's sign-off rows are the command's slack check alone, and H16's is the top's whole run on 422b7e9, which ended with the DRC's listed M4.W.3 row as its only open item.
 
 The synthesis slack of the top is the tool's own estimate with ideal clocks and fan-out wires, before
 any repair. The top's synthesis after the bus split was repeated from the checkout of 43f2965 and gave

@@ -7,15 +7,15 @@ kv_array,bench_throughput_pct,97.47
 kv_array,cell_area_um2,26562.5
 kv_array,core_area_um2,248158
 kv_array,die_area_um2,248158
-kv_array,excepted_endpoints,17844
-kv_array,exceptions,18
+kv_array,excepted_endpoints,13379
+kv_array,exceptions,19
 kv_array,hold_slack_ns,0.00071
 kv_array,max_delays_ns,0.7407
 kv_array,period_ns,0.7407
 kv_array,power_mw,590.637
 kv_array,setup_slack_ns,0.011543
 kv_array,synth_cells,78581
-kv_array,timed_endpoints,237188
+kv_array,timed_endpoints,264654
 kv_array,wire_length_um,3.53447e+06
 kv_engine,bench_full_rate_from_ns,1950.6
 kv_engine,bench_full_rate_pct,96.41

@@ -18,13 +18,12 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 Both levels meet their timing, drop and electrical limits in all three modes. The engine is signed off:
 its whole run on run H16 (H15's engine, unchanged) gives **SIGNOFF PASS**. The top is **not signed off**:
-its whole run on H16 passed 21 checks, slack, electrical and ir among them, and was then ended by the
-machine's memory; the checks that it had not ended were started again on the same layout in runs of their
-own,
-and routing, levels and goals pass, the DRC finds only the listed rule M4.W.3 on the SRAMs' supply pins,
-and clocks, sdc, constrained and exceptions, whose run times the three modes' SDC audits one after another,
-had not ended when these figures were written ([Top sign-off runs](runs/top_signoff.rst), Run H16). No
-whole run of the top has ended on H16, and `record` was not judged. H16 lays out the top again after
+its whole run on H16, on 422b7e9, ends with **SIGNOFF OPEN**, 28 checks passed, the DRC and the
+constraint audits (clocks, sdc, constrained, exceptions) among them. Its one open item is the DRC's rule
+M4.W.3, 3,599 markers, all on the SRAMs' supply pins inside the engines, which sign-off's DRC reads as
+drawn metal at the top; it is listed as a `tool:` row, and `make check_drc_sram` stands in for it
+([Top sign-off runs](runs/top_signoff.rst), Run H16). That run wrote the top's figures to
+[runs/signoff.csv](runs/signoff.csv) with `--record`. H16 lays out the top again after
 H15 had lost setup (-36.5 ps), the functional drop (VDD 1.61%) and one slew pin to the RTL repairs, each at
 its cause: the read routers' slot banks are gated by the lowest free slot alone, so the edge register's
 valid bit no longer reaches the slot clock gates' enables from the west edge, and the slot select is
@@ -61,7 +60,8 @@ the interface changes, and the bench's twelve runs pass on it.
 The figures come from run H16 unless a row says otherwise: synthesis to GDS of both levels by
 `make array_gds` at four threads on b281d1d (the engine's layout is H15's, which the flow rebuilds byte for
 byte), the engine's whole sign-off run started on the RTL of e079c23, the
-top's whole run on b281d1d with this run's pending list, and `--only` runs for the rows that say so.
+top's whole run on 422b7e9 (the same layout and pending list as b281d1d; the later commits change only
+records and documents), and the own checks named in the rows.
 H16a and trial H16b are recorded in [runs/runs.rst](runs/runs.rst) and in Run H16 of the top's sign-off
 record. Two trials remain options of the flow and are not the default: a second supply grid
 (`ARRAY_GRID = pin_pitch`, run H10) and the spine tree (`ARRAY_CLOCK = clock_spine`);
@@ -75,14 +75,14 @@ record. Two trials remain options of the flow and are not the default: a second 
 | Mutants, at least 85% over all modules and 70% of the control-logic draw | engine 26 of 30 and 18 of 20; top 26 of 30 and 20 of 20 | the engine's whole run on H16; the top's whole run on H16 |
 | Coverage, 90% of lines and branches | engine 98.8% of lines and 97.9% of branches; top 99.1% and 98.5% | same runs |
 | Engine cells, about 36,000 | 37,029 synthesized, 53,665 routed | H16 (H15's engine) |
-| Top cells, locked limit 56,000 (1.5 times allowed) | 78,589 synthesized, 140,852 routed | H16 |
+| Top cells, locked limit 56,000 (1.5 times allowed) | 78,581 synthesized (sign-off's count, engines aside), 140,852 routed | H16 |
 | Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2, the outlines frozen with the RTL | H16 |
 | Engine sign-off, all three modes | **SIGNOFF PASS**, 29 checks in all three modes with none listed: slack +39.3 ps setup, +9.1 ps hold; drop 0.45% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24; DRC 0 markers | engine's whole run on H16 |
-| Top sign-off, all three modes | pass on H16: lock, size, structure, design, placement, equiv, coverage, grid, rtl, crossings, bench, macros, power, parasitics, electrical, corners, slack, lvs, gatesim 24 of 24, ir and mutants in the whole run, which the machine's memory then ended; routing, levels and goals in runs of their own. Open: drc, only the listed `tool:` row for rule M4.W.3, in a run of its own. Not ended: clocks, sdc, constrained and exceptions, whose run of their own times the three modes' SDC audits one after another. Not judged: record (it needs a whole run; the top's recorded figures were renewed from H16) | top's whole run on H16, [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top sign-off, all three modes | **SIGNOFF OPEN**: 28 checks pass, among them slack, electrical, ir, power, lvs, gatesim 24 of 24, mutants, routing, clocks, sdc, constrained, exceptions, levels and goals; open: drc, only the listed `tool:` row for rule M4.W.3; record written with `--record` | top's whole run on H16 (422b7e9), [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top setup at the slow corner | met: +11.5 ps in `func`, +12.9 ps in `capture`, +99.6 ps in `shift`, at a read request slice register behind `axi1_arready` (H15 missed by 36.5 ps, H14 by 0.24 ps) | H16 |
 | Top hold at the fast corner | met: +0.7 ps in `func` and `capture` at a read request slice register behind `axi1_arready`, +10.2 ps in `shift` (H15 +8.7 ps, H14 +7.3 ps; see the weaknesses below) | H16 |
-| Functional IR drop, 1.6% a rail | met: VDD 1.32% and VSS 1.34%, both in the spine; the west edge column 0.60% and 0.61% (H15: VDD 1.61%, listed; H14: 1.46% and 1.53%) | whole run on H16, with the engine's power from its own run on the same GDS |
-| Top router markers and DRC | 0 router markers; the sign-off DRC, in a run of its own on H16, finds only rule M4.W.3 (3,599 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row) | H16 |
+| Functional IR drop, 1.6% a rail | met: VDD 1.46% at `u_engine_3`'s supply node and VSS 1.52% at `u_engine_4`'s; the top's own cells at most 1.32% and 1.34%, in the spine, and the west edge column 0.60% and 0.61% (H15: VDD 1.61%, listed; H14: 1.46% and 1.53%) | whole run on H16, with the engine's power from its own run on the same GDS |
+| Top router markers and DRC | 0 router markers; the sign-off DRC finds only rule M4.W.3 (3,599 markers), all on the SRAMs' supply pins inside the engines (`make check_drc_sram` stands in; the `tool:` row) | whole run on H16 |
 | Scan chains at most 1,000 flops, within 5% | 160 chains of 997 to 999, 120 lockup latches | [doc/generated/scan_chains.csv](doc/generated/scan_chains.csv), traced from H16's netlists |
 | Shift simulation and load-capture-unload | pass on the routed netlists of both levels | `make shift_sim`, `make capture_sim`, H16 |
 | `scan_en` sampled by one register | the pin reaches only the first stage of the clock unit's synchronizer | `make check_scan_en` on H16's routed netlist |
