@@ -23,7 +23,8 @@ constraint audits (clocks, sdc, constrained, exceptions) among them. Its one ope
 M4.W.3, 3,599 markers, all on the SRAMs' supply pins inside the engines, which sign-off's DRC reads as
 drawn metal at the top; it is listed as a `tool:` row, and `make check_drc_sram` stands in for it
 ([Top sign-off runs](runs/top_signoff.rst), Run H16). That run wrote the top's figures to
-[runs/signoff.csv](runs/signoff.csv) with `--record`. H16 lays out the top again after
+[runs/signoff.csv](runs/signoff.csv) with `--record`, and a second whole run on the same layout, which
+compared them, ends the same way with 29 checks passed, `record` (20 of 20 figures) among them. H16 lays out the top again after
 H15 had lost setup (-36.5 ps), the functional drop (VDD 1.61%) and one slew pin to the RTL repairs, each at
 its cause: the read routers' slot banks are gated by the lowest free slot alone, so the edge register's
 valid bit no longer reaches the slot clock gates' enables from the west edge, and the slot select is
@@ -78,7 +79,7 @@ record. Two trials remain options of the flow and are not the default: a second 
 | Top cells, locked limit 56,000 (1.5 times allowed) | 78,581 synthesized (sign-off's count, engines aside), 140,852 routed | H16 |
 | Die area, at most 19,000 um2 (engine) and 250,000 um2 (top) | 18,801 um2 and 248,158 um2, the outlines frozen with the RTL | H16 |
 | Engine sign-off, all three modes | **SIGNOFF PASS**, 29 checks in all three modes with none listed: slack +39.3 ps setup, +9.1 ps hold; drop 0.45% and 0.67% against 0.8%; mutants 26 of 30 and 18 of 20; gatesim 24 of 24; DRC 0 markers | engine's whole run on H16 |
-| Top sign-off, all three modes | **SIGNOFF OPEN**: 28 checks pass, among them slack, electrical, ir, power, lvs, gatesim 24 of 24, mutants, routing, clocks, sdc, constrained, exceptions, levels and goals; open: drc, only the listed `tool:` row for rule M4.W.3; record written with `--record` | top's whole run on H16 (422b7e9), [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top sign-off, all three modes | **SIGNOFF OPEN**: 28 checks pass, among them slack, electrical, ir, power, lvs, gatesim 24 of 24, mutants, routing, clocks, sdc, constrained, exceptions, levels and goals; open: drc, only the listed `tool:` row for rule M4.W.3; record written with `--record` there, and passed (20 of 20) in a second whole run | top's whole runs on H16 (422b7e9 and 187f111), [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top setup at the slow corner | met: +11.5 ps in `func`, +12.9 ps in `capture`, +99.6 ps in `shift`, at a read request slice register behind `axi1_arready` (H15 missed by 36.5 ps, H14 by 0.24 ps) | H16 |
 | Top hold at the fast corner | met: +0.7 ps in `func` and `capture` at a read request slice register behind `axi1_arready`, +10.2 ps in `shift` (H15 +8.7 ps, H14 +7.3 ps; see the weaknesses below) | H16 |
 | Functional IR drop, 1.6% a rail | met: VDD 1.46% at `u_engine_3`'s supply node and VSS 1.52% at `u_engine_4`'s; the top's own cells at most 1.32% and 1.34%, in the spine, and the west edge column 0.60% and 0.61% (H15: VDD 1.61%, listed; H14: 1.46% and 1.53%) | whole run on H16, with the engine's power from its own run on the same GDS |
