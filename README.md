@@ -18,8 +18,8 @@ and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 Both levels meet their timing, drop and electrical limits in all three modes. The engine is signed off:
 its whole run on run H16 (H15's engine, unchanged) gives **SIGNOFF PASS**. The top is **not signed off**:
-its whole run on H16, on 422b7e9, ends with **SIGNOFF OPEN**, 28 checks passed, the DRC and the
-constraint audits (clocks, sdc, constrained, exceptions) among them. Its one open item is the DRC's rule
+its whole run on H16, on 422b7e9, ends with **SIGNOFF OPEN**, 28 checks passed, the constraint
+audits (clocks, sdc, constrained, exceptions) among them, and its DRC ended. Its one open item is the DRC's rule
 M4.W.3, 3,599 markers, all on the SRAMs' supply pins inside the engines, which sign-off's DRC reads as
 drawn metal at the top; it is listed as a `tool:` row, and `make check_drc_sram` stands in for it
 ([Top sign-off runs](runs/top_signoff.rst), Run H16). That run wrote the top's figures to
